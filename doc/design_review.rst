@@ -1,0 +1,151 @@
+Design review
+=============
+
+The plan was reviewed before design work by working concrete cases through it. The
+table keeps each fault that was shown, the fix that the plan took, and the test or run
+that covers it. Bench runs are named by their ``+test=`` plusarg (see *Verification*).
+A second set of cases, found later by reading the plan, follows the first.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 35 30 22
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - R1
+     - critical
+     - An rx reset alone zeroes the write pointer: Gray 0110111 becomes 0000000, five
+       bits change at once, and the core decodes 39 or 91 entries and reads a beat
+       written 64 beats earlier. A 2 ns core reset in mode B can be missed by the rx
+       side, and 37 delivered beats are read again as good packets.
+     - No pointer is reset from one side alone. The side in reset holds, the other
+       side steps its pointer one Gray step a cycle to the synchronized one, the core
+       drains after either reset, the parser waits for SOP, and reset status crosses
+       by request and acknowledge.
+     - Bench runs ``rx_reset`` and ``core_reset`` (both modes, a core reset shorter
+       than one ``rx_clk_b`` period, a transfer in the first cycle after each reset)
+   * - R2
+     - critical
+     - The rate select sat in a core register with a reset value. A core reset alone
+       in mode B returns it to A, and the rx tree loses its clock.
+     - The select lives in ``rx_clock_mux``, changes only on a switch request, and
+       clears only when all three domains are in reset together.
+     - Bench runs ``core_reset`` and ``apb_reset`` (STATUS still B, traffic without
+       loss)
+   * - R3
+     - critical
+     - Two link writes in one cycle land in one single-port link memory, and a list
+       breaks.
+     - A new cell never goes to its channel's tail bank, two cells of a cycle never
+       share a bank, and when two channels' tails share a link memory the second
+       cell waits one cycle.
+     - Pipeline model; bench run ``backpressure``; link-write assertion in
+       ``enqueue``
+   * - R4
+     - critical
+     - Enqueue and dequeue update one channel in one cycle, and a packet is orphaned
+       or a cell is sent and freed twice.
+     - The table merges both updates, forwards a same-cycle link write to the read,
+       and masks a picked channel until its update lands.
+     - Pipeline model; bench run ``backpressure`` (back-to-back short packets on one
+       channel, queue manager always ready)
+   * - R5
+     - critical
+     - The 2 x 2 bank array is 176 um tall in a 200 um die, which leaves bands too
+       small for the per-channel flops planned there.
+     - Banks move east and a full-height column of about 80 um holds the core logic.
+     - Placed run with the floorplan check and the layout picture
+   * - R6
+     - major
+     - A watermark of limit less a peak-rate skid goes negative for small shares, so
+       every channel is XOFF from reset and never recovers.
+     - Each channel's watermark is ``CHAN_SHARE + BORROW_MAX`` less its own skid,
+       one pool reserve covers the link's single skid, and a configuration that
+       leaves a watermark under three cells or an unfunded reserve is refused.
+     - Bench runs ``flow_control`` and ``admission`` (refused configuration)
+   * - R7
+     - major
+     - The round trip measured to the last cell shrinks to a few cycles or grows to a
+       backpressure pause.
+     - The window starts at the crossing cell's enqueue, closes at XON or after
+       ``RTT_WINDOW``, discards windows with no cell, keeps the largest value, never
+       below ``RTT_DEFAULT``, and reloads at a rate switch.
+     - Bench run ``flow_control`` (far end whose loop changes, long stall,
+       ``RTT_VALUE`` against the far-end model)
+   * - R8
+     - major
+     - The skid left out the XOFF path, so a channel and the reserve end 10 cells
+       short.
+     - The round trip is timed from the crossing cell's enqueue.
+     - Bench run ``flow_control``; calendar-latency assertion in ``flow_control``
+   * - R9
+     - major
+     - A tail's flags lived in its predecessor's link entry, so a missing EOP, a drop
+       or a bad CRC could not mark the stored last cell.
+     - Each link entry holds its own cell's flags, the tail's flags stay in the table
+       until its successor arrives, and a channel is ready only when its first two
+       cells hold an EOP or it holds three cells.
+     - Bench run ``errors`` and ``admission``
+   * - R10
+     - major
+     - 230 x 192 um is 67% utilization, not 62%.
+     - The core is sized from the scan-replaced cell area plus the macros at 62%.
+     - Floorplan check in CI
+   * - R11
+     - minor
+     - At ``NUM_CHAN`` = 16, ``cal_slot[SW-1:0]`` becomes ``cal_slot[-1:0]``.
+     - ``SW = max(1, clog2(ceil(NUM_CHAN/16)))``, with the slot held at 0.
+     - Lint of the RTL at ``NUM_CHAN`` = 16 and 96
+
+Second set of cases
+-------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 35 30 22
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - S1
+     - major
+     - With the pool at the reserve, a channel below its share is still XON. Once the
+       reserve has been used by earlier channels' skid, it sends at full rate, its
+       ninth cell finds no pool, and up to a skid of cells is dropped.
+     - While the free pool is at or below the reserve, every channel whose count has
+       reached ``CHAN_SHARE`` less its skid (zero if negative) is XOFF.
+     - Bench run ``flow_control`` (64 channels, ``CHAN_SHARE`` 8, ``BORROW_MAX``
+       150, round trip 80)
+   * - S2
+     - major
+     - A bit error in a control word's channel field files the next burst under
+       another channel's open packet, and the packet is delivered as good.
+     - On a bad CRC24 the burst that the word opens is discarded, every open packet
+       ends with eop and err, and each channel discards data until its next SOP.
+     - Burst model; bench run ``errors``
+   * - S3
+     - major
+     - After an rx reset, a packet whose middle burst was lost is joined to its
+       first burst and delivered without error.
+     - When an rx reset is reported, every open packet ends with eop and err, and each
+       channel waits for its own next SOP.
+     - Burst model; bench run ``rx_reset``
+   * - S4
+     - major
+     - A learned round trip lowers a watermark to one cell, two cells of an open
+       packet are never ready, and the channel stays XOFF for ever.
+     - Configurations are checked at the longest measurable round trip and need a
+       watermark of at least three cells, a funded reserve and a share of at least
+       two.
+     - Bench run ``admission`` (refused configuration); bench run ``flow_control``
+   * - S5
+     - major
+     - With a backlog, link-memory collisions keep dequeue below line rate for
+       72-byte packets.
+     - Open
+     - Bench run ``backpressure`` (72-byte packets after a stall)
