@@ -50,7 +50,9 @@ acknowledge handshake and stays in reset until every peer has acknowledged.
      - Own domain
      - Other domains
    * - ``rx_rst_n`` alone
-     - rx capture register cleared; rx beats discarded; the write pointer is held
+     - No beat is written and the write pointer is held. Beats that arrive are
+       discarded and counted in ``RX_DROPS`` until the core's drain has ended, which
+       can be a few rx cycles after the reset ends
      - The core drains the elastic buffer, ends every open packet with eop and err,
        and then accepts data on a channel only from that channel's next SOP.
        Stored complete packets are delivered. The rate select does not change.
@@ -59,7 +61,8 @@ acknowledge handshake and stays in reset until every peer has acknowledged.
        its reset value; ``qm_valid`` and every ``cal_xon`` bit are low; the read
        pointer is held
      - The rx side writes no beat until the core has drained the elastic buffer
-       after the reset. APB accesses to registers end at once with PSLVERR. The
+       after the reset. Beats that arrive meanwhile are discarded and counted in
+       ``RX_DROPS``. APB accesses to registers end at once with PSLVERR. The
        rate select does not change.
    * - ``apb_rst_n`` alone
      - An access in progress is abandoned; ``apb_irq`` is low
