@@ -33,3 +33,10 @@ model = ["tb/macros/fakeram7_256x256.v"]
 [[macro]]
 name = "fakeram7_256x32"
 model = ["tb/macros/fakeram7_256x32.v"]
+
+# Scan port budget in shift mode: 40% of the scan_clk period on each side
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 2.0]

@@ -1,0 +1,242 @@
+Physical design
+===============
+
+Fafnir-ILKRX is hardened as one flat block on the ASAP7 PDK. Data enters from the PCS on the west edge, crosses
+into the core clock through the elastic buffer, is cut into cells and stored in the bank array on the east side, and
+leaves towards the queue manager on the east edge. The floorplan follows that flow from west to east. This guide
+describes the floorplan, the power grid, the clocks and the pin order, and shows you how to run the flow through
+placement.
+
+Floorplan
+---------
+
+Die and core
+~~~~~~~~~~~~
+
+The die is a rectangle 1.2 times as wide as it is high. The floorplan hook (``flow/floorplan.tcl``) sizes it from
+the synthesized netlist at every run, so the size follows the RTL and ``NUM_CHAN``:
+
+#. Every flop is counted at the area of its scan twin (SDFH for DFFHQN), since the swap follows the floorplan.
+   The rx mux interlock flops stay plain and are counted as they are.
+#. The macro area is added, and the sum is divided by the utilization target of 62%.
+#. The die height *H* solves (1.2 *H* - 2 *m*)(*H* - 2 *m*) = core area, with a core margin *m* of 2.16 um
+   (eight rows), so that the die keeps its aspect ratio.
+#. *H* is rounded up to whole rows (0.27 um) and the width to whole sites (0.054 um).
+
+With the RTL at ``NUM_CHAN`` = 64, the scan cell area is 19,016 um2 and the macros take 14,683 um2. This gives a
+core of 54,354 um2 and a die of 260.17 x 216.81 um.
+
+Columns
+~~~~~~~
+
+Across the core, from west to east, you find these columns. The logic column takes the width that is left.
+
+=========================== ============ =====================================================================
+Column                      Width (um)   Contents
+=========================== ============ =====================================================================
+West edge halo              2.16         Keep-out
+Elastic buffer, west        8.36         Five fakeregfile_64x64 (words 0 to 4), MY, pins east
+Buffer channel              25.0         Rx capture register, write and read pointers, core-side read register
+Elastic buffer, east        8.36         Four fakeregfile_64x64 (words 5 to 8), R0, pins west
+Halos                       4.32         Keep-out on both sides of the logic column
+Core logic                  94.2         Parser, cutter, enqueue, free list, virtual-FIFO manager, flow
+                                         control, dequeue control, APB slave and registers (south end),
+                                         calendar multiplexer (north end)
+West banks                  33.25        Banks 0 (south) and 1 (north), fakeram7_256x256, MY, pins east
+Datapath channel            35.0         Four fakeram7_256x32 link memories, bank write multiplexers and read
+                                         registers
+East banks                  33.25        Banks 2 (south) and 3 (north), fakeram7_256x256, R0, pins west
+Skid                        12.0         Output skid buffer, next to the queue-manager pins
+=========================== ============ =====================================================================
+
+Each column of macros is centered on the core height. Macros in a column are 4.32 um apart (two halos), and the
+gap shrinks towards abutment only where a column would not fit the core height. The link memories stand in one
+column in the middle of the datapath channel, each level with its bank: from north to south the links of banks 3,
+1, 2 and 0. The link of a west bank faces west (R0), that of an east bank faces east (MY).
+
+Macro orientation
+~~~~~~~~~~~~~~~~~
+
+Every signal pin of the three macros lies on the west edge of its LEF outline, on M4. The supply pins are M4 bars
+across the full width. MY therefore turns the pins east and R0 keeps them west, and every orientation asked for in
+the plan can face its pins as written. Only R0 and MY are used, so the M4 supply bars stay horizontal and the
+vertical M5 straps of the grid cross them.
+
+Halos
+~~~~~
+
+Every macro carries a halo of 2.16 um on each side, written into the DEF. The tap cell step cuts the rows back by
+the same distance, so no cell can be placed in a halo. The halo leaves room for the pin escapes on M2 and M3 and
+for the tap cells at the row ends.
+
+Pins
+----
+
+The pins stand on the routing tracks of their layer, spread evenly over the span given below: M4 on the west and
+east edges, M5 on the north and south edges. The order is fixed so that the PCS and queue-manager owners can route
+to it.
+
+======= ========================= =====================================================================
+Edge    Span                      Order
+======= ========================= =====================================================================
+West    core height, north first  rx_data[0] to rx_data[255], rx_clk_a, rx_clk_b, rx_rst_n, rx_valid,
+                                  rx_data[256] to rx_data[511], rx_ctrl[0] to [7], rx_err[0] to [7]
+East    core height, north first  qm_data[511] to qm_data[256], qm_valid, qm_ready, qm_sop, qm_eop,
+                                  qm_err, qm_chan (bit 0 first), qm_bytes (bit 0 first), qm_data[255]
+                                  to qm_data[0]
+North   logic column, west first  cal_xon[0] to [15], cal_slot (bit 0 first)
+South   core width, west first    scan_in[0], scan_out[0], scan_in[1], scan_out[1], apb_clk, apb_rst_n,
+                                  apb_psel, apb_penable, apb_pwrite, apb_paddr, apb_pwdata, apb_pstrb,
+                                  apb_prdata, apb_pready, apb_pslverr, apb_irq, core_clk, core_rst_n,
+                                  scan_clk, scan_mode, scan_en, then scan_in[k], scan_out[k] for k = 2
+                                  to 15 (buses bit 0 first)
+======= ========================= =====================================================================
+
+Word *i* of the rx bundle therefore enters opposite its own elastic-buffer macro, and the rx clocks enter where
+the buffer channel begins.
+
+Power grid
+----------
+
+The grid (``flow/pdn.tcl``) has one supply pair, VDD and VSS:
+
+========= ======= ============ ========== ========= =============================================
+Layer     Dir.    Width (um)   Pitch (um) Spacing   Use
+========= ======= ============ ========== ========= =============================================
+M1, M2    horiz.  0.018        0.54       rows      Cell rails, joined by V1
+M5        vert.   0.12         5.4        0.072     Straps over the whole core
+M5        vert.   0.12         2.16       0.072     Extra straps over each macro, joined to its M4
+                                                    supply bars
+M6        horiz.  0.288        5.4        0.096     Top straps, which are also the block's supply pins
+========= ======= ============ ========== ========= =============================================
+
+The grid ends at M6. pdngen's default via arrays between M6 and M7 break the V6 spacing rule, so any later grid
+above M6 must give ``add_pdn_connect`` a ``-cut_pitch``. Signal routing runs from M2 to M7.
+
+The static drop limit is 3% of the supply on each rail, counting 6 mW for each bank, 2 mW for each
+elastic-buffer macro and 1 mW for each link memory. The drop has not been analysed yet.
+
+Clocks
+------
+
+Each domain root passes a test clock mux (``clock_mux_cell``, an AO22 with an inverter) that selects scan_clk
+while scan_mode is high. The rx root first passes the glitch-free A/B switch in ``rx_clock_mux``: one clock gate
+per source, each enabled by its own interlock flops on the falling edge of that source, and an OR cell.
+
+========== =================== ==========================================================
+Root net   Source              Registers
+========== =================== ==========================================================
+core_clk_g core_clk, scan_clk  Everything behind the elastic buffer, the four banks, the four link
+                               memories and the nine elastic-buffer read ports
+rx_clk_g   rx_clk_a or         Rx capture, write pointer, the nine elastic-buffer write ports
+           rx_clk_b, scan_clk
+apb_clk_g  apb_clk, scan_clk   APB slave
+========== =================== ==========================================================
+
+No generated clock is created on a mux output. The constraints hold scan_mode and scan_en by case analysis, and in
+the functional modes they hold the OR input of the idle rx source at 0. The idle source then still clocks its own
+interlock flops, and nothing else.
+
+The clock tree targets are an insertion of at most 380 ps on the core tree and 450 ps on the rx tree through the
+mux, in both functional modes, and at most 60 ps of skew in each domain.
+
+Constraints
+-----------
+
+There is one SDC for each mode. Each sets ``ilkrx_mode`` and sources ``constraints/ilkrx.sdc``, which is arranged
+by clock and then by interface. Times are in ps and loads in fF.
+
+====== ========================== ======================================================
+Mode   SDC                        Case analysis
+====== ========================== ======================================================
+func_a ``constraints/func_a.sdc`` scan_mode 0, scan_en 0, rx mux input of rx_clk_b at 0
+func_b ``constraints/func_b.sdc`` scan_mode 0, scan_en 0, rx mux input of rx_clk_a at 0
+shift  ``constraints/shift.sdc``  scan_mode 1, scan_en 1
+====== ========================== ======================================================
+
+All port delays count from the mean clock arrival at the port registers (``at_mean_arrival`` of the sign-off
+helper), and every minimum delay is 0. Every input is driven by BUFx4_ASAP7_75t_R, and every output drives 10 fF.
+
+============== ===================== ============== =============================
+Ports          Modes                 Clock          Maximum delay (ps)
+============== ===================== ============== =============================
+rx bundle in   func_a, func_b        selected rx    45% of its period
+qm in and out  func_a, func_b        core_clk       270
+cal out        func_a, func_b        core_clk       340
+APB in and out func_a, func_b        apb_clk        2500
+scan in, out   func_a, func_b        scan_clk       0, then the 600 ps crossing bound
+resets         func_a, func_b        own domain     0, then the 600 ps bound
+all data ports shift                 scan_clk       2000
+============== ===================== ============== =============================
+
+In shift mode every data port, the scan ports included, is timed against scan_clk with 40% of its period
+(2000 ps) on each side of the block. The scan budget is this project's own, since the specification gives none:
+the sign-off configuration must list it as a port budget for the shift mode. In the functional modes scan_en is
+held low, so the scan ports carry no data and are bounded like asynchronous inputs.
+
+The three raw resets and every crossing between clocks are bounded by ``set_max_delay 600 -ignore_clock_latency``
+with ``set_false_path -hold``. Setup uncertainty is 3% of each period (rounded up to 0.01 ps), hold uncertainty is
+8 ps, and the derates are 5% early and late, 10% on the SRAMs, whose views are typical only.
+
+After the clock tree, ``flow/post_cts.tcl`` sets ``::clock_tree_built`` to 1 and reads the SDC again before it
+repairs timing, so the port delays then refer to the mean arrival of the built tree. The flow itself repairs
+timing only there (``SKIP_CTS_REPAIR_TIMING``).
+
+Scan
+----
+
+After the floorplan, ``flow/scan_swap.tcl`` replaces every flop by its scan twin under the same name, except the
+flops clocked straight from rx_clk_a or rx_clk_b, which are the interlock of the rx mux. Every scan enable and the
+test enable (SE) of every clock gate is tied to scan_en. The placement step buffers that net.
+
+After the first global placement, ``flow/scan_stitch.tcl`` stitches 16 chains by location:
+
+===== =============== =====================================================
+Chain Domain          Order
+===== =============== =====================================================
+0     rx              One loop over the rx flops
+1     APB             One loop over the APB flops
+2-15  core            Fourteen strips of equal count from west to east, each a loop
+===== =============== =====================================================
+
+Each loop runs north through the west half of its flops and back south through the east half, so both ends lie
+near the scan pins on the south edge. The core chains differ by one flop at most. A flop whose data comes from a
+port or from another domain, or whose name holds ``sync_meta``, is a synchronizer first stage and is never the last
+flop of a chain. The scan flops have only QN, so the chain inverts at every stage.
+
+Running the flow
+----------------
+
+Run every stage from the repository root. Each stage writes its database as ``.odb`` and ``.def`` into
+``build/ilkrx/``:
+
+============================================ =================================================
+Command                                      Result
+============================================ =================================================
+``make -f flow/flow.mk synth``               ``1_synth.v``, ``reports/synth_*``
+``make -f flow/flow.mk floorplan``           ``2_floorplan.odb``, ``2_floorplan.def``
+``make -f flow/flow.mk place``               ``3_place.odb``, ``3_place.def``,
+                                             ``reports/3_place_timing.rpt``
+``make -f flow/flow.mk cts``                 ``4_cts.odb``, ``4_cts.def``, after timing repair
+                                             against the built tree
+``make -f flow/flow.mk check-floorplan``     Floorplan and scan check of ``3_place.def``
+``make -f flow/flow.mk check-floorplan-bad`` Shows the check failing on
+                                             ``tests/cases/floorplan_bad.def``
+============================================ =================================================
+
+A stage runs again only when the content of one of its inputs, a setting or a tool version changes. The hashes
+are kept in ``build/ilkrx/STAGE.key``. Every tool runs with 4 threads (``THREADS``), and a run repeats exactly at
+the same thread count.
+
+``scripts/check_floorplan.py`` holds the placed DEF to these rules, and fails on any of them:
+
+* Utilization (cells, taps and macros over the core) lies between 60% and 70%.
+* The die keeps the 1.2 aspect ratio.
+* Macros are R0 or MY, on the manufacturing grid, with their halo, and no cell lies inside a halo.
+* The elastic buffer is five MY macros west of four R0 macros, with a channel of 25 um (within 5 um).
+* The banks are two MY west of two R0, with a channel of 35 um (within 5 um) that holds the link memories, and the
+  logic column is at least 60 um wide.
+* Every signal pin lies on the edge of its interface.
+* Signal layers stop at M7.
+* There are 16 chains, each from scan_in[k] to scan_out[k], holding every scan flop once, chain 0 rx, chain 1
+  APB, chains 2 to 15 core with one flop of spread at most, and none ends on a synchronizer first stage.

@@ -1,0 +1,95 @@
+# Fafnir-ILKRX stage rules
+
+include tools/flow.mk
+
+BUILD ?= build/ilkrx
+ORFS_WORK := $(abspath $(BUILD)/orfs)
+ORFS_RESULTS := $(ORFS_WORK)/results/asap7/ilkrx/base
+ORFS_LOGS := $(ORFS_WORK)/logs/asap7/ilkrx/base
+ORFS_REPORTS := $(ORFS_WORK)/reports/asap7/ilkrx/base
+FLOW_SDC ?= constraints/func_a.sdc
+DESIGN_JSON ?= design.json
+RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))')
+PYTHON ?= python3
+
+# Cells that no stage may use
+# Flops are kept to those with a scan twin, and clock gates to those in the RTL.
+DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_* DFFASRHQN* DHL* DLL* ICG*
+
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(abspath flow/config.mk) WORK_HOME=$(ORFS_WORK) \
+  OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(THREADS) \
+  ILKRX_FLOW=$(abspath flow) ILKRX_NETLIST=$(abspath $(BUILD)/1_synth.v) ILKRX_SDC=$(abspath $(FLOW_SDC)) \
+  DONT_USE_CELLS='$(DONT_USE)'
+
+.PHONY: synth floorplan place cts check-floorplan check-floorplan-bad FORCE
+synth: $(BUILD)/1_synth.v
+floorplan: $(BUILD)/2_floorplan.def
+place: $(BUILD)/3_place.def
+cts: $(BUILD)/4_cts.def
+
+# Stage keys
+# A key holds the hashes of a stage's inputs and settings. It is rewritten only when these change, so a stage runs
+# again when an input's content changes, never for its date alone.
+SYNTH_INPUTS = $(RTL_FILES) tools/synth.tcl tools/flow.mk $(wildcard constraints/*.sdc)
+FLOORPLAN_INPUTS = $(BUILD)/1_synth.v flow/config.mk flow/floorplan.tcl flow/pins.tcl flow/scan_cells.tcl \
+  flow/scan_swap.tcl flow/macros.tcl flow/tapcell.tcl flow/pdn.tcl $(FLOW_SDC) constraints/ilkrx.sdc
+PLACE_INPUTS = $(BUILD)/2_floorplan.def flow/config.mk flow/scan_cells.tcl flow/scan_stitch.tcl flow/report_timing.tcl \
+  $(FLOW_SDC) constraints/ilkrx.sdc
+CTS_INPUTS = $(BUILD)/3_place.def flow/config.mk flow/post_cts.tcl $(FLOW_SDC) constraints/ilkrx.sdc
+
+define write_key
+	@mkdir -p $(dir $@)
+	@{ sha256sum $(1); echo '$(THREADS) $(DONT_USE) $(tool_versions)'; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "key: $(notdir $@) changed"; fi
+endef
+
+$(BUILD)/synth.key: FORCE
+	$(call write_key,$(SYNTH_INPUTS))
+$(BUILD)/floorplan.key: $(BUILD)/1_synth.v FORCE
+	$(call write_key,$(FLOORPLAN_INPUTS))
+$(BUILD)/place.key: $(BUILD)/2_floorplan.def FORCE
+	$(call write_key,$(PLACE_INPUTS))
+$(BUILD)/cts.key: $(BUILD)/3_place.def FORCE
+	$(call write_key,$(CTS_INPUTS))
+
+# Synthesis
+$(BUILD)/1_synth.v: $(BUILD)/synth.key
+	@mkdir -p $(BUILD)/reports
+	printf '%s\n' $(RTL_FILES) > $(BUILD)/rtl_files.txt
+	$(call synth_command,ilkrx,$(BUILD)/rtl_files.txt,$(FLOW_SDC),$@,$(BUILD)/reports) > $(BUILD)/reports/synth.log 2>&1 \
+	  || { tail -20 $(BUILD)/reports/synth.log; exit 1; }
+	@grep '^synth:' $(BUILD)/reports/synth.log
+
+# Floorplan: size, pins, scan swap, macros, taps and power grid
+$(BUILD)/2_floorplan.def: $(BUILD)/floorplan.key
+	@mkdir -p $(ORFS_RESULTS)
+	cp $(BUILD)/1_synth.v $(ORFS_RESULTS)/1_2_yosys.v
+	cp $(FLOW_SDC) $(ORFS_RESULTS)/1_2_yosys.sdc
+	$(ORFS) do-1_synth do-floorplan
+	cp $(ORFS_RESULTS)/2_floorplan.odb $(BUILD)/2_floorplan.odb
+	ILKRX_ODB=$(BUILD)/2_floorplan.odb ILKRX_DEF=$@ $(pnr_command) flow/write_def.tcl > $(BUILD)/reports/2_write_def.log 2>&1
+	@grep -h '^\(floorplan\|macros\|pins\|scan swap\):' $(ORFS_LOGS)/2_*.log
+
+# Placement with scan stitching after global placement
+$(BUILD)/3_place.def: $(BUILD)/place.key
+	$(ORFS) do-place
+	cp $(ORFS_RESULTS)/3_place.odb $(BUILD)/3_place.odb
+	cp $(ORFS_REPORTS)/ilkrx_timing.rpt $(BUILD)/reports/3_place_timing.rpt
+	ILKRX_ODB=$(BUILD)/3_place.odb ILKRX_DEF=$@ $(pnr_command) flow/write_def.tcl > $(BUILD)/reports/3_write_def.log 2>&1
+	@grep -h '^scan stitch:' $(ORFS_LOGS)/3_*.log
+	@cat $(BUILD)/reports/3_place_timing.rpt
+
+# Clock tree, then timing repair against the built tree
+$(BUILD)/4_cts.def: $(BUILD)/cts.key
+	$(ORFS) do-cts
+	cp $(ORFS_RESULTS)/4_cts.odb $(BUILD)/4_cts.odb
+	ILKRX_ODB=$(BUILD)/4_cts.odb ILKRX_DEF=$@ $(pnr_command) flow/write_def.tcl > $(BUILD)/reports/4_write_def.log 2>&1
+
+# Floorplan and scan targets
+check-floorplan: $(BUILD)/3_place.def
+	$(PYTHON) scripts/check_floorplan.py --def $< --config flow/config.mk
+
+# Show that the check fails on a floorplan that breaks the targets
+check-floorplan-bad:
+	! $(PYTHON) scripts/check_floorplan.py --def tests/cases/floorplan_bad.def --config flow/config.mk

@@ -1,0 +1,28 @@
+# Scan cell queries
+
+# Return the scan twin of a flop master, or an empty string
+proc scan_twin_name {master_name} {
+  if {[regexp {^DFFHQNx(\d+)_(ASAP7_75t_\w+)$} $master_name -> drive suffix]} {
+    return SDFHx${drive}_$suffix
+  }
+  if {[regexp {^DFFLQNx(\d+)_(ASAP7_75t_\w+)$} $master_name -> drive suffix]} {
+    return SDFLx${drive}_$suffix
+  }
+  return ""
+}
+
+# Return the plain flops clocked straight from an rx source port
+# These are the select synchronizers and interlock of the rx clock mux, which must stay plain flops.
+proc rx_interlock_flops {block} {
+  set flops {}
+  foreach port {rx_clk_a rx_clk_b} {
+    set net [[$block findBTerm $port] getNet]
+    foreach iterm [$net getITerms] {
+      set master [[$iterm getInst] getMaster]
+      if {[$master isSequential] && [scan_twin_name [$master getName]] ne ""} {
+        lappend flops [$iterm getInst]
+      }
+    }
+  }
+  return $flops
+}
