@@ -1,0 +1,534 @@
+// Cell dequeue
+
+module dequeue #(
+  parameter int NUM_CHAN = 64,
+  localparam int CW = $clog2(NUM_CHAN)
+) (
+  input  logic                 clk,
+  input  logic                 reset,
+
+  // channel table
+  input  logic [NUM_CHAN-1:0]  chan_ready,
+  output logic                 commit_valid,
+  output logic [CW-1:0]        commit_chan,
+  output logic [NUM_CHAN-1:0]  commit_select,
+  input  logic                 commit_pair,
+  input  logic [9:0]           commit_head,
+  input  logic [9:0]           commit_second,
+  input  logic [8:0]           commit_head_flags,
+  input  logic [8:0]           commit_second_flags,
+  input  logic                 commit_refill_valid,
+  input  logic                 commit_refill_position,
+  input  logic                 commit_refill_follow,
+  input  logic [9:0]           commit_refill_addr,
+  output logic [1:0]           refill_valid,
+  output logic [1:0][CW-1:0]   refill_chan,
+  output logic [1:0]           refill_position,
+  output logic [1:0][8:0]      refill_flags,
+  output logic [1:0][9:0]      refill_next,
+
+  // free list
+  output logic [1:0]           release_valid,
+  output logic [1:0][9:0]      release_addr,
+
+  // banks
+  output logic [3:0]           bank_read_next,
+  output logic [3:0]           bank_read_valid,
+  output logic [3:0][7:0]      bank_read_index,
+  input  logic [3:0][255:0]    bank_read_data,
+
+  // link memories
+  output logic [3:0]           link_read_valid,
+  output logic [3:0][7:0]      link_read_index,
+  input  logic [3:0]           link_write_busy,
+  input  logic [3:0][31:0]     link_read_data,
+
+  // queue manager
+  output logic                 qm_valid,
+  input  logic                 qm_ready,
+  output logic [511:0]         qm_data,
+  output logic [CW-1:0]        qm_chan,
+  output logic                 qm_sop,
+  output logic                 qm_eop,
+  output logic [5:0]           qm_bytes,
+  output logic                 qm_err,
+
+  // events
+  output logic [1:0]           evt_cells_out,
+  output logic                 evt_packets_out
+);
+
+  // Flags are {sop, eop, err, bytes[5:0]}
+  localparam int SOP = 8;
+  localparam int EOP = 7;
+  localparam int ERR = 6;
+  localparam int RECORDS = 12;
+  localparam int RW = $clog2(RECORDS);
+  localparam int BUNDLES = 3;
+  localparam int OUTPUTS = 4;
+
+  typedef struct packed {
+    logic [CW-1:0] chan;
+    logic          pair;
+    logic [9:0]    head;
+    logic [9:0]    second;
+    logic          sop;
+    logic          eop;
+    logic          err;
+    logic [5:0]    bytes;
+  } bundle_t;
+
+  typedef struct packed {
+    logic [511:0]  data;
+    logic [CW-1:0] chan;
+    logic          pair;
+    logic          sop;
+    logic          eop;
+    logic          err;
+    logic [5:0]    bytes;
+  } transfer_t;
+
+  // Lowest set bit of a channel vector
+  function automatic logic [CW-1:0] first_channel(input logic [NUM_CHAN-1:0] bits);
+    logic [CW-1:0] index;
+    index = '0;
+    for (int i = NUM_CHAN - 1; i >= 0; i--) begin
+      if (bits[i]) begin
+        index = CW'(i);
+      end
+    end
+    return index;
+  endfunction
+
+  // Round robin over ready channels that are not in flight
+  logic [NUM_CHAN-1:0] in_flight;
+  logic [NUM_CHAN-1:0] eligible;
+  logic [NUM_CHAN-1:0] after_last;
+  logic [NUM_CHAN-1:0] upper;
+  logic [CW-1:0]       picked;
+  logic                pick;
+  logic                pick_room;
+  logic [BUNDLES-1:0]  bundle_valid;
+  logic [RECORDS-1:0]  record_valid;
+  logic [RW:0]         free_records;
+
+  always_comb begin
+    eligible = chan_ready & ~in_flight;
+    upper = eligible & after_last;
+    picked = (upper != '0) ? first_channel(upper) : first_channel(eligible);
+    free_records = '0;
+    for (int r = 0; r < RECORDS; r++) begin
+      free_records = free_records + (RW + 1)'(!record_valid[r]);
+    end
+
+    // Keep room for the commit in flight and for this pick
+    pick_room = 32'(bundle_valid[0]) + 32'(bundle_valid[1]) + 32'(bundle_valid[2])
+              + 32'(commit_valid) < BUNDLES && free_records >= (RW + 1)'(2);
+    pick = pick_room && eligible != '0;
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      commit_valid <= 1'b0;
+      commit_chan <= CW'(NUM_CHAN - 1);
+      commit_select <= '0;
+      after_last <= '1;
+    end else begin
+      commit_valid <= pick;
+      commit_select <= pick ? NUM_CHAN'(1) << picked : '0;
+      if (pick) begin
+        commit_chan <= picked;
+
+        // Start the next search after the channel picked now
+        for (int c = 0; c < NUM_CHAN; c++) begin
+          after_last[c] <= CW'(c) > picked;
+        end
+      end
+    end
+  end
+
+  // Form the transfer of the committed channel
+  bundle_t committed;
+
+  always_comb begin
+    committed.chan = commit_chan;
+    committed.pair = commit_pair;
+    committed.head = commit_head;
+    committed.second = commit_second;
+    committed.sop = commit_head_flags[SOP];
+    if (commit_pair) begin
+      committed.eop = commit_second_flags[EOP];
+      committed.err = commit_second_flags[ERR];
+      committed.bytes = 6'd32 + commit_second_flags[5:0];
+    end else begin
+      committed.eop = commit_head_flags[EOP];
+      committed.err = commit_head_flags[ERR];
+      committed.bytes = commit_head_flags[5:0];
+    end
+  end
+
+  // Transfers waiting for their bank reads
+  bundle_t [BUNDLES-1:0] bundle;
+  logic [2:0]            credits;
+  logic                  issue;
+  logic [1:0]            bundle_count;
+  logic [1:0]            bundle_left;
+  logic                  pop;
+
+  always_comb begin
+    bundle_count = 2'(bundle_valid[0]) + 2'(bundle_valid[1]) + 2'(bundle_valid[2]);
+    issue = bundle_valid[0] && credits != 3'd0;
+    bundle_left = bundle_count - 2'(issue);
+    bank_read_next = '0;
+    if (issue) begin
+      bank_read_next[bundle[0].head[9:8]] = 1'b1;
+      if (bundle[0].pair) begin
+        bank_read_next[bundle[0].second[9:8]] = 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      bundle_valid <= '0;
+    end else begin
+      for (int i = 0; i < BUNDLES; i++) begin
+        bundle_valid[i] <= 2'(i) < bundle_left || (2'(i) == bundle_left && commit_valid);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < BUNDLES; i++) begin
+      if (2'(i) < bundle_left) begin
+        bundle[i] <= bundle[i + 32'(issue)];
+      end else if (2'(i) == bundle_left) begin
+        bundle[i] <= committed;
+      end
+    end
+  end
+
+  // Bank read, then data capture a cycle after the macro samples
+  logic    read_valid;
+  bundle_t read_bundle;
+  logic    capture_valid;
+  bundle_t capture_bundle;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      read_valid <= 1'b0;
+      capture_valid <= 1'b0;
+    end else begin
+      read_valid <= issue;
+      capture_valid <= read_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (issue) begin
+      read_bundle <= bundle[0];
+    end
+    if (read_valid) begin
+      capture_bundle <= read_bundle;
+    end
+  end
+
+  always_comb begin
+    for (int b = 0; b < 4; b++) begin
+      bank_read_valid[b] = read_valid
+                        && (read_bundle.head[9:8] == 2'(b)
+                            || (read_bundle.pair && read_bundle.second[9:8] == 2'(b)));
+      bank_read_index[b] = (read_bundle.head[9:8] == 2'(b)) ? read_bundle.head[7:0]
+                                                             : read_bundle.second[7:0];
+    end
+  end
+
+  // Return cells once the banks have sampled their reads
+  assign release_valid = {read_valid && read_bundle.pair, read_valid};
+  assign release_addr = {read_bundle.second, read_bundle.head};
+
+  // Output queue: the port registers, then a ring of three behind them
+  localparam int RING = OUTPUTS - 1;
+
+  transfer_t             port;
+  logic                  port_valid;
+  transfer_t [RING-1:0]  ring;
+  logic [1:0]            ring_read;
+  logic [1:0]            ring_write;
+  logic [1:0]            ring_count;
+  transfer_t             captured;
+  transfer_t             candidate;
+  logic                  from_ring;
+  logic                  load;
+  logic                  bypass;
+
+  function automatic logic [1:0] ring_next(input logic [1:0] index);
+    return (index == 2'(RING - 1)) ? 2'd0 : index + 2'd1;
+  endfunction
+
+  always_comb begin
+    captured.data = {bank_read_data[capture_bundle.second[9:8]],
+                     bank_read_data[capture_bundle.head[9:8]]};
+    captured.chan = capture_bundle.chan;
+    captured.pair = capture_bundle.pair;
+    captured.sop = capture_bundle.sop;
+    captured.eop = capture_bundle.eop;
+    captured.err = capture_bundle.err;
+    captured.bytes = capture_bundle.bytes;
+
+    // qm_ready only steers the port registers between holding and loading
+    from_ring = ring_count != 2'd0;
+    candidate = from_ring ? ring[ring_read] : captured;
+    pop = port_valid && qm_ready;
+    load = !port_valid || qm_ready;
+    bypass = load && !from_ring;
+  end
+
+  // Every capture is written to the ring; one that goes straight to the port is not kept
+  always_ff @(posedge clk) begin
+    if (capture_valid) begin
+      ring[ring_write] <= captured;
+    end
+    if (load) begin
+      port.data <= candidate.data;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      port_valid <= 1'b0;
+      port.chan <= '0;
+      port.pair <= 1'b0;
+      port.sop <= 1'b0;
+      port.eop <= 1'b0;
+      port.err <= 1'b0;
+      port.bytes <= '0;
+      ring_read <= '0;
+      ring_write <= '0;
+      ring_count <= '0;
+      credits <= 3'(OUTPUTS);
+    end else begin
+      credits <= credits - 3'(issue) + 3'(pop);
+      if (load) begin
+        port_valid <= from_ring || capture_valid;
+        port.chan <= candidate.chan;
+        port.pair <= candidate.pair;
+        port.sop <= candidate.sop;
+        port.eop <= candidate.eop;
+        port.err <= candidate.err;
+        port.bytes <= candidate.bytes;
+      end
+      if (load && from_ring) begin
+        ring_read <= ring_next(ring_read);
+      end
+      if (capture_valid && !bypass) begin
+        ring_write <= ring_next(ring_write);
+      end
+      ring_count <= ring_count + 2'(capture_valid && !bypass) - 2'(load && from_ring);
+    end
+  end
+
+  assign qm_valid = port_valid;
+  assign qm_data = port.data;
+  assign qm_chan = port.chan;
+  assign qm_sop = port.sop;
+  assign qm_eop = port.eop;
+  assign qm_bytes = port.bytes;
+  assign qm_err = port.err;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      evt_cells_out <= '0;
+      evt_packets_out <= 1'b0;
+    end else begin
+      evt_cells_out <= pop ? (port.pair ? 2'd2 : 2'd1) : 2'd0;
+      evt_packets_out <= pop && port.eop;
+    end
+  end
+
+  // Refill records: link reads that bring the next cells of a channel into the table
+  logic [RECORDS-1:0]          record_pending;
+  logic [RECORDS-1:0][CW-1:0]  record_chan;
+  logic [RECORDS-1:0][9:0]     record_addr;
+  logic [RECORDS-1:0]          record_position;
+  logic [RECORDS-1:0]          record_follow;
+  logic [RW-1:0]               record_free;
+
+  always_comb begin
+    record_free = '0;
+    for (int r = RECORDS - 1; r >= 0; r--) begin
+      if (!record_valid[r]) begin
+        record_free = RW'(r);
+      end
+    end
+  end
+
+  // Link read registers; a write to the same memory takes the cycle
+  logic [3:0]          serviced;
+  logic [3:0]          kept;
+  logic [3:0]          wanted;
+  logic [3:0][RW-1:0]  wanted_record;
+  logic [3:0]          start;
+  logic [3:0][RW-1:0]  read_record;
+  logic [3:0]          service_valid;
+  logic [3:0][RW-1:0]  service_record;
+  logic [3:0]          entry_valid;
+  logic [3:0][RW-1:0]  entry_record;
+  logic [3:0][18:0]    entry_data;
+
+  always_comb begin
+    int budget;
+    serviced = link_read_valid & ~link_write_busy;
+    kept = link_read_valid & link_write_busy;
+    budget = 2 - 32'(kept[0]) - 32'(kept[1]) - 32'(kept[2]) - 32'(kept[3]);
+    for (int m = 0; m < 4; m++) begin
+      wanted[m] = 1'b0;
+      wanted_record[m] = '0;
+      for (int r = RECORDS - 1; r >= 0; r--) begin
+        if (record_valid[r] && record_pending[r] && record_addr[r][9:8] == 2'(m)) begin
+          wanted[m] = 1'b1;
+          wanted_record[m] = RW'(r);
+        end
+      end
+    end
+
+    // At most two reads in flight, so at most two entries return a cycle
+    for (int m = 0; m < 4; m++) begin
+      start[m] = wanted[m] && !kept[m] && budget > 0;
+      if (start[m]) begin
+        budget = budget - 1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      link_read_valid <= '0;
+      service_valid <= '0;
+      entry_valid <= '0;
+    end else begin
+      link_read_valid <= kept | start;
+      service_valid <= serviced;
+      entry_valid <= service_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int m = 0; m < 4; m++) begin
+      if (start[m]) begin
+        link_read_index[m] <= record_addr[wanted_record[m]][7:0];
+        read_record[m] <= wanted_record[m];
+      end
+      service_record[m] <= read_record[m];
+      entry_record[m] <= service_record[m];
+      if (service_valid[m]) begin
+        entry_data[m] <= link_read_data[m][18:0];
+      end
+    end
+  end
+
+  // Hand returned entries to the table, at most two a cycle
+  logic [1:0][RW-1:0] refill_record;
+
+  always_comb begin
+    int lane;
+    lane = 0;
+    refill_valid = '0;
+    refill_record = '0;
+    refill_flags = '0;
+    refill_next = '0;
+    for (int m = 0; m < 4; m++) begin
+      if (entry_valid[m] && lane < 2) begin
+        refill_valid[lane] = 1'b1;
+        refill_record[lane] = entry_record[m];
+        refill_flags[lane] = entry_data[m][18:10];
+        refill_next[lane] = entry_data[m][9:0];
+        lane = lane + 1;
+      end
+    end
+    for (int p = 0; p < 2; p++) begin
+      refill_chan[p] = record_chan[refill_record[p]];
+      refill_position[p] = record_position[refill_record[p]];
+    end
+  end
+
+  logic          settled;
+  logic [CW-1:0] settled_chan;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      settled <= 1'b0;
+    end else begin
+      settled <= commit_valid && !commit_refill_valid;
+    end
+    settled_chan <= commit_chan;
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      record_valid <= '0;
+      record_pending <= '0;
+      in_flight <= '0;
+    end else begin
+      for (int m = 0; m < 4; m++) begin
+        if (start[m]) begin
+          record_pending[wanted_record[m]] <= 1'b0;
+        end
+      end
+
+      // Follow to the next entry, or release the channel
+      for (int p = 0; p < 2; p++) begin
+        if (refill_valid[p]) begin
+          if (record_follow[refill_record[p]]) begin
+            record_pending[refill_record[p]] <= 1'b1;
+            record_follow[refill_record[p]] <= 1'b0;
+            record_position[refill_record[p]] <= 1'b1;
+            record_addr[refill_record[p]] <= refill_next[p];
+          end else begin
+            record_valid[refill_record[p]] <= 1'b0;
+            in_flight[refill_chan[p]] <= 1'b0;
+          end
+        end
+      end
+
+      if (commit_valid && commit_refill_valid) begin
+        record_valid[record_free] <= 1'b1;
+        record_pending[record_free] <= 1'b1;
+        record_chan[record_free] <= commit_chan;
+        record_addr[record_free] <= commit_refill_addr;
+        record_position[record_free] <= commit_refill_position;
+        record_follow[record_free] <= commit_refill_follow;
+      end
+
+      // Release a channel that needs no refill a cycle after its commit, off the table read
+      if (settled) begin
+        in_flight[settled_chan] <= 1'b0;
+      end
+
+      if (pick) begin
+        in_flight[picked] <= 1'b1;
+      end
+    end
+  end
+
+  // Invariants
+  output_room : assert property (@(posedge clk) disable iff (reset)
+    capture_valid && !bypass |-> ring_count < 2'(RING) || (load && from_ring));
+
+  bundle_room : assert property (@(posedge clk) disable iff (reset)
+    commit_valid |-> bundle_left < 2'(BUNDLES));
+
+  record_room : assert property (@(posedge clk) disable iff (reset)
+    commit_valid && commit_refill_valid |-> !record_valid[record_free]);
+
+  pair_in_two_banks : assert property (@(posedge clk) disable iff (reset)
+    issue && bundle[0].pair |-> bundle[0].head[9:8] != bundle[0].second[9:8]);
+
+  two_entries_returned : assert property (@(posedge clk) disable iff (reset)
+    32'(entry_valid[0]) + 32'(entry_valid[1]) + 32'(entry_valid[2]) + 32'(entry_valid[3]) <= 2);
+
+  stable_while_stalled : assert property (@(posedge clk) disable iff (reset)
+    qm_valid && !qm_ready |=> qm_valid && $stable(qm_data) && $stable(qm_chan)
+      && $stable(qm_sop) && $stable(qm_eop) && $stable(qm_bytes) && $stable(qm_err));
+
+endmodule

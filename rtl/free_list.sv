@@ -1,0 +1,120 @@
+// Free cell list
+
+module free_list (
+  input  logic            clk,
+  input  logic            reset,
+
+  // prefetched free cell of each bank
+  output logic [3:0]      prefetch_valid,
+  output logic [3:0][7:0] prefetch_index,
+  input  logic [3:0]      alloc_take,
+
+  // cells returned by dequeue
+  input  logic [1:0]      release_valid,
+  input  logic [1:0][9:0] release_addr
+);
+
+  // A set bit marks a cell that is free and not held in a prefetch register
+  logic [3:0][255:0] free_map;
+  logic [3:0][255:0] free_map_next;
+  logic [3:0][255:0] release_map;
+  logic [3:0]        found;
+  logic [3:0][7:0]   found_index;
+  logic [3:0]        refill;
+
+  // Two prefetched cells a bank; refill is decided from registers so that a late take
+  // only shifts the pair
+  logic [3:0][1:0]   held;
+  logic [3:0][7:0]   spare_index;
+
+  // Find the lowest free index of a bank in two levels of sixteen
+  function automatic logic [3:0] first_of_sixteen(input logic [15:0] bits);
+    logic [3:0] position;
+    position = 4'd0;
+    for (int i = 15; i >= 0; i--) begin
+      if (bits[i]) begin
+        position = 4'(i);
+      end
+    end
+    return position;
+  endfunction
+
+  for (genvar bank = 0; bank < 4; bank++) begin : g_bank
+    logic [15:0]      group_any;
+    logic [15:0][3:0] group_first;
+    logic [3:0]       group;
+    logic [1:0]       kept;
+    logic             loaded;
+
+    for (genvar g = 0; g < 16; g++) begin : g_group
+      assign group_any[g] = |free_map[bank][16*g +: 16];
+      assign group_first[g] = first_of_sixteen(free_map[bank][16*g +: 16]);
+    end
+
+    assign group = first_of_sixteen(group_any);
+    assign found[bank] = |group_any;
+    assign found_index[bank] = {group, group_first[group]};
+    assign refill[bank] = held[bank] != 2'd2;
+    assign loaded = refill[bank] && found[bank];
+    assign kept = held[bank] - 2'(alloc_take[bank]);
+    assign prefetch_valid[bank] = held[bank] != 2'd0;
+
+    // Mark released cells free
+    always_comb begin
+      release_map[bank] = '0;
+      for (int r = 0; r < 2; r++) begin
+        if (release_valid[r] && release_addr[r][9:8] == 2'(bank)) begin
+          release_map[bank][release_addr[r][7:0]] = 1'b1;
+        end
+      end
+    end
+
+    always_comb begin
+      free_map_next[bank] = free_map[bank] | release_map[bank];
+      if (loaded) begin
+        free_map_next[bank][found_index[bank]] = 1'b0;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (reset) begin
+        free_map[bank] <= '1;
+        held[bank] <= '0;
+        prefetch_index[bank] <= '0;
+        spare_index[bank] <= '0;
+      end else begin
+        free_map[bank] <= free_map_next[bank];
+        held[bank] <= kept + 2'(loaded);
+        if (alloc_take[bank]) begin
+          prefetch_index[bank] <= (kept == 2'd0) ? found_index[bank] : spare_index[bank];
+        end else if (held[bank] == 2'd0) begin
+          prefetch_index[bank] <= found_index[bank];
+        end
+        if (kept == 2'd1) begin
+          spare_index[bank] <= found_index[bank];
+        end
+      end
+    end
+  end
+
+  // Invariants
+  for (genvar bank = 0; bank < 4; bank++) begin : g_check
+    take_of_prefetch : assert property (@(posedge clk) disable iff (reset)
+      alloc_take[bank] |-> prefetch_valid[bank]);
+    taken_cell_in_use : assert property (@(posedge clk) disable iff (reset)
+      alloc_take[bank] |-> !free_map[bank][prefetch_index[bank]]);
+  end
+
+  for (genvar r = 0; r < 2; r++) begin : g_release_check
+    release_of_used_cell : assert property (@(posedge clk) disable iff (reset)
+      release_valid[r] |-> !free_map[release_addr[r][9:8]][release_addr[r][7:0]]
+        && !(held[release_addr[r][9:8]] != 2'd0
+             && prefetch_index[release_addr[r][9:8]] == release_addr[r][7:0])
+        && !(held[release_addr[r][9:8]] == 2'd2
+             && spare_index[release_addr[r][9:8]] == release_addr[r][7:0]));
+  end
+
+  distinct_releases : assert property (@(posedge clk) disable iff (reset)
+    &release_valid |-> release_addr[0] != release_addr[1]);
+
+endmodule

@@ -1,0 +1,379 @@
+// Virtual FIFO channel table
+
+module vfifo_manager #(
+  parameter int NUM_CHAN = 64,
+  localparam int CW = $clog2(NUM_CHAN)
+) (
+  input  logic                       clk,
+  input  logic                       reset,
+
+  input  logic [9:0]                 cfg_share,
+  input  logic [10:0]                cfg_borrow,
+
+  // enqueue slots: lookup and tail update
+  input  logic [1:0][CW-1:0]         enq_chan,
+  output logic [1:0]                 enq_has_tail,
+  output logic [1:0][9:0]            enq_tail,
+  output logic [1:0][8:0]            enq_tail_flags,
+  output logic [1:0][3:0]            enq_share_room,
+  output logic [1:0][3:0]            enq_limit_room,
+  input  logic [1:0][CW-1:0]         update_chan,
+  input  logic [1:0][NUM_CHAN-1:0]   update_select,
+  input  logic [1:0][NUM_CHAN-1:0]   store_select,
+  input  logic [1:0]                 update_store,
+  input  logic [1:0][9:0]            update_addr,
+  input  logic [1:0][8:0]            update_tail_flags,
+  input  logic [1:0][8:0]            update_prev_flags,
+  output logic [5:0]                 pool_room,
+
+  // dequeue commit of a picked channel
+  input  logic                       commit_valid,
+  input  logic [CW-1:0]              commit_chan,
+  input  logic [NUM_CHAN-1:0]        commit_select,
+  output logic                       commit_pair,
+  output logic [9:0]                 commit_head,
+  output logic [9:0]                 commit_second,
+  output logic [8:0]                 commit_head_flags,
+  output logic [8:0]                 commit_second_flags,
+  output logic                       commit_refill_valid,
+  output logic                       commit_refill_position,
+  output logic                       commit_refill_follow,
+  output logic [9:0]                 commit_refill_addr,
+
+  // dequeue refill from link reads
+  input  logic [1:0]                 refill_valid,
+  input  logic [1:0][CW-1:0]         refill_chan,
+  input  logic [1:0]                 refill_position,
+  input  logic [1:0][8:0]            refill_flags,
+  input  logic [1:0][9:0]            refill_next,
+
+  // channel state
+  output logic [NUM_CHAN-1:0]        chan_ready,
+  output logic [NUM_CHAN-1:0][10:0]  chan_count,
+  output logic [10:0]                pool_used,
+  output logic                       store_empty
+);
+
+  // Flags are {sop, eop, err, bytes[5:0]}
+  localparam int EOP = 7;
+
+  // Admission thresholds, steady while the store is empty
+  logic [10:0] share;
+  logic [11:0] limit;
+  logic [10:0] pool_size;
+  logic [3:0]  empty_share_room;
+  logic [3:0]  empty_limit_room;
+  logic [17:0] shares_total;
+
+  assign shares_total = 18'(NUM_CHAN) * 18'(cfg_share);
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      share <= '0;
+      limit <= '0;
+      pool_size <= '0;
+      empty_share_room <= '0;
+      empty_limit_room <= '0;
+    end else begin
+      for (int k = 0; k < 4; k++) begin
+        empty_share_room[k] <= 12'(cfg_share) > 12'(k);
+        empty_limit_room[k] <= 12'(cfg_share) + 12'(cfg_borrow) > 12'(k);
+      end
+      share <= 11'(cfg_share);
+      limit <= 12'(cfg_share) + 12'(cfg_borrow);
+      pool_size <= (shares_total >= 18'd1024) ? 11'd0 : 11'(18'd1024 - shares_total);
+    end
+  end
+
+  logic [NUM_CHAN-1:0][9:0]  head;
+  logic [NUM_CHAN-1:0][9:0]  second;
+  logic [NUM_CHAN-1:0][9:0]  third;
+  logic [NUM_CHAN-1:0][9:0]  tail;
+  logic [NUM_CHAN-1:0][8:0]  head_flags;
+  logic [NUM_CHAN-1:0][8:0]  second_flags;
+  logic [NUM_CHAN-1:0][8:0]  tail_flags;
+  logic [NUM_CHAN-1:0][10:0] count;
+  logic [NUM_CHAN-1:0][3:0]  share_room;
+  logic [NUM_CHAN-1:0][3:0]  limit_room;
+  logic [NUM_CHAN-1:0]       has_tail;
+  logic [NUM_CHAN-1:0]       row_pair;
+
+  assign chan_count = count;
+
+  // Enqueue lookups
+  for (genvar s = 0; s < 2; s++) begin : g_lookup
+    assign enq_has_tail[s] = has_tail[enq_chan[s]];
+    assign enq_tail[s] = tail[enq_chan[s]];
+    assign enq_tail_flags[s] = tail_flags[enq_chan[s]];
+    assign enq_share_room[s] = share_room[enq_chan[s]];
+    assign enq_limit_room[s] = limit_room[enq_chan[s]];
+  end
+
+  // Transfer of the picked channel
+  logic [10:0] commit_count;
+
+  always_comb begin
+    commit_count = count[commit_chan];
+    commit_pair = row_pair[commit_chan];
+    commit_head = head[commit_chan];
+    commit_second = second[commit_chan];
+    commit_head_flags = (commit_count == 11'd1) ? tail_flags[commit_chan] : head_flags[commit_chan];
+    commit_second_flags = (commit_count == 11'd2) ? tail_flags[commit_chan]
+                                                   : second_flags[commit_chan];
+    commit_refill_valid = commit_count >= 11'd4;
+    commit_refill_position = !commit_pair;
+    commit_refill_follow = commit_pair && commit_count >= 11'd5;
+    commit_refill_addr = third[commit_chan];
+  end
+
+  // Table rows, each updated from its own state and the broadcast requests
+  for (genvar c = 0; c < NUM_CHAN; c++) begin : g_row
+    logic [1:0]  slot_hit;
+    logic [1:0]  stored;
+    logic [1:0]  refill_hit;
+    logic        commit_hit;
+    logic [10:0] remaining;
+    logic [10:0] base;
+    logic [10:0] count_next;
+    logic        second_place;
+
+    assign commit_hit = commit_select[c];
+    for (genvar s = 0; s < 2; s++) begin : g_hit
+      assign slot_hit[s] = update_select[s][c];
+      assign stored[s] = store_select[s][c];
+      assign refill_hit[s] = refill_valid[s] && refill_chan[s] == CW'(c);
+    end
+
+    // The head alone goes when it ends its packet
+    assign row_pair[c] = count[c] != 11'd1 && !head_flags[c][EOP];
+    assign remaining = count[c] - (row_pair[c] ? 11'd2 : 11'd1);
+
+    // Dequeue is applied first, then the slots in order
+    assign base = commit_hit ? remaining : count[c];
+    assign second_place = stored[0] && stored[1];
+
+    logic [1:0] added;
+
+    assign added = 2'(stored[0]) + 2'(stored[1]);
+    assign count_next = base + 11'(added);
+
+    always_ff @(posedge clk) begin
+      if (reset) begin
+        count[c] <= '0;
+      end else if (commit_hit || stored != 2'b00) begin
+        count[c] <= count_next;
+      end
+    end
+
+    // Pointers and flags are read only while the count covers them, so they need no reset
+    always_ff @(posedge clk) begin
+      // Tail
+      if (stored[1]) begin
+        tail[c] <= update_addr[1];
+      end else if (stored[0]) begin
+        tail[c] <= update_addr[0];
+      end
+      if (slot_hit[1]) begin
+        tail_flags[c] <= update_tail_flags[1];
+      end else if (slot_hit[0]) begin
+        tail_flags[c] <= update_tail_flags[0];
+      end
+
+      // Cells that move up after a transfer
+      if (commit_hit && remaining != 11'd0) begin
+        head[c] <= row_pair[c] ? third[c] : second[c];
+      end
+      if (commit_hit && !row_pair[c] && remaining >= 11'd2) begin
+        head_flags[c] <= second_flags[c];
+        second[c] <= third[c];
+      end
+
+      // New cells that land in the first three places
+      case (base)
+        11'd0: begin
+          if (stored[0]) begin
+            head[c] <= update_addr[0];
+          end else if (stored[1]) begin
+            head[c] <= update_addr[1];
+          end
+          if (second_place) begin
+            second[c] <= update_addr[1];
+            head_flags[c] <= update_prev_flags[1];
+          end
+        end
+        11'd1: begin
+          if (stored[0]) begin
+            second[c] <= update_addr[0];
+            head_flags[c] <= update_prev_flags[0];
+          end else if (stored[1]) begin
+            second[c] <= update_addr[1];
+            head_flags[c] <= update_prev_flags[1];
+          end
+          if (second_place) begin
+            third[c] <= update_addr[1];
+            second_flags[c] <= update_prev_flags[1];
+          end
+        end
+        11'd2: begin
+          if (stored[0]) begin
+            third[c] <= update_addr[0];
+            second_flags[c] <= update_prev_flags[0];
+          end else if (stored[1]) begin
+            third[c] <= update_addr[1];
+            second_flags[c] <= update_prev_flags[1];
+          end
+        end
+        default: begin
+        end
+      endcase
+
+      // Link entries read after a transfer
+      for (int r = 0; r < 2; r++) begin
+        if (refill_hit[r]) begin
+          if (refill_position[r]) begin
+            second_flags[c] <= refill_flags[r];
+            third[c] <= refill_next[r];
+          end else begin
+            head_flags[c] <= refill_flags[r];
+            second[c] <= refill_next[r];
+          end
+        end
+      end
+    end
+
+    // Admission room, registered: bit k is set while count + k is below the share or the
+    // limit. The gaps to both bounds are kept beside the count and reloaded while the
+    // channel is empty, which is when the configuration may change.
+    logic signed [12:0] share_gap;
+    logic signed [12:0] limit_gap;
+    logic [7:0]         share_above;
+    logic [7:0]         limit_above;
+    logic [2:0]         change;
+    logic               updated;
+    logic [4:0]         count_above;
+    logic               occupied;
+
+    // Index i of count_above tells whether the count after a change of i - 2 is nonzero
+    assign count_above[0] = count[c] >= 11'd3;
+    assign count_above[1] = count[c] >= 11'd2;
+    assign count_above[2] = count[c] != 11'd0;
+    assign count_above[3] = 1'b1;
+    assign count_above[4] = 1'b1;
+
+    // Compare the gaps against small offsets early, then pick by the change of the count
+    for (genvar o = 0; o < 8; o++) begin : g_offset
+      assign share_above[o] = share_gap > 13'(o - 2);
+      assign limit_above[o] = limit_gap > 13'(o - 2);
+    end
+
+    // A stored cell is a pool cell when it lands above the share, after the cells sent
+    logic [1:0] removed;
+
+    assign removed = commit_hit ? (row_pair[c] ? 2'd2 : 2'd1) : 2'd0;
+    assign first_pool_row[c] = !share_above[3'd2 - 3'(removed)];
+    assign second_pool_row[c] = stored[0] ? !share_above[3'd3 - 3'(removed)] : first_pool_row[c];
+
+    // Cells above the share that a transfer takes
+    assign out_pair_row[c] = commit_hit && row_pair[c] && !share_above[0];
+    assign out_one_row[c] = commit_hit && !share_above[1];
+
+    // Change index 2 is no change; a dequeue lowers it and stored cells raise it
+    assign updated = commit_hit || stored != 2'b00;
+    assign change = updated ? 3'd2 + 3'(added) - (commit_hit ? (row_pair[c] ? 3'd2 : 3'd1) : 3'd0)
+                            : 3'd2;
+    assign occupied = count_above[change];
+
+    always_ff @(posedge clk) begin
+      if (reset) begin
+        share_gap <= '0;
+        limit_gap <= '0;
+        share_room[c] <= '0;
+        limit_room[c] <= '0;
+        has_tail[c] <= 1'b0;
+      end else begin
+        share_gap <= occupied ? share_gap + 13'sd2 - 13'(change) : 13'(share);
+        limit_gap <= occupied ? limit_gap + 13'sd2 - 13'(change) : 13'(limit);
+        for (int k = 0; k < 4; k++) begin
+          share_room[c][k] <= occupied ? share_above[k + 32'(change)] : empty_share_room[k];
+          limit_room[c][k] <= occupied ? limit_above[k + 32'(change)] : empty_limit_room[k];
+        end
+        has_tail[c] <= occupied;
+      end
+    end
+
+    // A channel may send when its packet ends in the first two cells or it holds three
+    assign chan_ready[c] = count[c] >= 11'd3
+                        || (count[c] == 11'd2 && (head_flags[c][EOP] || tail_flags[c][EOP]))
+                        || (count[c] == 11'd1 && tail_flags[c][EOP]);
+  end
+
+  // Pool cells taken by the slots and returned by dequeue, from the rows' own flags
+  logic [NUM_CHAN-1:0] first_pool_row;
+  logic [NUM_CHAN-1:0] second_pool_row;
+  logic [NUM_CHAN-1:0] out_pair_row;
+  logic [NUM_CHAN-1:0] out_one_row;
+  logic [1:0]          pool_in;
+  logic [1:0]          pool_out;
+  logic [1:0]          pool_returned;
+  logic [11:0]         pool_base;
+  logic [10:0]         pool_used_next;
+
+  always_comb begin
+    pool_in = 2'((store_select[0] & first_pool_row) != '0)
+            + 2'((store_select[1] & second_pool_row) != '0);
+    if (out_pair_row != '0) begin
+      pool_out = 2'd2;
+    end else if (out_one_row != '0) begin
+      pool_out = 2'd1;
+    end else begin
+      pool_out = 2'd0;
+    end
+  end
+
+  // Pool counts settle two cycles after the update, and enqueue adds what it admitted since
+  logic [1:0] pool_taken;
+
+  assign pool_base = 12'(pool_used) - 12'(pool_returned);
+  assign pool_used_next = 11'(pool_base + 12'(pool_taken));
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      pool_used <= '0;
+      pool_returned <= '0;
+      pool_taken <= '0;
+      pool_room <= '0;
+      store_empty <= 1'b1;
+    end else begin
+      pool_used <= pool_used_next;
+      pool_returned <= pool_out;
+      pool_taken <= pool_in;
+      for (int j = 0; j < 6; j++) begin
+        pool_room[j] <= 12'(pool_used_next) + 12'(j) < 12'(pool_size);
+      end
+      store_empty <= count == '0;
+    end
+  end
+
+  // Invariants
+  commit_of_ready_channel : assert property (@(posedge clk) disable iff (reset)
+    commit_valid |-> chan_ready[commit_chan]);
+
+  refill_not_committed : assert property (@(posedge clk) disable iff (reset)
+    commit_valid |-> !(refill_valid[0] && refill_chan[0] == commit_chan)
+                  && !(refill_valid[1] && refill_chan[1] == commit_chan));
+
+  distinct_refills : assert property (@(posedge clk) disable iff (reset)
+    &refill_valid |-> refill_chan[0] != refill_chan[1]);
+
+  for (genvar s = 0; s < 2; s++) begin : g_merge_check
+    for (genvar r = 0; r < 2; r++) begin : g_refill
+      refill_and_enqueue_disjoint : assert property (@(posedge clk) disable iff (reset)
+        refill_valid[r] && update_store[s] && refill_chan[r] == update_chan[s]
+          |-> count[update_chan[s]] >= (refill_position[r] ? 11'd3 : 11'd2));
+    end
+  end
+
+  pool_within_size : assert property (@(posedge clk) disable iff (reset)
+    pool_used <= pool_size);
+
+endmodule
