@@ -575,7 +575,8 @@ Requests that meet
      - Both take effect; the count becomes the old count less the cells sent plus
        the cells stored
    * - Enqueue link write and dequeue link read on one link memory
-     - The write goes first; the transfer is offered one cycle later
+     - The write goes first; the read that refills the channel's table entry waits a
+       cycle, so that channel's next transfer may come one cycle later
    * - Counter clear by APB and a counted event in one core cycle
      - The counter holds the events of that cycle
    * - ``IRQ_STATUS`` write-one-to-clear and an event of that bit in one cycle
