@@ -81,8 +81,10 @@ module ilkrx #(
   logic                      seg_valid;
   logic                      seg_ready;
   logic [511:0]              seg_data;
-  logic [7:0]                seg_keep;
-  logic [7:0]                seg_second;
+  logic [2:0]                seg_run0_first;
+  logic [3:0]                seg_run0_words;
+  logic [2:0]                seg_run1_first;
+  logic [3:0]                seg_run1_words;
   logic                      seg_close0;
   logic                      seg_close0_eop;
   logic                      seg_close0_err;
@@ -229,8 +231,10 @@ module ilkrx #(
     .seg_valid       (seg_valid),
     .seg_ready       (seg_ready),
     .seg_data        (seg_data),
-    .seg_keep        (seg_keep),
-    .seg_second      (seg_second),
+    .seg_run0_first  (seg_run0_first),
+    .seg_run0_words  (seg_run0_words),
+    .seg_run1_first  (seg_run1_first),
+    .seg_run1_words  (seg_run1_words),
     .seg_close0      (seg_close0),
     .seg_close0_eop  (seg_close0_eop),
     .seg_close0_err  (seg_close0_err),
@@ -258,8 +262,10 @@ module ilkrx #(
     .seg_valid       (seg_valid),
     .seg_ready       (seg_ready),
     .seg_data        (seg_data),
-    .seg_keep        (seg_keep),
-    .seg_second      (seg_second),
+    .seg_run0_first  (seg_run0_first),
+    .seg_run0_words  (seg_run0_words),
+    .seg_run1_first  (seg_run1_first),
+    .seg_run1_words  (seg_run1_words),
     .seg_close0      (seg_close0),
     .seg_close0_eop  (seg_close0_eop),
     .seg_close0_err  (seg_close0_err),

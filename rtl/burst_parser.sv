@@ -1,0 +1,916 @@
+// Burst parser
+
+module burst_parser #(
+  parameter int NUM_CHAN = 64
+) (
+  input  logic                       clk,
+  input  logic                       reset,
+
+  input  logic                       eb_valid,
+  output logic                       eb_ready,
+  input  logic [511:0]               eb_data,
+  input  logic [7:0]                 eb_ctrl,
+  input  logic [7:0]                 eb_err,
+  input  logic                       rx_reset_seen,
+
+  output logic                       seg_valid,
+  input  logic                       seg_ready,
+  output logic [511:0]               seg_data,
+  output logic [2:0]                 seg_run0_first,
+  output logic [3:0]                 seg_run0_words,
+  output logic [2:0]                 seg_run1_first,
+  output logic [3:0]                 seg_run1_words,
+  output logic                       seg_close0,
+  output logic                       seg_close0_eop,
+  output logic                       seg_close0_err,
+  output logic [3:0]                 seg_close0_last,
+  output logic [1:0]                 seg_mark,
+  output logic [1:0][$clog2(NUM_CHAN)-1:0] seg_mark_chan,
+  output logic                       seg_open,
+  output logic                       seg_open_sop,
+  output logic [$clog2(NUM_CHAN)-1:0] seg_open_chan,
+  output logic                       seg_close1,
+  output logic                       seg_close1_eop,
+  output logic                       seg_close1_err,
+  output logic [3:0]                 seg_close1_last,
+
+  output logic [3:0]                 evt_crc_err,
+  output logic [3:0]                 evt_proto_err,
+  output logic [3:0]                 evt_pcs_err,
+  output logic [3:0]                 evt_bursts
+);
+
+  localparam int CW = $clog2(NUM_CHAN);
+
+  localparam logic [23:0] CRC_POLY = 24'h328B63;
+  localparam logic [23:0] CRC_INIT = 24'hFFFFFF;
+
+  localparam logic [1:0] BURST_NONE    = 2'd0;
+  localparam logic [1:0] BURST_DISCARD = 2'd1;
+  localparam logic [1:0] BURST_ACTIVE  = 2'd2;
+
+  // CRC24 helpers
+  function automatic logic [23:0] crc_word(input logic [23:0] state, input logic [63:0] word);
+    logic [23:0] crc;
+    logic        feedback;
+    crc = state;
+    for (int b = 63; b >= 0; b--) begin
+      feedback = crc[23] ^ word[b];
+      crc = {crc[22:0], 1'b0};
+      if (feedback) begin
+        crc = crc ^ CRC_POLY;
+      end
+    end
+    return crc;
+  endfunction
+
+  function automatic logic [8:0][23:0][23:0] advance_columns();
+    logic [8:0][23:0][23:0] columns;
+    for (int c = 0; c < 24; c++) begin
+      columns[0][c] = 24'd1 << c;
+      for (int d = 1; d <= 8; d++) begin
+        columns[d][c] = crc_word(columns[d-1][c], 64'd0);
+      end
+    end
+    return columns;
+  endfunction
+
+  function automatic logic [63:0][23:0] term_columns();
+    logic [63:0][23:0] columns;
+    for (int b = 0; b < 64; b++) begin
+      columns[b] = crc_word(24'd0, 64'd1 << b);
+    end
+    return columns;
+  endfunction
+
+  localparam logic [8:0][23:0][23:0] ADVANCE = advance_columns();
+  localparam logic [63:0][23:0]      TERM    = term_columns();
+
+  // Advance a CRC state over a number of zero words
+  function automatic logic [23:0] crc_advance(input logic [23:0] state, input int words);
+    logic [23:0] result;
+    result = 24'd0;
+    for (int c = 0; c < 24; c++) begin
+      if (state[c]) begin
+        result = result ^ ADVANCE[words][c];
+      end
+    end
+    return result;
+  endfunction
+
+  // Contribution of one word to a CRC state that starts at zero
+  function automatic logic [23:0] crc_term(input logic [63:0] word);
+    logic [23:0] result;
+    result = 24'd0;
+    for (int b = 0; b < 64; b++) begin
+      if (word[b]) begin
+        result = result ^ TERM[b];
+      end
+    end
+    return result;
+  endfunction
+
+  // Input register
+
+  logic         in_valid;
+  logic         in_token;
+  logic [511:0] in_data;
+  logic [7:0]   in_ctrl;
+  logic [7:0]   in_err;
+  logic         in_take;
+  logic         flush_pending;
+
+  logic         word_valid;
+  logic         word_token;
+  logic [511:0] word_data;
+  logic [7:0]   word_ctrl;
+  logic [7:0]   word_err;
+  logic [7:0][23:0] word_term;
+  logic         word_take;
+
+  logic         local_valid;
+  logic         local_token;
+  logic [511:0] local_data;
+  logic [7:0]   local_ctrl;
+  logic [7:0]   local_err;
+  logic [7:0][23:0] local_state;
+  logic         local_take;
+
+  logic         check_fire;
+  logic         skid_valid;
+
+  // The reset marker enters the pipeline as an entry of its own, so it stays
+  // ordered behind every beat taken up to the cycle of the pulse.
+  assign eb_ready = in_take && !flush_pending;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      flush_pending <= 1'b0;
+    end else if (rx_reset_seen) begin
+      flush_pending <= 1'b1;
+    end else if (in_take) begin
+      flush_pending <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      in_valid <= 1'b0;
+      in_token <= 1'b0;
+    end else if (in_take) begin
+      in_valid <= flush_pending || eb_valid;
+      in_token <= flush_pending;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (in_take) begin
+      in_data <= eb_data;
+      in_ctrl <= flush_pending ? 8'd0 : eb_ctrl;
+      in_err  <= eb_err;
+    end
+  end
+
+  // Stage 1: CRC term of each word
+
+  assign in_take = !in_valid || word_take;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      word_valid <= 1'b0;
+      word_token <= 1'b0;
+    end else if (word_take) begin
+      word_valid <= in_valid;
+      word_token <= in_token;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (word_take) begin
+      word_data <= in_data;
+      word_ctrl <= in_ctrl;
+      word_err  <= in_err;
+      for (int i = 0; i < 8; i++) begin
+        // Take the CRC24 field of a control word as zero
+        word_term[i] <= crc_term(in_ctrl[i] ? {in_data[64*i+24 +: 40], 24'd0} : in_data[64*i +: 64]);
+      end
+    end
+  end
+
+  // Stage 2: beat-local CRC state after each word
+
+  // Each half of the beat is summed in parallel, then the upper half takes
+  // the end state of the lower half, to keep the chain of matrix products short.
+  logic [7:0][23:0] half_state;
+  logic [7:0]       half_restart;
+  logic [7:0][23:0] beat_state;
+  logic [23:0]      lower_end;
+
+  always_comb begin
+    for (int pos = 0; pos < 8; pos++) begin
+      int   first;
+      logic found;
+      first = (pos / 4) * 4;
+      found = 1'b0;
+      half_state[pos] = 24'd0;
+      for (int k = pos; k >= first; k--) begin
+        if (!found) begin
+          half_state[pos] = half_state[pos] ^ crc_advance(word_term[k], pos - k);
+        end
+        if (k > first && word_ctrl[k-1] && !found) begin
+          found = 1'b1;
+          half_state[pos] = half_state[pos] ^ crc_advance(CRC_INIT, pos - k + 1);
+        end
+      end
+      half_restart[pos] = found;
+    end
+
+    lower_end = word_ctrl[3] ? CRC_INIT : half_state[3];
+
+    for (int pos = 0; pos < 8; pos++) begin
+      if (pos < 4 || half_restart[pos]) begin
+        beat_state[pos] = half_state[pos];
+      end else begin
+        beat_state[pos] = half_state[pos] ^ crc_advance(lower_end, pos - 3);
+      end
+    end
+  end
+
+  assign word_take = !word_valid || local_take;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      local_valid <= 1'b0;
+      local_token <= 1'b0;
+    end else if (local_take) begin
+      local_valid <= word_valid;
+      local_token <= word_token;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (local_take) begin
+      local_data  <= word_data;
+      local_ctrl  <= word_ctrl;
+      local_err   <= word_err;
+      local_state <= beat_state;
+    end
+  end
+
+  // Stage 3: add the carried state and check each control word
+
+  logic [23:0] carry_state;
+  logic        carry_unknown;
+  logic [7:0]  first_segment;
+  logic [7:0]  check_bad;
+  logic [23:0] carry_next;
+
+  always_comb begin
+    for (int i = 0; i < 8; i++) begin
+      logic [23:0] state;
+      first_segment[i] = (i == 0) ? 1'b1 : !(|(local_ctrl & ((8'd1 << i) - 8'd1)));
+      state = local_state[i];
+      if (first_segment[i]) begin
+        state = state ^ crc_advance(carry_state, i + 1);
+      end
+      // Skip the check of the first control word after a resynchronization
+      // because its CRC24 covers words that were never received.
+      check_bad[i] = local_ctrl[i] && (local_err[i] || (!(first_segment[i] && carry_unknown) && ((state ^ local_data[64*i +: 24]) != CRC_INIT)));
+    end
+
+    if (local_ctrl[7]) begin
+      carry_next = CRC_INIT;
+    end else if (|local_ctrl) begin
+      carry_next = local_state[7];
+    end else begin
+      carry_next = crc_advance(carry_state, 8) ^ local_state[7];
+    end
+  end
+
+  assign check_fire = local_valid && !skid_valid;
+  assign local_take = !local_valid || check_fire;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      carry_state   <= CRC_INIT;
+      carry_unknown <= 1'b1;
+    end else if (check_fire) begin
+      if (local_token) begin
+        carry_unknown <= 1'b1;
+      end else begin
+        carry_state <= carry_next;
+        if (|local_ctrl) begin
+          carry_unknown <= 1'b0;
+        end
+      end
+    end
+  end
+
+  // Decision input and skid register
+
+  logic         beat_valid;
+  logic         beat_token;
+  logic [511:0] beat_data;
+  logic [7:0]   beat_ctrl;
+  logic [7:0]   beat_err;
+  logic [7:0]   beat_bad;
+  logic         beat_done;
+
+  logic         skid_token;
+  logic [511:0] skid_data;
+  logic [7:0]   skid_ctrl;
+  logic [7:0]   skid_err;
+  logic [7:0]   skid_bad;
+
+  logic         beat_free;
+
+  assign beat_free = !beat_valid || beat_done;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      beat_valid <= 1'b0;
+      skid_valid <= 1'b0;
+    end else if (beat_free) begin
+      beat_valid <= skid_valid || check_fire;
+      skid_valid <= 1'b0;
+    end else if (check_fire) begin
+      skid_valid <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (beat_free) begin
+      if (skid_valid) begin
+        beat_token <= skid_token;
+        beat_data  <= skid_data;
+        beat_ctrl  <= skid_ctrl;
+        beat_err   <= skid_err;
+        beat_bad   <= skid_bad;
+      end else begin
+        beat_token <= local_token;
+        beat_data  <= local_data;
+        beat_ctrl  <= local_ctrl;
+        beat_err   <= local_err;
+        beat_bad   <= check_bad;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!beat_free && check_fire) begin
+      skid_token <= local_token;
+      skid_data  <= local_data;
+      skid_ctrl  <= local_ctrl;
+      skid_err   <= local_err;
+      skid_bad   <= check_bad;
+    end
+  end
+
+  // Decision stage: burst and channel state
+
+  logic [1:0]          burst_state;
+  logic [CW-1:0]       burst_chan;
+  logic [2:0]          burst_count;
+  logic                burst_nonempty;
+  logic                burst_err;
+  logic [2:0]          segment_start;
+  logic [NUM_CHAN-1:0] chan_open;
+  logic [NUM_CHAN-1:0] chan_wait;
+  logic [NUM_CHAN-1:0] chan_err;
+  logic [NUM_CHAN-1:0] sweep;
+
+  logic                out_free;
+  logic                sweep_busy;
+  logic                segment_fire;
+
+  assign out_free     = !seg_valid || seg_ready;
+  assign sweep_busy   = |sweep;
+  assign segment_fire = out_free && !sweep_busy && beat_valid;
+
+  // Sweep picks: lowest open channel among the even and among the odd ones
+  logic          sweep_even_found;
+  logic          sweep_odd_found;
+  logic [CW-1:0] sweep_even_chan;
+  logic [CW-1:0] sweep_odd_chan;
+
+  always_comb begin
+    sweep_even_found = 1'b0;
+    sweep_odd_found  = 1'b0;
+    sweep_even_chan  = '0;
+    sweep_odd_chan   = '0;
+    for (int c = NUM_CHAN - 1; c >= 0; c--) begin
+      if (sweep[c]) begin
+        if (c % 2 == 0) begin
+          sweep_even_found = 1'b1;
+          sweep_even_chan  = CW'(c);
+        end else begin
+          sweep_odd_found = 1'b1;
+          sweep_odd_chan  = CW'(c);
+        end
+      end
+    end
+  end
+
+  // Segment bounds
+
+  // A segment holds at most one burst control word that is accepted and at
+  // most two operations, and ends after a control word that fails its check.
+  // Within those bounds its words fall into fixed regions: the continuing
+  // burst up to the first control word, the new burst after the burst control
+  // word, and idle fill after the next control word.
+  function automatic logic [3:0] first_set(input logic [7:0] mask);
+    logic [3:0] position;
+    position = 4'd8;
+    for (int i = 7; i >= 0; i--) begin
+      if (mask[i]) begin
+        position = 4'(i);
+      end
+    end
+    return position;
+  endfunction
+
+  function automatic logic [7:0] span(input logic [3:0] low, input logic [3:0] high);
+    logic [8:0] upper;
+    logic [8:0] lower;
+    upper = (9'd1 << high) - 9'd1;
+    lower = (9'd1 << low) - 9'd1;
+    return 8'(upper & ~lower);
+  endfunction
+
+  // Close a burst: eop, err, valid bytes of the last word, protocol error
+  function automatic logic [6:0] close_flags(input logic bad, input logic [3:0] format,
+                                            input logic [2:0] count, input logic nonempty,
+                                            input logic packet_err);
+    logic       eop;
+    logic       err;
+    logic [3:0] last;
+    logic       proto;
+    eop   = 1'b1;
+    err   = 1'b1;
+    last  = 4'd8;
+    proto = 1'b0;
+    // A failed control word ends the burst with eop and err whatever its fields say
+    if (!bad) begin
+      if (format == 4'b0000) begin
+        eop   = !nonempty || count != 3'd0;
+        err   = eop;
+        proto = eop;
+      end else if (format == 4'b0001) begin
+        proto = !nonempty;
+      end else if (format[3]) begin
+        err   = packet_err || !nonempty;
+        last  = (format[2:0] == 3'd0) ? 4'd8 : {1'b0, format[2:0]};
+        proto = !nonempty;
+      end else begin
+        proto = 1'b1;
+      end
+    end
+    return {eop, err, last, proto};
+  endfunction
+
+  logic [7:0] word_is_burst;
+  logic [7:0] word_sop;
+  logic [7:0][3:0] word_format;
+  logic [7:0][7:0] word_chan;
+
+  always_comb begin
+    for (int i = 0; i < 8; i++) begin
+      word_is_burst[i] = beat_data[64*i+62];
+      word_sop[i]      = beat_data[64*i+61];
+      word_format[i]   = beat_data[64*i+57 +: 4];
+      word_chan[i]     = beat_data[64*i+32 +: 8];
+    end
+  end
+
+  logic [7:0] window;
+  logic [3:0] bad_pos;
+  logic [7:0] scope;
+  logic [3:0] first_pos;
+  logic [3:0] open_pos;
+  logic [3:0] next_pos;
+  logic [3:0] second_open_pos;
+  logic [3:0] scope_end;
+  logic       first_found;
+  logic       open_found;
+  logic       next_found;
+  logic       bad_found;
+
+  always_comb begin
+    logic [7:0] open_mask;
+    logic [7:0] after_open;
+    window     = 8'hFF << segment_start;
+    bad_pos    = first_set(beat_bad & window);
+    bad_found  = !bad_pos[3];
+    scope_end  = bad_found ? bad_pos + 4'd1 : 4'd8;
+    scope      = window & span(4'd0, scope_end);
+    first_pos  = first_set(beat_ctrl & scope);
+    first_found = !first_pos[3];
+    open_mask  = beat_ctrl & word_is_burst & ~beat_bad & scope;
+    open_pos   = first_set(open_mask);
+    open_found = !open_pos[3];
+    after_open = open_found ? span(open_pos + 4'd1, 4'd8) : 8'd0;
+    next_pos   = first_set(beat_ctrl & scope & after_open);
+    next_found = !next_pos[3];
+    second_open_pos = first_set(open_mask & after_open);
+  end
+
+  // Continuing burst and its close
+  logic          active0;
+  logic [2:0]    pending0;
+  logic [3:0]    run0_end;
+  logic [3:0]    run0_words;
+  logic [3:0]    run0_total;
+  logic [1:0]    release0;
+  logic [7:0]    run0_mask;
+  logic          close0;
+  logic          close0_bad;
+  logic [2:0]    close0_count;
+  logic          close0_nonempty;
+  logic          close0_packet_err;
+  logic          close0_eop;
+  logic          close0_err;
+  logic [3:0]    close0_last;
+  logic          close0_proto;
+
+  always_comb begin
+    active0    = burst_state == BURST_ACTIVE;
+    pending0   = (burst_nonempty && burst_count[1:0] == 2'd0) ? 3'd4 : {1'b0, burst_count[1:0]};
+    run0_end   = first_found ? first_pos : scope_end;
+    run0_words = run0_end - 4'(segment_start);
+    run0_mask  = span(4'(segment_start), run0_end);
+    run0_total = active0 ? 4'(pending0) + run0_words : 4'd0;
+    release0   = (run0_total == 4'd0) ? 2'd0 : 2'((run0_total - 4'd1) >> 2);
+    close0     = active0 && first_found;
+    close0_bad = first_found && beat_bad[first_pos[2:0]];
+    close0_count      = burst_count + 3'(run0_words);
+    close0_nonempty   = burst_nonempty || run0_words != 4'd0;
+    close0_packet_err = burst_err || |(beat_err & run0_mask);
+    {close0_eop, close0_err, close0_last, close0_proto} = close_flags(close0_bad, word_format[first_pos[2:0]],
+                                                                      close0_count, close0_nonempty, close0_packet_err);
+  end
+
+  // Burst control word: channel state with the close bypassed
+  logic [7:0]    open_field;
+  logic [CW-1:0] open_chan;
+  logic          open_sop;
+  logic          open_in_range;
+  logic          open_same;
+  logic          open_eff;
+  logic          wait_eff;
+  logic          err_eff;
+  logic          open_active;
+  logic          open_mark;
+  logic          open_proto;
+
+  always_comb begin
+    open_field    = word_chan[open_pos[2:0]];
+    open_chan     = CW'(open_field);
+    open_sop      = word_sop[open_pos[2:0]];
+    open_in_range = 32'(open_field) < NUM_CHAN;
+    open_same     = close0 && open_chan == burst_chan;
+    open_eff      = open_same ? !close0_eop : chan_open[open_chan];
+    wait_eff      = chan_wait[open_chan];
+    err_eff       = open_same ? (!close0_eop && close0_packet_err) : chan_err[open_chan];
+    open_active   = open_found && open_in_range && (open_sop || open_eff);
+    open_mark     = open_found && open_in_range && open_sop && open_eff;
+    open_proto    = !open_in_range || open_mark || (!open_sop && !open_eff && !wait_eff);
+  end
+
+  // New burst and its close
+  logic [3:0]    run1_end;
+  logic [3:0]    run1_words;
+  logic          release1;
+  logic          close1;
+  logic          close1_bad;
+  logic          second_open_next;
+
+  always_comb begin
+    second_open_next = next_found && next_pos == second_open_pos;
+    run1_end   = next_found ? next_pos : scope_end;
+    run1_words = run1_end - open_pos - 4'd1;
+    release1   = open_active && run1_words > 4'd4;
+    close1     = open_active && next_found && !second_open_next;
+    close1_bad = next_found && beat_bad[next_pos[2:0]];
+  end
+
+  // Cut the segment at the first item that would make a third operation
+  logic [3:0] segment_end;
+
+  always_comb begin
+    logic [2:0] ops_first;
+    logic [2:0] ops_open;
+    ops_first = 3'(release0) + 3'(close0) + ((open_found && open_pos == first_pos) ? 3'(open_mark) : 3'd0);
+    ops_open  = 3'(release0) + 3'(close0) + (open_found ? 3'(open_mark) : 3'd0);
+    segment_end = scope_end;
+    if (first_found && ops_first > 3'd2) begin
+      segment_end = first_pos;
+    end else if (open_found && open_pos != first_pos && ops_open > 3'd2) begin
+      segment_end = open_pos;
+    end else if (release1 && ops_open == 3'd2) begin
+      segment_end = open_pos + 4'd5;
+    end else if (close1 && ops_open + 3'(release1) == 3'd2) begin
+      segment_end = next_pos;
+    end else if (open_found && !second_open_pos[3]) begin
+      segment_end = second_open_pos;
+    end
+  end
+
+  // Segment results
+  logic [1:0]          next_state;
+  logic [CW-1:0]       next_chan;
+  logic [2:0]          next_count;
+  logic                next_nonempty;
+  logic                next_err;
+  logic [NUM_CHAN-1:0] next_open;
+  logic [NUM_CHAN-1:0] next_wait;
+  logic [NUM_CHAN-1:0] next_chan_err;
+  logic [NUM_CHAN-1:0] next_sweep;
+  logic [2:0]          next_start;
+  logic                walk_done;
+
+  logic [2:0]          walk_run0_first;
+  logic [3:0]          walk_run0_words;
+  logic [2:0]          walk_run1_first;
+  logic [3:0]          walk_run1_words;
+  logic                walk_close0;
+  logic                walk_close0_eop;
+  logic                walk_close0_err;
+  logic [3:0]          walk_close0_last;
+  logic                walk_mark;
+  logic [CW-1:0]       walk_mark_chan;
+  logic                walk_open;
+  logic                walk_open_sop;
+  logic [CW-1:0]       walk_open_chan;
+  logic                walk_close1;
+  logic                walk_close1_eop;
+  logic                walk_close1_err;
+  logic [3:0]          walk_close1_last;
+  logic [3:0]          walk_crc;
+  logic [3:0]          walk_proto;
+  logic [3:0]          walk_pcs;
+  logic [3:0]          walk_bursts;
+
+  always_comb begin
+    logic       take_first;
+    logic       take_open;
+    logic       take_next;
+    logic       take_bad;
+    logic [3:0] kept0_end;
+    logic [3:0] kept1_end;
+    logic [3:0] kept1_words;
+    logic [7:0] run1_mask;
+    logic [7:0] idle_mask;
+    logic [7:0] taken;
+    logic       run1_packet_err;
+    logic       close1_eop;
+    logic       close1_err;
+    logic [3:0] close1_last;
+    logic       close1_proto;
+    logic       open_value;
+    logic       wait_value;
+    logic       err_value;
+    logic       sweep_all;
+
+    take_first = first_found && first_pos < segment_end;
+    take_open  = open_found && open_pos < segment_end;
+    take_next  = take_open && next_found && next_pos < segment_end;
+    take_bad   = bad_found && bad_pos < segment_end;
+    taken      = window & span(4'd0, segment_end);
+
+    // Regions of kept words
+    kept0_end   = (take_first && first_pos < segment_end) ? first_pos : segment_end;
+    kept1_end   = take_next ? next_pos : segment_end;
+    kept1_words = take_open ? kept1_end - open_pos - 4'd1 : 4'd0;
+    run1_mask   = take_open ? span(open_pos + 4'd1, kept1_end) : 8'd0;
+
+    walk_run0_first = segment_start;
+    walk_run0_words = active0 ? kept0_end - 4'(segment_start) : 4'd0;
+    walk_run1_first = 3'(open_pos + 4'd1);
+    walk_run1_words = (take_open && open_active) ? kept1_words : 4'd0;
+
+    // Data words seen outside any burst
+    idle_mask = 8'd0;
+    if (!active0 && burst_state == BURST_NONE) begin
+      idle_mask = idle_mask | span(4'(segment_start), kept0_end);
+    end
+    if (take_first && !take_open) begin
+      idle_mask = idle_mask | span(first_pos + 4'd1, segment_end);
+    end
+    if (take_first && take_open && first_pos != open_pos) begin
+      idle_mask = idle_mask | span(first_pos + 4'd1, open_pos);
+    end
+    if (take_next) begin
+      idle_mask = idle_mask | span(next_pos + 4'd1, segment_end);
+    end
+    idle_mask = idle_mask & ~beat_ctrl & taken;
+
+    // Close of the new burst
+    run1_packet_err = (open_sop ? 1'b0 : err_eff) || |(beat_err & run1_mask);
+    {close1_eop, close1_err, close1_last, close1_proto} = close_flags(close1_bad, word_format[next_pos[2:0]],
+                                                                      3'(kept1_words), kept1_words != 4'd0,
+                                                                      run1_packet_err);
+
+    walk_close0      = close0 && take_first;
+    walk_close0_eop  = close0_eop;
+    walk_close0_err  = close0_err;
+    walk_close0_last = close0_last;
+    walk_open        = take_open && open_active;
+    walk_open_sop    = open_sop;
+    walk_open_chan   = open_chan;
+    walk_mark        = take_open && open_mark;
+    walk_mark_chan   = open_chan;
+    walk_close1      = close1 && take_next;
+    walk_close1_eop  = close1_eop;
+    walk_close1_err  = close1_err;
+    walk_close1_last = close1_last;
+
+    // Event counts
+    walk_crc    = 4'(take_bad);
+    walk_pcs    = 4'($countones(beat_err & ~beat_ctrl & taken));
+    walk_bursts = 4'(walk_close0) + 4'(walk_close1);
+    walk_proto  = 4'($countones(idle_mask)) + 4'(walk_close0 && close0_proto) + 4'(walk_close1 && close1_proto) +
+                  4'(take_open && open_proto);
+
+    // Burst state
+    next_state    = burst_state;
+    next_chan     = burst_chan;
+    next_count    = burst_count;
+    next_nonempty = burst_nonempty;
+    next_err      = burst_err;
+    sweep_all     = take_bad;
+    if (take_bad) begin
+      next_state = BURST_DISCARD;
+    end else if (take_next) begin
+      next_state = BURST_NONE;
+    end else if (take_open) begin
+      next_state    = open_active ? BURST_ACTIVE : BURST_DISCARD;
+      next_chan     = open_chan;
+      next_count    = 3'(kept1_words);
+      next_nonempty = kept1_words != 4'd0;
+      next_err      = run1_packet_err;
+    end else if (take_first) begin
+      next_state = BURST_NONE;
+    end else if (active0) begin
+      next_count    = burst_count + 3'(walk_run0_words);
+      next_nonempty = burst_nonempty || walk_run0_words != 4'd0;
+      next_err      = close0_packet_err;
+    end
+
+    // Channel table: the close of the continuing burst, then the new burst
+    open_value = open_sop ? 1'b1 : open_eff;
+    wait_value = open_sop ? 1'b0 : wait_eff;
+    err_value  = open_sop ? 1'b0 : err_eff;
+    if (walk_close1) begin
+      open_value = !close1_eop;
+      err_value  = close1_eop ? 1'b0 : run1_packet_err;
+    end
+    next_open     = chan_open;
+    next_wait     = chan_wait;
+    next_chan_err = chan_err;
+    if (walk_close0) begin
+      next_open[burst_chan]     = !close0_eop;
+      next_chan_err[burst_chan] = close0_eop ? 1'b0 : close0_packet_err;
+    end
+    if (take_open && open_in_range) begin
+      next_open[open_chan]     = open_value;
+      next_wait[open_chan]     = wait_value;
+      next_chan_err[open_chan] = err_value;
+    end
+
+    next_start = 3'(segment_end);
+    walk_done  = segment_end[3];
+
+    // A reset marker ends the open burst and every open packet
+    if (beat_token) begin
+      walk_run0_words = 4'd0;
+      walk_run1_words = 4'd0;
+      walk_close0     = active0;
+      walk_close0_eop = 1'b1;
+      walk_close0_err = 1'b1;
+      walk_close0_last = 4'd8;
+      walk_open       = 1'b0;
+      walk_mark       = 1'b0;
+      walk_close1     = 1'b0;
+      walk_crc        = 4'd0;
+      walk_pcs        = 4'd0;
+      walk_proto      = 4'd0;
+      walk_bursts     = 4'd0;
+      next_open       = chan_open;
+      if (active0) begin
+        next_open[burst_chan] = 1'b0;
+      end
+      sweep_all  = 1'b1;
+      next_start = 3'd0;
+      walk_done  = 1'b1;
+    end
+
+    // End every open packet and resynchronize every channel
+    next_sweep = sweep;
+    if (sweep_all) begin
+      next_sweep    = next_open;
+      next_open     = '0;
+      next_wait     = '1;
+      next_chan_err = '0;
+      next_state    = BURST_DISCARD;
+    end
+  end
+
+  // Segment output register
+
+  assign beat_done = segment_fire && walk_done;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      seg_valid      <= 1'b0;
+      burst_state    <= BURST_DISCARD;
+      burst_chan     <= '0;
+      burst_count    <= 3'd0;
+      burst_nonempty <= 1'b0;
+      burst_err      <= 1'b0;
+      segment_start  <= 3'd0;
+      chan_open      <= '0;
+      chan_wait      <= '1;
+      chan_err       <= '0;
+      sweep          <= '0;
+    end else if (out_free) begin
+      seg_valid <= sweep_busy || beat_valid;
+      if (sweep_busy) begin
+        if (sweep_even_found) begin
+          sweep[sweep_even_chan] <= 1'b0;
+        end
+        if (sweep_odd_found) begin
+          sweep[sweep_odd_chan] <= 1'b0;
+        end
+      end else if (beat_valid) begin
+        burst_state    <= next_state;
+        burst_chan     <= next_chan;
+        burst_count    <= next_count;
+        burst_nonempty <= next_nonempty;
+        burst_err      <= next_err;
+        segment_start  <= next_start;
+        chan_open      <= next_open;
+        chan_wait      <= next_wait;
+        chan_err       <= next_chan_err;
+        sweep          <= next_sweep;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (out_free) begin
+      seg_data <= beat_data;
+      if (sweep_busy) begin
+        seg_run0_words   <= 4'd0;
+        seg_run1_words   <= 4'd0;
+        seg_close0       <= 1'b0;
+        seg_close1       <= 1'b0;
+        seg_open         <= 1'b0;
+        seg_mark[0]      <= 1'b1;
+        seg_mark[1]      <= sweep_even_found && sweep_odd_found;
+        seg_mark_chan[0] <= sweep_even_found ? sweep_even_chan : sweep_odd_chan;
+        seg_mark_chan[1] <= sweep_odd_chan;
+      end else begin
+        seg_run0_words   <= walk_run0_words;
+        seg_run1_words   <= walk_run1_words;
+        seg_close0       <= walk_close0;
+        seg_close1       <= walk_close1;
+        seg_open         <= walk_open;
+        seg_mark[0]      <= walk_mark;
+        seg_mark[1]      <= 1'b0;
+        seg_mark_chan[0] <= walk_mark_chan;
+        seg_mark_chan[1] <= walk_mark_chan;
+      end
+      seg_run0_first  <= walk_run0_first;
+      seg_run1_first  <= walk_run1_first;
+      seg_close0_eop  <= walk_close0_eop;
+      seg_close0_err  <= walk_close0_err;
+      seg_close0_last <= walk_close0_last;
+      seg_open_sop    <= walk_open_sop;
+      seg_open_chan   <= walk_open_chan;
+      seg_close1_eop  <= walk_close1_eop;
+      seg_close1_err  <= walk_close1_err;
+      seg_close1_last <= walk_close1_last;
+    end
+  end
+
+  // Event counts
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      evt_crc_err   <= 4'd0;
+      evt_proto_err <= 4'd0;
+      evt_pcs_err   <= 4'd0;
+      evt_bursts    <= 4'd0;
+    end else if (segment_fire) begin
+      evt_crc_err   <= walk_crc;
+      evt_proto_err <= walk_proto;
+      evt_pcs_err   <= walk_pcs;
+      evt_bursts    <= walk_bursts;
+    end else begin
+      evt_crc_err   <= 4'd0;
+      evt_proto_err <= 4'd0;
+      evt_pcs_err   <= 4'd0;
+      evt_bursts    <= 4'd0;
+    end
+  end
+
+endmodule

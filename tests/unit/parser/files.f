@@ -1,0 +1,3 @@
+rtl/burst_parser.sv
+rtl/cell_cutter.sv
+tests/unit/parser/parser_tb.sv
