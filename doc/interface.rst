@@ -3,7 +3,7 @@ Ports and registers
 
 This chapter gives everything that is seen at the ports and registers of ``ilkrx``,
 fully enough to verify the block from. The block is parameterized by ``NUM_CHAN``, the
-number of channels (virtual FIFOs), which is 64 in the delivered design and may lie
+number of channels (virtual FIFOs), which is 16 in the delivered design and may lie
 between 16 and 96. Two widths follow from it: ``CW = clog2(NUM_CHAN)`` and
 ``SW = max(1, clog2(ceil(NUM_CHAN / 16)))``.
 
@@ -374,7 +374,7 @@ clock. An access to an address that no register uses ends with PSLVERR and reads
 A write to a read-only register is ignored and ends without error. Writes with
 ``apb_pstrb`` all zero change nothing. Counters are 32 bits, saturate at all ones,
 and clear on any write with a strobe set; an event in the same core cycle as the
-clear is counted after it. Reset values are for ``NUM_CHAN`` = 64.
+clear is counted after it. Reset values are for ``NUM_CHAN`` = 16.
 
 .. list-table::
    :header-rows: 1
@@ -387,7 +387,7 @@ clear is counted after it. Reset values are for ``NUM_CHAN`` = 64.
    * - 0x000
      - ``ID``
      - RO
-     - 0x494B5240
+     - 0x494B5210
      - [31:8] 0x494B52, [7:0] ``NUM_CHAN``
    * - 0x004
      - ``STATUS``
@@ -405,7 +405,7 @@ clear is counted after it. Reset values are for ``NUM_CHAN`` = 64.
    * - 0x010
      - ``CHAN_SHARE``
      - RW
-     - 8
+     - 32
      - [9:0] cells guaranteed to each channel (staged), reset ``512 / NUM_CHAN``
    * - 0x014
      - ``BORROW_MAX``

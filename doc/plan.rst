@@ -80,9 +80,27 @@ Data flow
      - any
      - the only modules that instantiate macros or library cells
 
-The size is set by ``NUM_CHAN``, the number of channels. It is 64 in the delivered
-design. Any value from 16 to 96 gives the same throughput, because only the channel
-table, the flow-control state and the round robin grow with it.
+The size is set by ``NUM_CHAN``, the number of channels, which may lie between 16
+and 96. Only the channel table, the flow-control state and the round robin grow
+with it, so it does not change the throughput. It was chosen after the first
+synthesis to bring the block nearest 80,000 cells (run records in ``runs/``).
+
+.. list-table:: First synthesis, slow corner
+   :header-rows: 1
+
+   * - ``NUM_CHAN``
+     - Cells
+   * - 64
+     - 137,566
+   * - 24
+     - 96,595
+   * - 16
+     - 88,012
+
+Each channel costs about 1,070 cells, mostly in the channel table's write and read
+multiplexers and the per-channel flow-control state. The delivered design therefore
+has 16 channels. With 16 channels the calendar has one slot, so ``cal_slot`` stays 0
+and every channel's status is shown on every cycle.
 
 Bandwidth
 ---------
@@ -132,7 +150,7 @@ which they arrive.
 The queue-manager port moves up to two cells a cycle, so it has 1.6 times the worst
 mode A cell rate in hand when ``qm_ready`` is high.
 
-The testbench workload of 256-byte packets on 64 channels offers
+The testbench workload of 256-byte packets on every channel offers
 ``8 cells / 33 words x 8 words x 769.6 / 1475 = 1.012`` cells a cycle, so a loss-free
 design shows 1,012 cells per 1,000 core cycles at the queue-manager port in steady
 state, against the goal of at least 1,000.
@@ -147,7 +165,7 @@ the SRAM read latency, and the cutter's and the enqueue's stalls: in the worst c
 the cutter takes 8 cycles for 5 beats and enqueue holds a cell for a link collision,
 which together leave the buffer filling by under one beat in ten. A burst of parser
 mark operations after an rx reset or a CRC24 error (at most ``NUM_CHAN / 2``
-cycles, 32 at 64 channels) fills it by at most 17 beats.
+cycles, 8 at 16 channels) fills it by at most 17 beats.
 
 Shares, pool and watermarks
 ---------------------------
@@ -167,7 +185,7 @@ covers every channel. Once the free pool falls to the reserve, every channel who
 count has reached ``CHAN_SHARE - skid`` goes XOFF, including channels below their
 share, so a channel that starts late cannot take the reserve.
 
-At 64 channels the reset configuration gives these figures.
+At 16 channels the reset configuration gives these figures.
 
 .. list-table::
    :header-rows: 1
@@ -176,8 +194,8 @@ At 64 channels the reset configuration gives these figures.
      - Mode A
      - Mode B
    * - ``CHAN_SHARE``, ``BORROW_MAX``
-     - 8, 120
-     - 8, 120
+     - 32, 120
+     - 32, 120
    * - pool
      - 512
      - 512
@@ -185,14 +203,14 @@ At 64 channels the reset configuration gives these figures.
      - 80
      - 40
    * - watermark at ``RTT_DEFAULT``
-     - 48
-     - 88
+     - 72
+     - 112
    * - skid at ``RTT_WINDOW`` = 96 (the longest measurable round trip)
      - 120
      - 60
    * - watermark at ``RTT_WINDOW``
-     - 8
-     - 68
+     - 32
+     - 92
 
 The register block checks every configuration at the longest measurable round trip
 and refuses one that would leave a watermark under three cells, an unfunded reserve
@@ -208,7 +226,8 @@ cycle's first cell and the previous cycle's update, write the new tail) closes i
 core cycle. XOFF reaches the calendar port within 8 core cycles of the enqueue of the
 cell that crosses a watermark: the count is registered one cycle after the table
 write, compared in one, registered into the XOFF vector in one, and then waits at
-most ``ceil(NUM_CHAN/16) - 1`` cycles for its slot (3 at 64 channels, 5 at 96).
+most ``ceil(NUM_CHAN/16) - 1`` cycles for its slot (none at 16 channels, 3 at 64
+and 5 at 96).
 
 Clocking
 --------

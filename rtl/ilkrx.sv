@@ -1,7 +1,7 @@
 // Interlaken receive buffer
 
 module ilkrx #(
-  parameter int NUM_CHAN = 64,
+  parameter int NUM_CHAN = 16,
   localparam int CW = $clog2(NUM_CHAN),
   localparam int SW = (NUM_CHAN > 16) ? $clog2((NUM_CHAN + 15) / 16) : 1
 ) (
