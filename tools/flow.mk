@@ -1,6 +1,6 @@
 # Tool commands for synthesis and place-and-route
 
-THREADS ?= 4
+THREADS ?= 8
 
 SYNTH_TOOL ?= gatesyn
 PNR_EXE ?= $(shell command -v laypnr)
