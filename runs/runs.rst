@@ -1,0 +1,51 @@
+Runs
+====
+
+One row per run that reached a stage. Figures come from the flow's reports in the run's
+build folder at the commit named. Slack is at the slow corner with 5% OCV and the
+specification's uncertainty, before clock tree synthesis (ideal clocks), so hold is
+not yet judged. Area is the standard-cell area after the stage; the macros add
+14,683 um2.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - NUM_CHAN
+     - Stage reached
+     - Core WNS (ps)
+     - Core TNS (ps)
+     - Hold
+     - Overflow
+     - DRC
+     - Cell area (um2)
+     - Cells
+   * - place-64
+     - before 95b4082 (uncommitted RTL)
+     - 64
+     - placement
+     - -1569.0
+     - -7,765,525
+     - not judged
+     - not routed
+     - not routed
+     - 19,016
+     - 124,752
+   * - place-16a
+     - a0b3f6d
+     - 16
+     - placement
+     - -166.7
+     - -78,041
+     - not judged
+     - not routed
+     - not routed
+     - 14,618
+     - 88,012
+
+Records
+-------
+
+* *First synthesis and the channel count* (``first_synthesis.rst``) sets ``NUM_CHAN``.
+* *Placement at 16 channels* (``place_16a.rst``) lists the paths that the RTL must fix.
