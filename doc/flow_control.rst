@@ -185,7 +185,8 @@ round, the window runs for the whole ``RTT_WINDOW``. An ``RTT_WINDOW`` of 0 acts
 1024 cycles.
 
 ``RTT_MAX`` is found by the same scan: the largest round trip of each row is taken
-in two stages and kept over a pass of all rows, and the value is published after every
+in two stages, each of which picks the largest of four values from all six compares at
+once, and it is kept over a pass of all rows, and the value is published after every
 whole pass that started after the last reload. It follows a new round trip within
 ``2 x ceil(NUM_CHAN/16) + 4`` cycles (12 at 64 channels). ``RESERVE`` follows
 ``RTT_MAX`` two cycles later, and the pool rule two cycles after that.

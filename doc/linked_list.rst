@@ -74,7 +74,9 @@ where ``bytes`` is 1 to 32 and every cell but an EOP cell carries 32.
 The row also holds the gaps from the count to the share and to the limit, and registered
 flags taken from them (``share_room`` and ``limit_room``, where bit k is set while count + k
 is below the share or the limit, and ``has_tail``). The gaps are reloaded from the
-configuration while the channel is empty. Only the count, the gaps and the flags are
+configuration while the channel is empty. Each gap is stepped by every possible change of
+the count (-2 to +2) at once, and the change selects the result, so that no adder follows
+the late commit and store decisions. Only the count, the gaps and the flags are
 reset, because a pointer or flag field is read only while the count covers it.
 
 Link entries
@@ -136,6 +138,11 @@ The count used for admission includes every cell stored up to the previous cycle
 the cells that dequeue takes in the same cycle, so admission is never looser than the rule.
 The pool count that admission sees lags by two cycles, and enqueue adds the pool cells it
 admitted in those two cycles to it, so the pool never holds more than its size.
+The table gives the pool room as six registered flags, where flag k is set while the pool
+count plus k is below the pool size. To keep the adder of the count off that path, the
+registered count is compared with the pool size less each of the ten sums of a count
+change (-2 to +2) and k, which are fixed while the store is empty, and the change selects
+the result.
 
 Bank choice
 ~~~~~~~~~~~
@@ -174,6 +181,12 @@ contains no table write:
 #. The banks are chosen and the update register, the bank and link write registers and
    the free-list take are set.
 
+Whether the first cell is admitted is the latest result of the cycle. The second slot is
+therefore worked out twice, once for an admitted and once for a refused first cell, and
+the admission selects one of the two results just before the registers and the free-list
+take. The two cells' addresses are selected from the prefetch registers by the one-hot
+bank, with no bank number in between.
+
 The same cycle's dequeue commit is not applied over the slots. A tail that dequeue sends in
 that cycle still counts as a predecessor, so its bank is avoided and a link entry is
 written for it. Because the cell is being sent, that entry is never read and is discarded
@@ -183,10 +196,13 @@ Free list
 ---------
 
 The free list is a bitmap of 1,024 bits, one per cell, and a register pair per bank with
-up to two free indices taken out of the bitmap. A bank refills its pair from the lowest
-free index of its bitmap whenever it holds fewer than two, a decision made from registers,
-so the late take of a cell only shifts the pair. Each bank gives at most one cell a cycle,
-and two cells are released a cycle. All 1,024 cells are free after reset.
+up to two free indices taken out of the bitmap. Each bank searches its bitmap for the
+lowest free index in two levels of sixteen and registers the result. It refills its pair
+from that registered index whenever it holds fewer than two, and the index loaded in a
+cycle is left out of that cycle's search, so it is never found twice. Both possible next
+values of each prefetch register are formed from registers, so the late take of a cell
+only selects between them. Each bank gives at most one cell a cycle, and two cells are
+released a cycle. All 1,024 cells are free after reset.
 
 Dequeue
 -------
@@ -259,7 +275,8 @@ Bank reads and output queue
 Committed transfers wait in a three-entry queue. The first of them is issued when a
 credit is free. Its banks are announced to enqueue in that cycle, and the bank read
 registers are loaded at its end. The cells are released to the free list in the cycle the
-banks sample the reads, and freed cells are allocated two cycles later at the earliest.
+banks sample the reads, and freed cells are allocated three cycles later at the earliest
+(the bitmap, the registered search and the prefetch register each take a cycle).
 
 The read data is captured, with only the bank select in front of it, into the output
 queue, which is the port registers that drive ``qm_*`` and a ring of three transfers
@@ -373,6 +390,8 @@ The units carry SVA assertions for these invariants:
      - The two bank writes of a cycle go to different banks, none of them read by dequeue.
    * - ``enqueue``
      - A new cell is never in its predecessor's bank.
+   * - ``enqueue``
+     - A second cell whose tail shares a link memory with the first cell's tail waits.
    * - ``free_list``
      - A cell is taken only from a prefetch register, and it is not marked free.
    * - ``free_list``

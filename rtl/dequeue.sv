@@ -367,7 +367,12 @@ module dequeue #(
   logic [3:0]          serviced;
   logic [3:0]          kept;
   logic [3:0]          wanted;
+  logic [3:0][RECORDS-1:0] wanted_mask;
   logic [3:0][RW-1:0]  wanted_record;
+  logic [3:0][7:0]     wanted_index;
+  logic [3:0]          free_memory;
+  logic [3:0]          first_start;
+  logic [3:0]          second_start;
   logic [3:0]          start;
   logic [3:0][RW-1:0]  read_record;
   logic [3:0]          service_valid;
@@ -377,27 +382,38 @@ module dequeue #(
   logic [3:0][18:0]    entry_data;
 
   always_comb begin
-    int budget;
     serviced = link_read_valid & ~link_write_busy;
     kept = link_read_valid & link_write_busy;
-    budget = 2 - 32'(kept[0]) - 32'(kept[1]) - 32'(kept[2]) - 32'(kept[3]);
+
+    // Lowest pending record of each link memory, one-hot and as a number
     for (int m = 0; m < 4; m++) begin
-      wanted[m] = 1'b0;
+      logic [RECORDS-1:0] pending_here;
+      for (int r = 0; r < RECORDS; r++) begin
+        pending_here[r] = record_valid[r] && record_pending[r] && record_addr[r][9:8] == 2'(m);
+      end
+      wanted_mask[m] = pending_here & (~pending_here + RECORDS'(1));
+      wanted[m] = pending_here != '0;
       wanted_record[m] = '0;
-      for (int r = RECORDS - 1; r >= 0; r--) begin
-        if (record_valid[r] && record_pending[r] && record_addr[r][9:8] == 2'(m)) begin
-          wanted[m] = 1'b1;
-          wanted_record[m] = RW'(r);
+      wanted_index[m] = '0;
+      for (int r = 0; r < RECORDS; r++) begin
+        if (wanted_mask[m][r]) begin
+          wanted_record[m] = wanted_record[m] | RW'(r);
+          wanted_index[m] = wanted_index[m] | record_addr[r][7:0];
         end
       end
     end
 
-    // At most two reads in flight, so at most two entries return a cycle
-    for (int m = 0; m < 4; m++) begin
-      start[m] = wanted[m] && !kept[m] && budget > 0;
-      if (start[m]) begin
-        budget = budget - 1;
-      end
+    // At most two reads in flight, so at most two entries return a cycle. The held reads
+    // are counted last, because the write enables that hold them arrive late.
+    free_memory = wanted & ~kept;
+    first_start = free_memory & (~free_memory + 4'd1);
+    second_start = (free_memory & ~first_start) & (~(free_memory & ~first_start) + 4'd1);
+    if (kept == 4'd0) begin
+      start = first_start | second_start;
+    end else if ((kept & (kept - 4'd1)) == 4'd0) begin
+      start = first_start;
+    end else begin
+      start = '0;
     end
   end
 
@@ -416,7 +432,7 @@ module dequeue #(
   always_ff @(posedge clk) begin
     for (int m = 0; m < 4; m++) begin
       if (start[m]) begin
-        link_read_index[m] <= record_addr[wanted_record[m]][7:0];
+        link_read_index[m] <= wanted_index[m];
         read_record[m] <= wanted_record[m];
       end
       service_record[m] <= read_record[m];
@@ -471,8 +487,10 @@ module dequeue #(
       in_flight <= '0;
     end else begin
       for (int m = 0; m < 4; m++) begin
-        if (start[m]) begin
-          record_pending[wanted_record[m]] <= 1'b0;
+        for (int r = 0; r < RECORDS; r++) begin
+          if (start[m] && wanted_mask[m][r]) begin
+            record_pending[r] <= 1'b0;
+          end
         end
       end
 

@@ -19,7 +19,7 @@ module enqueue #(
   output logic                 enq_ready,
 
   // channel table
-  output logic [1:0][CW-1:0]   enq_chan,
+  output logic [1:0][NUM_CHAN-1:0] enq_select,
   output logic [1:0][CW-1:0]   update_chan,
   output logic [1:0][NUM_CHAN-1:0] update_select,
   output logic [1:0][NUM_CHAN-1:0] store_select,
@@ -74,11 +74,13 @@ module enqueue #(
   // Input queue; cell data waits in a ring of its own, so that only the narrow
   // fields shift on the late store decisions
   operation_t [DEPTH-1:0] queue;
+  logic [DEPTH-1:0][NUM_CHAN-1:0] queue_select;
   logic [DEPTH-1:0][255:0] ring;
   logic [1:0]             ring_read;
   logic [1:0]             ring_write;
   logic [DEPTH-1:0]       queue_valid;
   operation_t [1:0]       incoming;
+  logic [1:0][NUM_CHAN-1:0] incoming_select;
   logic [1:0]             incoming_valid;
   logic [1:0]             done;
   logic [2:0]             occupancy;
@@ -86,11 +88,13 @@ module enqueue #(
   for (genvar i = 0; i < 2; i++) begin : g_incoming
     assign incoming[i] = '{mark: cut_mark[i], chan: cut_chan[i], sop: cut_sop[i],
                            eop: cut_eop[i], err: cut_err[i], bytes: cut_bytes[i]};
+    assign incoming_select[i] = NUM_CHAN'(1) << cut_chan[i];
     assign incoming_valid[i] = enq_ready && cut_valid[i];
   end
 
   // Next queue for each number of finished entries, so that the late decision picks one
   operation_t [2:0][DEPTH-1:0] shifted;
+  logic [2:0][DEPTH-1:0][NUM_CHAN-1:0] shifted_select;
   logic [2:0][DEPTH-1:0]       shifted_valid;
   logic [1:0]                  finished;
   logic [2:0]                  ready_after;
@@ -107,15 +111,19 @@ module enqueue #(
         if (3'(i) < left) begin
           shifted_valid[pops][i] = 1'b1;
           shifted[pops][i] = queue[(i + pops) % DEPTH];
+          shifted_select[pops][i] = queue_select[(i + pops) % DEPTH];
         end else if (3'(i) == left && incoming_valid[0]) begin
           shifted_valid[pops][i] = 1'b1;
           shifted[pops][i] = incoming[0];
+          shifted_select[pops][i] = incoming_select[0];
         end else if (3'(i) == left + 3'd1 && incoming_valid[1]) begin
           shifted_valid[pops][i] = 1'b1;
           shifted[pops][i] = incoming[1];
+          shifted_select[pops][i] = incoming_select[1];
         end else begin
           shifted_valid[pops][i] = 1'b0;
           shifted[pops][i] = incoming[1];
+          shifted_select[pops][i] = incoming_select[1];
         end
       end
     end
@@ -138,6 +146,7 @@ module enqueue #(
 
   always_ff @(posedge clk) begin
     queue <= shifted[finished];
+    queue_select <= shifted_select[finished];
   end
 
   always_ff @(posedge clk) begin
@@ -170,11 +179,20 @@ module enqueue #(
   logic       same_channel;
   logic [8:0] first_flags;
   logic [8:0] second_flags;
+  logic [1:0][CW-1:0] enq_chan;
+  logic       first_discarded;
+  logic       second_discarded;
 
+  // The table is read through one-hot channel selects, kept beside the queue, to avoid
+  // decoding the channel numbers at the start of the tail loop
   assign first = queue[0];
   assign second = queue[1];
+  assign enq_select[0] = queue_select[0];
+  assign enq_select[1] = queue_select[1];
   assign enq_chan[0] = first.chan;
   assign enq_chan[1] = second.chan;
+  assign first_discarded = (discard & queue_select[0]) != '0;
+  assign second_discarded = (discard & queue_select[1]) != '0;
   assign first_cell = queue_valid[0] && !first.mark;
   assign second_cell = queue_valid[1] && !second.mark;
   assign same_channel = first.chan == second.chan;
@@ -245,6 +263,16 @@ module enqueue #(
 
   assign available = prefetch_valid & ~bank_read_next;
 
+  // Pick by one-hot bank from the prefetch registers
+  function automatic logic [9:0] bank_address(input logic [3:0] one_hot, input logic [3:0][7:0] index);
+    logic [9:0] address;
+    address = {bank_number(one_hot), 8'd0};
+    for (int b = 0; b < 4; b++) begin
+      address[7:0] = address[7:0] | ({8{one_hot[b]}} & index[b]);
+    end
+    return address;
+  endfunction
+
   // First slot
   logic       first_has_tail;
   logic       first_open;
@@ -270,7 +298,7 @@ module enqueue #(
     first_open = first_has_tail && !look_tail_flags[0][EOP];
     first_guaranteed = look_share_room[0][0];
     first_admit = first_guaranteed || (look_limit_room[0][0] && pool_free_one);
-    first_drop = first_cell && ((discard[first.chan] && !first.sop) || !first_admit);
+    first_drop = first_cell && ((first_discarded && !first.sop) || !first_admit);
     first_want = first_cell && !first_drop;
 
     // Leave the second cell a bank away from its own tail
@@ -285,7 +313,7 @@ module enqueue #(
     end
     first_store = first_want && first_candidates != 4'd0;
     first_wait = first_want && first_candidates == 4'd0;
-    first_addr = {bank_number(first_bank), prefetch_index[bank_number(first_bank)]};
+    first_addr = bank_address(first_bank, prefetch_index);
 
     // Close an open tail on a mark, a drop or a new SOP
     first_close = queue_valid[0] && !first_wait && first_open
@@ -293,85 +321,149 @@ module enqueue #(
     first_prev_flags = first_close ? look_tail_flags[0] | CLOSE : look_tail_flags[0];
     first_tail_flags = first_store ? first_flags : first_prev_flags;
     if (first_cell) begin
-      first_discard = (first.sop ? 1'b0 : discard[first.chan]) || (first_drop && !first.eop);
+      first_discard = (first.sop ? 1'b0 : first_discarded) || (first_drop && !first.eop);
     end else begin
-      first_discard = discard[first.chan];
+      first_discard = first_discarded;
     end
   end
 
-  // Second slot, seeing the first slot's result on a shared channel
-  logic        second_has_tail;
-  logic        second_open;
-  logic [8:0]  second_old_flags;
-  logic [9:0]  second_old_tail;
-  logic        second_old_discard;
-  logic        second_below_share;
-  logic        second_below_limit;
-  logic        first_pool;
-  logic        second_guaranteed;
-  logic        second_admit;
-  logic        second_drop;
-  logic        second_want;
-  logic [3:0]  second_forbid;
-  logic [3:0]  second_candidates;
-  logic [3:0]  second_bank;
-  logic        link_conflict;
-  logic        second_store;
-  logic        second_wait;
-  logic        second_close;
-  logic [8:0]  second_prev_flags;
-  logic [8:0]  second_tail_flags;
-  logic [9:0]  second_addr;
-  logic        second_discard;
+  // Second slot, seeing the first slot's result on a shared channel. It is worked out for
+  // both outcomes of the first slot's admission, which is the latest signal of the cycle,
+  // and that outcome then selects one.
+  typedef struct packed {
+    logic       has_tail;
+    logic [9:0] old_tail;
+    logic       guaranteed;
+    logic       drop;
+    logic       want;
+    logic       link_conflict;
+    logic       store;
+    logic       wait_cell;
+    logic       close;
+    logic [8:0] prev_flags;
+    logic [8:0] tail_flags;
+    logic [9:0] addr;
+    logic       discard;
+    logic [3:0] take;
+  } second_t;
+
+  second_t [1:0] second_if;
+  second_t       second_slot;
+  logic          second_has_tail;
+  logic          second_guaranteed;
+  logic          second_drop;
+  logic          second_store;
+  logic          second_wait;
+  logic          second_close;
+  logic [8:0]    second_prev_flags;
+  logic [8:0]    second_tail_flags;
+  logic [9:0]    second_addr;
+  logic [9:0]    second_old_tail;
+  logic          second_discard;
+  logic          first_pool;
+  logic          second_want;
+  logic          link_conflict;
 
   always_comb begin
-    if (same_channel) begin
-      second_has_tail = first_has_tail || first_store;
-      second_old_flags = first_tail_flags;
-      second_old_tail = first_store ? first_addr : look_tail[0];
-      second_old_discard = first_discard;
-      second_below_share = first_store ? look_share_room[0][1] : look_share_room[0][0];
-      second_below_limit = first_store ? look_limit_room[0][1] : look_limit_room[0][0];
-      second_forbid = first_store ? first_bank : first_forbid;
-    end else begin
-      second_has_tail = look_has_tail[1];
-      second_old_flags = look_tail_flags[1];
-      second_old_tail = look_tail[1];
-      second_old_discard = discard[second.chan];
-      second_below_share = look_share_room[1][0];
-      second_below_limit = look_limit_room[1][0];
-      second_forbid = second_forbid_other;
-    end
-    second_open = second_has_tail && !second_old_flags[EOP];
+    for (int d = 0; d < 2; d++) begin
+      logic       assumed_want;
+      logic       assumed_store;
+      logic       assumed_wait;
+      logic       assumed_close;
+      logic [8:0] assumed_tail_flags;
+      logic       assumed_discard;
+      logic       assumed_pool;
+      logic       old_open;
+      logic [8:0] old_flags;
+      logic       old_discard;
+      logic       below_share;
+      logic       below_limit;
+      logic [3:0] forbid;
+      logic [3:0] candidates;
+      logic       admit;
+      logic       conflict;
+      logic [3:0] bank;
 
+      // First slot under this outcome
+      assumed_want = first_cell && d == 0;
+      assumed_store = assumed_want && first_candidates != 4'd0;
+      assumed_wait = assumed_want && first_candidates == 4'd0;
+      assumed_close = queue_valid[0] && !assumed_wait && first_open
+                   && (!first_cell || d == 1 || first.sop);
+      assumed_tail_flags = assumed_store ? first_flags
+                         : assumed_close ? look_tail_flags[0] | CLOSE : look_tail_flags[0];
+      if (first_cell) begin
+        assumed_discard = (first.sop ? 1'b0 : first_discarded) || (d == 1 && !first.eop);
+      end else begin
+        assumed_discard = first_discarded;
+      end
+      assumed_pool = assumed_store && !first_guaranteed;
+
+      // Second slot
+      if (same_channel) begin
+        second_if[d].has_tail = first_has_tail || assumed_store;
+        old_flags = assumed_tail_flags;
+        second_if[d].old_tail = assumed_store ? first_addr : look_tail[0];
+        old_discard = assumed_discard;
+        below_share = assumed_store ? look_share_room[0][1] : look_share_room[0][0];
+        below_limit = assumed_store ? look_limit_room[0][1] : look_limit_room[0][0];
+        forbid = assumed_store ? first_bank : first_forbid;
+      end else begin
+        second_if[d].has_tail = look_has_tail[1];
+        old_flags = look_tail_flags[1];
+        second_if[d].old_tail = look_tail[1];
+        old_discard = second_discarded;
+        below_share = look_share_room[1][0];
+        below_limit = look_limit_room[1][0];
+        forbid = second_forbid_other;
+      end
+      old_open = second_if[d].has_tail && !old_flags[EOP];
+
+      second_if[d].guaranteed = below_share;
+      admit = below_share || (below_limit && (assumed_pool ? pool_free_two : pool_free_one));
+      second_if[d].drop = second_cell && !assumed_wait && ((old_discard && !second.sop) || !admit);
+      second_if[d].want = second_cell && !assumed_wait && !second_if[d].drop;
+
+      candidates = available & ~(assumed_store ? first_bank : 4'd0) & ~forbid;
+      bank = pick_bank(candidates, rotation + 2'd1);
+
+      // Two tails in one link memory: the second cell waits a cycle
+      conflict = assumed_store && first_has_tail && !same_channel
+              && look_has_tail[1] && look_tail[1][9:8] == look_tail[0][9:8];
+      second_if[d].link_conflict = conflict;
+
+      second_if[d].store = second_if[d].want && candidates != 4'd0 && !conflict;
+      second_if[d].wait_cell = assumed_wait || (second_if[d].want && (candidates == 4'd0 || conflict));
+      second_if[d].addr = bank_address(bank, prefetch_index);
+
+      second_if[d].close = queue_valid[1] && !second_if[d].wait_cell && old_open
+                        && (!second_cell || second_if[d].drop || second.sop);
+      second_if[d].prev_flags = second_if[d].close ? old_flags | CLOSE : old_flags;
+      second_if[d].tail_flags = second_if[d].store ? second_flags : second_if[d].prev_flags;
+      if (second_cell) begin
+        second_if[d].discard = (second.sop ? 1'b0 : old_discard) || (second_if[d].drop && !second.eop);
+      end else begin
+        second_if[d].discard = old_discard;
+      end
+      second_if[d].take = (assumed_store ? first_bank : 4'd0)
+                        | (second_if[d].store ? bank : 4'd0);
+    end
+
+    second_slot = first_drop ? second_if[1] : second_if[0];
+    second_has_tail = second_slot.has_tail;
+    second_old_tail = second_slot.old_tail;
+    second_guaranteed = second_slot.guaranteed;
+    second_drop = second_slot.drop;
+    second_want = second_slot.want;
+    link_conflict = second_slot.link_conflict;
+    second_store = second_slot.store;
+    second_wait = second_slot.wait_cell;
+    second_close = second_slot.close;
+    second_prev_flags = second_slot.prev_flags;
+    second_tail_flags = second_slot.tail_flags;
+    second_addr = second_slot.addr;
+    second_discard = second_slot.discard;
     first_pool = first_store && !first_guaranteed;
-    second_guaranteed = second_below_share;
-    second_admit = second_guaranteed
-                || (second_below_limit && (first_pool ? pool_free_two : pool_free_one));
-    second_drop = second_cell && !first_wait
-               && ((second_old_discard && !second.sop) || !second_admit);
-    second_want = second_cell && !first_wait && !second_drop;
-
-    second_candidates = available & ~(first_store ? first_bank : 4'd0) & ~second_forbid;
-    second_bank = pick_bank(second_candidates, rotation + 2'd1);
-
-    // Two tails in one link memory: the second cell waits a cycle
-    link_conflict = first_store && first_has_tail && !same_channel
-                 && look_has_tail[1] && look_tail[1][9:8] == look_tail[0][9:8];
-
-    second_store = second_want && second_candidates != 4'd0 && !link_conflict;
-    second_wait = first_wait || (second_want && (second_candidates == 4'd0 || link_conflict));
-    second_addr = {bank_number(second_bank), prefetch_index[bank_number(second_bank)]};
-
-    second_close = queue_valid[1] && !second_wait && second_open
-                && (!second_cell || second_drop || second.sop);
-    second_prev_flags = second_close ? second_old_flags | CLOSE : second_old_flags;
-    second_tail_flags = second_store ? second_flags : second_prev_flags;
-    if (second_cell) begin
-      second_discard = (second.sop ? 1'b0 : second_old_discard) || (second_drop && !second.eop);
-    end else begin
-      second_discard = second_old_discard;
-    end
   end
 
   assign done[0] = queue_valid[0] && !first_wait;
@@ -398,10 +490,10 @@ module enqueue #(
       update_select <= '0;
       store_select <= '0;
     end else begin
-      update_select[0] <= (first_store || first_close) ? NUM_CHAN'(1) << first.chan : '0;
-      update_select[1] <= (second_store || second_close) ? NUM_CHAN'(1) << second.chan : '0;
-      store_select[0] <= first_store ? NUM_CHAN'(1) << first.chan : '0;
-      store_select[1] <= second_store ? NUM_CHAN'(1) << second.chan : '0;
+      update_select[0] <= (first_store || first_close) ? queue_select[0] : '0;
+      update_select[1] <= (second_store || second_close) ? queue_select[1] : '0;
+      store_select[0] <= first_store ? queue_select[0] : '0;
+      store_select[1] <= second_store ? queue_select[1] : '0;
     end
   end
 
@@ -412,7 +504,7 @@ module enqueue #(
     update_prev_flags <= {second_prev_flags, first_prev_flags};
   end
 
-  assign alloc_take = (first_store ? first_bank : 4'd0) | (second_store ? second_bank : 4'd0);
+  assign alloc_take = second_slot.take;
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -506,6 +598,9 @@ module enqueue #(
 
   new_cell_off_tail_bank : assert property (@(posedge clk) disable iff (reset)
     link_valid[0] |-> link_addr[0][9:8] != data_addr[0][9:8]);
+
+  link_conflict_waits : assert property (@(posedge clk) disable iff (reset)
+    link_conflict && second_want |-> second_wait && !second_store);
 
   writes_avoid_reads : assert property (@(posedge clk) disable iff (reset)
     (alloc_take & bank_read_next) == 4'd0);

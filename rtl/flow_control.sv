@@ -75,9 +75,7 @@ module flow_control #(
   logic [15:0][10:0]                   row_skid;
   logic [15:0][11:0]                   row_wm;
   logic [15:0][9:0]                    row_floor;
-  logic [7:0][9:0]                     pair_max;
   logic [3:0][9:0]                     quad_max;
-  logic [1:0][9:0]                     half_max;
   logic [9:0]                          row_max;
   logic [9:0]                          pass_acc;
   logic [9:0]                          pass_max;
@@ -244,21 +242,32 @@ module flow_control #(
     end
   end
 
-  // Find the largest round trip of the row
-  always_comb begin
-    for (int p = 0; p < 8; p++) begin
-      pair_max[p] = (row_rtt[2 * p] > row_rtt[2 * p + 1]) ? row_rtt[2 * p] : row_rtt[2 * p + 1];
+  // Find the largest round trip of the row in two stages of four. Each stage takes all
+  // six compares at once and selects by them, instead of two levels of compare and
+  // select. A tie goes to the lower index, which gives the same value.
+  function automatic logic [9:0] largest_of_four(input logic [3:0][9:0] values);
+    logic [3:0] wins;
+    logic [9:0] largest;
+    largest = '0;
+    for (int q = 0; q < 4; q++) begin
+      wins[q] = 1'b1;
+      for (int o = 0; o < 4; o++) begin
+        if (o < q) begin
+          wins[q] = wins[q] && values[q] > values[o];
+        end else if (o > q) begin
+          wins[q] = wins[q] && values[q] >= values[o];
+        end
+      end
+      largest = largest | ({10{wins[q]}} & values[q]);
     end
-    for (int h = 0; h < 2; h++) begin
-      half_max[h] = (quad_max[2 * h] > quad_max[2 * h + 1]) ? quad_max[2 * h] : quad_max[2 * h + 1];
-    end
-  end
+    return largest;
+  endfunction
 
   always_ff @(posedge clk) begin
     for (int q = 0; q < 4; q++) begin
-      quad_max[q] <= (pair_max[2 * q] > pair_max[2 * q + 1]) ? pair_max[2 * q] : pair_max[2 * q + 1];
+      quad_max[q] <= largest_of_four(row_rtt[4 * q +: 4]);
     end
-    row_max <= (half_max[0] > half_max[1]) ? half_max[0] : half_max[1];
+    row_max <= largest_of_four(quad_max);
   end
 
   // Carry the row number and its validity along the pipeline

@@ -43,20 +43,28 @@ module free_list (
     logic [15:0]      group_any;
     logic [15:0][3:0] group_first;
     logic [3:0]       group;
-    logic [1:0]       kept;
     logic             loaded;
+    logic [255:0]     taken_map;
+    logic [255:0]     search_map;
+    logic [7:0]       take_index;
+    logic [7:0]       hold_index;
+    logic [7:0]       take_spare;
+    logic [7:0]       hold_spare;
+    logic [1:0]       take_held;
+    logic [1:0]       hold_held;
+
+    // The search result is registered, so the bit loaded now is left out of the next search
+    assign refill[bank] = held[bank] != 2'd2;
+    assign loaded = refill[bank] && found[bank];
+    assign taken_map = loaded ? 256'(1) << found_index[bank] : '0;
+    assign search_map = free_map[bank] & ~taken_map;
 
     for (genvar g = 0; g < 16; g++) begin : g_group
-      assign group_any[g] = |free_map[bank][16*g +: 16];
-      assign group_first[g] = first_of_sixteen(free_map[bank][16*g +: 16]);
+      assign group_any[g] = |search_map[16*g +: 16];
+      assign group_first[g] = first_of_sixteen(search_map[16*g +: 16]);
     end
 
     assign group = first_of_sixteen(group_any);
-    assign found[bank] = |group_any;
-    assign found_index[bank] = {group, group_first[group]};
-    assign refill[bank] = held[bank] != 2'd2;
-    assign loaded = refill[bank] && found[bank];
-    assign kept = held[bank] - 2'(alloc_take[bank]);
     assign prefetch_valid[bank] = held[bank] != 2'd0;
 
     // Mark released cells free
@@ -69,30 +77,31 @@ module free_list (
       end
     end
 
-    always_comb begin
-      free_map_next[bank] = free_map[bank] | release_map[bank];
-      if (loaded) begin
-        free_map_next[bank][found_index[bank]] = 1'b0;
-      end
-    end
+    assign free_map_next[bank] = (free_map[bank] | release_map[bank]) & ~taken_map;
+
+    // Form every next prefetch value from registers, so that the late take only selects
+    assign take_index = (held[bank] == 2'd1) ? found_index[bank] : spare_index[bank];
+    assign hold_index = (held[bank] == 2'd0) ? found_index[bank] : prefetch_index[bank];
+    assign take_spare = (held[bank] == 2'd2) ? found_index[bank] : spare_index[bank];
+    assign hold_spare = (held[bank] == 2'd1) ? found_index[bank] : spare_index[bank];
+    assign take_held = held[bank] - 2'd1 + 2'(loaded);
+    assign hold_held = held[bank] + 2'(loaded);
 
     always_ff @(posedge clk) begin
       if (reset) begin
         free_map[bank] <= '1;
         held[bank] <= '0;
+        found[bank] <= 1'b0;
+        found_index[bank] <= '0;
         prefetch_index[bank] <= '0;
         spare_index[bank] <= '0;
       end else begin
         free_map[bank] <= free_map_next[bank];
-        held[bank] <= kept + 2'(loaded);
-        if (alloc_take[bank]) begin
-          prefetch_index[bank] <= (kept == 2'd0) ? found_index[bank] : spare_index[bank];
-        end else if (held[bank] == 2'd0) begin
-          prefetch_index[bank] <= found_index[bank];
-        end
-        if (kept == 2'd1) begin
-          spare_index[bank] <= found_index[bank];
-        end
+        held[bank] <= alloc_take[bank] ? take_held : hold_held;
+        found[bank] <= group_any != '0;
+        found_index[bank] <= {group, group_first[group]};
+        prefetch_index[bank] <= alloc_take[bank] ? take_index : hold_index;
+        spare_index[bank] <= alloc_take[bank] ? take_spare : hold_spare;
       end
     end
   end

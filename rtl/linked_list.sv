@@ -46,7 +46,7 @@ module linked_list #(
   output logic                       store_empty
 );
 
-  logic [1:0][CW-1:0]   enq_chan;
+  logic [1:0][NUM_CHAN-1:0] enq_select;
   logic [1:0]           enq_has_tail;
   logic [1:0][3:0]      enq_share_room;
   logic [1:0][3:0]      enq_limit_room;
@@ -111,7 +111,7 @@ module linked_list #(
     .cut_bytes            (cut_bytes),
     .cut_data             (cut_data),
     .enq_ready            (enq_ready),
-    .enq_chan             (enq_chan),
+    .enq_select           (enq_select),
     .update_chan          (update_chan),
     .update_select        (update_select),
     .store_select         (store_select),
@@ -158,7 +158,7 @@ module linked_list #(
     .reset                  (reset),
     .cfg_share              (cfg_share),
     .cfg_borrow             (cfg_borrow),
-    .enq_chan               (enq_chan),
+    .enq_select             (enq_select),
     .enq_has_tail           (enq_has_tail),
     .enq_tail               (enq_tail),
     .enq_tail_flags         (enq_tail_flags),

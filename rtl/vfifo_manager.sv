@@ -11,7 +11,7 @@ module vfifo_manager #(
   input  logic [10:0]                cfg_borrow,
 
   // enqueue slots: lookup and tail update
-  input  logic [1:0][CW-1:0]         enq_chan,
+  input  logic [1:0][NUM_CHAN-1:0]   enq_select,
   output logic [1:0]                 enq_has_tail,
   output logic [1:0][9:0]            enq_tail,
   output logic [1:0][8:0]            enq_tail_flags,
@@ -65,6 +65,10 @@ module vfifo_manager #(
   logic [3:0]  empty_limit_room;
   logic [17:0] shares_total;
 
+  // The pool size less k - 2, for k from 0 to 9: the change of the pool count (-2 to 2)
+  // and the room asked for (0 to 5) select one, so that no adder precedes the compare
+  logic [9:0][12:0] size_less;
+
   assign shares_total = 18'(NUM_CHAN) * 18'(cfg_share);
 
   always_ff @(posedge clk) begin
@@ -74,6 +78,7 @@ module vfifo_manager #(
       pool_size <= '0;
       empty_share_room <= '0;
       empty_limit_room <= '0;
+      size_less <= '0;
     end else begin
       for (int k = 0; k < 4; k++) begin
         empty_share_room[k] <= 12'(cfg_share) > 12'(k);
@@ -82,6 +87,9 @@ module vfifo_manager #(
       share <= 11'(cfg_share);
       limit <= 12'(cfg_share) + 12'(cfg_borrow);
       pool_size <= (shares_total >= 18'd1024) ? 11'd0 : 11'(18'd1024 - shares_total);
+      for (int k = 0; k < 10; k++) begin
+        size_less[k] <= (shares_total >= 18'd1024) ? 13'(2 - k) : 13'(18'd1026 - 18'(k) - shares_total);
+      end
     end
   end
 
@@ -100,13 +108,22 @@ module vfifo_manager #(
 
   assign chan_count = count;
 
-  // Enqueue lookups
+  // Enqueue lookups by one-hot select
   for (genvar s = 0; s < 2; s++) begin : g_lookup
-    assign enq_has_tail[s] = has_tail[enq_chan[s]];
-    assign enq_tail[s] = tail[enq_chan[s]];
-    assign enq_tail_flags[s] = tail_flags[enq_chan[s]];
-    assign enq_share_room[s] = share_room[enq_chan[s]];
-    assign enq_limit_room[s] = limit_room[enq_chan[s]];
+    always_comb begin
+      enq_has_tail[s] = 1'b0;
+      enq_tail[s] = '0;
+      enq_tail_flags[s] = '0;
+      enq_share_room[s] = '0;
+      enq_limit_room[s] = '0;
+      for (int c = 0; c < NUM_CHAN; c++) begin
+        enq_has_tail[s] = enq_has_tail[s] | (enq_select[s][c] & has_tail[c]);
+        enq_tail[s] = enq_tail[s] | ({10{enq_select[s][c]}} & tail[c]);
+        enq_tail_flags[s] = enq_tail_flags[s] | ({9{enq_select[s][c]}} & tail_flags[c]);
+        enq_share_room[s] = enq_share_room[s] | ({4{enq_select[s][c]}} & share_room[c]);
+        enq_limit_room[s] = enq_limit_room[s] | ({4{enq_select[s][c]}} & limit_room[c]);
+      end
+    end
   end
 
   // Transfer of the picked channel
@@ -249,7 +266,11 @@ module vfifo_manager #(
     logic [7:0]         share_above;
     logic [7:0]         limit_above;
     logic [2:0]         change;
-    logic               updated;
+    logic [4:0]         change_select;
+    logic [12:0]        share_next;
+    logic [12:0]        limit_next;
+    logic [4:0][12:0]   share_step;
+    logic [4:0][12:0]   limit_step;
     logic [4:0]         count_above;
     logic               occupied;
 
@@ -278,10 +299,26 @@ module vfifo_manager #(
     assign out_one_row[c] = commit_hit && !share_above[1];
 
     // Change index 2 is no change; a dequeue lowers it and stored cells raise it
-    assign updated = commit_hit || stored != 2'b00;
-    assign change = updated ? 3'd2 + 3'(added) - (commit_hit ? (row_pair[c] ? 3'd2 : 3'd1) : 3'd0)
-                            : 3'd2;
-    assign occupied = count_above[change];
+    assign change = 3'd2 + 3'(added) - 3'(removed);
+    assign change_select = 5'(1) << change;
+    assign occupied = (count_above & change_select) != '0;
+
+    // Step the gaps by every possible change ahead of the late change. The steps are
+    // combined by a one-hot select, so that synthesis does not fold them back into one
+    // adder behind the change.
+    for (genvar i = 0; i < 5; i++) begin : g_step
+      assign share_step[i] = share_gap + 13'(2 - i);
+      assign limit_step[i] = limit_gap + 13'(2 - i);
+    end
+
+    always_comb begin
+      share_next = '0;
+      limit_next = '0;
+      for (int i = 0; i < 5; i++) begin
+        share_next = share_next | ({13{change_select[i]}} & share_step[i]);
+        limit_next = limit_next | ({13{change_select[i]}} & limit_step[i]);
+      end
+    end
 
     always_ff @(posedge clk) begin
       if (reset) begin
@@ -291,8 +328,8 @@ module vfifo_manager #(
         limit_room[c] <= '0;
         has_tail[c] <= 1'b0;
       end else begin
-        share_gap <= occupied ? share_gap + 13'sd2 - 13'(change) : 13'(share);
-        limit_gap <= occupied ? limit_gap + 13'sd2 - 13'(change) : 13'(limit);
+        share_gap <= occupied ? share_next : 13'(share);
+        limit_gap <= occupied ? limit_next : 13'(limit);
         for (int k = 0; k < 4; k++) begin
           share_room[c][k] <= occupied ? share_above[k + 32'(change)] : empty_share_room[k];
           limit_room[c][k] <= occupied ? limit_above[k + 32'(change)] : empty_limit_room[k];
@@ -317,6 +354,8 @@ module vfifo_manager #(
   logic [1:0]          pool_returned;
   logic [11:0]         pool_base;
   logic [10:0]         pool_used_next;
+  logic [9:0]          pool_below;
+  logic [2:0]          pool_change;
 
   always_comb begin
     pool_in = 2'((store_select[0] & first_pool_row) != '0)
@@ -336,6 +375,13 @@ module vfifo_manager #(
   assign pool_base = 12'(pool_used) - 12'(pool_returned);
   assign pool_used_next = 11'(pool_base + 12'(pool_taken));
 
+  // Compare the registered count against each threshold, then pick by the change
+  for (genvar k = 0; k < 10; k++) begin : g_pool_below
+    assign pool_below[k] = $signed({2'b00, pool_used}) < $signed(size_less[k]);
+  end
+
+  assign pool_change = 3'd2 + 3'(pool_taken) - 3'(pool_returned);
+
   always_ff @(posedge clk) begin
     if (reset) begin
       pool_used <= '0;
@@ -348,7 +394,7 @@ module vfifo_manager #(
       pool_returned <= pool_out;
       pool_taken <= pool_in;
       for (int j = 0; j < 6; j++) begin
-        pool_room[j] <= 12'(pool_used_next) + 12'(j) < 12'(pool_size);
+        pool_room[j] <= pool_below[4'(pool_change) + 4'(j)];
       end
       store_empty <= count == '0;
     end
