@@ -72,7 +72,32 @@
       "sync": false
     }
   ],
-  "bench": null,
+  "bench": {
+    "top": "ilkrx_tb",
+    "files": [
+      "model/ilkrx_ref.sv",
+      "tb/ilkrx_tb.sv"
+    ],
+    "inc": [
+      "tb"
+    ],
+    "data": [],
+    "seconds": 6,
+    "timescale": "1ns/1ps",
+    "plusargs": [
+      "+test=workload +seed=1",
+      "+test=mode_b +seed=2",
+      "+test=rate_switch +seed=3",
+      "+test=rx_reset +seed=4",
+      "+test=core_reset +seed=5",
+      "+test=apb_reset +seed=6",
+      "+test=errors +seed=7",
+      "+test=admission +seed=8",
+      "+test=flow_control +seed=9",
+      "+test=backpressure +seed=10",
+      "+test=registers +seed=11"
+    ]
+  },
   "spec": "doc/plan.rst",
   "model": "model/ilkrx_ref.sv",
   "macros": [

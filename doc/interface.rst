@@ -74,8 +74,16 @@ acknowledge handshake and stays in reset until every peer has acknowledged.
 
 No port accepts a transfer while the logic behind it is in reset: rx beats are
 discarded, ``qm_valid`` is low, and an APB access to a register while the core is in
-reset ends at once with PSLVERR. The first access after a reset ends may come in the
-first cycle after it.
+reset ends at once with PSLVERR.
+
+A domain leaves reset a few of its own cycles after its pin rises, once every peer
+has acknowledged the reset. The APB target counts the core as in reset until it has
+seen that acknowledgement, which takes at most 4 ``apb_clk`` cycles after
+``core_rst_n`` rises, so an access that starts within those cycles ends with PSLVERR
+and has no effect. An access that starts later completes normally. An access
+may start in the first ``apb_clk`` cycle after ``apb_rst_n`` rises. It waits with
+PREADY low until the APB target has left reset and then completes normally. After ``rx_rst_n`` rises, beats are taken once the core's drain
+has ended (see the table below).
 
 Ports
 -----

@@ -1,0 +1,66 @@
+# Fafnir-ILKRX
+
+SIGNOFF ?= signoff
+CONFIG := signoff/ilkrx.toml
+PYTHON ?= python3
+JOBS ?= 4
+
+include flow/flow.mk
+include tools/sim.mk
+include tools/equiv.mk
+
+.PHONY: ci lint-sizes check-bench check-slack check-slack-bad signoff-early signoff picture unit model
+
+# Continuous integration: bench, flow as far as it goes, early sign-off, equivalence, floorplan check
+ci: lint-sizes check-bench place check-slack check-slack-bad signoff-early equiv check-floorplan check-floorplan-bad
+
+# Lint the RTL at the smallest, planned and largest channel counts
+# The kit's cell models are read in place; only warnings in the project's RTL fail.
+LINT_FILES = $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+KIT_MODELS = $(wildcard $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_*_RVT_TT_*.v)
+lint-sizes:
+	@mkdir -p build/lint
+	@for channels in 16 64 96; do \
+	  echo "lint: NUM_CHAN=$$channels"; \
+	  verilator --lint-only -Wall -Wno-fatal -Wno-DECLFILENAME -Wno-UNUSEDSIGNAL -Wno-UNUSEDPARAM \
+	    --top-module ilkrx -GNUM_CHAN=$$channels \
+	    $(LINT_FILES) tb/macros/*.v $(KIT_MODELS) > build/lint/lint_$$channels.log 2>&1 \
+	    || { cat build/lint/lint_$$channels.log; exit 1; }; \
+	  if grep -A3 '^%Warning' build/lint/lint_$$channels.log | grep -q ' rtl/'; then \
+	    grep -A3 '^%Warning' build/lint/lint_$$channels.log | grep -B1 -A2 ' rtl/'; exit 1; fi; \
+	done
+
+# The bench on the RTL, by the sign-off command
+check-bench:
+	$(SIGNOFF) run $(CONFIG) --only lock,design,bench --out build/signoff/bench -j $(JOBS)
+
+# Placed slack: every negative clock must stand in the pending list
+check-slack: $(BUILD)/3_place.def
+	$(PYTHON) scripts/check_slack.py --report $(BUILD)/reports/3_place_timing.rpt --pending signoff/pending --stage place
+
+# Show that the slack check fails on an unlisted miss
+check-slack-bad:
+	! $(PYTHON) scripts/check_slack.py --report tests/cases/slack_unlisted.rpt --pending tests/cases/pending_empty --stage place
+
+# Constraints and taps on the placed layout
+signoff-early: $(BUILD)/3_place.def
+	$(SIGNOFF) run $(CONFIG) --early $< --out build/signoff/early -j $(JOBS)
+
+# Whole sign-off, outside CI
+signoff:
+	$(SIGNOFF) run $(CONFIG) -j $(JOBS)
+
+# Protocol models, outside CI
+model:
+	$(MAKE) -f model/model.mk model
+
+# Layout picture of the placed design
+picture: $(BUILD)/3_place.def
+	LAYOUT_DEF=$< LAYOUT_PNG=doc/images/ilkrx_placed.png QT_QPA_PLATFORM=offscreen openroad -no_init -exit scripts/layout_picture.tcl
+
+# Unit benches of each part, outside CI
+unit:
+	$(MAKE) -f tools/unit_rx.mk unit-rx
+	$(MAKE) -f tools/unit_parser.mk unit-parser
+	$(MAKE) -f tools/unit_llist.mk unit-llist
+	$(MAKE) -f tools/unit_regs.mk unit-regs

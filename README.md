@@ -1,0 +1,73 @@
+# Fafnir-ILKRX
+
+Fafnir-ILKRX (`ilkrx`) is the Interlaken receive skid and elastic buffer of the
+traffic manager. It takes the PCS's deskewed 16-lane bundle as 512-bit beats at
+769.6 MHz (mode A) or 373.1 MHz (mode B), moves it into the 1.475 GHz core clock
+through a 64-beat elastic buffer, checks and decodes the burst control words, cuts the
+data into 32-byte cells kept in per-channel linked lists in four 256-cell banks,
+returns per-channel XON and XOFF on the in-band calendar, and hands the packets to
+the queue manager on a 512-bit valid/ready port. It is hardened flat on ASAP7 with
+17 SRAMs and signed off in three modes (func_a, func_b, shift) on one layout.
+
+![Placed layout](doc/images/ilkrx_placed.png)
+
+The picture is the placed design of run place-16a (west: the elastic buffer's two
+columns; middle: the core logic column; east: the 2 x 2 bank array with the link
+memories in its channel).
+
+## Status
+
+The design is **not signed off**. This is the trial netlist: the whole RTL at full
+size (16 channels) with its testbench, the three-mode constraints and a placed
+design on the real floorplan. Clock trees, routing and the whole sign-off run are
+not done yet. Every open item stands in `signoff/pending`.
+
+| Target | Specification | Measured | Run |
+|---|---|---|---|
+| Core clock, placed WNS (slow corner) | >= -34 ps at placement, 0 at sign-off | -166.7 ps | place-16a (a0b3f6d) |
+| rx, APB and scan clocks, placed WNS | >= 0 | 0 ps | place-16a |
+| Cells after synthesis | about 80,000 | 88,012 at `NUM_CHAN` = 16 | place-16a |
+| SLVT share | <= 28% | 11.4% | place-16a |
+| Utilization at the floorplan | 62% | 63.8% after placement | place-16a |
+| Die | 1.2:1 | 239.44 x 199.53 um | place-16a |
+| Scan chains | 16, by domain, balanced within one flop | 16 (rx 600, APB 76, core 1,171 to 1,172) | place-16a |
+| Constraints and taps, three modes (early sign-off) | pass | pass | place-16a |
+| Mode A throughput | >= 1,000 cells per 1,000 core cycles | see the bench | bench |
+| Insertion delay, skew, IR drop, DRC, LVS | caps of the specification | not measured yet | |
+
+## Layout of the repository
+
+| Folder | Contents |
+|---|---|
+| `rtl/` | SystemVerilog RTL, one module per file; top `ilkrx` |
+| `tb/`, `model/` | the top-level testbench, SRAM models, the reference model and the protocol models |
+| `tests/` | unit benches (`tests/unit/`), test inputs (`tests/cases/`) |
+| `constraints/` | one SDC per mode |
+| `flow/` | flow settings and the floorplan, grid, scan and placement scripts |
+| `tools/` | everything that names the synthesis, layout, simulation and equivalence tools (see `tools/README.rst`) |
+| `scripts/` | the project's own checks and the layout picture |
+| `signoff/` | the sign-off configuration, its locked limits and the pending list |
+| `doc/` | the specification (`plan.rst`) and its chapters |
+| `runs/` | the table of runs and the records of runs that decided something |
+
+## Tools
+
+The flow needs the synthesis, layout, simulation and equivalence tools listed in
+`tools/README.rst`, OpenROAD-flow-scripts in `$FLOW_HOME` with the ASAP7 platform,
+Verilator, Python 3, and the sign-off command `signoff`. Only `SIGNOFF PASS` from
+`signoff` counts as signed off.
+
+## Use
+
+| Command | Does |
+|---|---|
+| `make ci` | the test command: lint at 16, 64 and 96 channels, the bench by `signoff --only lock,design,bench`, synthesis and placement, the slack and floorplan checks (each also seen to fail on a bad input), the early sign-off on the placed DEF, and the equivalence check of the placed netlist |
+| `make place` | synthesis, floorplan and placement into `build/ilkrx/` |
+| `make sim` | the bench runs in the simulator of `tools/sim.mk` |
+| `make unit` | the unit benches |
+| `make model` | the two protocol models (outside CI) |
+| `make signoff` | the whole sign-off run (outside CI) |
+| `make picture` | the layout picture |
+
+`build/` is not committed. Stages are redone only when the content of their inputs
+changes.
