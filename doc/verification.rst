@@ -1,0 +1,267 @@
+Verification
+============
+
+The top-level testbench ``ilkrx_tb`` (``tb/ilkrx_tb.sv`` with its tests in
+``tb/ilkrx_tests.svh``) drives ``ilkrx`` only through its ports and judges it against
+the reference model in ``model/ilkrx_ref.sv``. It was written from the chapter *Ports
+and registers* and the parser rules of *Model checking*, without the RTL. The design
+stands once as ``dut`` with its own ``NUM_CHAN``, and the SRAM macros are the models in
+``tb/macros/``. The bench's ``NUM_CHAN`` (16) must match the design's, because it sets
+the widths of ``qm_chan`` and ``cal_slot``. The first register read of every run
+compares it with ``ID[7:0]``, and the traffic, channel numbers and configurations of
+the runs scale with it.
+
+Structure
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Function
+   * - Clocks and resets
+     - All five clocks at their specified periods, with fixed phase offsets. The
+       core period comes from ``+period_ns``. The three resets start low together
+       and are then pulsed one at a time by the reset runs.
+   * - Far end
+     - Builds Interlaken words from packets: burst control words with SOP, channel,
+       EOP_Format and CRC24, data words, and idle words to close a burst. Bursts of
+       different channels are interleaved in round-robin order. A burst is started
+       only when the channel is XON in the far end's copy of the calendar, which is
+       the calendar seen at the port a fixed loop of core cycles earlier. Directed
+       bursts with injected faults go ahead of the round robin.
+   * - Queue-manager sink
+     - Drives ``qm_ready`` (always high, stalled, or high with a set chance),
+       checks every transfer's form, rebuilds each packet from its transfers and
+       hands it to the scoreboard.
+   * - Calendar monitor
+     - Checks that ``cal_slot`` steps once a cycle and wraps, keeps the last XON
+       bit of every channel, and feeds the far end's delayed copy.
+   * - APB requester
+     - APB4 reads and writes with strobes, a timeout on ``apb_pready``, and a way
+       to abandon an access when the APB reset is asserted.
+   * - Reference model
+     - Parses the words as they are driven on ``rx_data``, predicts every
+       delivered packet and every counter, and runs admission and the XOFF
+       thresholds on cell counts seen at the ports.
+
+Every data word carries its channel, a packet number and its word index, so a word
+that reaches the wrong packet never compares equal. Byte 0 of the first word of a
+delivered packet must name its channel and word 0.
+
+Running the bench
+-----------------
+
+The make rules are in ``tools/sim.mk``. ``make sim`` builds the bench in Verilator
+(``--binary --timing``) and runs every run in turn, printing each run's wall time,
+exit code and verdict. ``make sim-four-state`` runs the same runs in the four-state
+simulator, where the checks for unknown values on the control outputs become
+meaningful. ``SIM_RUNS=errors:7`` limits either to one run. Logs go to ``build/tb/``.
+Sign-off runs the bench from the ``bench`` entry of ``design.json``, which
+``tb/bench.json`` holds.
+
+You select a run with ``+test=NAME`` and seed it with ``+seed=N``. The bench uses its
+own random generator, so a run repeats exactly in any simulator. Each run prints its
+phases, packets delivered and counter comparisons as it goes, and ends with
+``BENCH PASS`` or ``BENCH FAIL``. A failed check prints a line with ``ERROR``. After
+40 errors the run stops. A watchdog ends every run at 400 us of simulated time. The
+eleven runs take about 4 s together in Verilator, and the Verilator build of the
+whole design takes about 12 minutes.
+
+Runs
+----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 50 18
+
+   * - Run
+     - Stimulus and checks
+     - Findings
+   * - ``workload``
+     - Mode A, a beat on every rx cycle, every channel, 256-byte packets in one burst
+       and a quarter of 512-byte packets in two. After a warm-up of 2,500 cycles the
+       cells accepted at the port are counted over 10,000 core cycles and printed as
+       ``FIGURE cells_per_kcycle N``. Every packet exact, every counter exact.
+     -
+   * - ``mode_b``
+     - Rate switch to B, then mixed packets of 64 to 1,024 bytes at the rx_clk_b rate
+       on every channel,
+       including 64 and 72-byte packets and a last burst of 72 bytes. ``RESERVE`` in
+       mode B.
+     -
+   * - ``rate_switch``
+     - A to B to A through ``RATE_SWITCH`` and ``STATUS`` with the link halted and
+       the store empty, traffic in each mode, ``IRQ_STATUS[5]`` and ``apb_irq``, a
+       request for the selected source, ``RTT_MAX`` and ``RESERVE`` after each
+       switch, ``RX_DROPS`` still 0.
+     - R2
+   * - ``rx_reset``
+     - rx reset alone in mid-traffic: two rx_clk_a periods in mode A, one held
+       through a ``STATUS`` read in mode A (``STATUS[5]``), 1.2 rx_clk_b periods in
+       mode B. Beats continue in every rx cycle, including the first after the
+       release. ``RX_DROPS`` growth against the beats offered in reset,
+       ``IRQ_STATUS[4]``, the rate select kept.
+     - R1, S3
+   * - ``core_reset``
+     - Core reset alone in mid-traffic: 30 ns in mode A with a read during it that
+       must end with PSLVERR, 2 ns (less than one rx_clk_b period) in mode B. An APB
+       read in the first apb_clk cycle after each release must succeed, and
+       ``STATUS`` must still show the source in use. Configuration registers back to
+       their reset values, cycles to the first transfer printed.
+     - R1, R2
+   * - ``apb_reset``
+     - APB reset alone in mode B mid-traffic, while a read is in its access phase.
+       The first access after the release succeeds and shows B, core registers and
+       ``IRQ_ENABLE`` keep their values, ``apb_irq`` is low in reset and returns.
+       No packet lost, every counter exact.
+     - R2
+   * - ``errors``
+     - CRC24 errors on a burst control word and on an idle word, a PCS flag on a
+       control word and on a data word, channels 64 and 255, SOP inside a packet, a
+       burst without SOP, a 40-byte burst without EOP, EOP_Format 0001 and 0010, a
+       data word outside a burst, and a bad burst that names an open packet's
+       channel and carries another packet's words. Background traffic on channels
+       0 and 3 follows the calendar. Every counter exact, ``IRQ_STATUS[2]`` and
+       ``[3]``, and no admission drop (``IRQ_STATUS[1]`` low).
+     - R9, S2
+   * - ``admission``
+     - Refused configurations (share 1, a watermark under three cells, store not
+       empty) with ``STATUS[4]`` and ``IRQ_STATUS[0]``. With share 4 and borrow 60
+       one channel is filled with the port stalled, its count is read back through
+       ``POOL_USED``, and it is then overflowed, so that ``CELLS_DROPPED`` is known
+       exactly. After the port drains, the rest of the packet must still be dropped.
+       With share 2 and borrow 100, 1.5 times the store is sent over every channel
+       to the stalled port, and all but 1,024 cells and the cells that dequeue holds
+       must be dropped at admission. ``POOL_USED``, ``IRQ_STATUS[1]``, no beat lost
+       at the rx side, every packet delivered after the port is released.
+     - R6, R9, S4
+   * - ``flow_control``
+     - Port stalled with a far end on the calendar: every channel at loop 40; one
+       channel alone at loops 40 and 60 with 64-byte bursts, ``RTT_VALUE`` against
+       the loop and against the round trip seen on the link, a long stall after
+       each, ``RTT_MAX``, ``RESERVE`` and ``RTT_CTRL``; round trip 80 with a channel
+       that waits until the pool reaches the reserve and then sends at full rate.
+       That last case uses share 8 and borrow 150 at 64 channels, and share 2 and
+       borrow 300 below, so that the pool and not the watermarks stops the other
+       channels. The calendar is compared with the model and no cell may be
+       dropped.
+     - R6, R7, R8, S1
+   * - ``backpressure``
+     - Back-to-back 72-byte packets on one channel and on 16 channels with
+       ``qm_ready`` high, mixed packets with ``qm_ready`` high 60% of cycles, and a
+       stall of 200 cycles in traffic on every channel. The far end follows the
+       calendar in the first and third parts, because one channel alone is not
+       served at line rate. The run prints the cell rate of the single channel.
+       Order and no loss.
+     - R3, R4, S5
+   * - ``registers``
+     - Reset value of every register, unmapped addresses, field widths, byte
+       strobes, writes without strobes, read-only and write-only registers,
+       ``STATUS[6]``, counter clear against traffic, ``IRQ_STATUS`` and
+       ``IRQ_ENABLE`` with ``apb_irq``, ``RTT_CTRL``.
+     -
+
+Checks in every run
+-------------------
+
+The sink holds the queue-manager rules at each accepted transfer: the channel is
+below ``NUM_CHAN``, a transfer without ``qm_eop`` carries two whole cells
+(``qm_bytes`` = 0), ``qm_err`` comes only with ``qm_eop``, ``qm_sop`` opens a packet
+on a channel with none open, and a transfer without it continues one. A concurrent
+assertion holds every field, ``qm_data`` included, while ``qm_valid`` is high and
+``qm_ready`` low.
+
+Three core edges into a core reset, ``qm_valid``, ``cal_xon`` and ``cal_slot`` must
+be 0, and three apb edges into an APB reset ``apb_irq`` must be low. Outside reset
+the control outputs must not be unknown.
+
+At the end of a run the link is halted at a packet boundary and the port must go
+quiet. Every packet that the model expects must then have been delivered.
+
+Reference model
+---------------
+
+The model follows the parser rules of *Model checking* and the error table of *Ports
+and registers*:
+
+* a bad CRC24 or a PCS flag on a control word discards the burst that the word opens,
+  ends every open packet with err, and makes every channel wait for SOP,
+* a burst without SOP on a channel with no open packet is discarded, and counted as
+  a protocol error only if the channel is not waiting for SOP after a CRC24 error or a
+  reset,
+* a burst without EOP that is not a multiple of 8 words, an empty burst, or a
+  reserved EOP_Format ends the packet with err and counts,
+* a data word outside a burst counts,
+* EOP_Format 0001 and a flagged data word end the packet with err.
+
+The scoreboard keeps, per channel, the packets in the order in which the parser
+opened them. A delivered packet is found by the packet number in its first word. A
+packet that is skipped over must be one that the model allows to be missing. A
+packet delivered with ``qm_err`` low must equal the bytes that the parser accepted.
+A packet delivered with ``qm_err`` high must be one that the model ends with err or
+allows to, and must be a prefix of the accepted bytes.
+
+Admission is run on the cells in link order. For each channel the model keeps two
+counts: the cells that may have been stored and the cells that surely were, each
+less the cells delivered at the port. The design's own count lies between the second
+less 16 and the first, because dequeue can hold cells between the store and the port
+while ``qm_valid`` waits. A cell is a certain drop when it is refused at the lower
+count and a certain admission when it is accepted at the upper one. While the port
+moves, cells also leave between a cell's arrival on the link and its enqueue, so no
+drop is certain then. A test can read a channel's count back through ``POOL_USED``
+with the port stalled, and the model is then exact until the next transfer.
+``CELLS_DROPPED`` and ``CELLS_IN`` are checked against the range between certain
+and possible drops.
+
+The XOFF rule is evaluated in the same way: the calendar bit of a channel is compared
+with the model only where the rule gives the same answer for the upper and the lower
+count. A channel whose lower count reaches its watermark must show XOFF within 8
+core cycles plus 40 cycles for the path from the link to the enqueue plus one
+calendar rotation. The run prints the longest time seen from the link to the port.
+
+The round trip that a channel measures is compared with the far end's loop (at
+least the loop, at most 24 cycles more) and with the time on the link from the cell
+that brought the model's count to the watermark to the channel's last cell. The
+model's crossing can come up to 16 cells before the design's, so that time is an
+upper bound.
+
+Resets make the model uncertain for a window: packets open at the reset, packets
+closed in the 64 cycles before it, and packets begun up to 200 cycles after it may
+be missing or end with err. A delivered one must still be exact or an err prefix.
+After a core reset, no packet sent before it may be delivered.
+
+Readings of the specification
+-----------------------------
+
+Where the specification leaves a choice, the bench takes the reading below.
+
+* ``qm_err`` is low on every transfer without ``qm_eop``.
+* All of ``qm_data`` stays stable while a transfer waits, not only its valid bytes.
+* Bits outside a register's fields read 0.
+* ``BURSTS`` lies between the bursts that a good packet accepted and every burst
+  closed by a control word, because the counting of discarded bursts is not stated.
+* After ``CONFIG_APPLY`` the channels keep their round trips, so the runs write
+  ``RTT_CTRL`` after a new ``RTT_DEFAULT``.
+* The cells that dequeue holds outside the store count neither in a channel's count
+  nor in ``STATUS[6]``.
+* An APB access that starts in the first apb_clk cycle after a core or APB reset ends
+  must complete without PSLVERR.
+* A beat in the first rx cycle after an rx reset may be dropped while the drain
+  runs, but must not corrupt a packet begun after it.
+
+Not checked
+-----------
+
+* The rx clock inside the block during a switch (no pulse shorter than 650 ps) is not
+  seen at the ports.
+* Round-robin fairness between ready channels, and a reduced set of free banks (R3),
+  cannot be set up from the ports.
+* The calendar latency is bounded from the link, not from the enqueue, so a latency
+  a little above 8 cycles would pass.
+* Scan shift and ``scan_out`` are not exercised. ``scan_en`` and ``scan_mode`` stay
+  low.
+* Counter saturation at all ones and the wrap of ``RX_DROPS`` take too long to reach.
+* Only the design's own ``NUM_CHAN`` is run.
+* The design's own assertions are not part of the bench, but a failed one fails a
+  run in either simulator.

@@ -1,0 +1,937 @@
+// Receive buffer tests
+
+  // Traffic
+
+  task automatic queue_mixed(int packets, int first_chan, int channels, int burst_max);
+    int length;
+    int pick;
+    for (int i = 0; i < packets; i++) begin
+      pick = random.range(0, 9);
+      case (pick)
+        0: length = 64;
+        1: length = 72;
+        2: length = 1024;
+        3: length = 256 + 72;
+        default: length = random.range(65, 1024);
+      endcase
+      queue_packet(first_chan + random.range(0, channels - 1), length, burst_max);
+    end
+  endtask
+
+  task automatic queue_even(int packets_per_chan, int first_chan, int channels, int length, int burst_max);
+    for (int p = 0; p < packets_per_chan; p++)
+      for (int c = first_chan; c < first_chan + channels; c++)
+        queue_packet(c, length, burst_max);
+  endtask
+
+  task automatic wait_all_sent(int limit = 200000);
+    for (int i = 0; i < limit; i++) begin
+      @(posedge core_clk);
+      if (packets_waiting() == 0 && directed.size() == 0 && link_queue.size() == 0)
+        return;
+    end
+    fail("the far end never sent all its packets");
+  endtask
+
+  task automatic expect_irq(bit level, string what);
+    for (int i = 0; i < 12; i++) begin
+      @(posedge apb_clk);
+      if (apb_irq === level)
+        return;
+    end
+    fail($sformatf("%s: apb_irq stays %b", what, apb_irq));
+  endtask
+
+  function automatic tx_burst take_burst(tx_packet packet);
+    tx_burst burst;
+    burst = new(packet);
+    return burst;
+  endfunction
+
+  task automatic send_directed(tx_burst burst);
+    directed.push_back(burst);
+    while (directed.size() > 0)
+      @(posedge core_clk);
+  endtask
+
+  task automatic send_fresh(int chan, int length = 256);
+    tx_packet packet;
+    packet = make_packet(chan, length, 256);
+    while (!packet.done())
+      directed.push_back(take_burst(packet));
+  endtask
+
+  // Runs
+
+  task automatic test_workload();
+    longint window_start;
+    longint cells_start;
+    longint rate;
+    int waited;
+
+    note($sformatf("workload: %0d channels, 256-byte packets as one burst and 512-byte packets as two", NUM_CHAN));
+    for (int p = 0; p < 1664 / NUM_CHAN; p++)
+      for (int c = 0; c < NUM_CHAN; c++)
+        queue_packet(c, random.chance(25) ? 512 : 256, 256);
+    send_enable = 1'b1;
+
+    waited = 0;
+    while (first_transfer_cycle < 0 && waited < 5000) begin
+      @(posedge core_clk);
+      waited++;
+    end
+    if (first_transfer_cycle < 0)
+      fail("no transfer within 5000 cycles of the first beat");
+
+    // Measure after the warm-up
+    wait_core(2500);
+    note($sformatf("warm-up done: %0d packets delivered", model.delivered));
+    window_start = cycle;
+    cells_start = cells_out;
+    for (int k = 0; k < 10; k++) begin
+      wait_core(1000);
+      note($sformatf("window %0d of 10: %0d cells out, %0d packets delivered", k + 1, cells_out - cells_start,
+                     model.delivered));
+    end
+    if (packets_waiting() == 0)
+      fail("the workload ran dry inside the measuring window");
+    rate = (cells_out - cells_start) * 1000 / (cycle - window_start);
+    $display("FIGURE cells_per_kcycle %0d", rate);
+
+    halt_and_drain("workload");
+    check_counters("workload");
+    reg_expect(RX_DROPS, 0, "RX_DROPS after the workload");
+    reg_expect(STATUS, status_for(0, 1), "STATUS after the workload");
+  endtask
+
+  task automatic test_mode_b();
+    rate_switch(1'b1);
+    reg_expect(STATUS, status_for(1, 1), "STATUS in mode B");
+    reg_expect(RESERVE, (64 * 5 + 7) / 8, "RESERVE in mode B");
+
+    note("mode B: mixed packets of 64 to 1024 bytes on every channel");
+    queue_mixed(360, 0, NUM_CHAN, 256);
+    send_enable = 1'b1;
+    wait_all_sent();
+    halt_and_drain("mode B");
+    check_counters("mode B");
+    reg_expect(RX_DROPS, 0, "RX_DROPS after mode B traffic");
+  endtask
+
+  task automatic test_rate_switch();
+    note("rate switch: traffic in A");
+    queue_mixed(120, 0, NUM_CHAN, 256);
+    send_enable = 1'b1;
+    wait_all_sent();
+
+    reg_write(IRQ_ENABLE, 32'h20);
+    rate_switch(1'b1);
+    reg_expect(STATUS, status_for(1, 1), "STATUS after the switch to B");
+    reg_expect(RTT_MAX, 64, "RTT_MAX after the switch to B");
+    reg_expect(RESERVE, 40, "RESERVE in mode B");
+
+    note("rate switch: traffic in B");
+    queue_mixed(80, 0, NUM_CHAN, 256);
+    send_enable = 1'b1;
+    wait_all_sent();
+
+    rate_switch(1'b0);
+    reg_expect(STATUS, status_for(0, 1), "STATUS after the switch back to A");
+    reg_expect(RESERVE, 80, "RESERVE in mode A");
+
+    note("rate switch: traffic in A again");
+    queue_mixed(120, 0, NUM_CHAN, 256);
+    send_enable = 1'b1;
+    wait_all_sent();
+    halt_and_drain("back in A");
+
+    // A request for the selected source changes nothing but reports done
+    reg_write(RATE_SWITCH, 32'h0);
+    expect_irq(1'b1, "switch request for the selected source");
+    reg_expect(IRQ_STATUS, 32'h20, "IRQ_STATUS[5] after a request for the selected source", 32'h20);
+    reg_expect(STATUS, status_for(0, 1), "STATUS after a request for the selected source");
+    reg_write(IRQ_STATUS, 32'h20);
+    expect_irq(1'b0, "IRQ_STATUS[5] cleared");
+    reg_write(IRQ_ENABLE, 32'h0);
+
+    check_counters("rate switch");
+    reg_expect(RX_DROPS, 0, "RX_DROPS after the switches");
+  endtask
+
+  task automatic check_rx_drops(logic [31:0] drops_start, longint beats_start, int resets, string what);
+    logic [31:0] after;
+    logic [15:0] delta;
+    longint grown;
+    longint low;
+    longint high;
+    reg_read(RX_DROPS, after);
+    delta = after[15:0] - drops_start[15:0];
+    grown = longint'(delta);
+    low = beats_in_rx_reset - beats_start - 3 * resets;
+    if (low < 0)
+      low = 0;
+    high = beats_in_rx_reset - beats_start + 160 * resets;
+    if (grown < low || grown > high)
+      fail($sformatf("%s: RX_DROPS grew by %0d, expected %0d to %0d", what, grown, low, high));
+    else
+      note($sformatf("%s: RX_DROPS grew by %0d (%0d beats sent in reset)", what, grown,
+                     beats_in_rx_reset - beats_start));
+  endtask
+
+  task automatic test_rx_reset();
+    logic [31:0] drops;
+    longint beats;
+
+    note("rx reset in mode A");
+    queue_even(900 / NUM_CHAN, 0, NUM_CHAN, 256, 256);
+    send_enable = 1'b1;
+    wait_core(1500);
+    reg_read(RX_DROPS, drops);
+    beats = beats_in_rx_reset;
+
+    pulse_rx_reset(2.0 * rx_a_period, 1'b0);
+    wait_core(1500);
+    note($sformatf("after the short rx reset: %0d packets delivered", model.delivered));
+    pulse_rx_reset(0.0, 1'b1);
+    wait_core(1500);
+    halt_and_drain("mode A rx resets");
+    check_rx_drops(drops, beats, 2, "rx resets in mode A");
+    reg_expect(IRQ_STATUS, 32'h10, "IRQ_STATUS[4] after rx resets", 32'h10);
+    reg_expect(STATUS, status_for(0, 1), "STATUS after rx resets in mode A");
+
+    rate_switch(1'b1);
+    note("rx reset in mode B");
+    queue_mixed(300, 0, NUM_CHAN, 256);
+    send_enable = 1'b1;
+    wait_core(2000);
+    reg_read(RX_DROPS, drops);
+    beats = beats_in_rx_reset;
+    pulse_rx_reset(1.2 * rx_b_period, 1'b0);
+    wait_core(2500);
+    halt_and_drain("mode B rx reset");
+    check_rx_drops(drops, beats, 1, "rx reset in mode B");
+    reg_expect(STATUS, status_for(1, 1), "STATUS after an rx reset in mode B");
+
+    // Traffic after the resets must be whole again
+    queue_mixed(60, 0, NUM_CHAN, 256);
+    send_enable = 1'b1;
+    wait_all_sent();
+  endtask
+
+  // Hold the core in reset for length_ns, then make an APB access in the
+  // first apb_clk cycle after the release.
+  task automatic pulse_core_reset(real length_ns, bit source_b, bit access_inside);
+    logic [31:0] value;
+    logic [31:0] expected;
+    bit slverr;
+    longint transfers;
+    longint released;
+    int waited;
+
+    note($sformatf("core reset for %.2f ns", length_ns));
+    if (access_inside) begin
+      model.reset_begin(cycle, 64);
+      model.core_reset(cycle);
+      core_rst_n = 1'b0;
+      wait_core(4);
+      apb_access(1'b0, ID, 32'h0, 4'h0, value, slverr);
+      if (!slverr)
+        fail("a register read while the core is in reset ends without PSLVERR");
+      #(length_ns);
+      @(posedge apb_clk);
+      #(apb_period - 0.3);
+      core_rst_n = 1'b1;
+    end else begin
+      @(posedge apb_clk);
+      #(apb_period - 0.3 - length_ns);
+      model.reset_begin(cycle, 64);
+      model.core_reset(cycle);
+      core_rst_n = 1'b0;
+      #(length_ns);
+      core_rst_n = 1'b1;
+    end
+    released = cycle;
+    transfers = transfers_out;
+    model.reset_end(cycle, 200);
+    model.last_core_reset_release = cycle;
+    drop_open_assemblies();
+
+    // First cycle after the release
+    apb_access(1'b0, STATUS, 32'h0, 4'h0, value, slverr);
+    expected = status_for(source_b, 0);
+    if (slverr)
+      fail("the first APB access after a core reset ends with PSLVERR");
+    else if (value[3:0] !== expected[3:0])
+      fail($sformatf("STATUS reads %08h in the first access after a core reset, rate select %s expected", value,
+                     source_b ? "B" : "A"));
+
+    // The core returns to its reset configuration
+    model.chan_share = DEFAULT_SHARE;
+    model.borrow_max = 120;
+    model.rtt_default = 64;
+    model.rtt_window = 96;
+    model.reset_rtt();
+    reg_expect(CHAN_SHARE, DEFAULT_SHARE, "CHAN_SHARE after a core reset");
+    reg_expect(RTT_MAX, 64, "RTT_MAX after a core reset");
+
+    waited = 0;
+    while (transfers_out == transfers && waited < 5000) begin
+      @(posedge core_clk);
+      waited++;
+    end
+    if (transfers_out == transfers)
+      fail("no transfer within 5000 cycles of the core reset");
+    else
+      note($sformatf("first transfer %0d core cycles after the core reset ended", cycle - released));
+  endtask
+
+  task automatic test_core_reset();
+    note("core reset in mode A");
+    queue_even(768 / NUM_CHAN, 0, NUM_CHAN, 256, 256);
+    send_enable = 1'b1;
+    reg_write(CHAN_SHARE, 16);
+    wait_core(1500);
+    pulse_core_reset(30.0, 1'b0, 1'b1);
+    wait_core(1500);
+    halt_and_drain("mode A core reset");
+    reg_expect(STATUS, status_for(0, 1), "STATUS after a core reset in mode A");
+
+    rate_switch(1'b1);
+    note("core reset in mode B, shorter than one rx_clk_b period");
+    queue_mixed(300, 0, NUM_CHAN, 256);
+    send_enable = 1'b1;
+    wait_core(2000);
+    pulse_core_reset(2.0, 1'b1, 1'b0);
+    wait_core(2000);
+    halt_and_drain("mode B core reset");
+    reg_expect(STATUS, status_for(1, 1), "STATUS after a core reset in mode B");
+    reg_expect(RATE_SWITCH, 1, "RATE_SWITCH after a core reset in mode B");
+
+    // Traffic after the resets must be whole again
+    queue_mixed(60, 0, NUM_CHAN, 256);
+    send_enable = 1'b1;
+    wait_all_sent();
+  endtask
+
+  task automatic test_apb_reset();
+    logic [31:0] value;
+    logic [31:0] expected;
+    bit slverr;
+    bit done;
+
+    rate_switch(1'b1);
+    reg_write(IRQ_ENABLE, 32'h20);
+    reg_write(RATE_SWITCH, 32'h1);
+    expect_irq(1'b1, "switch request for the selected source");
+    reg_write(CHAN_SHARE, 16);
+
+    note("APB reset in mode B");
+    queue_mixed(300, 0, NUM_CHAN, 256);
+    send_enable = 1'b1;
+    wait_core(2000);
+
+    // Abandon a read in its access phase
+    done = 1'b0;
+    fork
+      begin
+        logic [31:0] abandoned;
+        bit abandoned_error;
+        apb_access(1'b0, STATUS, 32'h0, 4'h0, abandoned, abandoned_error);
+        done = 1'b1;
+      end
+    join_none
+    @(posedge apb_clk);
+    @(posedge apb_clk);
+    #1;
+    apb_abandon = 1'b1;
+    apb_rst_n = 1'b0;
+    while (!done)
+      @(posedge apb_clk);
+    apb_abandon = 1'b0;
+    repeat (3) @(posedge apb_clk);
+    #(apb_period - 0.3);
+    apb_rst_n = 1'b1;
+
+    // First cycle after the release
+    apb_access(1'b0, STATUS, 32'h0, 4'h0, value, slverr);
+    expected = status_for(1, 0);
+    if (slverr)
+      fail("the first APB access after an APB reset ends with PSLVERR");
+    else if (value[3:0] !== expected[3:0])
+      fail($sformatf("STATUS reads %08h after an APB reset in mode B", value));
+    reg_expect(CHAN_SHARE, 16, "CHAN_SHARE kept through an APB reset");
+    reg_expect(IRQ_ENABLE, 32'h20, "IRQ_ENABLE kept through an APB reset");
+    expect_irq(1'b1, "apb_irq after the APB reset");
+    reg_write(IRQ_STATUS, 32'h20);
+    expect_irq(1'b0, "IRQ_STATUS[5] cleared");
+    reg_write(CHAN_SHARE, DEFAULT_SHARE);
+
+    wait_all_sent();
+    halt_and_drain("APB reset");
+    check_counters("APB reset");
+    reg_expect(RX_DROPS, 0, "RX_DROPS after an APB reset");
+    reg_expect(STATUS, status_for(1, 1), "STATUS after an APB reset");
+  endtask
+
+  task automatic test_errors();
+    tx_packet first;
+    tx_packet second;
+    tx_packet foreign;
+    tx_burst burst;
+
+    // The background follows the calendar, so that no cell is dropped.
+    note("errors: background traffic on channels 0 and 3");
+    far_end_obeys = 1'b1;
+    far_loop = 24;
+    queue_even(80, 0, 1, 256, 256);
+    queue_even(80, 3, 1, 256, 256);
+    send_enable = 1'b1;
+    wait_core(300);
+
+    note("CRC24 error on a burst control word inside two open packets");
+    first = make_packet(1, 768, 256);
+    second = make_packet(2, 512, 256);
+    directed.push_back(take_burst(first));
+    directed.push_back(take_burst(second));
+    burst = take_burst(first);
+    burst.bad_crc = 1'b1;
+    directed.push_back(burst);
+    directed.push_back(take_burst(first));
+    send_directed(take_burst(second));
+    send_fresh(1);
+    send_fresh(2);
+    wait_core(200);
+
+    note("CRC24 error on an idle control word");
+    first = make_packet(4, 512, 256);
+    directed.push_back(take_burst(first));
+    burst = take_burst(first);
+    burst.idle_before = 1'b1;
+    burst.idle_bad_crc = 1'b1;
+    send_directed(burst);
+    send_fresh(4);
+    wait_core(200);
+
+    note("PCS flag on a burst control word");
+    first = make_packet(6, 512, 256);
+    second = make_packet(5, 512, 256);
+    directed.push_back(take_burst(first));
+    burst = take_burst(second);
+    burst.ctrl_err = 1'b1;
+    directed.push_back(burst);
+    directed.push_back(take_burst(second));
+    send_directed(take_burst(first));
+    send_fresh(5);
+    send_fresh(6);
+    wait_core(200);
+
+    note("PCS flag on a data word");
+    first = make_packet(7, 256, 256);
+    burst = take_burst(first);
+    burst.word_err[5] = 1'b1;
+    send_directed(burst);
+    send_fresh(7);
+    wait_core(200);
+
+    note("channels at and above NUM_CHAN");
+    send_directed(take_burst(make_packet(NUM_CHAN, 64, 256)));
+    send_directed(take_burst(make_packet(255, 256, 256)));
+    wait_core(200);
+
+    note("SOP inside an open packet");
+    first = make_packet(8, 512, 256);
+    directed.push_back(take_burst(first));
+    send_fresh(8, 320);
+    wait_core(200);
+
+    note("burst without SOP on a channel with no open packet");
+    first = make_packet(9, 256, 256);
+    burst = take_burst(first);
+    burst.sop = 1'b0;
+    send_directed(burst);
+    send_fresh(9);
+    wait_core(200);
+
+    note("burst of 40 bytes without EOP");
+    first = make_packet(10, 512, 256);
+    first.burst_bytes = '{40, 472};
+    directed.push_back(take_burst(first));
+    send_directed(take_burst(first));
+    send_fresh(10);
+    wait_core(200);
+
+    note("EOP_Format 0001");
+    burst = take_burst(make_packet(11, 256, 256));
+    burst.eop_format = 4'b0001;
+    send_directed(burst);
+    send_fresh(11);
+    wait_core(200);
+
+    note("data word outside a burst");
+    burst = take_burst(make_packet(12, 256, 256));
+    burst.stray_words = 1;
+    send_directed(burst);
+    send_fresh(12);
+    wait_core(200);
+
+    note("reserved EOP_Format 0010");
+    burst = take_burst(make_packet(13, 256, 256));
+    burst.eop_format = 4'b0010;
+    send_directed(burst);
+    send_fresh(13);
+    wait_core(200);
+
+    // A burst with a bad CRC24 that names an open packet's channel carries
+    // another packet's words; neither it nor the packet's later bursts may
+    // join that packet.
+    note("foreign data and a missing middle");
+    first = make_packet(14, 768, 256);
+    foreign = make_packet(15, 512, 256);
+    directed.push_back(take_burst(first));
+    void'(take_burst(first));
+    burst = take_burst(foreign);
+    burst.chan = 14;
+    burst.sop = 1'b0;
+    burst.bad_crc = 1'b1;
+    directed.push_back(burst);
+    send_directed(take_burst(first));
+    send_fresh(14);
+    send_fresh(15);
+
+    wait_all_sent();
+    halt_and_drain("errors");
+    check_counters("errors");
+    reg_expect(IRQ_STATUS, 32'h0C, "IRQ_STATUS after CRC and protocol errors", 32'h0E);
+  endtask
+
+  localparam int POOL_CELLS_SENT = 16 * NUM_CHAN * (96 / NUM_CHAN);
+
+  task automatic test_admission();
+    logic [31:0] value;
+    logic [31:0] dropped;
+    int sent_cells;
+    int least_drops;
+    longint pool;
+    tx_packet packet;
+
+    note("admission: a refused configuration");
+    apply_config(1, 120, 64, 96);
+    reg_expect(IRQ_STATUS, 32'h1, "IRQ_STATUS[0] after a refused configuration", 32'h1);
+    reg_write(IRQ_STATUS, 32'h1);
+    apply_config(8, 2, 64, 96);
+    apply_config(4, 12, 8, 8);
+    clear_rtt();
+    reg_expect(RTT_MAX, 8, "RTT_MAX after clearing with RTT_DEFAULT 8");
+    reg_expect(RESERVE, 10, "RESERVE at a round trip of 8");
+
+    note("admission: a configuration applied while cells are stored");
+    ready_percent = 0;
+    queue_packet(3, 256, 256);
+    send_enable = 1'b1;
+    wait_all_sent();
+    wait_core(200);
+    apply_config(4, 12, 8, 8);
+    halt_and_drain("stored cells");
+
+    // Fill the channel well past its share, read its count back through
+    // POOL_USED once dequeue holds all it can, and then overflow it. From
+    // there every drop is known.
+    note("admission: one channel overflows with the port stalled");
+    apply_config(4, 60, 8, 8);
+    ready_percent = 0;
+    packet = make_packet(5, 3072, 256);
+    for (int b = 0; b < 4; b++)
+      directed.push_back(take_burst(packet));
+    wait_all_sent();
+    wait_core(300);
+    reg_read(POOL_USED, value);
+    note($sformatf("channel 5 holds %0d of %0d cells in its list", 4 + value, model.count[5]));
+    model.set_count(5, 4 + int'(value));
+    for (int b = 0; b < 7; b++)
+      directed.push_back(take_burst(packet));
+    wait_all_sent();
+    wait_core(300);
+    reg_range(POOL_USED, 60, 60, "POOL_USED with channel 5 full");
+    reg_range(CELLS_DROPPED, model.drops_definite, model.drops_possible, "CELLS_DROPPED after the overflow");
+
+    // Free the channel, then send the rest of the packet: it stays dropped.
+    ready_percent = 100;
+    wait_core(400);
+    ready_percent = 0;
+    send_directed(take_burst(packet));
+    wait_core(200);
+    send_fresh(5);
+    wait_core(300);
+    ready_percent = 100;
+    halt_and_drain("one channel");
+    reg_range(CELLS_DROPPED, model.drops_definite, model.drops_possible, "CELLS_DROPPED after the packet's tail");
+    reg_expect(IRQ_STATUS, 32'h2, "IRQ_STATUS[1] after admission drops", 32'h2);
+
+    // The store holds 1,024 cells, so with the port stalled all but that many
+    // (and the cells dequeue holds) must be dropped at admission.
+    note("admission: the pool runs out over every channel");
+    apply_config(2, 100, 8, 8);
+    clear_rtt();
+    pool = 1024 - 2 * NUM_CHAN;
+    ready_percent = 0;
+    reg_read(CELLS_DROPPED, dropped);
+    queue_even(96 / NUM_CHAN, 0, NUM_CHAN, 512, 256);
+    send_enable = 1'b1;
+    wait_all_sent();
+    wait_core(300);
+    sent_cells = POOL_CELLS_SENT;
+    least_drops = sent_cells - 1024 - COUNT_SLACK;
+    reg_range(CELLS_DROPPED, longint'(dropped) + longint'(least_drops), longint'(dropped) + longint'(sent_cells),
+              $sformatf("CELLS_DROPPED with %0d cells sent to a store of 1,024", sent_cells));
+    reg_range(POOL_USED, longint'(model.pool_used_lower(COUNT_SLACK)) > pool ? pool : longint'(model.pool_used_lower(COUNT_SLACK)), pool,
+              "POOL_USED with the pool used up");
+    reg_range(CELLS_DROPPED, model.drops_definite, model.drops_possible, "CELLS_DROPPED with the pool used up");
+    reg_read(STATUS, value);
+    if (value[6])
+      fail("STATUS shows the store empty with cells stored");
+    ready_percent = 100;
+    halt_and_drain("pool");
+    check_counters("admission");
+    apply_config(DEFAULT_SHARE, 120, 64, 96);
+    clear_rtt();
+  endtask
+
+  // One channel alone, 64-byte bursts, with the port stalled until the far end
+  // has stopped. Returns the round trip that the model derives from the link.
+  task automatic single_channel_phase(int chan, int loop, int stall, output int measured);
+    int watermark;
+    far_loop = loop;
+    far_end_obeys = 1'b1;
+    clear_crossings();
+    xoff_check = 1'b1;
+    ready_percent = 0;
+    watermark = model.watermark(chan);
+    for (int p = 0; p < 16; p++)
+      queue_packet(chan, 512, 64);
+    send_enable = 1'b1;
+    wait_channel_count(chan, watermark);
+    wait_core(stall);
+    check_calendar($sformatf("channel %0d alone, loop %0d", chan, loop));
+    measured = int'(model.admit_cycle[chan] - crossing_at[chan]);
+    note($sformatf("channel %0d: far end stopped, %0d cells held, model round trip %0d", chan, model.count[chan],
+                   measured));
+  endtask
+
+  task automatic release_port(string where);
+    xoff_check = 1'b0;
+    ready_percent = 100;
+    send_enable = 1'b0;
+    wait_sender_idle();
+    discard_unsent();
+    wait_port_quiet();
+    note($sformatf("%s: released, %0d packets delivered", where, model.delivered));
+  endtask
+
+  task automatic test_flow_control();
+    int late = NUM_CHAN - 3;
+    logic [31:0] value;
+    int measured;
+    int pool_target;
+    int waited;
+
+    note("flow control: every channel, far end loop 40, port stalled");
+    far_end_obeys = 1'b1;
+    far_loop = 40;
+    clear_crossings();
+    xoff_check = 1'b1;
+    ready_percent = 0;
+    queue_even(3000 / (8 * NUM_CHAN) + 1, 0, NUM_CHAN, 256, 256);
+    send_enable = 1'b1;
+    wait_core(3000);
+    check_calendar("every channel stalled");
+    reg_range(POOL_USED, longint'(model.pool_used_lower(COUNT_SLACK)), longint'(model.pool_used_upper()), "POOL_USED with every channel stalled");
+    reg_expect(CELLS_DROPPED, 0, "CELLS_DROPPED with every channel stalled");
+    wait_core(2000);
+    check_calendar("every channel after a long stall");
+    release_port("every channel");
+    check_calendar("every channel drained");
+
+    note("flow control: one channel alone, far end loop 40");
+    reg_write(RTT_SELECT, 9);
+    single_channel_phase(9, 40, 600, measured);
+    reg_expect(RTT_VALUE, 64, "RTT_VALUE with a loop shorter than RTT_DEFAULT");
+    wait_core(3000);
+    reg_expect(RTT_VALUE, 64, "RTT_VALUE after a long stall");
+    reg_expect(CELLS_DROPPED, 0, "CELLS_DROPPED with one channel stalled");
+    release_port("loop 40");
+
+    // The model's crossing may come up to COUNT_SLACK cells before the
+    // design's, so the link round trip is an upper bound.
+    note("flow control: one channel alone, far end loop 60");
+    single_channel_phase(9, 60, 600, measured);
+    reg_read(RTT_VALUE, value);
+    if (int'(value) < 61 || int'(value) > 60 + 24 || int'(value) < measured - COUNT_SLACK - 8 || int'(value) > measured + 4)
+      fail($sformatf("RTT_VALUE reads %0d with a far-end loop of 60 and a round trip of %0d on the link", value, measured));
+    else
+      note($sformatf("RTT_VALUE %0d for a loop of 60 (link round trip %0d)", value, measured));
+    model.rtt[9] = int'(value);
+    reg_expect(RTT_MAX, value, "RTT_MAX follows the largest round trip");
+    reg_expect(RESERVE, (value * 5 + 3) / 4, "RESERVE at the measured round trip");
+    wait_core(3000);
+    reg_expect(RTT_VALUE, value, "RTT_VALUE after a long stall");
+    reg_expect(CELLS_DROPPED, 0, "CELLS_DROPPED with a loop of 60");
+    release_port("loop 60");
+    clear_rtt();
+    reg_expect(RTT_VALUE, 64, "RTT_VALUE after RTT_CTRL");
+    reg_expect(RTT_MAX, 64, "RTT_MAX after RTT_CTRL");
+    reg_expect(RESERVE, 80, "RESERVE after RTT_CTRL");
+
+    // One channel stays idle until the pool falls to the reserve, then sends
+    // at the full rate. With few channels the share is cut to 2 and the borrow
+    // raised so that the pool, not the watermarks, stops the others.
+    note($sformatf("flow control: share %0d, borrow %0d, round trip 80, a late channel at full rate",
+                   NUM_CHAN >= 64 ? 8 : 2, NUM_CHAN >= 64 ? 150 : 300));
+    apply_config(NUM_CHAN >= 64 ? 8 : 2, NUM_CHAN >= 64 ? 150 : 300, 80, 96);
+    clear_rtt();
+    far_loop = 60;
+    clear_crossings();
+    xoff_check = 1'b1;
+    ready_percent = 0;
+    for (int p = 0; p < 1600 / (8 * (NUM_CHAN - 1)) + 2; p++)
+      for (int c = 0; c < NUM_CHAN; c++)
+        if (c != late)
+          queue_packet(c, 256, 256);
+    send_enable = 1'b1;
+    pool_target = model.pool_size() - model.reserve();
+    waited = 0;
+    forever begin
+      reg_read(POOL_USED, value);
+      if (int'(value) >= pool_target)
+        break;
+      waited++;
+      if (waited > 400) begin
+        fail($sformatf("POOL_USED never reaches %0d (reads %0d)", pool_target, value));
+        break;
+      end
+    end
+    note($sformatf("pool at the reserve (%0d cells used), channel %0d starts", value, late));
+    for (int p = 0; p < 24; p++)
+      queue_packet(late, 256, 256);
+    wait_core(2500);
+    check_calendar("late channel");
+    reg_expect(CELLS_DROPPED, 0, "CELLS_DROPPED with a late channel");
+    xoff_check = 1'b0;
+    ready_percent = 100;
+    wait_all_sent();
+    far_end_obeys = 1'b0;
+    halt_and_drain("flow control");
+    check_counters("flow control");
+    note($sformatf("longest time from a watermark cell on the link to XOFF at the port: %0d cycles", xoff_latency_max));
+    apply_config(DEFAULT_SHARE, 120, 64, 96);
+  endtask
+
+  task automatic test_backpressure();
+    longint start_cycle;
+    longint start_cells;
+
+    // One channel alone cannot be served every cycle, so the far end follows
+    // the calendar here.
+    note("backpressure: back-to-back 72-byte packets on one channel");
+    far_end_obeys = 1'b1;
+    far_loop = 24;
+    for (int i = 0; i < 250; i++)
+      queue_packet(3, 72, 256);
+    send_enable = 1'b1;
+    wait_core(200);
+    start_cycle = cycle;
+    start_cells = cells_out;
+    wait_all_sent();
+    note($sformatf("one channel: %0d cells per 1000 cycles at the port", (cells_out - start_cells) * 1000 / (cycle - start_cycle)));
+    halt_and_drain("one channel");
+    far_end_obeys = 1'b0;
+
+    note("backpressure: back-to-back 72-byte packets on 16 channels");
+    for (int i = 0; i < 480; i++)
+      queue_packet(i % 16, 72, 256);
+    send_enable = 1'b1;
+    wait_all_sent();
+    halt_and_drain("16 channels");
+
+    note("backpressure: random qm_ready, far end on the calendar");
+    far_end_obeys = 1'b1;
+    far_loop = 24;
+    ready_percent = 60;
+    queue_mixed(300, 0, NUM_CHAN, 256);
+    send_enable = 1'b1;
+    wait_all_sent();
+    halt_and_drain("random qm_ready");
+    far_end_obeys = 1'b0;
+
+    note("backpressure: a short stall in mode A traffic");
+    queue_even(256 / NUM_CHAN, 0, NUM_CHAN, 256, 256);
+    send_enable = 1'b1;
+    wait_core(600);
+    ready_percent = 0;
+    wait_core(200);
+    ready_percent = 100;
+    wait_all_sent();
+    halt_and_drain("short stall");
+    check_counters("backpressure");
+  endtask
+
+  typedef struct {
+    logic [11:0] address;
+    logic [31:0] value;
+  } register_value_t;
+
+  task automatic test_registers();
+    register_value_t resets[$];
+    logic [31:0] value;
+    logic [31:0] prior;
+    bit slverr;
+    logic [11:0] unmapped[$];
+    longint clear_start;
+    longint clear_end;
+    longint in_low;
+    longint in_high;
+    longint out_low;
+    longint out_high;
+
+    note("registers: reset values");
+    resets = '{'{ID, {24'h494B52, 8'(NUM_CHAN)}}, '{STATUS, 32'h42}, '{RATE_SWITCH, 0}, '{CHAN_SHARE, DEFAULT_SHARE},
+               '{BORROW_MAX, 120}, '{RTT_DEFAULT, 64}, '{RTT_WINDOW, 96}, '{CONFIG_APPLY, 0}, '{RTT_CTRL, 0},
+               '{RTT_SELECT, 0}, '{RTT_VALUE, 64}, '{RTT_MAX, 64}, '{RESERVE, 80}, '{POOL_USED, 0},
+               '{CELLS_IN, 0}, '{CELLS_OUT, 0}, '{PACKETS_OUT, 0}, '{CELLS_DROPPED, 0}, '{CRC_ERRORS, 0},
+               '{PROTO_ERRORS, 0}, '{PCS_ERRORS, 0}, '{RX_DROPS, 0}, '{BURSTS, 0}, '{IRQ_STATUS, 0},
+               '{IRQ_ENABLE, 0}};
+    foreach (resets[i])
+      reg_expect(resets[i].address, resets[i].value, "reset value");
+
+    note("registers: unmapped addresses");
+    unmapped = '{12'h00C, 12'h03C, 12'h064, 12'h068, 12'h06C, 12'h078, 12'h07C, 12'h080, 12'h100, 12'h800, 12'hFFC};
+    foreach (unmapped[i]) begin
+      apb_access(1'b0, unmapped[i], 32'h0, 4'h0, value, slverr);
+      if (!slverr || value !== 32'h0)
+        fail($sformatf("read of unmapped %03h: PSLVERR %b, data %08h", unmapped[i], slverr, value));
+      apb_access(1'b1, unmapped[i], 32'hFFFF_FFFF, 4'hF, value, slverr);
+      if (!slverr)
+        fail($sformatf("write of unmapped %03h ends without PSLVERR", unmapped[i]));
+    end
+
+    note("registers: read-write fields and strobes");
+    reg_write(CHAN_SHARE, 32'hFFFF_FFFF);
+    reg_expect(CHAN_SHARE, 32'h3FF, "CHAN_SHARE field");
+    reg_write(CHAN_SHARE, 32'h203);
+    reg_write(CHAN_SHARE, 32'h0000_01FF, 4'b0001);
+    reg_expect(CHAN_SHARE, 32'h2FF, "CHAN_SHARE after a byte-0 write");
+    reg_write(CHAN_SHARE, 32'h0000_0100, 4'b0010);
+    reg_expect(CHAN_SHARE, 32'h1FF, "CHAN_SHARE after a byte-1 write");
+    reg_write(CHAN_SHARE, 32'h0, 4'b0000);
+    reg_expect(CHAN_SHARE, 32'h1FF, "CHAN_SHARE after a write without strobes");
+    reg_write(CHAN_SHARE, DEFAULT_SHARE);
+    reg_write(BORROW_MAX, 32'hFFFF_FFFF);
+    reg_expect(BORROW_MAX, 32'h7FF, "BORROW_MAX field");
+    reg_write(BORROW_MAX, 120);
+    reg_write(RTT_DEFAULT, 32'hFFFF_FFFF);
+    reg_expect(RTT_DEFAULT, 32'h3FF, "RTT_DEFAULT field");
+    reg_write(RTT_DEFAULT, 64);
+    reg_write(RTT_WINDOW, 32'hFFFF_FFFF);
+    reg_expect(RTT_WINDOW, 32'h3FF, "RTT_WINDOW field");
+    reg_write(RTT_WINDOW, 96);
+    reg_write(RTT_SELECT, 32'hFFFF_FFFF);
+    reg_expect(RTT_SELECT, NUM_CHAN - 1, "RTT_SELECT field");
+    reg_write(RTT_SELECT, 0);
+    reg_write(IRQ_ENABLE, 32'hFFFF_FFFF);
+    reg_expect(IRQ_ENABLE, 32'h3F, "IRQ_ENABLE field");
+    reg_write(IRQ_ENABLE, 0);
+
+    note("registers: read-only and write-only registers");
+    foreach (resets[i])
+      if (resets[i].address inside {ID, STATUS, RTT_VALUE, RTT_MAX, RESERVE, POOL_USED, RX_DROPS}) begin
+        reg_write(resets[i].address, 32'hFFFF_FFFF);
+        reg_expect(resets[i].address, resets[i].value, "read-only register after a write");
+      end
+    reg_write(RTT_CTRL, 32'h1);
+    reg_expect(RTT_CTRL, 0, "RTT_CTRL reads 0");
+    reg_expect(RTT_VALUE, 64, "RTT_VALUE after RTT_CTRL");
+    reg_write(CONFIG_APPLY, 32'h1);
+    reg_expect(CONFIG_APPLY, 0, "CONFIG_APPLY reads 0");
+    reg_expect(STATUS, 32'h42, "STATUS after applying the reset configuration");
+
+    // Dequeue may hold a few cells outside the store, so store enough to be
+    // sure that some stay in it.
+    note("registers: STATUS[6] with cells stored");
+    ready_percent = 0;
+    queue_packet(10, 1024, 256);
+    queue_packet(10, 1024, 256);
+    send_enable = 1'b1;
+    wait_all_sent();
+    wait_core(200);
+    reg_expect(STATUS, 32'h02, "STATUS with cells stored");
+    reg_range(POOL_USED, longint'(model.pool_used_lower(COUNT_SLACK)), longint'(model.pool_used_upper()), "POOL_USED with 64 cells on one channel");
+    halt_and_drain("store");
+    reg_expect(STATUS, 32'h42, "STATUS after the store drained");
+
+    note("registers: counter clear against traffic");
+    queue_even(384 / NUM_CHAN, 0, NUM_CHAN, 256, 256);
+    send_enable = 1'b1;
+    wait_core(1500);
+    clear_start = cycle;
+    in_high = cells_in_at[int'((clear_start - longint'(LINK_TO_ENQUEUE)) % 256)];
+    out_high = cells_out;
+    reg_write(CELLS_IN, 32'h0);
+    reg_write(CELLS_OUT, 32'h0, 4'b1000);
+    clear_end = cycle;
+    in_low = model.cells_in;
+    out_low = cells_out;
+    reg_read(PACKETS_OUT, prior);
+    reg_write(PACKETS_OUT, 32'h0, 4'b0000);
+    reg_read(PACKETS_OUT, value);
+    if (value < prior)
+      fail($sformatf("PACKETS_OUT falls from %0d to %0d after a write without strobes", prior, value));
+    halt_and_drain("counter clear");
+    reg_range(CELLS_IN, model.cells_in - in_low, model.cells_in - in_high, "CELLS_IN counted after the clear");
+    reg_range(CELLS_OUT, cells_out - out_low, cells_out - out_high, "CELLS_OUT counted after the clear");
+    reg_range(PACKETS_OUT, packets_out, packets_out, "PACKETS_OUT never cleared");
+
+    note("registers: interrupts");
+    reg_write(IRQ_ENABLE, 32'h3F);
+    apply_config(1, 120, 64, 96);
+    reg_expect(IRQ_STATUS, 32'h1, "IRQ_STATUS after a refused configuration", 32'h3F);
+    expect_irq(1'b1, "configuration refused");
+    reg_write(IRQ_STATUS, 32'h1, 4'b0000);
+    reg_expect(IRQ_STATUS, 32'h1, "IRQ_STATUS after a W1C without strobes", 32'h1);
+    reg_write(IRQ_STATUS, 32'h0);
+    reg_expect(IRQ_STATUS, 32'h1, "IRQ_STATUS after writing 0", 32'h1);
+    reg_write(IRQ_ENABLE, 32'h3E);
+    expect_irq(1'b0, "IRQ_STATUS[0] masked");
+    reg_write(IRQ_ENABLE, 32'h3F);
+    expect_irq(1'b1, "IRQ_STATUS[0] unmasked");
+    reg_write(IRQ_STATUS, 32'h1);
+    expect_irq(1'b0, "IRQ_STATUS[0] cleared");
+    apply_config(DEFAULT_SHARE, 120, 64, 96);
+    reg_write(IRQ_STATUS, 32'h1);
+
+    begin
+      tx_burst burst;
+      burst = take_burst(make_packet(11, 256, 256));
+      burst.bad_crc = 1'b1;
+      send_directed(burst);
+      send_fresh(11);
+      wait_core(200);
+      reg_expect(IRQ_STATUS, 32'h4, "IRQ_STATUS after a CRC24 error", 32'h3F);
+      expect_irq(1'b1, "CRC24 error");
+      reg_write(IRQ_STATUS, 32'h4);
+      expect_irq(1'b0, "IRQ_STATUS[2] cleared");
+      burst = take_burst(make_packet(12, 256, 256));
+      burst.eop_format = 4'b0010;
+      send_directed(burst);
+      send_fresh(12);
+      wait_core(200);
+      reg_expect(IRQ_STATUS, 32'h8, "IRQ_STATUS after a protocol error", 32'h3F);
+      reg_write(IRQ_STATUS, 32'h8);
+      expect_irq(1'b0, "IRQ_STATUS[3] cleared");
+    end
+    reg_write(RATE_SWITCH, 32'h0);
+    expect_irq(1'b1, "switch request for the selected source");
+    reg_expect(IRQ_STATUS, 32'h20, "IRQ_STATUS after a switch request", 32'h3F);
+    reg_write(IRQ_STATUS, 32'h3F);
+    expect_irq(1'b0, "IRQ_STATUS cleared");
+    reg_write(IRQ_ENABLE, 0);
+    reg_expect(ID, {24'h494B52, 8'(NUM_CHAN)}, "ID at the end");
+  endtask
