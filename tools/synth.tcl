@@ -73,7 +73,7 @@ if {[llength $kit_cells]} {
 # Read the functional mode A constraints
 read_sdc -read_dir /opt/signoff $arg(sdc)
 
-synthesize
+synthesize -stages $arg(reports)/stages
 report_results
 report_results > $arg(reports)/synth_results.rpt
 report_cell_usage > $arg(reports)/synth_cells.rpt
