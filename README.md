@@ -71,3 +71,24 @@ Verilator, Python 3, and the sign-off command `signoff`. Only `SIGNOFF PASS` fro
 
 `build/` is not committed. Stages are redone only when the content of their inputs
 changes.
+
+## Equivalence check
+
+`make equiv` proves that the flow's last netlist does what the RTL does. The netlist
+is written from the placed database (`build/ilkrx/3_place.odb`), or taken from
+synthesis while no placed database exists. A pass means that every run of the
+netlist, from any power-up state, is matched by a run of the RTL at every output port
+and at the pins of the 17 SRAM macros, with all five clocks running freely.
+Registers are matched by behaviour, not by name, so the scan flops, buffers and
+resized cells of placement are covered. The check uses the stages that synthesis
+writes as hints. `make equiv-bad` runs the same check on a copy in which the driver
+of `apb_pslverr` is inverted and passes only when the check reports a difference.
+
+| Left out | Reason |
+|---|---|
+| Scan shift and test mode | `scan_en` and `scan_mode` are held low; the scan shift simulation covers the chains |
+| `scan_out` | tied low in the RTL, it carries the chains in the netlist |
+| Glitches on clocks and resets, clock-domain crossings | with several clocks the checker's pulse rules are off; sign-off checks the crossings |
+| SRAM contents | the macros are compared at their pins |
+| x values of the RTL | where the RTL reads an array past its end it gives x, and any netlist value is accepted there |
+| Tap, fill and decap cells | they have no logic and are left out of the netlist |
