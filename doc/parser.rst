@@ -25,11 +25,14 @@ after it is full, and a beat enters when ``eb_valid`` and ``eb_ready`` are both 
      - CRC24 term of each of the eight words, with bits 23:0 of control words taken
        as zero
    * - beat-local state (``local_*``)
-     - CRC24 state after each word, counted from zero at the start of the beat and
-       restarted after each control word
+     - CRC24 state after each word within its half of the beat, counted from zero at
+       the start of the half and restarted after each control word, with the word's
+       CRC24 field and the residue folded in (``local_check``)
    * - checked beat (``beat_*``, with a one-entry skid register)
-     - carried state of the previous beat added in front of the first control word,
-       comparison of every control word with its field, carry register update
+     - end state of the lower half added to the upper half, carried state of the
+       previous beat added in front of the first control word, comparison of every
+       control word with its field, carry register update, and the segment bounds of
+       all eight start positions (``beat_bound``)
    * - segment (``seg_*``)
      - decision: burst and channel state, error rules, mark sweep
    * - operation (``cut_*``)
@@ -37,15 +40,19 @@ after it is full, and a beat enters when ``eb_valid`` and ``eb_ready`` are both 
 
 An operation therefore leaves ``cut_*`` six cycles after its beat was taken, if no
 stage stalls. A cell that is held back waits further for the next word or control
-word of its burst.
+word of its burst. The event outputs follow one cycle after the segment register,
+because the decision registers the flags and word masks of each segment
+(``event_*``) and the counts are added up in the next cycle.
 
 The CRC24 is linear, so the register after a word is a fixed XOR matrix of the
 register before it plus a fixed XOR matrix of the word. The parser uses this in three
 steps. The word terms need no state. The beat-local state is summed for each half of
-the beat in parallel, and the upper half then adds the lower half's end state through
-one matrix product. The carried register enters only at the compare stage, through
-the matrix for ``i + 1`` words at the first control word ``i`` of the beat. The carry
-register is the only loop and takes one matrix product of eight words per beat.
+the beat in parallel. The check stage then adds two products side by side: the lower
+half's end state through the matrix for ``i - 3`` words at an upper word ``i`` that
+no control word of the upper half precedes, and the carried register through the
+matrix for ``i + 1`` words at the first control word ``i`` of the beat. A control word
+passes when the sum is zero. The carry register is the only loop and takes one matrix
+product of eight words per beat.
 
 Segments
 --------
@@ -65,6 +72,24 @@ control word that closes it, the burst control word that opens the next burst (i
 be the same word), the words of the new burst, and the control word that closes that
 one. Idle control words elsewhere in the segment have no effect. The parser passes the
 first position and the count of each of the two runs of words.
+
+The positions that bound a segment depend only on the beat and on where the segment
+starts, so the check stage finds them for every start position from the control words
+and stores them with the beat: the first control word, the first burst control word,
+the control word and the burst control word after it, the run lengths, the
+EOP_Format fields, the channel of the burst control word and the error flags of each
+run. The decision keeps the start as a one-hot register (``start_hot``) and as a mask
+of the words from the start on (``start_window``), selects the bounds of its start,
+and only then applies the failed control words. A failed word is always a control
+word, so it can end the search for the burst control word early but never moves the
+first control word or the one after the burst control word.
+
+A segment can end at six places: the first control word, the burst control word, four
+words after it (to release a cell), the control word after it, the next burst control
+word, or the end of the scope. The decision forms the cut as a one-hot choice among
+them, and the kept items, run lengths and state updates are picked by it without
+position arithmetic. The continuing run always ends at the first control word, and
+the new run ends at the next control word unless the cut releases a cell.
 
 With bursts that end without EOP (a multiple of eight words) every beat takes one
 cycle. With minimum EOP bursts (nine words and a control word) the worst beat gives
@@ -165,10 +190,13 @@ EOP_Format's nnn (000 means 8). Every other cell carries 32 bytes. A mark operat
 carries ``cut_mark``, ``cut_eop`` and ``cut_err``, no SOP, 0 bytes and undefined
 data.
 
-Each word of a cell is taken from the pending register or from one of the eight words
-of the segment, an 8-to-1 selection per word that lies between the segment register
-and the operation register. The operation register loads when ``cut_valid[0]`` is low
-or ``enq_ready`` is high, and the segment register follows the same condition.
+The cutter rotates the segment words of each run so that the run starts at word 0.
+The continuing run is rotated by its first position less the pending count, and its
+first cell takes the pending words in front. A slot can only carry the first or
+second cell of either run (the third cell of the continuing run only becomes pending),
+so each slot picks among these rotated cells at the end, after the operations are
+listed. The operation register loads when ``cut_valid[0]`` is low or ``enq_ready`` is
+high, and the segment register follows the same condition.
 
 Interfaces
 ----------
@@ -210,7 +238,7 @@ interface of the plan.
      - the new burst closes in the same segment
    * - ``evt_crc_err``, ``evt_proto_err``, ``evt_pcs_err``, ``evt_bursts``
      - 4 each
-     - events of the segment taken in the previous cycle
+     - events of the segment taken two cycles before
 
 The operations of a segment leave in the order of the table rows: cells released from
 the continuing burst, its closing cell or mark, the marks, cells of the new burst,

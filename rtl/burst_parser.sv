@@ -110,6 +110,26 @@ module burst_parser #(
     return result;
   endfunction
 
+  // Position helpers
+  function automatic logic [3:0] first_set(input logic [7:0] mask);
+    logic [3:0] position;
+    position = 4'd8;
+    for (int i = 7; i >= 0; i--) begin
+      if (mask[i]) begin
+        position = 4'(i);
+      end
+    end
+    return position;
+  endfunction
+
+  function automatic logic [7:0] span(input logic [3:0] low, input logic [3:0] high);
+    logic [8:0] upper;
+    logic [8:0] lower;
+    upper = (9'd1 << high) - 9'd1;
+    lower = (9'd1 << low) - 9'd1;
+    return 8'(upper & ~lower);
+  endfunction
+
   // Input register
 
   logic         in_valid;
@@ -133,7 +153,9 @@ module burst_parser #(
   logic [511:0] local_data;
   logic [7:0]   local_ctrl;
   logic [7:0]   local_err;
-  logic [7:0][23:0] local_state;
+  logic [7:0][23:0] local_check;
+  logic [23:0]      local_lower;
+  logic [23:0]      local_end;
   logic         local_take;
 
   logic         check_fire;
@@ -199,11 +221,11 @@ module burst_parser #(
 
   // Stage 2: beat-local CRC state after each word
 
-  // Each half of the beat is summed in parallel, then the upper half takes
-  // the end state of the lower half, to keep the chain of matrix products short.
+  // Each half of the beat is summed in parallel. The lower half's end state
+  // is added to the upper half only in the check stage, beside the carried
+  // state, to keep two matrix products out of one cycle.
   logic [7:0][23:0] half_state;
-  logic [7:0]       half_restart;
-  logic [7:0][23:0] beat_state;
+  logic [7:0][23:0] half_check;
   logic [23:0]      lower_end;
 
   always_comb begin
@@ -222,18 +244,11 @@ module burst_parser #(
           half_state[pos] = half_state[pos] ^ crc_advance(CRC_INIT, pos - k + 1);
         end
       end
-      half_restart[pos] = found;
+      // Fold in the CRC24 field and the expected residue
+      half_check[pos] = half_state[pos] ^ word_data[64*pos +: 24] ^ CRC_INIT;
     end
 
     lower_end = word_ctrl[3] ? CRC_INIT : half_state[3];
-
-    for (int pos = 0; pos < 8; pos++) begin
-      if (pos < 4 || half_restart[pos]) begin
-        beat_state[pos] = half_state[pos];
-      end else begin
-        beat_state[pos] = half_state[pos] ^ crc_advance(lower_end, pos - 3);
-      end
-    end
   end
 
   assign word_take = !word_valid || local_take;
@@ -253,7 +268,9 @@ module burst_parser #(
       local_data  <= word_data;
       local_ctrl  <= word_ctrl;
       local_err   <= word_err;
-      local_state <= beat_state;
+      local_check <= half_check;
+      local_lower <= lower_end;
+      local_end   <= half_state[7];
     end
   end
 
@@ -262,28 +279,35 @@ module burst_parser #(
   logic [23:0] carry_state;
   logic        carry_unknown;
   logic [7:0]  first_segment;
+  logic [7:0]  upper_open;
   logic [7:0]  check_bad;
+  logic [23:0] beat_end;
   logic [23:0] carry_next;
 
   always_comb begin
     for (int i = 0; i < 8; i++) begin
-      logic [23:0] state;
+      logic [23:0] residue;
       first_segment[i] = (i == 0) ? 1'b1 : !(|(local_ctrl & ((8'd1 << i) - 8'd1)));
-      state = local_state[i];
+      upper_open[i]    = (i < 4) ? 1'b0 : !(|(local_ctrl & ((8'd1 << i) - 8'd1) & 8'hF0));
+      residue = local_check[i];
+      if (upper_open[i]) begin
+        residue = residue ^ crc_advance(local_lower, i - 3);
+      end
       if (first_segment[i]) begin
-        state = state ^ crc_advance(carry_state, i + 1);
+        residue = residue ^ crc_advance(carry_state, i + 1);
       end
       // Skip the check of the first control word after a resynchronization
       // because its CRC24 covers words that were never received.
-      check_bad[i] = local_ctrl[i] && (local_err[i] || (!(first_segment[i] && carry_unknown) && ((state ^ local_data[64*i +: 24]) != CRC_INIT)));
+      check_bad[i] = local_ctrl[i] && (local_err[i] || (!(first_segment[i] && carry_unknown) && residue != 24'd0));
     end
 
+    beat_end = upper_open[7] ? local_end ^ crc_advance(local_lower, 4) : local_end;
     if (local_ctrl[7]) begin
       carry_next = CRC_INIT;
     end else if (|local_ctrl) begin
-      carry_next = local_state[7];
+      carry_next = beat_end;
     end else begin
-      carry_next = crc_advance(carry_state, 8) ^ local_state[7];
+      carry_next = crc_advance(carry_state, 8) ^ beat_end;
     end
   end
 
@@ -356,8 +380,86 @@ module burst_parser #(
     end
   end
 
+  // Segment bounds of every start position
+
+  // A segment holds at most one burst control word that is accepted and at
+  // most two operations, and ends after a control word that fails its check.
+  // Within those bounds its words fall into fixed regions: the continuing
+  // burst up to the first control word, the new burst after the burst control
+  // word, and idle fill after the next control word.
+  // The bounds are found here for all eight start positions from the control
+  // words alone, and the decision applies the check result, to keep the
+  // position search out of the segment loop.
+  typedef struct packed {
+    logic [3:0]    first;
+    logic [3:0]    open;
+    logic [3:0]    next;
+    logic [3:0]    second;
+    logic [3:0]    run0_words;
+    logic [3:0]    run1_words;
+    logic          run0_err;
+    logic [3:0]    first_format;
+    logic [3:0]    next_format;
+    logic [CW-1:0] open_chan;
+    logic          open_range;
+    logic          open_sop;
+    logic          open_is_first;
+    logic          second_is_next;
+    logic [3:0]    release_end;
+    logic          next_in_release;
+    logic          run1_long;
+    logic          run1_err;
+    logic          run1_err_release;
+  } bounds_t;
+
+  bounds_t [7:0] bound;
+  bounds_t [7:0] skid_bound;
+  bounds_t [7:0] beat_bound;
+
+  always_comb begin
+    logic [7:0] burst_word;
+    for (int i = 0; i < 8; i++) begin
+      burst_word[i] = local_data[64*i+62];
+    end
+
+    for (int start = 0; start < 8; start++) begin
+      logic [7:0] window;
+      logic [7:0] after_open;
+      logic [7:0] open_field;
+      window                    = 8'hFF << start;
+      bound[start].first        = first_set(local_ctrl & window);
+      bound[start].open         = first_set(local_ctrl & burst_word & window);
+      after_open                = bound[start].open[3] ? 8'd0 : span(bound[start].open + 4'd1, 4'd8);
+      bound[start].next         = first_set(local_ctrl & after_open);
+      bound[start].second       = first_set(local_ctrl & burst_word & after_open);
+      bound[start].run0_words   = bound[start].first - 4'(start);
+      bound[start].run1_words   = bound[start].next - bound[start].open - 4'd1;
+      bound[start].run0_err     = |(local_err & span(4'(start), bound[start].first));
+      bound[start].first_format = local_data[64*bound[start].first[2:0]+57 +: 4];
+      bound[start].next_format  = local_data[64*bound[start].next[2:0]+57 +: 4];
+      open_field                = local_data[64*bound[start].open[2:0]+32 +: 8];
+      bound[start].open_chan    = CW'(open_field);
+      bound[start].open_range   = 32'(open_field) < NUM_CHAN;
+      bound[start].open_sop     = local_data[64*bound[start].open[2:0]+61];
+      bound[start].open_is_first    = bound[start].open == bound[start].first;
+      bound[start].second_is_next   = bound[start].second == bound[start].next;
+      bound[start].release_end      = bound[start].open + 4'd5;
+      bound[start].next_in_release  = bound[start].next < bound[start].release_end;
+      bound[start].run1_long        = bound[start].run1_words > 4'd4;
+      bound[start].run1_err         = |(local_err & after_open & span(4'd0, bound[start].next));
+      bound[start].run1_err_release = |(local_err & after_open & span(4'd0, bound[start].release_end));
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (beat_free) begin
+      beat_bound <= skid_valid ? skid_bound : bound;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!beat_free && check_fire) begin
+      skid_bound <= bound;
       skid_token <= local_token;
       skid_data  <= local_data;
       skid_ctrl  <= local_ctrl;
@@ -411,35 +513,9 @@ module burst_parser #(
     end
   end
 
-  // Segment bounds
-
-  // A segment holds at most one burst control word that is accepted and at
-  // most two operations, and ends after a control word that fails its check.
-  // Within those bounds its words fall into fixed regions: the continuing
-  // burst up to the first control word, the new burst after the burst control
-  // word, and idle fill after the next control word.
-  function automatic logic [3:0] first_set(input logic [7:0] mask);
-    logic [3:0] position;
-    position = 4'd8;
-    for (int i = 7; i >= 0; i--) begin
-      if (mask[i]) begin
-        position = 4'(i);
-      end
-    end
-    return position;
-  endfunction
-
-  function automatic logic [7:0] span(input logic [3:0] low, input logic [3:0] high);
-    logic [8:0] upper;
-    logic [8:0] lower;
-    upper = (9'd1 << high) - 9'd1;
-    lower = (9'd1 << low) - 9'd1;
-    return 8'(upper & ~lower);
-  endfunction
-
   // Close a burst: eop, err, valid bytes of the last word, protocol error
   function automatic logic [6:0] close_flags(input logic bad, input logic [3:0] format,
-                                            input logic [2:0] count, input logic nonempty,
+                                            input logic aligned, input logic nonempty,
                                             input logic packet_err);
     logic       eop;
     logic       err;
@@ -452,7 +528,7 @@ module burst_parser #(
     // A failed control word ends the burst with eop and err whatever its fields say
     if (!bad) begin
       if (format == 4'b0000) begin
-        eop   = !nonempty || count != 3'd0;
+        eop   = !nonempty || !aligned;
         err   = eop;
         proto = eop;
       end else if (format == 4'b0001) begin
@@ -468,62 +544,58 @@ module burst_parser #(
     return {eop, err, last, proto};
   endfunction
 
-  logic [7:0] word_is_burst;
-  logic [7:0] word_sop;
-  logic [7:0][3:0] word_format;
-  logic [7:0][7:0] word_chan;
-
-  always_comb begin
-    for (int i = 0; i < 8; i++) begin
-      word_is_burst[i] = beat_data[64*i+62];
-      word_sop[i]      = beat_data[64*i+61];
-      word_format[i]   = beat_data[64*i+57 +: 4];
-      word_chan[i]     = beat_data[64*i+32 +: 8];
-    end
-  end
-
-  logic [7:0] window;
+  // Bounds at the segment start, with failed control words applied
+  // The start position is also kept as a mask of the words from the start on
+  // and as a one-hot copy, which selects the bounds through an AND-OR and
+  // spares the fan-out of the three start bits.
+  logic [7:0] start_window;
+  logic [7:0] start_hot;
+  bounds_t    start_bound;
   logic [3:0] bad_pos;
-  logic [7:0] scope;
+  logic [3:0] scope_end;
   logic [3:0] first_pos;
   logic [3:0] open_pos;
   logic [3:0] next_pos;
   logic [3:0] second_open_pos;
-  logic [3:0] scope_end;
+  logic       bad_found;
   logic       first_found;
   logic       open_found;
   logic       next_found;
-  logic       bad_found;
+  logic       second_found;
+  logic       second_open_next;
 
+  // A failed word is always a control word, so it can only end the search for
+  // a burst control word early. The first control word and the one after the
+  // new burst's control word are never past it.
   always_comb begin
-    logic [7:0] open_mask;
-    logic [7:0] after_open;
-    window     = 8'hFF << segment_start;
-    bad_pos    = first_set(beat_bad & window);
-    bad_found  = !bad_pos[3];
-    scope_end  = bad_found ? bad_pos + 4'd1 : 4'd8;
-    scope      = window & span(4'd0, scope_end);
-    first_pos  = first_set(beat_ctrl & scope);
-    first_found = !first_pos[3];
-    open_mask  = beat_ctrl & word_is_burst & ~beat_bad & scope;
-    open_pos   = first_set(open_mask);
-    open_found = !open_pos[3];
-    after_open = open_found ? span(open_pos + 4'd1, 4'd8) : 8'd0;
-    next_pos   = first_set(beat_ctrl & scope & after_open);
-    next_found = !next_pos[3];
-    second_open_pos = first_set(open_mask & after_open);
+    start_bound = '0;
+    for (int start = 0; start < 8; start++) begin
+      start_bound = start_bound | (beat_bound[start] & {$bits(bounds_t){start_hot[start]}});
+    end
+
+    bad_pos          = first_set(beat_bad & start_window);
+    bad_found        = !bad_pos[3];
+    scope_end        = bad_found ? bad_pos + 4'd1 : 4'd8;
+    first_pos        = start_bound.first;
+    first_found      = !first_pos[3];
+    open_pos         = start_bound.open;
+    open_found       = !open_pos[3] && bad_pos > open_pos;
+    next_pos         = start_bound.next;
+    next_found       = open_found && !next_pos[3];
+    second_open_pos  = start_bound.second;
+    second_found     = open_found && !second_open_pos[3] && bad_pos > second_open_pos;
+    second_open_next = next_found && second_found && start_bound.second_is_next;
   end
 
   // Continuing burst and its close
   logic          active0;
   logic [2:0]    pending0;
-  logic [3:0]    run0_end;
   logic [3:0]    run0_words;
   logic [3:0]    run0_total;
   logic [1:0]    release0;
-  logic [7:0]    run0_mask;
   logic          close0;
   logic          close0_bad;
+  logic          close0_aligned;
   logic [2:0]    close0_count;
   logic          close0_nonempty;
   logic          close0_packet_err;
@@ -535,22 +607,22 @@ module burst_parser #(
   always_comb begin
     active0    = burst_state == BURST_ACTIVE;
     pending0   = (burst_nonempty && burst_count[1:0] == 2'd0) ? 3'd4 : {1'b0, burst_count[1:0]};
-    run0_end   = first_found ? first_pos : scope_end;
-    run0_words = run0_end - 4'(segment_start);
-    run0_mask  = span(4'(segment_start), run0_end);
+    run0_words = start_bound.run0_words;
     run0_total = active0 ? 4'(pending0) + run0_words : 4'd0;
     release0   = (run0_total == 4'd0) ? 2'd0 : 2'((run0_total - 4'd1) >> 2);
     close0     = active0 && first_found;
     close0_bad = first_found && beat_bad[first_pos[2:0]];
+    // Compare with the negated count, which is ready before the bounds are selected
+    close0_aligned    = 3'(run0_words) == 3'(3'd0 - burst_count);
     close0_count      = burst_count + 3'(run0_words);
     close0_nonempty   = burst_nonempty || run0_words != 4'd0;
-    close0_packet_err = burst_err || |(beat_err & run0_mask);
-    {close0_eop, close0_err, close0_last, close0_proto} = close_flags(close0_bad, word_format[first_pos[2:0]],
-                                                                      close0_count, close0_nonempty, close0_packet_err);
+    close0_packet_err = burst_err || start_bound.run0_err;
+    {close0_eop, close0_err, close0_last, close0_proto} = close_flags(close0_bad, start_bound.first_format,
+                                                                      close0_aligned, close0_nonempty,
+                                                                      close0_packet_err);
   end
 
   // Burst control word: channel state with the close bypassed
-  logic [7:0]    open_field;
   logic [CW-1:0] open_chan;
   logic          open_sop;
   logic          open_in_range;
@@ -563,10 +635,9 @@ module burst_parser #(
   logic          open_proto;
 
   always_comb begin
-    open_field    = word_chan[open_pos[2:0]];
-    open_chan     = CW'(open_field);
-    open_sop      = word_sop[open_pos[2:0]];
-    open_in_range = 32'(open_field) < NUM_CHAN;
+    open_chan     = start_bound.open_chan;
+    open_sop      = start_bound.open_sop;
+    open_in_range = start_bound.open_range;
     open_same     = close0 && open_chan == burst_chan;
     open_eff      = open_same ? !close0_eop : chan_open[open_chan];
     wait_eff      = chan_wait[open_chan];
@@ -577,42 +648,54 @@ module burst_parser #(
   end
 
   // New burst and its close
-  logic [3:0]    run1_end;
+  // The close flags take the whole run, which is what a segment that keeps the
+  // closing control word contains.
   logic [3:0]    run1_words;
   logic          release1;
   logic          close1;
   logic          close1_bad;
-  logic          second_open_next;
+  logic          run1_carried_err;
+  logic          close1_eop;
+  logic          close1_err;
+  logic [3:0]    close1_last;
+  logic          close1_proto;
 
   always_comb begin
-    second_open_next = next_found && next_pos == second_open_pos;
-    run1_end   = next_found ? next_pos : scope_end;
-    run1_words = run1_end - open_pos - 4'd1;
-    release1   = open_active && run1_words > 4'd4;
-    close1     = open_active && next_found && !second_open_next;
-    close1_bad = next_found && beat_bad[next_pos[2:0]];
+    run1_words       = start_bound.run1_words;
+    release1         = open_active && start_bound.run1_long;
+    close1           = open_active && next_found && !second_open_next;
+    close1_bad       = next_found && beat_bad[next_pos[2:0]];
+    run1_carried_err = open_sop ? 1'b0 : err_eff;
+    {close1_eop, close1_err, close1_last, close1_proto} = close_flags(close1_bad, start_bound.next_format,
+                                                                      run1_words[2:0] == 3'd0, run1_words != 4'd0,
+                                                                      run1_carried_err || start_bound.run1_err);
   end
 
   // Cut the segment at the first item that would make a third operation
+  // The cut is one-hot over the six places where a segment can end, and the
+  // results below are picked by it, so no position arithmetic follows it.
+  logic       cut_first;
+  logic       cut_open;
+  logic       cut_release;
+  logic       cut_next;
+  logic       cut_second;
+  logic       cut_scope;
   logic [3:0] segment_end;
 
   always_comb begin
     logic [2:0] ops_first;
     logic [2:0] ops_open;
-    ops_first = 3'(release0) + 3'(close0) + ((open_found && open_pos == first_pos) ? 3'(open_mark) : 3'd0);
-    ops_open  = 3'(release0) + 3'(close0) + (open_found ? 3'(open_mark) : 3'd0);
-    segment_end = scope_end;
-    if (first_found && ops_first > 3'd2) begin
-      segment_end = first_pos;
-    end else if (open_found && open_pos != first_pos && ops_open > 3'd2) begin
-      segment_end = open_pos;
-    end else if (release1 && ops_open == 3'd2) begin
-      segment_end = open_pos + 4'd5;
-    end else if (close1 && ops_open + 3'(release1) == 3'd2) begin
-      segment_end = next_pos;
-    end else if (open_found && !second_open_pos[3]) begin
-      segment_end = second_open_pos;
-    end
+    ops_first   = 3'(release0) + 3'(close0) + ((open_found && start_bound.open_is_first) ? 3'(open_mark) : 3'd0);
+    ops_open    = 3'(release0) + 3'(close0) + 3'(open_mark);
+    cut_first   = first_found && ops_first > 3'd2;
+    cut_open    = !cut_first && open_found && !start_bound.open_is_first && ops_open > 3'd2;
+    cut_release = !cut_first && !cut_open && release1 && ops_open == 3'd2;
+    cut_next    = !cut_first && !cut_open && !cut_release && close1 && ops_open + 3'(release1) == 3'd2;
+    cut_second  = !cut_first && !cut_open && !cut_release && !cut_next && second_found;
+    cut_scope   = !cut_first && !cut_open && !cut_release && !cut_next && !cut_second;
+    segment_end = ({4{cut_first}} & first_pos) | ({4{cut_open}} & open_pos) |
+                  ({4{cut_release}} & start_bound.release_end) | ({4{cut_next}} & next_pos) |
+                  ({4{cut_second}} & second_open_pos) | ({4{cut_scope}} & scope_end);
   end
 
   // Segment results
@@ -645,70 +728,61 @@ module burst_parser #(
   logic                walk_close1_eop;
   logic                walk_close1_err;
   logic [3:0]          walk_close1_last;
-  logic [3:0]          walk_crc;
-  logic [3:0]          walk_proto;
-  logic [3:0]          walk_pcs;
-  logic [3:0]          walk_bursts;
+  logic                walk_crc;
+  logic [7:0]          walk_idle;
+  logic [2:0]          walk_proto;
+  logic [7:0]          walk_pcs;
+  logic [1:0]          walk_bursts;
 
   always_comb begin
     logic       take_first;
     logic       take_open;
     logic       take_next;
     logic       take_bad;
-    logic [3:0] kept0_end;
-    logic [3:0] kept1_end;
+    logic       release_short;
     logic [3:0] kept1_words;
-    logic [7:0] run1_mask;
+    logic       run1_packet_err;
     logic [7:0] idle_mask;
     logic [7:0] taken;
-    logic       run1_packet_err;
-    logic       close1_eop;
-    logic       close1_err;
-    logic [3:0] close1_last;
-    logic       close1_proto;
     logic       open_value;
     logic       wait_value;
     logic       err_value;
     logic       sweep_all;
 
-    take_first = first_found && first_pos < segment_end;
-    take_open  = open_found && open_pos < segment_end;
-    take_next  = take_open && next_found && next_pos < segment_end;
-    take_bad   = bad_found && bad_pos < segment_end;
-    taken      = window & span(4'd0, segment_end);
+    // Items kept by the cut
+    take_first    = first_found && !cut_first;
+    take_open     = open_found && !cut_first && !cut_open;
+    take_next     = take_open && next_found && !cut_next &&
+                    (!cut_release || start_bound.next_in_release) && (!cut_second || !start_bound.second_is_next);
+    take_bad      = bad_found && (cut_scope || (cut_release && bad_pos < start_bound.release_end));
+    taken         = start_window & span(4'd0, segment_end);
 
-    // Regions of kept words
-    kept0_end   = (take_first && first_pos < segment_end) ? first_pos : segment_end;
-    kept1_end   = take_next ? next_pos : segment_end;
-    kept1_words = take_open ? kept1_end - open_pos - 4'd1 : 4'd0;
-    run1_mask   = take_open ? span(open_pos + 4'd1, kept1_end) : 8'd0;
+    // Words of the new burst, cut short only at a release
+    release_short   = cut_release && !start_bound.next_in_release;
+    kept1_words     = !take_open ? 4'd0 : (release_short ? 4'd4 : run1_words);
+    run1_packet_err = run1_carried_err || (release_short ? start_bound.run1_err_release : start_bound.run1_err);
 
+    // The continuing run always ends at the first control word
     walk_run0_first = segment_start;
-    walk_run0_words = active0 ? kept0_end - 4'(segment_start) : 4'd0;
+    walk_run0_words = active0 ? run0_words : 4'd0;
     walk_run1_first = 3'(open_pos + 4'd1);
-    walk_run1_words = (take_open && open_active) ? kept1_words : 4'd0;
+    walk_run1_words = open_active ? kept1_words : 4'd0;
 
     // Data words seen outside any burst
     idle_mask = 8'd0;
     if (!active0 && burst_state == BURST_NONE) begin
-      idle_mask = idle_mask | span(4'(segment_start), kept0_end);
+      idle_mask = idle_mask | (start_window & span(4'd0, first_pos));
     end
     if (take_first && !take_open) begin
       idle_mask = idle_mask | span(first_pos + 4'd1, segment_end);
     end
-    if (take_first && take_open && first_pos != open_pos) begin
+    if (take_first && take_open && !start_bound.open_is_first) begin
       idle_mask = idle_mask | span(first_pos + 4'd1, open_pos);
     end
     if (take_next) begin
       idle_mask = idle_mask | span(next_pos + 4'd1, segment_end);
     end
     idle_mask = idle_mask & ~beat_ctrl & taken;
-
-    // Close of the new burst
-    run1_packet_err = (open_sop ? 1'b0 : err_eff) || |(beat_err & run1_mask);
-    {close1_eop, close1_err, close1_last, close1_proto} = close_flags(close1_bad, word_format[next_pos[2:0]],
-                                                                      3'(kept1_words), kept1_words != 4'd0,
-                                                                      run1_packet_err);
 
     walk_close0      = close0 && take_first;
     walk_close0_eop  = close0_eop;
@@ -724,12 +798,12 @@ module burst_parser #(
     walk_close1_err  = close1_err;
     walk_close1_last = close1_last;
 
-    // Event counts
-    walk_crc    = 4'(take_bad);
-    walk_pcs    = 4'($countones(beat_err & ~beat_ctrl & taken));
-    walk_bursts = 4'(walk_close0) + 4'(walk_close1);
-    walk_proto  = 4'($countones(idle_mask)) + 4'(walk_close0 && close0_proto) + 4'(walk_close1 && close1_proto) +
-                  4'(take_open && open_proto);
+    // Event flags and word masks
+    walk_crc    = take_bad;
+    walk_pcs    = beat_err & ~beat_ctrl & taken;
+    walk_bursts = {walk_close1, walk_close0};
+    walk_idle   = idle_mask;
+    walk_proto  = {walk_close0 && close0_proto, walk_close1 && close1_proto, take_open && open_proto};
 
     // Burst state
     next_state    = burst_state;
@@ -751,8 +825,8 @@ module burst_parser #(
     end else if (take_first) begin
       next_state = BURST_NONE;
     end else if (active0) begin
-      next_count    = burst_count + 3'(walk_run0_words);
-      next_nonempty = burst_nonempty || walk_run0_words != 4'd0;
+      next_count    = close0_count;
+      next_nonempty = close0_nonempty;
       next_err      = close0_packet_err;
     end
 
@@ -777,8 +851,10 @@ module burst_parser #(
       next_chan_err[open_chan] = err_value;
     end
 
+    // Only an uncut segment reaches the end of the beat, also when a failed
+    // last word ends it
     next_start = 3'(segment_end);
-    walk_done  = segment_end[3];
+    walk_done  = cut_scope && scope_end[3];
 
     // A reset marker ends the open burst and every open packet
     if (beat_token) begin
@@ -791,10 +867,11 @@ module burst_parser #(
       walk_open       = 1'b0;
       walk_mark       = 1'b0;
       walk_close1     = 1'b0;
-      walk_crc        = 4'd0;
-      walk_pcs        = 4'd0;
-      walk_proto      = 4'd0;
-      walk_bursts     = 4'd0;
+      walk_crc        = 1'b0;
+      walk_pcs        = 8'd0;
+      walk_idle       = 8'd0;
+      walk_proto      = 3'd0;
+      walk_bursts     = 2'd0;
       next_open       = chan_open;
       if (active0) begin
         next_open[burst_chan] = 1'b0;
@@ -828,6 +905,8 @@ module burst_parser #(
       burst_nonempty <= 1'b0;
       burst_err      <= 1'b0;
       segment_start  <= 3'd0;
+      start_window   <= 8'hFF;
+      start_hot      <= 8'h01;
       chan_open      <= '0;
       chan_wait      <= '1;
       chan_err       <= '0;
@@ -848,6 +927,8 @@ module burst_parser #(
         burst_nonempty <= next_nonempty;
         burst_err      <= next_err;
         segment_start  <= next_start;
+        start_window   <= 8'hFF << next_start;
+        start_hot      <= 8'h01 << next_start;
         chan_open      <= next_open;
         chan_wait      <= next_wait;
         chan_err       <= next_chan_err;
@@ -894,22 +975,41 @@ module burst_parser #(
   end
 
   // Event counts
+  // The flags and word masks of a segment are counted in the cycle after it,
+  // to keep the adders off the segment decision.
+  logic       event_crc;
+  logic [7:0] event_idle;
+  logic [2:0] event_proto;
+  logic [7:0] event_pcs;
+  logic [1:0] event_bursts;
+
+  always_ff @(posedge clk) begin
+    if (reset || !segment_fire) begin
+      event_crc    <= 1'b0;
+      event_idle   <= 8'd0;
+      event_proto  <= 3'd0;
+      event_pcs    <= 8'd0;
+      event_bursts <= 2'd0;
+    end else begin
+      event_crc    <= walk_crc;
+      event_idle   <= walk_idle;
+      event_proto  <= walk_proto;
+      event_pcs    <= walk_pcs;
+      event_bursts <= walk_bursts;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (reset) begin
       evt_crc_err   <= 4'd0;
       evt_proto_err <= 4'd0;
       evt_pcs_err   <= 4'd0;
       evt_bursts    <= 4'd0;
-    end else if (segment_fire) begin
-      evt_crc_err   <= walk_crc;
-      evt_proto_err <= walk_proto;
-      evt_pcs_err   <= walk_pcs;
-      evt_bursts    <= walk_bursts;
     end else begin
-      evt_crc_err   <= 4'd0;
-      evt_proto_err <= 4'd0;
-      evt_pcs_err   <= 4'd0;
-      evt_bursts    <= 4'd0;
+      evt_crc_err   <= 4'(event_crc);
+      evt_proto_err <= 4'($countones(event_idle)) + 4'($countones(event_proto));
+      evt_pcs_err   <= 4'($countones(event_pcs));
+      evt_bursts    <= 4'($countones(event_bursts));
     end
   end
 

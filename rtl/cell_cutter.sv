@@ -174,39 +174,54 @@ module cell_cutter #(
     end
   end
 
-  // Rotate words into cell positions
-  logic [1:0][3:0][63:0] slot_word;
-  logic [1:0][5:0]       slot_bytes;
+  // Rotate the segment words of both runs
+  // The words of every cell that a slot can carry are formed from the pending
+  // count and the run positions alone. The slot list only picks among them
+  // at the end, to keep the operation count off the 512-bit word selects.
+  logic [2:0]       run0_lag;
+  logic [7:0][63:0] run0_word;
+  logic [7:0][63:0] run1_word;
+  logic [3:0][63:0] head_word;
 
   always_comb begin
-    logic [3:0] words;
-    logic [3:0] index;
-    words = 4'd0;
-    index = 4'd0;
+    run0_lag = run0_first - pend_count;
+    for (int m = 0; m < 8; m++) begin
+      run0_word[m] = beat_word[3'(run0_lag + 3'(m))];
+      run1_word[m] = beat_word[3'(run1_first + 3'(m))];
+    end
+    for (int j = 0; j < 4; j++) begin
+      head_word[j] = (3'(j) < pend_count) ? pend_word[j] : run0_word[j];
+    end
+  end
+
+  // Pick the cell of each slot
+  logic [1:0][3:0][63:0] slot_word;
+  logic [1:0][5:0]       slot_bytes;
+  logic [5:0]            close0_bytes;
+  logic [5:0]            close1_bytes;
+
+  always_comb begin
+    logic [1:0] run0_rest;
+    logic [1:0] run1_rest;
+    run0_rest    = 2'(run0_total - 4'd1);
+    run1_rest    = 2'(run1_words - 4'd1);
+    close0_bytes = 6'({run0_rest, 3'd0}) + 6'(seg_close0_last);
+    close1_bytes = 6'({run1_rest, 3'd0}) + 6'(seg_close1_last);
     for (int k = 0; k < 2; k++) begin
       for (int j = 0; j < 4; j++) begin
         if (slot[k].second) begin
-          index = 4'(run1_first) + 4'({slot[k].cell_index, 2'd0}) + 4'(j);
-          slot_word[k][j] = beat_word[index[2:0]];
+          slot_word[k][j] = slot[k].cell_index[0] ? run1_word[4+j] : run1_word[j];
+        end else if (slot[k].cell_index[0]) begin
+          slot_word[k][j] = run0_word[4+j];
+        end else if (slot[k].cell_index[1]) begin
+          slot_word[k][j] = run0_word[j];
         end else begin
-          index = 4'({slot[k].cell_index, 2'd0}) + 4'(j);
-          if (index < 4'(pend_count)) begin
-            slot_word[k][j] = pend_word[j];
-          end else begin
-            index = 4'(run0_first) + index - 4'(pend_count);
-            slot_word[k][j] = beat_word[index[2:0]];
-          end
+          slot_word[k][j] = head_word[j];
         end
       end
 
-      // Count the words of the closing cell
-      if (slot[k].second) begin
-        words = run1_words - 4'({slot[k].cell_index, 2'd0});
-      end else begin
-        words = run0_total - 4'({slot[k].cell_index, 2'd0});
-      end
       if (slot[k].last && slot[k].eop && !slot[k].mark) begin
-        slot_bytes[k] = 6'({words - 4'd1, 3'd0}) + 6'(slot[k].last_bytes);
+        slot_bytes[k] = slot[k].second ? close1_bytes : close0_bytes;
       end else if (slot[k].mark) begin
         slot_bytes[k] = 6'd0;
       end else begin
@@ -222,8 +237,6 @@ module cell_cutter #(
   logic             next_sop;
 
   always_comb begin
-    logic [3:0] index;
-    index      = 4'd0;
     next_count = pend_count;
     next_word  = pend_word;
     next_chan  = cur_chan;
@@ -238,8 +251,7 @@ module cell_cutter #(
         next_count = (run1_words[1:0] == 2'd0) ? 3'd4 : {1'b0, run1_words[1:0]};
       end
       for (int j = 0; j < 4; j++) begin
-        index = 4'(run1_first) + 4'({run1_last_cell, 2'd0}) + 4'(j);
-        next_word[j] = beat_word[index[2:0]];
+        next_word[j] = run1_last_cell[0] ? run1_word[4+j] : run1_word[j];
       end
     end else if (seg_close0) begin
       next_count = 3'd0;
@@ -252,12 +264,12 @@ module cell_cutter #(
         next_count = (run0_total[1:0] == 2'd0) ? 3'd4 : {1'b0, run0_total[1:0]};
       end
       for (int j = 0; j < 4; j++) begin
-        index = 4'({run0_last_cell, 2'd0}) + 4'(j);
-        if (index < 4'(pend_count)) begin
-          next_word[j] = pend_word[j];
+        if (run0_last_cell[0]) begin
+          next_word[j] = run0_word[4+j];
+        end else if (run0_last_cell[1]) begin
+          next_word[j] = run0_word[j];
         end else begin
-          index = 4'(run0_first) + index - 4'(pend_count);
-          next_word[j] = beat_word[index[2:0]];
+          next_word[j] = head_word[j];
         end
       end
     end
