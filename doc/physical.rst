@@ -23,8 +23,8 @@ the synthesized netlist at every run, so the size follows the RTL and ``NUM_CHAN
    (eight rows), so that the die keeps its aspect ratio.
 #. *H* is rounded up to whole rows (0.27 um) and the width to whole sites (0.054 um).
 
-With the RTL at ``NUM_CHAN`` = 64, the scan cell area is 19,016 um2 and the macros take 14,683 um2. This gives a
-core of 54,354 um2 and a die of 260.17 x 216.81 um.
+With the RTL at ``NUM_CHAN`` = 16 (run place-16a), the scan cell area is about 14,600 um2 and the macros take
+14,683 um2. This gives a core of 45,897 um2 and a die of 239.44 x 199.53 um.
 
 Columns
 ~~~~~~~
@@ -39,7 +39,7 @@ Elastic buffer, west        8.36         Five fakeregfile_64x64 (words 0 to 4), 
 Buffer channel              25.0         Rx capture register, write and read pointers, core-side read register
 Elastic buffer, east        8.36         Four fakeregfile_64x64 (words 5 to 8), R0, pins west
 Halos                       4.32         Keep-out on both sides of the logic column
-Core logic                  94.2         Parser, cutter, enqueue, free list, virtual-FIFO manager, flow
+Core logic                  73.4         Parser, cutter, enqueue, free list, virtual-FIFO manager, flow
                                          control, dequeue control, APB slave and registers (south end),
                                          calendar multiplexer (north end)
 West banks                  33.25        Banks 0 (south) and 1 (north), fakeram7_256x256, MY, pins east
@@ -225,7 +225,7 @@ Command                                      Result
 ============================================ =================================================
 
 A stage runs again only when the content of one of its inputs, a setting or a tool version changes. The hashes
-are kept in ``build/ilkrx/STAGE.key``. Every tool runs with 4 threads (``THREADS``), and a run repeats exactly at
+are kept in ``build/ilkrx/STAGE.key``. Every tool runs with 8 threads (``THREADS``), and a run repeats exactly at
 the same thread count.
 
 ``scripts/check_floorplan.py`` holds the placed DEF to these rules, and fails on any of them:
