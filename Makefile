@@ -23,7 +23,7 @@ lint-sizes:
 	@for channels in 16 64 96; do \
 	  echo "lint: NUM_CHAN=$$channels"; \
 	  verilator --lint-only -Wall -Wno-fatal -Wno-DECLFILENAME -Wno-UNUSEDSIGNAL -Wno-UNUSEDPARAM \
-	    --top-module ilkrx -GNUM_CHAN=$$channels \
+	    --timescale 1ns/1ps --top-module ilkrx -GNUM_CHAN=$$channels \
 	    $(LINT_FILES) tb/macros/*.v $(KIT_MODELS) > build/lint/lint_$$channels.log 2>&1 \
 	    || { cat build/lint/lint_$$channels.log; exit 1; }; \
 	  if grep -A3 '^%Warning' build/lint/lint_$$channels.log | grep -q ' rtl/'; then \
