@@ -29,7 +29,9 @@ Structure
        different channels are interleaved in round-robin order. A burst is started
        only when the channel is XON in the far end's copy of the calendar, which is
        the calendar seen at the port a fixed loop of core cycles earlier. Directed
-       bursts with injected faults go ahead of the round robin.
+       bursts with injected faults go ahead of the round robin. A directed burst can
+       be held open at a beat boundary, and beats sent during an rx reset can be
+       hidden from the model as lost.
    * - Queue-manager sink
      - Drives ``qm_ready`` (always high, stalled, or high with a set chance),
        checks every transfer's form, rebuilds each packet from its transfers and
@@ -56,17 +58,18 @@ The make rules are in ``tools/sim.mk``. ``make sim`` builds the bench in Verilat
 (``--binary --timing``) and runs every run in turn, printing each run's wall time,
 exit code and verdict. ``make sim-four-state`` runs the same runs in the four-state
 simulator, where the checks for unknown values on the control outputs become
-meaningful. ``SIM_RUNS=errors:7`` limits either to one run. Logs go to ``build/tb/``.
-Sign-off runs the bench from the ``bench`` entry of ``design.json``, which
-``tb/bench.json`` holds.
+meaningful. The runs and their seeds are read from the ``bench`` entry of
+``design.json``, which sign-off also runs, and ``SIM_RUNS=errors:7`` limits either
+target to one run. Logs go to ``SIM_DIR`` (``build/tb`` unless you set it).
 
 You select a run with ``+test=NAME`` and seed it with ``+seed=N``. The bench uses its
 own random generator, so a run repeats exactly in any simulator. Each run prints its
 phases, packets delivered and counter comparisons as it goes, and ends with
 ``BENCH PASS`` or ``BENCH FAIL``. A failed check prints a line with ``ERROR``. After
 40 errors the run stops. A watchdog ends every run at 400 us of simulated time. The
-eleven runs take about 4 s together in Verilator, and the Verilator build of the
-whole design takes about 12 minutes.
+eleven runs take about 4 s together in Verilator and about 20 s in the four-state
+simulator. The Verilator build of the whole design takes about 12 minutes, so you
+should build once and rerun the binary.
 
 Runs
 ----
@@ -101,28 +104,35 @@ Runs
        through a ``STATUS`` read in mode A (``STATUS[5]``), 1.2 rx_clk_b periods in
        mode B. Beats continue in every rx cycle, including the first after the
        release. ``RX_DROPS`` growth against the beats offered in reset,
-       ``IRQ_STATUS[4]``, the rate select kept.
+       ``IRQ_STATUS[4]``, the rate select kept. Cases B2, B3 and B4 follow in mode A
+       with the link quiet around each reset, and ``RX_DROPS`` must grow by exactly
+       the beats sent in reset.
      - R1, S3
    * - ``core_reset``
      - Core reset alone in mid-traffic: 30 ns in mode A with a read during it that
-       must end with PSLVERR, 2 ns (less than one rx_clk_b period) in mode B. An APB
-       read in the first apb_clk cycle after each release must succeed, and
-       ``STATUS`` must still show the source in use. Configuration registers back to
-       their reset values, cycles to the first transfer printed.
+       must end with PSLVERR, 2 ns (less than one rx_clk_b period) in mode B. An
+       access that starts in the first apb_clk cycle after the release must end with
+       PSLVERR (a write of ``CHAN_SHARE`` in mode A, which must leave the register
+       at its reset value, and a read in mode B). A read that starts five apb_clk
+       cycles after the release must complete without error, and ``STATUS`` must
+       still show the source in use. Configuration registers back to their reset
+       values, cycles to the first transfer printed.
      - R1, R2
    * - ``apb_reset``
      - APB reset alone in mode B mid-traffic, while a read is in its access phase.
-       The first access after the release succeeds and shows B, core registers and
-       ``IRQ_ENABLE`` keep their values, ``apb_irq`` is low in reset and returns.
-       No packet lost, every counter exact.
+       A read in the first apb_clk cycle after the release completes without error
+       and shows B, core registers and ``IRQ_ENABLE`` keep their values, ``apb_irq``
+       is low in reset and returns. After a second APB reset a write of
+       ``CHAN_SHARE`` in the first apb_clk cycle must complete without error and take
+       effect. No packet lost, every counter exact.
      - R2
    * - ``errors``
      - CRC24 errors on a burst control word and on an idle word, a PCS flag on a
        control word and on a data word, channels 64 and 255, SOP inside a packet, a
        burst without SOP, a 40-byte burst without EOP, EOP_Format 0001 and 0010, a
        data word outside a burst, and a bad burst that names an open packet's
-       channel and carries another packet's words. Background traffic on channels
-       0 and 3 follows the calendar. Every counter exact, ``IRQ_STATUS[2]`` and
+       channel and carries another packet's words, and case B1. Background traffic
+       on channels 0 and 3 follows the calendar. Every counter exact, ``IRQ_STATUS[2]`` and
        ``[3]``, and no admission drop (``IRQ_STATUS[1]`` low).
      - R9, S2
    * - ``admission``
@@ -148,12 +158,12 @@ Runs
        dropped.
      - R6, R7, R8, S1
    * - ``backpressure``
-     - Back-to-back 72-byte packets on one channel and on 16 channels with
-       ``qm_ready`` high, mixed packets with ``qm_ready`` high 60% of cycles, and a
-       stall of 200 cycles in traffic on every channel. The far end follows the
-       calendar in the first and third parts, because one channel alone is not
-       served at line rate. The run prints the cell rate of the single channel.
-       Order and no loss.
+     - Back-to-back 72-byte packets on one channel, cases P1 and P2, 72-byte packets
+       on 16 channels with ``qm_ready`` high, mixed packets with ``qm_ready`` high 60%
+       of cycles, and the backlog case below. The far end follows the calendar in
+       every part but the 16-channel one, because one channel alone is not served at
+       line rate. The run prints the cell rate of the single channel. Order and no
+       loss.
      - R3, R4, S5
    * - ``registers``
      - Reset value of every register, unmapped addresses, field widths, byte
@@ -161,6 +171,76 @@ Runs
        ``STATUS[6]``, counter clear against traffic, ``IRQ_STATUS`` and
        ``IRQ_ENABLE`` with ``apb_irq``, ``RTT_CTRL``.
      -
+
+Backlog after a stall
+~~~~~~~~~~~~~~~~~~~~~
+
+The last part of ``backpressure`` sends 72-byte packets on every channel at the full
+mode A rate, stalls ``qm_ready`` for 200 cycles and then measures the 1,000 cycles
+after the release. The link offers 1,252 cells per 1,000 cycles (ten words and three
+cells a packet), and the stall leaves a backlog of about 250 cells. The run prints
+``FIGURE backlog_cells_per_kcycle N``, the cells that left the port in the window,
+together with the cells offered and the backlog at both ends of the window. It fails
+when the port moves fewer cells than the link offered, because the store must carry
+the worst mode A cell rate in and out. It also fails when the far end offered less
+than 1,222 cells per 1,000 cycles, which would make the comparison meaningless.
+
+One channel alone is limited to about two cells every ten cycles (*Cell store*,
+pipeline), so this case needs many channels with backlog. The far end follows the
+calendar here too, so that a store that falls behind shows a low figure and not a
+flood of admission drops.
+
+Protocol model cases
+--------------------
+
+Each counterexample of *Model checking* has a directed case. A case checks the
+outcome of each packet it names (delivered whole, delivered with ``qm_err``, or not
+delivered at all) besides the scoreboard's checks.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 14 60
+
+   * - Case
+     - Run
+     - Stimulus and expected outcome
+   * - B1
+     - ``errors``
+     - Channels 1 and 2 each have an open packet when the SOP control word of a new
+       channel 4 packet arrives with its channel field changed to 1 (bad CRC24). Both
+       open packets must end with ``qm_err``, the channel 4 packet must not be
+       delivered, and the later bursts without SOP are discarded without a protocol
+       error.
+   * - B2
+     - ``rx_reset``
+     - A 256-byte packet of channel 4 is sent up to its last data word, and the idle
+       control word that carries its EOP is sent while ``rx_rst_n`` is low. Nothing
+       more is sent on channel 4. The packet must be delivered with ``qm_eop`` and
+       ``qm_err``.
+   * - B3
+     - ``rx_reset``
+     - The first 128-byte burst of a channel 0 packet is held open, and the rx side
+       is reset. Then an idle control word (which takes the place of the first
+       control word after the drain), a channel 1 packet with SOP, and the rest of
+       the channel 0 packet without SOP are sent. The channel 0 packet must end with
+       ``qm_err`` at the reset, the channel 1 packet and the next channel 0 packet
+       must be delivered whole, and ``PROTO_ERRORS`` must not grow.
+   * - B4
+     - ``rx_reset``
+     - A burst sent during the reset is lost. The first control word after the drain
+       is the SOP of a channel 0 packet with its channel field changed to 1, and
+       its CRC24 is recomputed over the changed word alone, so that it is good over
+       the words the parser saw. Its packet must not be delivered on any channel.
+   * - P1
+     - ``backpressure``
+     - 150 packets of 40 bytes on each of channels 5 and 6, alternating, so that many
+       cycles offer one cell of each channel. Every packet must be delivered whole
+       and in order.
+   * - P2
+     - ``backpressure``
+     - 240 one-cell packets on channel 7 with ``qm_ready`` high and gaps of 0 to 23
+       idle words, so that the next packet's first cell meets the dequeue of the
+       cell before it. Every packet must be delivered exactly once and in order.
 
 Checks in every run
 -------------------
@@ -245,8 +325,17 @@ Where the specification leaves a choice, the bench takes the reading below.
   ``RTT_CTRL`` after a new ``RTT_DEFAULT``.
 * The cells that dequeue holds outside the store count neither in a channel's count
   nor in ``STATUS[6]``.
-* An APB access that starts in the first apb_clk cycle after a core or APB reset ends
-  must complete without PSLVERR.
+* An APB access that starts in the first apb_clk cycle after ``core_rst_n`` rises lies
+  inside the 4 cycles in which the APB target counts the core as in reset, so it must
+  end with PSLVERR and have no effect. One that starts five cycles after it must
+  complete. After ``apb_rst_n`` rises, an access in the first cycle must wait and
+  complete.
+* Rule 4 of the parser holds for every first control word after a drain, also when
+  its CRC24 happens to be good. The chapter *Burst parser and cell cutter* says that
+  this word is not checked, which would accept such a word, so case B4 follows
+  rule 4.
+* ``CRC_ERRORS`` is not compared after an rx reset, because the count for the first
+  control word after a drain is not stated.
 * A beat in the first rx cycle after an rx reset may be dropped while the drain
   runs, but must not corrupt a packet begun after it.
 
@@ -257,6 +346,12 @@ Not checked
   seen at the ports.
 * Round-robin fairness between ready channels, and a reduced set of free banks (R3),
   cannot be set up from the ports.
+* Cases P1 and P2 cannot force their meeting from the ports. Whether two tails
+  shared a link memory, whether the second cell waited a cycle, and whether an
+  enqueue met a dequeue on one channel are not seen, only that every list stayed
+  whole.
+* The drain rate after a stall is compared with the offered rate only. The store's
+  peak of one transfer a cycle with about ten channels in backlog is not required.
 * The calendar latency is bounded from the link, not from the enqueue, so a latency
   a little above 8 cycles would pass.
 * Scan shift and ``scan_out`` are not exercised. ``scan_en`` and ``scan_mode`` stay

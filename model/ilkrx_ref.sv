@@ -95,6 +95,7 @@ package ilkrx_ref_pkg;
     int burst_bytes[$];
     int next_burst;
     int next_word;
+    int gap_words;
 
     function new(int chan, int id, int length);
       this.chan = chan;
@@ -140,6 +141,10 @@ package ilkrx_ref_pkg;
     bit idle_before;
     bit idle_bad_crc;
     int stray_words;
+    int gap_words;
+    int corrupt_chan = -1;
+    bit own_crc;
+    bit hold_after;
     tx_packet packet;
 
     // Take the next planned burst of a packet.
@@ -151,6 +156,8 @@ package ilkrx_ref_pkg;
         return;
       chan = packet.chan;
       sop = packet.next_burst == 0;
+      if (sop)
+        gap_words = packet.gap_words;
       bytes = packet.burst_bytes[packet.next_burst];
       count = (bytes + 7) / 8;
       for (int i = 0; i < count; i++) begin
@@ -208,6 +215,7 @@ package ilkrx_ref_pkg;
     bit waits_for_sop[MAX_CHAN];
     bit uncertain;
     longint uncertain_until;
+    bit after_drain;
 
     // Occupancy seen at the ports
     int count[MAX_CHAN];
@@ -222,6 +230,7 @@ package ilkrx_ref_pkg;
     longint pcs_errors;
     longint bursts_min;
     longint bursts_max;
+    longint cells_offered;
     longint cells_in;
     longint cells_in_possible;
     longint drops_definite;
@@ -231,6 +240,7 @@ package ilkrx_ref_pkg;
     // Scoreboard
     expected_packet expected[MAX_CHAN][$];
     expected_packet recent[$];
+    int outcome[int];
     longint delivered;
     longint delivered_err;
     longint missing;
@@ -369,6 +379,7 @@ package ilkrx_ref_pkg;
       chan = packet.chan;
       first = packet.cells == 0;
       packet.cells++;
+      cells_offered++;
       if (packet.drop_state == 2) begin
         drops_definite++;
         drops_possible++;
@@ -448,6 +459,8 @@ package ilkrx_ref_pkg;
       end
       if (packet.must_err && packet.cells_stored == 0 && packet.drop_state != 0)
         packet.must_miss = 1;
+      if (packet.cells == 0)
+        packet.must_miss = 1;
       packet.closed = 1;
       packet.close_cycle = cycle;
       open_packet[chan] = null;
@@ -473,6 +486,12 @@ package ilkrx_ref_pkg;
       expect_crc = crc24_word(crc, {word.data[63:24], 24'h000000}) ^ 24'hFFFFFF;
       crc = 24'hFFFFFF;
       bad = (expect_crc != word.data[23:0]) || word.err;
+      if (bad)
+        crc_errors++;
+
+      // The first control word after a drain is untrusted whatever its CRC24
+      bad = bad || after_drain;
+      after_drain = 0;
       eop_format = word.data[60:57];
 
       // Close the burst that ends here
@@ -505,7 +524,6 @@ package ilkrx_ref_pkg;
 
       // Error in the word itself
       if (bad) begin
-        crc_errors++;
         close_all(1, word.cycle);
         for (int c = 0; c < num_chan; c++)
           waits_for_sop[c] = 1;
@@ -627,6 +645,19 @@ package ilkrx_ref_pkg;
       end
     endfunction
 
+    // An rx reset with the link quiet around it, so that the parser is told
+    // of it between known words (rules 3 and 4 of the parser).
+    function void rx_reset_seen(longint cycle);
+      if (burst_open && !burst_discard && open_packet[burst_chan] != null)
+        open_packet[burst_chan].pending_bytes = 0;
+      burst_open = 0;
+      close_all(1, cycle);
+      for (int c = 0; c < num_chan; c++)
+        waits_for_sop[c] = 1;
+      crc = 24'hFFFFFF;
+      after_drain = 1;
+    endfunction
+
     function void rate_switch();
       reset_rtt();
     endfunction
@@ -662,6 +693,7 @@ package ilkrx_ref_pkg;
       id = -1;
       if (bytes.size() >= 8) begin
         id = int'({bytes[1], bytes[2], bytes[3]});
+        outcome[id] = err ? 2 : 1;
         if (bytes[0] != 8'(chan) || {bytes[4], bytes[5]} != 16'h0000) begin
           fail($sformatf("channel %0d: delivered packet does not start with the first word of a packet of this channel (tag %02x id %0d word %0d)",
                          chan, bytes[0], id, {bytes[4], bytes[5]}));

@@ -218,6 +218,9 @@ module ilkrx_tb;
   bit tx_burst_open;
   logic [3:0] tx_eop_format;
   int round_robin;
+  bit link_hold;
+  bit link_lost;
+  int lost_beats;
   bit send_enable;
   bit far_end_obeys;
   bit rx_on_b;
@@ -234,17 +237,32 @@ module ilkrx_tb;
     link_queue.push_back(word);
   endfunction
 
-  function automatic void push_control(bit burst, bit sop, int chan, bit bad_crc, bit err);
+  function automatic void push_control(bit burst, bit sop, int chan, bit bad_crc, bit err,
+                                      int corrupt_chan = -1, bit own_crc = 1'b0);
     logic [63:0] word;
     logic [23:0] crc;
     word = control_word(burst, sop, tx_burst_open ? tx_eop_format : 4'b0000, chan);
     crc = crc24_word(tx_crc, word) ^ 24'hFFFFFF;
     if (bad_crc)
       crc = crc ^ 24'h000400;
+
+    // A corrupted channel field normally leaves a bad CRC24. With own_crc the
+    // field is recomputed over the corrupted word alone, which a receiver that
+    // restarts its CRC24 after a drain would take as good.
+    if (corrupt_chan >= 0) begin
+      word[39:32] = 8'(corrupt_chan);
+      if (own_crc)
+        crc = crc24_word(24'hFFFFFF, word) ^ 24'hFFFFFF;
+    end
     word[23:0] = crc;
     tx_crc = 24'hFFFFFF;
     tx_burst_open = burst;
     push_word(word, 1'b1, err);
+  endfunction
+
+  // Words that a burst puts on the link ahead of its data
+  function automatic int burst_head_words(tx_burst burst);
+    return burst.gap_words + ((burst.stray_words > 0 || burst.idle_before) ? 1 + burst.stray_words : 0) + 1;
   endfunction
 
   function automatic void push_data(logic [63:0] data, bit err);
@@ -253,12 +271,14 @@ module ilkrx_tb;
   endfunction
 
   function automatic void push_burst(tx_burst burst);
+    for (int i = 0; i < burst.gap_words; i++)
+      push_control(1'b0, 1'b0, 0, 1'b0, 1'b0);
     if (burst.stray_words > 0 || burst.idle_before) begin
       push_control(1'b0, 1'b0, 0, burst.idle_bad_crc, 1'b0);
       for (int i = 0; i < burst.stray_words; i++)
         push_data(64'hDEAD_0000_0000_0000 | 64'(i), 1'b0);
     end
-    push_control(1'b1, burst.sop, burst.chan, burst.bad_crc, burst.ctrl_err);
+    push_control(1'b1, burst.sop, burst.chan, burst.bad_crc, burst.ctrl_err, burst.corrupt_chan, burst.own_crc);
     foreach (burst.words[i])
       push_data(burst.words[i], burst.word_err[i]);
     tx_eop_format = burst.eop_format;
@@ -295,15 +315,25 @@ module ilkrx_tb;
     logic [7:0] ctrl;
     logic [7:0] err;
     tx_burst burst;
+    int pad;
 
     // Fill at least one beat of words
-    while (link_queue.size() < 8) begin
+    while (link_queue.size() < 8 && !link_hold) begin
       burst = next_burst();
       if (burst == null)
         break;
+
+      // Pad with idle words so that a held burst ends on a beat boundary and
+      // stays open until the test lets the link go on.
+      if (burst.hold_after) begin
+        pad = (8 - (link_queue.size() + burst_head_words(burst) + burst.words.size()) % 8) % 8;
+        for (int i = 0; i < pad; i++)
+          push_control(1'b0, 1'b0, 0, 1'b0, 1'b0);
+        link_hold = 1'b1;
+      end
       push_burst(burst);
     end
-    if (link_queue.size() == 0 && tx_burst_open)
+    if (link_queue.size() == 0 && tx_burst_open && !link_hold)
       push_control(1'b0, 1'b0, 0, 1'b0, 1'b0);
     if (link_queue.size() == 0) begin
       rx_valid <= 1'b0;
@@ -319,8 +349,11 @@ module ilkrx_tb;
       data[64 * i +: 64] = word.data;
       ctrl[i] = word.ctrl;
       err[i] = word.err;
-      model.process(word);
+      if (!link_lost)
+        model.process(word);
     end
+    if (link_lost)
+      lost_beats++;
     rx_valid <= 1'b1;
     rx_data <= data;
     rx_ctrl <= ctrl;
@@ -340,7 +373,7 @@ module ilkrx_tb;
       send_beat();
 
   function automatic bit sender_idle();
-    if (directed.size() > 0 || link_queue.size() > 0 || tx_burst_open)
+    if (directed.size() > 0 || link_queue.size() > 0 || (tx_burst_open && !link_hold))
       return 0;
     for (int c = 0; c < NUM_CHAN; c++)
       if (channel_packets[c].size() > 0 && (send_enable || channel_packets[c][0].next_burst > 0))
@@ -625,6 +658,7 @@ module ilkrx_tb;
   // APB requester
 
   bit apb_abandon;
+  int apb_last_wait;
 
   task automatic apb_access(input bit write, input logic [11:0] address, input logic [31:0] wdata,
                             input logic [3:0] strobe, output logic [31:0] rdata, output bit slverr);
@@ -639,6 +673,7 @@ module ilkrx_tb;
     @(posedge apb_clk);
     apb_penable <= 1'b1;
     waited = 0;
+    apb_last_wait = 0;
     forever begin
       @(posedge apb_clk);
       if (apb_abandon) begin
@@ -651,6 +686,7 @@ module ilkrx_tb;
         slverr = apb_pslverr;
         break;
       end
+      apb_last_wait = waited + 1;
       waited++;
       if (waited > 400) begin
         fail($sformatf("APB access to %03h never completed", address));
@@ -907,6 +943,9 @@ module ilkrx_tb;
     next_id = 1;
     round_robin = 0;
     send_enable = 1'b0;
+    link_hold = 1'b0;
+    link_lost = 1'b0;
+    lost_beats = 0;
     far_end_obeys = 1'b0;
     far_loop = 32;
     rx_on_b = 1'b0;

@@ -42,6 +42,28 @@
     fail($sformatf("%s: apb_irq stays %b", what, apb_irq));
   endtask
 
+  localparam int NOT_DELIVERED = 0;
+  localparam int DELIVERED_GOOD = 1;
+  localparam int ENDED_WITH_ERR = 2;
+
+  function automatic string outcome_name(int outcome);
+    case (outcome)
+      NOT_DELIVERED: return "not delivered";
+      DELIVERED_GOOD: return "delivered without err";
+      default: return "delivered with err";
+    endcase
+  endfunction
+
+  // Check how the port ended one packet, found by its number.
+  function automatic void expect_outcome(int id, int expected, string what);
+    int seen;
+    seen = model.outcome.exists(id) ? model.outcome[id] : NOT_DELIVERED;
+    if (seen != expected)
+      fail($sformatf("%s: packet %0d %s, expected %s", what, id, outcome_name(seen), outcome_name(expected)));
+    else
+      note($sformatf("%s: packet %0d %s as expected", what, id, outcome_name(seen)));
+  endfunction
+
   function automatic tx_burst take_burst(tx_packet packet);
     tx_burst burst;
     burst = new(packet);
@@ -178,6 +200,159 @@
                      beats_in_rx_reset - beats_start));
   endtask
 
+  // Wait until the sender has put out every word it may send.
+  task automatic wait_link_still(int limit = 20000);
+    for (int i = 0; i < limit; i++) begin
+      @(posedge core_clk);
+      if (link_queue.size() == 0 && directed.size() == 0)
+        return;
+    end
+    fail("the link never went still");
+  endtask
+
+  // Put one idle control word on the link. After a drain it takes the place
+  // of the first control word, which the parser treats as bad.
+  task automatic send_idle();
+    push_control(1'b0, 1'b0, 0, 1'b0, 1'b0);
+    wait_link_still();
+  endtask
+
+  // rx reset with the link quiet around it, so that the model knows which
+  // words the parser saw. The lost burst, if any, is sent while the reset is
+  // asserted, and lose_close lets a held burst close inside the reset.
+  task automatic quiet_rx_reset(string what, tx_burst lost, bit lose_close);
+    logic [31:0] drops_before;
+    logic [31:0] drops_after;
+    logic [31:0] value;
+    int beats;
+    int waited;
+
+    // Let the parser take every word sent so far
+    wait_link_still();
+    wait_core(100);
+    reg_read(RX_DROPS, drops_before);
+    beats = lost_beats;
+
+    note($sformatf("%s: rx reset with the link quiet", what));
+    model.rx_reset_seen(cycle);
+    @(posedge (rx_on_b ? rx_clk_b : rx_clk_a));
+    rx_rst_n <= 1'b0;
+    repeat (4) @(posedge (rx_on_b ? rx_clk_b : rx_clk_a));
+
+    // Send the words that the reset must discard
+    if (lost != null || lose_close) begin
+      link_lost = 1'b1;
+      if (lost != null)
+        directed.push_back(lost);
+      if (lose_close)
+        link_hold = 1'b0;
+      wait_link_still();
+      while (tx_burst_open && !link_hold)
+        @(posedge core_clk);
+      repeat (4) @(posedge (rx_on_b ? rx_clk_b : rx_clk_a));
+      link_lost = 1'b0;
+    end
+    repeat (4) @(posedge (rx_on_b ? rx_clk_b : rx_clk_a));
+    rx_rst_n <= 1'b1;
+
+    // Wait for the drain to end
+    waited = 0;
+    do begin
+      reg_read(STATUS, value);
+      waited++;
+    end while (value[5] && waited < 100);
+    if (value[5])
+      fail($sformatf("%s: STATUS still shows the rx domain in reset", what));
+    wait_core(200);
+    reg_read(RX_DROPS, drops_after);
+    if (drops_after[15:0] - drops_before[15:0] != 16'(lost_beats - beats))
+      fail($sformatf("%s: RX_DROPS grew by %0d, %0d beats were sent in reset", what, drops_after[15:0] - drops_before[15:0],
+                     lost_beats - beats));
+  endtask
+
+  // Bench cases B2 to B4 of the burst model
+  task automatic rx_reset_cases();
+    tx_packet held;
+    tx_packet other;
+    tx_packet fresh;
+    tx_burst burst;
+    tx_burst lost;
+    logic [31:0] proto_before;
+    logic [31:0] proto_after;
+    longint model_proto;
+
+    reg_read(PROTO_ERRORS, proto_before);
+    model_proto = model.proto_errors;
+
+    // B2: the idle word that carries the EOP is lost in the reset
+    note("case B2: the control word with a packet's EOP is lost in an rx reset");
+    held = make_packet(4, 256, 256);
+    burst = take_burst(held);
+    burst.hold_after = 1'b1;
+    directed.push_back(burst);
+    quiet_rx_reset("B2", null, 1'b1);
+    send_idle();
+    wait_port_quiet();
+    expect_outcome(held.id, ENDED_WITH_ERR, "B2, packet whose EOP was lost");
+
+    // B3: a burst without SOP after the reset must not join the old packet
+    note("case B3: rx reset inside a channel 0 packet, then SOP on channel 1 and a burst without SOP on channel 0");
+    held = make_packet(0, 512, 128);
+    burst = take_burst(held);
+    burst.hold_after = 1'b1;
+    directed.push_back(burst);
+    quiet_rx_reset("B3", null, 1'b0);
+    other = make_packet(1, 256, 256);
+    burst = take_burst(other);
+    burst.idle_before = 1'b1;
+    directed.push_back(burst);
+    link_hold = 1'b0;
+    while (!held.done())
+      directed.push_back(take_burst(held));
+    wait_link_still();
+    fresh = make_packet(0, 256, 256);
+    directed.push_back(take_burst(fresh));
+    wait_link_still();
+    wait_port_quiet();
+    expect_outcome(held.id, ENDED_WITH_ERR, "B3, channel 0 packet open at the reset");
+    expect_outcome(other.id, DELIVERED_GOOD, "B3, channel 1 packet after the reset");
+    expect_outcome(fresh.id, DELIVERED_GOOD, "B3, next channel 0 packet with SOP");
+
+    // B4: the first control word after the drain names the wrong channel
+    // with a CRC24 that is good over the words the parser saw.
+    note("case B4: corrupted channel in the first SOP control word after a drain");
+    lost = new(null);
+    lost.chan = 2;
+    lost.sop = 1'b1;
+    lost.eop_format = 4'b0000;
+    lost.hold_after = 1'b1;
+    for (int i = 0; i < 7; i++) begin
+      lost.words.push_back(data_word(2, next_id, i));
+      lost.word_err.push_back(1'b0);
+    end
+    next_id++;
+    quiet_rx_reset("B4", lost, 1'b0);
+    held = make_packet(0, 256, 64);
+    burst = take_burst(held);
+    burst.corrupt_chan = 1;
+    burst.own_crc = 1'b1;
+    directed.push_back(burst);
+    link_hold = 1'b0;
+    while (!held.done())
+      directed.push_back(take_burst(held));
+    wait_link_still();
+    send_fresh(0);
+    send_fresh(1);
+    wait_link_still();
+    wait_port_quiet();
+    expect_outcome(held.id, NOT_DELIVERED, "B4, packet whose first control word was corrupted");
+
+    reg_read(PROTO_ERRORS, proto_after);
+    if (longint'(proto_after - proto_before) != model.proto_errors - model_proto)
+      fail($sformatf("PROTO_ERRORS grew by %0d in cases B2 to B4, expected %0d", proto_after - proto_before,
+                     model.proto_errors - model_proto));
+  endtask
+
   task automatic test_rx_reset();
     logic [31:0] drops;
     longint beats;
@@ -198,6 +373,7 @@
     check_rx_drops(drops, beats, 2, "rx resets in mode A");
     reg_expect(IRQ_STATUS, 32'h10, "IRQ_STATUS[4] after rx resets", 32'h10);
     reg_expect(STATUS, status_for(0, 1), "STATUS after rx resets in mode A");
+    rx_reset_cases();
 
     rate_switch(1'b1);
     note("rx reset in mode B");
@@ -218,14 +394,24 @@
     wait_all_sent();
   endtask
 
-  // Hold the core in reset for length_ns, then make an APB access in the
-  // first apb_clk cycle after the release.
-  task automatic pulse_core_reset(real length_ns, bit source_b, bit access_inside);
+  // Park just before the first apb_clk edge that lies at least the given
+  // number of periods after since, so that an access started next has its
+  // setup phase there.
+  task automatic wait_apb_after(realtime since, int periods);
+    while ($realtime + apb_period - since < periods * apb_period - 0.001)
+      @(posedge apb_clk);
+  endtask
+
+  // Hold the core in reset for length_ns. The access in the first apb_clk
+  // cycle after the release must end with PSLVERR, and one that starts five
+  // cycles after it must complete.
+  task automatic pulse_core_reset(real length_ns, bit source_b, bit access_inside, bit first_write);
     logic [31:0] value;
     logic [31:0] expected;
     bit slverr;
     longint transfers;
     longint released;
+    realtime release_time;
     int waited;
 
     note($sformatf("core reset for %.2f ns", length_ns));
@@ -250,20 +436,38 @@
       #(length_ns);
       core_rst_n = 1'b1;
     end
+    release_time = $realtime;
     released = cycle;
     transfers = transfers_out;
     model.reset_end(cycle, 200);
     model.last_core_reset_release = cycle;
     drop_open_assemblies();
 
-    // First cycle after the release
+    // Access in the first apb_clk cycle after the release
+    if (first_write) begin
+      apb_access(1'b1, CHAN_SHARE, 32'h14, 4'hF, value, slverr);
+      if (!slverr)
+        fail("a write in the first apb_clk cycle after a core reset ends without PSLVERR");
+      else
+        note("write in the first apb_clk cycle after the core reset ends with PSLVERR");
+    end else begin
+      apb_access(1'b0, STATUS, 32'h0, 4'h0, value, slverr);
+      if (!slverr)
+        fail($sformatf("a read in the first apb_clk cycle after a core reset ends without PSLVERR (data %08h)", value));
+      else
+        note("read in the first apb_clk cycle after the core reset ends with PSLVERR");
+    end
+
+    // Access five apb_clk cycles after the release
+    wait_apb_after(release_time, 5);
     apb_access(1'b0, STATUS, 32'h0, 4'h0, value, slverr);
     expected = status_for(source_b, 0);
     if (slverr)
-      fail("the first APB access after a core reset ends with PSLVERR");
+      fail($sformatf("a read %.1f ns after a core reset ends with PSLVERR", $realtime - release_time));
     else if (value[3:0] !== expected[3:0])
-      fail($sformatf("STATUS reads %08h in the first access after a core reset, rate select %s expected", value,
-                     source_b ? "B" : "A"));
+      fail($sformatf("STATUS reads %08h after a core reset, rate select %s expected", value, source_b ? "B" : "A"));
+    else
+      note($sformatf("STATUS %08h read without error five apb_clk cycles after the core reset", value));
 
     // The core returns to its reset configuration
     model.chan_share = DEFAULT_SHARE;
@@ -291,7 +495,7 @@
     send_enable = 1'b1;
     reg_write(CHAN_SHARE, 16);
     wait_core(1500);
-    pulse_core_reset(30.0, 1'b0, 1'b1);
+    pulse_core_reset(30.0, 1'b0, 1'b1, 1'b1);
     wait_core(1500);
     halt_and_drain("mode A core reset");
     reg_expect(STATUS, status_for(0, 1), "STATUS after a core reset in mode A");
@@ -301,7 +505,7 @@
     queue_mixed(300, 0, NUM_CHAN, 256);
     send_enable = 1'b1;
     wait_core(2000);
-    pulse_core_reset(2.0, 1'b1, 1'b0);
+    pulse_core_reset(2.0, 1'b1, 1'b0, 1'b0);
     wait_core(2000);
     halt_and_drain("mode B core reset");
     reg_expect(STATUS, status_for(1, 1), "STATUS after a core reset in mode B");
@@ -364,6 +568,22 @@
     expect_irq(1'b1, "apb_irq after the APB reset");
     reg_write(IRQ_STATUS, 32'h20);
     expect_irq(1'b0, "IRQ_STATUS[5] cleared");
+
+    // Write in the first cycle after a second APB reset
+    note("APB reset, then a write in the first apb_clk cycle after the release");
+    @(posedge apb_clk);
+    #1;
+    apb_rst_n = 1'b0;
+    repeat (4) @(posedge apb_clk);
+    #(apb_period - 1.3);
+    apb_rst_n = 1'b1;
+    apb_access(1'b1, CHAN_SHARE, 32'h14, 4'hF, value, slverr);
+    if (slverr)
+      fail("a write in the first apb_clk cycle after an APB reset ends with PSLVERR");
+    else
+      note($sformatf("write in the first apb_clk cycle after the APB reset completed after %0d wait cycles",
+                     apb_last_wait));
+    reg_expect(CHAN_SHARE, 32'h14, "CHAN_SHARE written in the first apb_clk cycle after an APB reset");
     reg_write(CHAN_SHARE, DEFAULT_SHARE);
 
     wait_all_sent();
@@ -401,6 +621,29 @@
     send_fresh(1);
     send_fresh(2);
     wait_core(200);
+
+    // Case B1: an SOP control word of channel 4 turns into one of channel 1,
+    // where a packet is open, with a bad CRC24.
+    note("case B1: channel field of an SOP control word corrupted while channels 1 and 2 interleave");
+    first = make_packet(1, 768, 256);
+    second = make_packet(2, 512, 256);
+    foreign = make_packet(4, 512, 256);
+    directed.push_back(take_burst(first));
+    directed.push_back(take_burst(second));
+    burst = take_burst(foreign);
+    burst.corrupt_chan = 1;
+    directed.push_back(burst);
+    directed.push_back(take_burst(first));
+    directed.push_back(take_burst(foreign));
+    directed.push_back(take_burst(second));
+    send_directed(take_burst(first));
+    send_fresh(1);
+    send_fresh(2);
+    send_fresh(4);
+    wait_core(400);
+    expect_outcome(first.id, ENDED_WITH_ERR, "B1, channel 1 packet open at the bad word");
+    expect_outcome(second.id, ENDED_WITH_ERR, "B1, channel 2 packet open at the bad word");
+    expect_outcome(foreign.id, NOT_DELIVERED, "B1, packet whose SOP word was corrupted");
 
     note("CRC24 error on an idle control word");
     first = make_packet(4, 512, 256);
@@ -725,9 +968,39 @@
     apply_config(DEFAULT_SHARE, 120, 64, 96);
   endtask
 
+  // Check that every packet of a directed case came out whole.
+  task automatic expect_all_good(int ids[$], string what);
+    int good;
+    good = 0;
+    foreach (ids[i])
+      if (model.outcome.exists(ids[i]) && model.outcome[ids[i]] == DELIVERED_GOOD)
+        good++;
+      else
+        expect_outcome(ids[i], DELIVERED_GOOD, what);
+    note($sformatf("%s: %0d of %0d packets delivered whole", what, good, ids.size()));
+  endtask
+
+  function automatic longint cells_held();
+    longint total;
+    total = 0;
+    for (int c = 0; c < NUM_CHAN; c++)
+      total += model.count[c];
+    return total;
+  endfunction
+
+  // 72-byte packets are ten words on the link, three cells each
+  localparam int LINE_RATE_72 = 1252;
+
   task automatic test_backpressure();
     longint start_cycle;
     longint start_cells;
+    longint start_offered;
+    longint backlog_before;
+    longint window;
+    longint moved;
+    longint offered;
+    tx_packet packet;
+    int ids[$];
 
     // One channel alone cannot be served every cycle, so the far end follows
     // the calendar here.
@@ -743,6 +1016,37 @@
     wait_all_sent();
     note($sformatf("one channel: %0d cells per 1000 cycles at the port", (cells_out - start_cells) * 1000 / (cycle - start_cycle)));
     halt_and_drain("one channel");
+
+    // Case P1: cells of two channels meet in one cycle, often with both
+    // tails in one link memory. The bank choice cannot be forced from the
+    // ports, so the case relies on numbers.
+    note("case P1: 40-byte packets alternating on channels 5 and 6");
+    ids.delete();
+    for (int i = 0; i < 150; i++)
+      for (int c = 5; c <= 6; c++) begin
+        packet = make_packet(c, 40, 256);
+        channel_packets[c].push_back(packet);
+        ids.push_back(packet.id);
+      end
+    send_enable = 1'b1;
+    wait_all_sent();
+    halt_and_drain("P1");
+    expect_all_good(ids, "P1");
+
+    // Case P2: one-cell packets on one channel with gaps of 0 to 23 words,
+    // so that a new first cell meets the dequeue of the cell before it.
+    note("case P2: one-cell packets on channel 7 with qm_ready high and a sweep of gaps");
+    ids.delete();
+    for (int i = 0; i < 240; i++) begin
+      packet = make_packet(7, 8 + 8 * (i % 4), 256);
+      packet.gap_words = i % 24;
+      channel_packets[7].push_back(packet);
+      ids.push_back(packet.id);
+    end
+    send_enable = 1'b1;
+    wait_all_sent();
+    halt_and_drain("P2");
+    expect_all_good(ids, "P2");
     far_end_obeys = 1'b0;
 
     note("backpressure: back-to-back 72-byte packets on 16 channels");
@@ -760,17 +1064,43 @@
     send_enable = 1'b1;
     wait_all_sent();
     halt_and_drain("random qm_ready");
-    far_end_obeys = 1'b0;
 
-    note("backpressure: a short stall in mode A traffic");
-    queue_even(256 / NUM_CHAN, 0, NUM_CHAN, 256, 256);
+    // Case S5: the backlog of a 200-cycle stall must drain while the link
+    // goes on at the full rate of 72-byte packets. The far end still follows
+    // the calendar, so that a slow store shows as a low rate and not as drops.
+    note("case S5: 72-byte packets on every channel, a stall of 200 cycles, then the backlog");
+    for (int i = 0; i < 1280; i++)
+      queue_packet(i % NUM_CHAN, 72, 256);
     send_enable = 1'b1;
     wait_core(600);
     ready_percent = 0;
     wait_core(200);
     ready_percent = 100;
-    wait_all_sent();
-    halt_and_drain("short stall");
+    backlog_before = cells_held();
+    start_cycle = cycle;
+    start_cells = cells_out;
+    start_offered = model.cells_offered;
+    for (int k = 0; k < 4; k++) begin
+      wait_core(250);
+      note($sformatf("S5: %0d cells out, %0d offered, %0d held after %0d cycles", cells_out - start_cells,
+                     model.cells_offered - start_offered, cells_held(), cycle - start_cycle));
+    end
+    window = cycle - start_cycle;
+    moved = cells_out - start_cells;
+    offered = model.cells_offered - start_offered;
+    if (packets_waiting() == 0)
+      fail("S5: the far end ran dry inside the window");
+    $display("FIGURE backlog_cells_per_kcycle %0d", moved * 1000 / window);
+    note($sformatf("S5: %0d cells offered per 1000 cycles, backlog %0d cells at the release and %0d after %0d cycles",
+                   offered * 1000 / window, backlog_before, cells_held(), window));
+    if (offered * 1000 / window < LINE_RATE_72 - 30)
+      fail($sformatf("S5: the far end offered %0d cells per 1000 cycles, not the line rate of %0d", offered * 1000 / window,
+                     LINE_RATE_72));
+    if (moved < offered)
+      fail($sformatf("S5: the port moved %0d cells in the %0d cycles after the stall, against %0d offered, so the backlog grows",
+                     moved, window, offered));
+    halt_and_drain("S5");
+    far_end_obeys = 1'b0;
     check_counters("backpressure");
   endtask
 
