@@ -13,9 +13,8 @@ SIM_INCLUDES = tb/ilkrx_tests.svh
 SIM_CELL_DIR = $(FLOW_HOME)/platforms/asap7/verilog/stdcell
 SIM_CELLS = $(wildcard $(SIM_CELL_DIR)/asap7sc7p5t_*_RVT_TT_*.v)
 
-# Each run is TEST:SEED, as in the bench's plusargs
-SIM_RUNS = workload:1 mode_b:2 rate_switch:3 rx_reset:4 core_reset:5 apb_reset:6 \
-           errors:7 admission:8 flow_control:9 backpressure:10 registers:11
+# Each run is TEST:SEED, taken from the bench's plusargs in design.json
+SIM_RUNS ?= $(shell python3 -c "import json, re; print(' '.join(':'.join(re.findall(r'\+(?:test|seed)=(\S+)', p)) for p in json.load(open('design.json'))['bench']['plusargs']))")
 
 .PHONY: sim sim-build sim-four-state
 
@@ -53,12 +52,15 @@ sim-four-state: $(SIM_RTL) $(SIM_MACROS) $(SIM_BENCH) $(SIM_INCLUDES)
 	for run in $(SIM_RUNS); do \
 	  test=$${run%%:*}; seed=$${run##*:}; \
 	  log=$(SIM_DIR)/poppy/$$test.log; \
-	  poppy sim --threads $(SIM_THREADS) --top ilkrx_tb -I tb $(addprefix -v ,$(SIM_CELLS)) \
+	  start=$$(date +%s.%N); \
+	  poppy sim --threads $(SIM_THREADS) --build-threads $(SIM_THREADS) --cache $(SIM_DIR)/poppy/cache \
+	    --top ilkrx_tb -I tb $(addprefix -v ,$(SIM_CELLS)) \
 	    $(SIM_MACROS) $(SIM_RTL) $(SIM_BENCH) --seed $$seed \
 	    +test=$$test +seed=$$seed +period_ns=$(SIM_PERIOD_NS) > $$log 2>&1; \
 	  code=$$?; \
+	  end=$$(date +%s.%N); \
 	  last=$$(grep -E '^BENCH (PASS|FAIL)' $$log | tail -1); \
-	  printf '%-14s exit %d  %s\n' $$test $$code "$${last:-no verdict}"; \
+	  printf '%-14s %6.2f s  exit %d  %s\n' $$test $$(echo "$$end - $$start" | bc) $$code "$${last:-no verdict}"; \
 	  case "$$code $$last" in "0 BENCH PASS") ;; *) status=1 ;; esac; \
 	done; \
 	exit $$status
