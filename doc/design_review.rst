@@ -147,5 +147,10 @@ Second set of cases
      - major
      - With a backlog, link-memory collisions keep dequeue below line rate for
        72-byte packets.
-     - Open
-     - Bench run ``backpressure`` (72-byte packets after a stall)
+     - None needed in the plan's form: the cell store forms each transfer from its
+       channel table (head, second and third pointers with their flags), so a link
+       collision delays only a table refill, not a transfer. One channel alone is
+       still limited by its dependent refill reads (see *Cell store*).
+     - Bench run ``backpressure``: 72-byte packets on every channel after a 200-cycle
+       stall move 1,333 cells per 1,000 cycles against 1,253 offered
+       (``FIGURE backlog_cells_per_kcycle``)
