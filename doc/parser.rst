@@ -28,15 +28,21 @@ after it is full, and a beat enters when ``eb_valid`` and ``eb_ready`` are both 
      - CRC24 state after each word within its half of the beat, counted from zero at
        the start of the half and restarted after each control word, with the word's
        CRC24 field and the residue folded in (``local_check``)
-   * - checked beat (``beat_*``, with a one-entry skid register)
+   * - decision input (two entries, ``entry_*``)
      - end state of the lower half added to the upper half, carried state of the
        previous beat added in front of the first control word, comparison of every
        control word with its field, carry register update, and the segment bounds of
-       all eight start positions (``beat_bound``)
+       all eight start positions (``entry_bound``)
    * - segment (``seg_*``)
      - decision: burst and channel state, error rules, mark sweep
    * - operation (``cut_*``)
      - cell assembly, word rotation, byte counts, hold-back
+
+The check stage writes each beat into the two decision entries in turn
+(``write_entry``), and the decision reads the entry that ``read_entry`` names. An
+entry is loaded only under registered flags, and the end of a beat only moves the
+read pointer. The two entries buffer as much as a beat register with a one-entry
+skid register, and the check stage stalls only while both are full.
 
 An operation therefore leaves ``cut_*`` six cycles after its beat was taken, if no
 stage stalls. A cell that is held back waits further for the next word or control
@@ -76,13 +82,17 @@ first position and the count of each of the two runs of words.
 The positions that bound a segment depend only on the beat and on where the segment
 starts, so the check stage finds them for every start position from the control words
 and stores them with the beat: the first control word, the first burst control word,
-the control word and the burst control word after it, the run lengths, the
-EOP_Format fields, the channel of the burst control word and the error flags of each
-run. The decision keeps the start as a one-hot register (``start_hot``) and as a mask
-of the words from the start on (``start_window``), selects the bounds of its start,
-and only then applies the failed control words. A failed word is always a control
-word, so it can end the search for the burst control word early but never moves the
-first control word or the one after the burst control word.
+the control word and the burst control word after it, the run lengths, the EOP_Format
+fields, the channel of the burst control word and the error flags of each run. The
+decision keeps the start as a mask of the words from the start on (``start_window``)
+and as a one-hot register for each entry (``start_hot``), which is zero for the entry
+not being read. It selects the bounds of its start from both entries at once and only
+then applies the failed control words. A failed word is always a control word, so it
+can end the search for the burst control word early but never moves the first control
+word or the one after the burst control word. A burst control word that is found lies
+before every failed word, so the close in front of it always has the flags of a
+passing word. The decision uses those flags for the channel bypass and applies a
+failed closing word only to the close's own outputs.
 
 A segment can end at six places: the first control word, the burst control word, four
 words after it (to release a cell), the control word after it, the next burst control

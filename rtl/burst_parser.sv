@@ -159,7 +159,7 @@ module burst_parser #(
   logic         local_take;
 
   logic         check_fire;
-  logic         skid_valid;
+  logic         store_full;
 
   // The reset marker enters the pipeline as an entry of its own, so it stays
   // ordered behind every beat taken up to the cycle of the pulse.
@@ -311,7 +311,7 @@ module burst_parser #(
     end
   end
 
-  assign check_fire = local_valid && !skid_valid;
+  assign check_fire = local_valid && !store_full;
   assign local_take = !local_valid || check_fire;
 
   always_ff @(posedge clk) begin
@@ -330,8 +330,11 @@ module burst_parser #(
     end
   end
 
-  // Decision input and skid register
-
+  // Decision input store
+  // Checked beats go into two entries in turn, and the decision reads the
+  // entry that read_entry names. Only registered flags enable the entries,
+  // so the end of a beat drives the read pointer and the start registers
+  // alone, not the load enable of some thousand beat and bound bits.
   logic         beat_valid;
   logic         beat_token;
   logic [511:0] beat_data;
@@ -340,45 +343,61 @@ module burst_parser #(
   logic [7:0]   beat_bad;
   logic         beat_done;
 
-  logic         skid_token;
-  logic [511:0] skid_data;
-  logic [7:0]   skid_ctrl;
-  logic [7:0]   skid_err;
-  logic [7:0]   skid_bad;
-
-  logic         beat_free;
-
-  assign beat_free = !beat_valid || beat_done;
+  // read_entry and read_hot hold the same choice. The data select takes the
+  // first and the decision inputs the second, to keep the 512-bit fan-out
+  // off the decision.
+  logic [1:0]        entry_token;
+  logic [1:0][511:0] entry_data;
+  logic [1:0][7:0]   entry_ctrl;
+  logic [1:0][7:0]   entry_err;
+  logic [1:0][7:0]   entry_bad;
+  logic              write_entry;
+  logic              read_entry;
+  logic [1:0]        read_hot;
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      beat_valid <= 1'b0;
-      skid_valid <= 1'b0;
-    end else if (beat_free) begin
-      beat_valid <= skid_valid || check_fire;
-      skid_valid <= 1'b0;
-    end else if (check_fire) begin
-      skid_valid <= 1'b1;
+      beat_valid  <= 1'b0;
+      store_full  <= 1'b0;
+      write_entry <= 1'b0;
+      read_entry  <= 1'b0;
+      read_hot    <= 2'b01;
+    end else begin
+      if (check_fire) begin
+        write_entry <= !write_entry;
+      end
+      if (beat_done) begin
+        read_entry <= !read_entry;
+        read_hot   <= {read_hot[0], read_hot[1]};
+      end
+      if (check_fire && !beat_done) begin
+        beat_valid <= 1'b1;
+        store_full <= beat_valid;
+      end else if (beat_done && !check_fire) begin
+        beat_valid <= store_full;
+        store_full <= 1'b0;
+      end
     end
   end
 
   always_ff @(posedge clk) begin
-    if (beat_free) begin
-      if (skid_valid) begin
-        beat_token <= skid_token;
-        beat_data  <= skid_data;
-        beat_ctrl  <= skid_ctrl;
-        beat_err   <= skid_err;
-        beat_bad   <= skid_bad;
-      end else begin
-        beat_token <= local_token;
-        beat_data  <= local_data;
-        beat_ctrl  <= local_ctrl;
-        beat_err   <= local_err;
-        beat_bad   <= check_bad;
+    for (int e = 0; e < 2; e++) begin
+      if (check_fire && write_entry == 1'(e)) begin
+        entry_token[e] <= local_token;
+        entry_data[e]  <= local_data;
+        entry_ctrl[e]  <= local_ctrl;
+        entry_err[e]   <= local_err;
+        entry_bad[e]   <= check_bad;
       end
     end
   end
+
+  // Select the entry being read
+  assign beat_token = |(entry_token & read_hot);
+  assign beat_data  = read_entry ? entry_data[1] : entry_data[0];
+  assign beat_ctrl  = (entry_ctrl[0] & {8{read_hot[0]}}) | (entry_ctrl[1] & {8{read_hot[1]}});
+  assign beat_err   = (entry_err[0] & {8{read_hot[0]}}) | (entry_err[1] & {8{read_hot[1]}});
+  assign beat_bad   = (entry_bad[0] & {8{read_hot[0]}}) | (entry_bad[1] & {8{read_hot[1]}});
 
   // Segment bounds of every start position
 
@@ -412,9 +431,8 @@ module burst_parser #(
     logic          run1_err_release;
   } bounds_t;
 
-  bounds_t [7:0] bound;
-  bounds_t [7:0] skid_bound;
-  bounds_t [7:0] beat_bound;
+  bounds_t [7:0]      bound;
+  bounds_t [1:0][7:0] entry_bound;
 
   always_comb begin
     logic [7:0] burst_word;
@@ -452,19 +470,10 @@ module burst_parser #(
   end
 
   always_ff @(posedge clk) begin
-    if (beat_free) begin
-      beat_bound <= skid_valid ? skid_bound : bound;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (!beat_free && check_fire) begin
-      skid_bound <= bound;
-      skid_token <= local_token;
-      skid_data  <= local_data;
-      skid_ctrl  <= local_ctrl;
-      skid_err   <= local_err;
-      skid_bad   <= check_bad;
+    for (int e = 0; e < 2; e++) begin
+      if (check_fire && write_entry == 1'(e)) begin
+        entry_bound[e] <= bound;
+      end
     end
   end
 
@@ -546,31 +555,33 @@ module burst_parser #(
 
   // Bounds at the segment start, with failed control words applied
   // The start position is also kept as a mask of the words from the start on
-  // and as a one-hot copy, which selects the bounds through an AND-OR and
-  // spares the fan-out of the three start bits.
-  logic [7:0] start_window;
-  logic [7:0] start_hot;
-  bounds_t    start_bound;
-  logic [3:0] bad_pos;
-  logic [3:0] scope_end;
-  logic [3:0] first_pos;
-  logic [3:0] open_pos;
-  logic [3:0] next_pos;
-  logic [3:0] second_open_pos;
-  logic       bad_found;
-  logic       first_found;
-  logic       open_found;
-  logic       next_found;
-  logic       second_found;
-  logic       second_open_next;
+  // and as a one-hot copy per entry, which selects the bounds of the entry
+  // being read through one AND-OR and spares the fan-out of the start bits.
+  logic [7:0]      start_window;
+  logic [1:0][7:0] start_hot;
+  bounds_t         start_bound;
+  logic [3:0]      bad_pos;
+  logic [3:0]      scope_end;
+  logic [3:0]      first_pos;
+  logic [3:0]      open_pos;
+  logic [3:0]      next_pos;
+  logic [3:0]      second_open_pos;
+  logic            bad_found;
+  logic            first_found;
+  logic            open_found;
+  logic            next_found;
+  logic            second_found;
+  logic            second_open_next;
 
   // A failed word is always a control word, so it can only end the search for
   // a burst control word early. The first control word and the one after the
   // new burst's control word are never past it.
   always_comb begin
     start_bound = '0;
-    for (int start = 0; start < 8; start++) begin
-      start_bound = start_bound | (beat_bound[start] & {$bits(bounds_t){start_hot[start]}});
+    for (int e = 0; e < 2; e++) begin
+      for (int start = 0; start < 8; start++) begin
+        start_bound = start_bound | (entry_bound[e][start] & {$bits(bounds_t){start_hot[e][start]}});
+      end
     end
 
     bad_pos          = first_set(beat_bad & start_window);
@@ -603,6 +614,10 @@ module burst_parser #(
   logic          close0_err;
   logic [3:0]    close0_last;
   logic          close0_proto;
+  logic          close0_good_eop;
+  logic          close0_good_err;
+  logic [3:0]    close0_good_last;
+  logic          close0_good_proto;
 
   always_comb begin
     active0    = burst_state == BURST_ACTIVE;
@@ -617,12 +632,20 @@ module burst_parser #(
     close0_count      = burst_count + 3'(run0_words);
     close0_nonempty   = burst_nonempty || run0_words != 4'd0;
     close0_packet_err = burst_err || start_bound.run0_err;
-    {close0_eop, close0_err, close0_last, close0_proto} = close_flags(close0_bad, start_bound.first_format,
-                                                                      close0_aligned, close0_nonempty,
-                                                                      close0_packet_err);
+    // Work out the flags of a passing word first and apply a failure last,
+    // to keep the check result off the burst control word's bypass.
+    {close0_good_eop, close0_good_err, close0_good_last, close0_good_proto} = close_flags(1'b0, start_bound.first_format,
+                                                                                          close0_aligned, close0_nonempty,
+                                                                                          close0_packet_err);
+    close0_eop   = close0_bad || close0_good_eop;
+    close0_err   = close0_bad || close0_good_err;
+    close0_last  = close0_bad ? 4'd8 : close0_good_last;
+    close0_proto = !close0_bad && close0_good_proto;
   end
 
   // Burst control word: channel state with the close bypassed
+  // A burst control word that is found lies before every failed word, so the
+  // close it follows passed its check and its flags are those of a good word.
   logic [CW-1:0] open_chan;
   logic          open_sop;
   logic          open_in_range;
@@ -639,9 +662,9 @@ module burst_parser #(
     open_sop      = start_bound.open_sop;
     open_in_range = start_bound.open_range;
     open_same     = close0 && open_chan == burst_chan;
-    open_eff      = open_same ? !close0_eop : chan_open[open_chan];
+    open_eff      = open_same ? !close0_good_eop : chan_open[open_chan];
     wait_eff      = chan_wait[open_chan];
-    err_eff       = open_same ? (!close0_eop && close0_packet_err) : chan_err[open_chan];
+    err_eff       = open_same ? (!close0_good_eop && close0_packet_err) : chan_err[open_chan];
     open_active   = open_found && open_in_range && (open_sop || open_eff);
     open_mark     = open_found && open_in_range && open_sop && open_eff;
     open_proto    = !open_in_range || open_mark || (!open_sop && !open_eff && !wait_eff);
@@ -659,6 +682,10 @@ module burst_parser #(
   logic          close1_err;
   logic [3:0]    close1_last;
   logic          close1_proto;
+  logic          close1_good_eop;
+  logic          close1_good_err;
+  logic [3:0]    close1_good_last;
+  logic          close1_good_proto;
 
   always_comb begin
     run1_words       = start_bound.run1_words;
@@ -666,9 +693,13 @@ module burst_parser #(
     close1           = open_active && next_found && !second_open_next;
     close1_bad       = next_found && beat_bad[next_pos[2:0]];
     run1_carried_err = open_sop ? 1'b0 : err_eff;
-    {close1_eop, close1_err, close1_last, close1_proto} = close_flags(close1_bad, start_bound.next_format,
-                                                                      run1_words[2:0] == 3'd0, run1_words != 4'd0,
-                                                                      run1_carried_err || start_bound.run1_err);
+    {close1_good_eop, close1_good_err, close1_good_last, close1_good_proto} = close_flags(1'b0, start_bound.next_format,
+                                                                                          run1_words[2:0] == 3'd0, run1_words != 4'd0,
+                                                                                          run1_carried_err || start_bound.run1_err);
+    close1_eop   = close1_bad || close1_good_eop;
+    close1_err   = close1_bad || close1_good_err;
+    close1_last  = close1_bad ? 4'd8 : close1_good_last;
+    close1_proto = !close1_bad && close1_good_proto;
   end
 
   // Cut the segment at the first item that would make a third operation
@@ -906,7 +937,7 @@ module burst_parser #(
       burst_err      <= 1'b0;
       segment_start  <= 3'd0;
       start_window   <= 8'hFF;
-      start_hot      <= 8'h01;
+      start_hot      <= {8'h00, 8'h01};
       chan_open      <= '0;
       chan_wait      <= '1;
       chan_err       <= '0;
@@ -928,7 +959,9 @@ module burst_parser #(
         burst_err      <= next_err;
         segment_start  <= next_start;
         start_window   <= 8'hFF << next_start;
-        start_hot      <= 8'h01 << next_start;
+        for (int e = 0; e < 2; e++) begin
+          start_hot[e] <= (walk_done ? read_hot[1-e] : read_hot[e]) ? 8'h01 << next_start : 8'd0;
+        end
         chan_open      <= next_open;
         chan_wait      <= next_wait;
         chan_err       <= next_chan_err;
