@@ -301,8 +301,9 @@ Errors and their handling:
      - none
    * - rx reset seen by the core
      - Every open packet is ended with eop and err; every channel discards data until
-       its next burst with SOP
-     - none
+       its next burst with SOP. The first control word after the drain is handled as
+       one with a CRC24 mismatch, so the burst that it opens is discarded
+     - ``CRC_ERRORS`` for that word
 
 Storage and admission
 ---------------------
@@ -489,7 +490,8 @@ clear is counted after it. Reset values are for ``NUM_CHAN`` = 16.
      - ``CRC_ERRORS``
      - counter
      - 0
-     - control words with a CRC24 mismatch or a PCS flag
+     - control words with a CRC24 mismatch or a PCS flag, and the first control
+       word after an rx reset
    * - 0x054
      - ``PROTO_ERRORS``
      - counter

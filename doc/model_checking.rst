@@ -94,7 +94,7 @@ These rules are part of the specification.
 #. When the CRC24 of a control word is bad, the parser discards the burst that the word opens, ends every open packet with eop and err, and discards each channel's data until that channel's next SOP.
 #. A word flagged by the PCS is handled as a control word with a bad CRC24 (rule 1), and the CRC24 span that contains it counts as bad.
 #. When an rx reset is reported, the parser discards the burst in progress, ends every open packet with eop and err, and discards each channel's data until that channel's next SOP.
-#. The first control word after a drain is handled as one with a bad CRC24 (rule 1), even when it carries SOP, because its CRC24 covers words that were lost.
+#. The first control word after a drain is handled as one with a bad CRC24 (rule 1), even when it carries SOP, because its CRC24 covers words that were lost. The RTL applies this after an rx reset. After a core reset the parser starts without state and leaves that word unchecked, which the chapter *Burst parser and cell cutter* lists as an open hazard.
 #. A burst control word with SOP on a channel with an open packet ends that packet with eop and err and opens the new packet.
 #. A burst without SOP on a channel with no open packet is discarded. It is counted as a protocol error unless the channel waits for SOP after rule 1 or rule 3.
 #. A packet that is ended before any of its cells was stored leaves nothing to mark. It is dropped and counted.

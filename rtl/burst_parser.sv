@@ -278,6 +278,7 @@ module burst_parser #(
 
   logic [23:0] carry_state;
   logic        carry_unknown;
+  logic        carry_untrusted;
   logic [7:0]  first_segment;
   logic [7:0]  upper_open;
   logic [7:0]  check_bad;
@@ -297,8 +298,10 @@ module burst_parser #(
         residue = residue ^ crc_advance(carry_state, i + 1);
       end
       // Skip the check of the first control word after a resynchronization
-      // because its CRC24 covers words that were never received.
-      check_bad[i] = local_ctrl[i] && (local_err[i] || (!(first_segment[i] && carry_unknown) && residue != 24'd0));
+      // because its CRC24 covers words that were never received. After an rx
+      // reset that word is failed outright, since a corrupted channel field
+      // could otherwise open a burst on the wrong channel.
+      check_bad[i] = local_ctrl[i] && (local_err[i] || (first_segment[i] && carry_untrusted) || (!(first_segment[i] && carry_unknown) && residue != 24'd0));
     end
 
     beat_end = upper_open[7] ? local_end ^ crc_advance(local_lower, 4) : local_end;
@@ -316,15 +319,18 @@ module burst_parser #(
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      carry_state   <= CRC_INIT;
-      carry_unknown <= 1'b1;
+      carry_state     <= CRC_INIT;
+      carry_unknown   <= 1'b1;
+      carry_untrusted <= 1'b0;
     end else if (check_fire) begin
       if (local_token) begin
-        carry_unknown <= 1'b1;
+        carry_unknown   <= 1'b1;
+        carry_untrusted <= 1'b1;
       end else begin
         carry_state <= carry_next;
         if (|local_ctrl) begin
-          carry_unknown <= 1'b0;
+          carry_unknown   <= 1'b0;
+          carry_untrusted <= 1'b0;
         end
       end
     end

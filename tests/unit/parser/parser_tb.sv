@@ -335,6 +335,7 @@ module parser_tb #(
   task automatic run_model();
     logic [23:0]  crc;
     bit           crc_unknown;
+    bit           crc_failed;
     int           state;
     int           chan;
     bit           burst_sop;
@@ -358,6 +359,7 @@ module parser_tb #(
     end
     crc         = 24'hFFFFFF;
     crc_unknown = 1'b1;
+    crc_failed  = 1'b0;
     state       = DISCARD;
     chan        = 0;
     burst_sop   = 1'b0;
@@ -372,6 +374,7 @@ module parser_tb #(
         sweep_model(open, waiting, packet_err);
         state = DISCARD;
         crc_unknown = 1'b1;
+        crc_failed = 1'b1;
         continue;
       end
       for (int i = 0; i < 8; i++) begin
@@ -396,9 +399,10 @@ module parser_tb #(
           int          field_chan;
 
           crc = crc_word(crc, {word[63:24], 24'd0});
-          bad = items[n].err[i] || (!crc_unknown && ((crc ^ word[23:0]) != 24'hFFFFFF) && fault != "crc");
+          bad = items[n].err[i] || crc_failed || (!crc_unknown && ((crc ^ word[23:0]) != 24'hFFFFFF) && fault != "crc");
           crc = 24'hFFFFFF;
           crc_unknown = 1'b0;
+          crc_failed = 1'b0;
           is_burst = word[62];
           sop = word[61];
           format = word[60:57];
@@ -1010,8 +1014,9 @@ module parser_tb #(
     chan6 = channel_cells(1'b0, 6);
     chan7 = channel_cells(1'b0, 7);
     chan9 = channel_cells(1'b0, 9);
-    if (model_crc_errors != 2) begin
-      $display("  error_table: %0d control words failed, 2 expected", model_crc_errors);
+    // Two CRC24 faults, and the first control word after the rx reset marker
+    if (model_crc_errors != 3) begin
+      $display("  error_table: %0d control words failed, 3 expected", model_crc_errors);
       bad++;
     end
     if (model_pcs_errors != 1) begin
