@@ -124,25 +124,35 @@ slot's result when both belong to one channel.
 Admission
 ~~~~~~~~~
 
-A cell of channel c is admitted when count + k is below ``CHAN_SHARE``, or below
+Admission counts the cells that each channel holds. A cell is held from the cycle the
+table takes it until dequeue releases it to the free list, in the cycle its bank samples
+the read. A cell that dequeue has taken out of the list but not yet read therefore still
+counts against its channel and the pool, although it has left ``chan_count``. The
+cells held by all channels never exceed 1,024, so an admitted cell always finds a free cell
+in some bank, and every channel can still reach its share while the port is stalled.
+
+A cell of channel c is admitted when held + k is below ``CHAN_SHARE``, or below
 ``CHAN_SHARE + BORROW_MAX`` while the pool has a free cell, where k counts the cells of c
-that the first slot stored in the same cycle. A cell above the share is a pool cell. The
-pool holds ``1024 - NUM_CHAN * CHAN_SHARE`` cells.
+that the first slot stored in the same cycle. A cell held above the share is a pool cell.
+The pool holds ``1024 - NUM_CHAN * CHAN_SHARE`` cells.
 
 A cell that is not admitted is dropped and counted in ``evt_cells_drop``. The channel
 then drops every cell up to its next SOP, and the stored tail, if it is open, is closed
 with eop and err. An SOP cell also closes an open tail with eop and err, whether the cell
 is stored or dropped, and a mark operation closes an open tail without storing anything.
 
-The count used for admission includes every cell stored up to the previous cycle but not
-the cells that dequeue takes in the same cycle, so admission is never looser than the rule.
-The pool count that admission sees lags by two cycles, and enqueue adds the pool cells it
-admitted in those two cycles to it, so the pool never holds more than its size.
-The table gives the pool room as six registered flags, where flag k is set while the pool
-count plus k is below the pool size. To keep the adder of the count off that path, the
-registered count is compared with the pool size less each of the ten sums of a count
-change (-2 to +2) and k, which are fixed while the store is empty, and the change selects
-the result.
+The held count used for admission includes every cell stored up to the previous cycle but
+not the cells that dequeue releases in the same cycle, so admission is never looser than
+the rule. The pool count that admission sees lags by two cycles, and enqueue adds the pool
+cells it admitted in those two cycles to it, so the pool never holds more than its size.
+The table keeps the free pool (pool size less ``pool_used``) in a register of its own and
+gives the pool room as six registered flags, where flag k is set while the free pool is
+above k. The free pool is compared with the constants -2 to 7 before the change of the
+cycle (-2 to +2) selects the flags, so that neither an adder nor a wide compare lies on
+that path.
+
+The held counts and the free pool are reloaded from the configuration in every cycle in
+which ``store_empty`` is set, because that is when the configuration may change.
 
 Bank choice
 ~~~~~~~~~~~
@@ -158,11 +168,14 @@ of the predecessor's bank. When the two slots belong to different channels whose
 in one link memory, the second cell waits one cycle. Two link writes of one cycle are thus
 always in different link memories.
 
-A cell that has no allowed bank with a free cell waits in the queue, and the cells behind
-it wait as well. It cannot wait for ever while the queue manager takes transfers. Every
-free cell lies in one bank only when at least 768 cells are stored, and channels that are
-not ready hold at most 2 x ``NUM_CHAN`` cells, so dequeue always has cells to free in the
-other banks.
+The first cell is dropped like a cell that is not admitted when no bank other than its
+tail's bank has a free cell, prefetched or still in the bitmap (``bank_stocked`` of the
+free list). While the port is stalled no other cell is freed, and a cell that waited
+would stop the input for good. A first cell whose allowed banks have free cells that are
+not yet prefetched, or that dequeue reads in this cycle, waits, and the cells behind it
+wait as well. Such a wait lasts at most three cycles, which is the time a released cell
+takes to reach its prefetch register. The second cell is never dropped for want of a
+bank. It waits and is the first cell of the next cycle.
 
 Tail loop
 ~~~~~~~~~
@@ -197,12 +210,17 @@ Free list
 
 The free list is a bitmap of 1,024 bits, one per cell, and a register pair per bank with
 up to two free indices taken out of the bitmap. Each bank searches its bitmap for the
-lowest free index in two levels of sixteen and registers the result. It refills its pair
-from that registered index whenever it holds fewer than two, and the index loaded in a
-cycle is left out of that cycle's search, so it is never found twice. Both possible next
-values of each prefetch register are formed from registers, so the late take of a cell
-only selects between them. Each bank gives at most one cell a cycle, and two cells are
-released a cycle. All 1,024 cells are free after reset.
+lowest free index in two levels of sixteen and registers the result, both as an index and
+as two one-hot halves (group and position). It refills its pair from that registered index
+whenever it holds fewer than two. The index loaded in a cycle is left out of that cycle's
+search through the one-hot halves, so it is never found twice and no 256-way decode
+precedes the search. Both possible next values of each prefetch register are formed from
+registers, so the late take of a cell only selects between them, and ``prefetch_valid`` is
+a register of its own for the same reason. Each bank gives at most one cell a cycle, and
+two cells are released a cycle. All 1,024 cells are free after reset.
+
+``bank_stocked`` is a registered flag per bank that is set while the bank has a free cell
+in its bitmap or its prefetch registers, including a cell released in the previous cycle.
 
 Dequeue
 -------
@@ -276,14 +294,21 @@ Committed transfers wait in a three-entry queue. The first of them is issued whe
 credit is free. Its banks are announced to enqueue in that cycle, and the bank read
 registers are loaded at its end. The cells are released to the free list in the cycle the
 banks sample the reads, and freed cells are allocated three cycles later at the earliest
-(the bitmap, the registered search and the prefetch register each take a cycle).
+(the bitmap, the registered search and the prefetch register each take a cycle). The
+issue also loads ``release_one`` and ``release_two``, one bit per channel, which tell the
+table in the release cycle whose held cells to lower and by how many. Each row decodes them
+with its stored cells straight into the one-hot change that selects its stepped gaps.
 
 The read data is captured, with only the bank select in front of it, into the output
-queue, which is the port registers that drive ``qm_*`` and a ring of three transfers
-behind them. Four credits, one per entry, cover the four cycles from an issue to the
-return of its credit, so one transfer a cycle is sustained while ``qm_ready`` is high. ``qm_ready`` only selects
-between holding and loading the port registers. The control outputs are reset and the
-data output is not.
+queue. The queue has two port slots, which take turns on the port, and a ring of two
+transfers behind them. A register (``turn``) selects the slot that drives ``qm_*``, and
+the other slot is loaded from the ring or straight from the capture while its valid bit is
+clear. Because a slot is loaded only on its own registered valid bit, ``qm_ready`` drives
+the two valid bits, ``turn``, the credits and the event registers, and none of the 530
+data and field registers. Its 270 ps input budget then leaves ample margin. Four credits,
+one per entry, cover the four cycles from an issue to the return of its credit, so one
+transfer a cycle is sustained while ``qm_ready`` is high. The control fields are reset
+and the data is not.
 
 Enqueue and dequeue on one channel
 ----------------------------------
@@ -364,20 +389,24 @@ Status outputs
    * - ``chan_count``
      - the count registers, which show a cell in the cycle after its ``enq_evt_valid``
    * - ``pool_used``
-     - cells stored above their share, summed over channels (registered). A dequeued pool
-       cell is taken off one cycle later than its count.
+     - cells held above their share, summed over channels (registered). A pool cell is
+       taken off one cycle after dequeue releases it.
    * - ``store_empty``
-     - every count is zero (registered, one cycle behind the counts)
+     - no cell is held anywhere in the store (registered): every count is zero, the input
+       queue and the update registers of enqueue are empty, and dequeue holds no commit,
+       queued transfer, bank read, capture, ring entry or port slot
    * - ``evt_cells_in``, ``evt_cells_drop``
-     - cells stored and cells dropped by admission, as a number from 0 to 2, in the cycle
-       of ``enq_evt_valid``
+     - cells stored and cells dropped (not admitted, or no bank besides the tail's bank
+       with a free cell), as a number from 0 to 2, in the cycle of ``enq_evt_valid``
    * - ``evt_cells_out``, ``evt_packets_out``
      - cells and EOP transfers that left the port in the previous cycle
 
 Checks in the RTL
 -----------------
 
-The units carry SVA assertions for these invariants:
+The units carry SVA assertions for these invariants. Each is disabled until its reset has
+been seen low (``disable iff (reset !== 1'b0)``), so an unknown reset at the start of a
+four-state run does not fire it.
 
 .. list-table::
    :header-rows: 1
@@ -396,11 +425,14 @@ The units carry SVA assertions for these invariants:
      - A cell is taken only from a prefetch register, and it is not marked free.
    * - ``free_list``
      - A released cell is neither free nor prefetched, and two releases of a cycle differ.
+   * - ``free_list``
+     - ``prefetch_valid`` agrees with the number of prefetched cells.
    * - ``vfifo_manager``
      - A commit is for a ready channel, and a refill never meets a commit or an enqueue
        write of the same field.
    * - ``vfifo_manager``
-     - The pool count never exceeds the pool size.
+     - The pool count never exceeds the pool size, and the free pool is the pool size less
+       the pool count while the store is not empty.
    * - ``dequeue``
      - A two-cell transfer reads two banks, no queue overflows, and at most two link
        entries return a cycle.
@@ -451,6 +483,12 @@ three seeds in Verilator and in the four-state simulator.
    * - ``fill_and_empty``
      - share 15, borrow 120, all 1,024 cells in use with the port stalled, then drained
      - pass, no free cell before the drain, all 1,024 free after it
+   * - ``stalled_overflow``
+     - share 2, borrow 100, every channel but one, about 2,500 cells offered with the
+       port stalled. Every cell must be stored or dropped before the port is released,
+       and a one-cell packet on the idle channel must then be stored.
+     - pass, 1,030 stored (1,022 held and 8 in the output queue), 1,467 dropped, the idle
+       channel's two cells left free
    * - ``throughput_two_cells``
      - two cells a cycle offered on 16 channels, ``qm_ready`` high
      - 1,715 cells per 1,000 cycles (1,697 to 1,715 over three seeds and both simulators)
@@ -461,5 +499,6 @@ three seeds in Verilator and in the four-state simulator.
 The bench fails on a broken store. ``make -f tools/unit_llist.mk unit-llist-faults``
 applies each sed script in ``tests/unit/llist/faults/`` to a copy of one unit and requires
 the run to fail. The scripts remove the merge of enqueue and dequeue, the wait for two
-tails in one link memory, and the rule that keeps a new cell out of its predecessor's
-bank, and each is caught by the scoreboard or the assertions.
+tails in one link memory, the rule that keeps a new cell out of its predecessor's bank,
+the count of cells that dequeue holds before their release, and the drop of a cell with
+no bank besides its tail's bank. Each is caught by the scoreboard or the assertions.

@@ -30,6 +30,9 @@ module dequeue #(
   // free list
   output logic [1:0]           release_valid,
   output logic [1:0][9:0]      release_addr,
+  output logic [NUM_CHAN-1:0]  release_one,
+  output logic [NUM_CHAN-1:0]  release_two,
+  output logic                 dequeue_idle,
 
   // banks
   output logic [3:0]           bank_read_next,
@@ -218,9 +221,13 @@ module dequeue #(
     if (reset) begin
       read_valid <= 1'b0;
       capture_valid <= 1'b0;
+      release_one <= '0;
+      release_two <= '0;
     end else begin
       read_valid <= issue;
       capture_valid <= read_valid;
+      release_one <= (issue && !bundle[0].pair) ? NUM_CHAN'(1) << bundle[0].chan : '0;
+      release_two <= (issue && bundle[0].pair) ? NUM_CHAN'(1) << bundle[0].chan : '0;
     end
   end
 
@@ -247,24 +254,24 @@ module dequeue #(
   assign release_valid = {read_valid && read_bundle.pair, read_valid};
   assign release_addr = {read_bundle.second, read_bundle.head};
 
-  // Output queue: the port registers, then a ring of three behind them
-  localparam int RING = OUTPUTS - 1;
+  // Output queue: two port slots that take turns on the port, then a ring of two behind
+  // them. Slots are loaded only while their own valid bit is clear, so qm_ready drives the
+  // slot valid bits, the turn and the credits, and never the wide data enables.
+  localparam int RING = OUTPUTS - 2;
 
-  transfer_t             port;
-  logic                  port_valid;
+  transfer_t [1:0]       slot;
+  logic [1:0]            slot_valid;
+  logic                  turn;
+  logic                  target;
   transfer_t [RING-1:0]  ring;
-  logic [1:0]            ring_read;
-  logic [1:0]            ring_write;
+  logic                  ring_read;
+  logic                  ring_write;
   logic [1:0]            ring_count;
   transfer_t             captured;
   transfer_t             candidate;
   logic                  from_ring;
   logic                  load;
   logic                  bypass;
-
-  function automatic logic [1:0] ring_next(input logic [1:0] index);
-    return (index == 2'(RING - 1)) ? 2'd0 : index + 2'd1;
-  endfunction
 
   always_comb begin
     captured.data = {bank_read_data[capture_bundle.second[9:8]],
@@ -276,73 +283,89 @@ module dequeue #(
     captured.err = capture_bundle.err;
     captured.bytes = capture_bundle.bytes;
 
-    // qm_ready only steers the port registers between holding and loading
+    // The slot behind the one on the port takes the next transfer
     from_ring = ring_count != 2'd0;
     candidate = from_ring ? ring[ring_read] : captured;
-    pop = port_valid && qm_ready;
-    load = !port_valid || qm_ready;
+    target = slot_valid[turn] ? !turn : turn;
+    load = !slot_valid[target] && (from_ring || capture_valid);
     bypass = load && !from_ring;
+    pop = slot_valid[turn] && qm_ready;
   end
 
-  // Every capture is written to the ring; one that goes straight to the port is not kept
+  // Every capture is written to the ring; one that goes straight to a slot is not kept
   always_ff @(posedge clk) begin
     if (capture_valid) begin
       ring[ring_write] <= captured;
     end
-    if (load) begin
-      port.data <= candidate.data;
+    for (int i = 0; i < 2; i++) begin
+      if (load && target == 1'(i)) begin
+        slot[i].data <= candidate.data;
+      end
     end
   end
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      port_valid <= 1'b0;
-      port.chan <= '0;
-      port.pair <= 1'b0;
-      port.sop <= 1'b0;
-      port.eop <= 1'b0;
-      port.err <= 1'b0;
-      port.bytes <= '0;
-      ring_read <= '0;
-      ring_write <= '0;
+      slot_valid <= '0;
+      turn <= 1'b0;
+      for (int i = 0; i < 2; i++) begin
+        slot[i].chan <= '0;
+        slot[i].pair <= 1'b0;
+        slot[i].sop <= 1'b0;
+        slot[i].eop <= 1'b0;
+        slot[i].err <= 1'b0;
+        slot[i].bytes <= '0;
+      end
+      ring_read <= 1'b0;
+      ring_write <= 1'b0;
       ring_count <= '0;
       credits <= 3'(OUTPUTS);
     end else begin
       credits <= credits - 3'(issue) + 3'(pop);
-      if (load) begin
-        port_valid <= from_ring || capture_valid;
-        port.chan <= candidate.chan;
-        port.pair <= candidate.pair;
-        port.sop <= candidate.sop;
-        port.eop <= candidate.eop;
-        port.err <= candidate.err;
-        port.bytes <= candidate.bytes;
+      for (int i = 0; i < 2; i++) begin
+        if (load && target == 1'(i)) begin
+          slot_valid[i] <= 1'b1;
+          slot[i].chan <= candidate.chan;
+          slot[i].pair <= candidate.pair;
+          slot[i].sop <= candidate.sop;
+          slot[i].eop <= candidate.eop;
+          slot[i].err <= candidate.err;
+          slot[i].bytes <= candidate.bytes;
+        end else if (pop && turn == 1'(i)) begin
+          slot_valid[i] <= 1'b0;
+        end
+      end
+      if (pop) begin
+        turn <= !turn;
       end
       if (load && from_ring) begin
-        ring_read <= ring_next(ring_read);
+        ring_read <= !ring_read;
       end
       if (capture_valid && !bypass) begin
-        ring_write <= ring_next(ring_write);
+        ring_write <= !ring_write;
       end
       ring_count <= ring_count + 2'(capture_valid && !bypass) - 2'(load && from_ring);
     end
   end
 
-  assign qm_valid = port_valid;
-  assign qm_data = port.data;
-  assign qm_chan = port.chan;
-  assign qm_sop = port.sop;
-  assign qm_eop = port.eop;
-  assign qm_bytes = port.bytes;
-  assign qm_err = port.err;
+  assign dequeue_idle = !commit_valid && bundle_valid == '0 && !read_valid && !capture_valid
+                     && ring_count == 2'd0 && slot_valid == '0;
+
+  assign qm_valid = slot_valid[turn];
+  assign qm_data = slot[turn].data;
+  assign qm_chan = slot[turn].chan;
+  assign qm_sop = slot[turn].sop;
+  assign qm_eop = slot[turn].eop;
+  assign qm_bytes = slot[turn].bytes;
+  assign qm_err = slot[turn].err;
 
   always_ff @(posedge clk) begin
     if (reset) begin
       evt_cells_out <= '0;
       evt_packets_out <= 1'b0;
     end else begin
-      evt_cells_out <= pop ? (port.pair ? 2'd2 : 2'd1) : 2'd0;
-      evt_packets_out <= pop && port.eop;
+      evt_cells_out <= pop ? (slot[turn].pair ? 2'd2 : 2'd1) : 2'd0;
+      evt_packets_out <= pop && slot[turn].eop;
     end
   end
 
@@ -530,22 +553,22 @@ module dequeue #(
   end
 
   // Invariants
-  output_room : assert property (@(posedge clk) disable iff (reset)
+  output_room : assert property (@(posedge clk) disable iff (reset !== 1'b0)
     capture_valid && !bypass |-> ring_count < 2'(RING) || (load && from_ring));
 
-  bundle_room : assert property (@(posedge clk) disable iff (reset)
+  bundle_room : assert property (@(posedge clk) disable iff (reset !== 1'b0)
     commit_valid |-> bundle_left < 2'(BUNDLES));
 
-  record_room : assert property (@(posedge clk) disable iff (reset)
+  record_room : assert property (@(posedge clk) disable iff (reset !== 1'b0)
     commit_valid && commit_refill_valid |-> !record_valid[record_free]);
 
-  pair_in_two_banks : assert property (@(posedge clk) disable iff (reset)
+  pair_in_two_banks : assert property (@(posedge clk) disable iff (reset !== 1'b0)
     issue && bundle[0].pair |-> bundle[0].head[9:8] != bundle[0].second[9:8]);
 
-  two_entries_returned : assert property (@(posedge clk) disable iff (reset)
+  two_entries_returned : assert property (@(posedge clk) disable iff (reset !== 1'b0)
     32'(entry_valid[0]) + 32'(entry_valid[1]) + 32'(entry_valid[2]) + 32'(entry_valid[3]) <= 2);
 
-  stable_while_stalled : assert property (@(posedge clk) disable iff (reset)
+  stable_while_stalled : assert property (@(posedge clk) disable iff (reset !== 1'b0)
     qm_valid && !qm_ready |=> qm_valid && $stable(qm_data) && $stable(qm_chan)
       && $stable(qm_sop) && $stable(qm_eop) && $stable(qm_bytes) && $stable(qm_err));
 

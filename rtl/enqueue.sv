@@ -38,6 +38,7 @@ module enqueue #(
   input  logic [3:0]           prefetch_valid,
   input  logic [3:0][7:0]      prefetch_index,
   output logic [3:0]           alloc_take,
+  input  logic [3:0]           bank_stocked,
 
   // banks that dequeue reads in the next memory cycle
   input  logic [3:0]           bank_read_next,
@@ -54,7 +55,8 @@ module enqueue #(
   output logic [1:0]           enq_evt_valid,
   output logic [1:0][CW-1:0]   enq_evt_chan,
   output logic [1:0]           evt_cells_in,
-  output logic [1:0]           evt_cells_drop
+  output logic [1:0]           evt_cells_drop,
+  output logic                 enqueue_idle
 );
 
   // Flags are {sop, eop, err, bytes[5:0]}
@@ -278,6 +280,7 @@ module enqueue #(
   logic       first_open;
   logic       first_guaranteed;
   logic       first_admit;
+  logic       first_no_bank;
   logic       first_drop;
   logic       first_want;
   logic [3:0] first_forbid;
@@ -298,11 +301,15 @@ module enqueue #(
     first_open = first_has_tail && !look_tail_flags[0][EOP];
     first_guaranteed = look_share_room[0][0];
     first_admit = first_guaranteed || (look_limit_room[0][0] && pool_free_one);
-    first_drop = first_cell && ((first_discarded && !first.sop) || !first_admit);
+
+    // Drop a cell whose free cells all lie in its tail's bank. While the port is stalled
+    // no cell is freed elsewhere, and waiting would hold the input for good.
+    first_forbid = first_has_tail ? 4'(1) << look_tail[0][9:8] : 4'd0;
+    first_no_bank = (bank_stocked & ~first_forbid) == 4'd0;
+    first_drop = first_cell && ((first_discarded && !first.sop) || !first_admit || first_no_bank);
     first_want = first_cell && !first_drop;
 
     // Leave the second cell a bank away from its own tail
-    first_forbid = first_has_tail ? 4'(1) << look_tail[0][9:8] : 4'd0;
     second_forbid_other = look_has_tail[1] ? 4'(1) << look_tail[1][9:8] : 4'd0;
     first_candidates = available & ~first_forbid;
     first_preferred = first_candidates & second_forbid_other;
@@ -349,6 +356,16 @@ module enqueue #(
 
   second_t [1:0] second_if;
   second_t       second_slot;
+  logic [3:0]    lone_candidates;
+  logic [3:0]    lone_bank;
+  logic [9:0]    lone_addr;
+  logic [3:0]    behind_forbid;
+  logic [3:0][3:0] behind_candidates;
+  logic [3:0][3:0] behind_bank;
+  logic [3:0][9:0] behind_addr;
+  logic [3:0]    after_first_bank;
+  logic [9:0]    after_first_addr;
+  logic          after_first_found;
   logic          second_has_tail;
   logic          second_guaranteed;
   logic          second_drop;
@@ -364,6 +381,26 @@ module enqueue #(
   logic          second_want;
   logic          link_conflict;
 
+  // Pick the second cell's bank both for a first cell that is stored, in each bank it may
+  // take, and for one that is not, so that the first cell's pick only selects the result
+  always_comb begin
+    lone_candidates = available & ~(same_channel ? first_forbid : second_forbid_other);
+    lone_bank = pick_bank(lone_candidates, rotation + 2'd1);
+    lone_addr = bank_address(lone_bank, prefetch_index);
+    behind_forbid = same_channel ? 4'd0 : second_forbid_other;
+    after_first_bank = '0;
+    after_first_addr = '0;
+    after_first_found = 1'b0;
+    for (int b = 0; b < 4; b++) begin
+      behind_candidates[b] = available & ~(4'(1) << b) & ~behind_forbid;
+      behind_bank[b] = pick_bank(behind_candidates[b], rotation + 2'd1);
+      behind_addr[b] = bank_address(behind_bank[b], prefetch_index);
+      after_first_bank = after_first_bank | ({4{first_bank[b]}} & behind_bank[b]);
+      after_first_addr = after_first_addr | ({10{first_bank[b]}} & behind_addr[b]);
+      after_first_found = after_first_found | (first_bank[b] && behind_candidates[b] != 4'd0);
+    end
+  end
+
   always_comb begin
     for (int d = 0; d < 2; d++) begin
       logic       assumed_want;
@@ -378,8 +415,7 @@ module enqueue #(
       logic       old_discard;
       logic       below_share;
       logic       below_limit;
-      logic [3:0] forbid;
-      logic [3:0] candidates;
+      logic       found;
       logic       admit;
       logic       conflict;
       logic [3:0] bank;
@@ -407,7 +443,6 @@ module enqueue #(
         old_discard = assumed_discard;
         below_share = assumed_store ? look_share_room[0][1] : look_share_room[0][0];
         below_limit = assumed_store ? look_limit_room[0][1] : look_limit_room[0][0];
-        forbid = assumed_store ? first_bank : first_forbid;
       end else begin
         second_if[d].has_tail = look_has_tail[1];
         old_flags = look_tail_flags[1];
@@ -415,7 +450,6 @@ module enqueue #(
         old_discard = second_discarded;
         below_share = look_share_room[1][0];
         below_limit = look_limit_room[1][0];
-        forbid = second_forbid_other;
       end
       old_open = second_if[d].has_tail && !old_flags[EOP];
 
@@ -424,17 +458,17 @@ module enqueue #(
       second_if[d].drop = second_cell && !assumed_wait && ((old_discard && !second.sop) || !admit);
       second_if[d].want = second_cell && !assumed_wait && !second_if[d].drop;
 
-      candidates = available & ~(assumed_store ? first_bank : 4'd0) & ~forbid;
-      bank = pick_bank(candidates, rotation + 2'd1);
+      found = assumed_store ? after_first_found : lone_candidates != 4'd0;
+      bank = assumed_store ? after_first_bank : lone_bank;
 
       // Two tails in one link memory: the second cell waits a cycle
       conflict = assumed_store && first_has_tail && !same_channel
               && look_has_tail[1] && look_tail[1][9:8] == look_tail[0][9:8];
       second_if[d].link_conflict = conflict;
 
-      second_if[d].store = second_if[d].want && candidates != 4'd0 && !conflict;
-      second_if[d].wait_cell = assumed_wait || (second_if[d].want && (candidates == 4'd0 || conflict));
-      second_if[d].addr = bank_address(bank, prefetch_index);
+      second_if[d].store = second_if[d].want && found && !conflict;
+      second_if[d].wait_cell = assumed_wait || (second_if[d].want && (!found || conflict));
+      second_if[d].addr = assumed_store ? after_first_addr : lone_addr;
 
       second_if[d].close = queue_valid[1] && !second_if[d].wait_cell && old_open
                         && (!second_cell || second_if[d].drop || second.sop);
@@ -575,6 +609,8 @@ module enqueue #(
     end
   end
 
+  assign enqueue_idle = queue_valid == '0 && update_store == '0;
+
   // Events, in the cycle that the table takes the cells
   assign enq_evt_valid = update_store;
   assign enq_evt_chan = update_chan;
@@ -590,19 +626,19 @@ module enqueue #(
   end
 
   // Invariants
-  one_link_write_per_memory : assert property (@(posedge clk) disable iff (reset)
+  one_link_write_per_memory : assert property (@(posedge clk) disable iff (reset !== 1'b0)
     &link_valid |-> link_addr[0][9:8] != link_addr[1][9:8]);
 
-  one_bank_write_per_bank : assert property (@(posedge clk) disable iff (reset)
+  one_bank_write_per_bank : assert property (@(posedge clk) disable iff (reset !== 1'b0)
     &data_valid |-> data_addr[0][9:8] != data_addr[1][9:8]);
 
-  new_cell_off_tail_bank : assert property (@(posedge clk) disable iff (reset)
+  new_cell_off_tail_bank : assert property (@(posedge clk) disable iff (reset !== 1'b0)
     link_valid[0] |-> link_addr[0][9:8] != data_addr[0][9:8]);
 
-  link_conflict_waits : assert property (@(posedge clk) disable iff (reset)
+  link_conflict_waits : assert property (@(posedge clk) disable iff (reset !== 1'b0)
     link_conflict && second_want |-> second_wait && !second_store);
 
-  writes_avoid_reads : assert property (@(posedge clk) disable iff (reset)
+  writes_avoid_reads : assert property (@(posedge clk) disable iff (reset !== 1'b0)
     (alloc_take & bank_read_next) == 4'd0);
 
 endmodule

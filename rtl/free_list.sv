@@ -9,6 +9,9 @@ module free_list (
   output logic [3:0][7:0] prefetch_index,
   input  logic [3:0]      alloc_take,
 
+  // banks with a free cell, prefetched or not
+  output logic [3:0]      bank_stocked,
+
   // cells returned by dequeue
   input  logic [1:0]      release_valid,
   input  logic [1:0][9:0] release_addr
@@ -65,7 +68,6 @@ module free_list (
     end
 
     assign group = first_of_sixteen(group_any);
-    assign prefetch_valid[bank] = held[bank] != 2'd0;
 
     // Mark released cells free
     always_comb begin
@@ -90,14 +92,19 @@ module free_list (
     always_ff @(posedge clk) begin
       if (reset) begin
         free_map[bank] <= '1;
+        bank_stocked[bank] <= 1'b1;
         held[bank] <= '0;
+        prefetch_valid[bank] <= 1'b0;
         found[bank] <= 1'b0;
         found_index[bank] <= '0;
         prefetch_index[bank] <= '0;
         spare_index[bank] <= '0;
       end else begin
         free_map[bank] <= free_map_next[bank];
+        bank_stocked[bank] <= free_map_next[bank] != '0
+                           || (alloc_take[bank] ? take_held : hold_held) != 2'd0;
         held[bank] <= alloc_take[bank] ? take_held : hold_held;
+        prefetch_valid[bank] <= alloc_take[bank] ? take_held != 2'd0 : hold_held != 2'd0;
         found[bank] <= group_any != '0;
         found_index[bank] <= {group, group_first[group]};
         prefetch_index[bank] <= alloc_take[bank] ? take_index : hold_index;
@@ -107,15 +114,18 @@ module free_list (
   end
 
   // Invariants
+  prefetch_valid_matches : assert property (@(posedge clk) disable iff (reset !== 1'b0)
+    prefetch_valid == {held[3] != 2'd0, held[2] != 2'd0, held[1] != 2'd0, held[0] != 2'd0});
+
   for (genvar bank = 0; bank < 4; bank++) begin : g_check
-    take_of_prefetch : assert property (@(posedge clk) disable iff (reset)
+    take_of_prefetch : assert property (@(posedge clk) disable iff (reset !== 1'b0)
       alloc_take[bank] |-> prefetch_valid[bank]);
-    taken_cell_in_use : assert property (@(posedge clk) disable iff (reset)
+    taken_cell_in_use : assert property (@(posedge clk) disable iff (reset !== 1'b0)
       alloc_take[bank] |-> !free_map[bank][prefetch_index[bank]]);
   end
 
   for (genvar r = 0; r < 2; r++) begin : g_release_check
-    release_of_used_cell : assert property (@(posedge clk) disable iff (reset)
+    release_of_used_cell : assert property (@(posedge clk) disable iff (reset !== 1'b0)
       release_valid[r] |-> !free_map[release_addr[r][9:8]][release_addr[r][7:0]]
         && !(held[release_addr[r][9:8]] != 2'd0
              && prefetch_index[release_addr[r][9:8]] == release_addr[r][7:0])
@@ -123,7 +133,7 @@ module free_list (
              && spare_index[release_addr[r][9:8]] == release_addr[r][7:0]));
   end
 
-  distinct_releases : assert property (@(posedge clk) disable iff (reset)
+  distinct_releases : assert property (@(posedge clk) disable iff (reset !== 1'b0)
     &release_valid |-> release_addr[0] != release_addr[1]);
 
 endmodule

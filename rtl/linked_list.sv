@@ -64,6 +64,11 @@ module linked_list #(
   logic [3:0]           prefetch_valid;
   logic [3:0][7:0]      prefetch_index;
   logic [3:0]           alloc_take;
+  logic [3:0]           bank_stocked;
+  logic [NUM_CHAN-1:0]  release_one;
+  logic [NUM_CHAN-1:0]  release_two;
+  logic                 enqueue_idle;
+  logic                 dequeue_idle;
   logic [1:0]           release_valid;
   logic [1:0][9:0]      release_addr;
   logic [NUM_CHAN-1:0]  chan_ready;
@@ -128,6 +133,7 @@ module linked_list #(
     .prefetch_valid       (prefetch_valid),
     .prefetch_index       (prefetch_index),
     .alloc_take           (alloc_take),
+    .bank_stocked         (bank_stocked),
     .bank_read_next       (bank_read_next),
     .bank_write_valid     (bank_write_valid),
     .bank_write_index     (bank_write_index),
@@ -138,7 +144,8 @@ module linked_list #(
     .enq_evt_valid        (enq_evt_valid),
     .enq_evt_chan         (enq_evt_chan),
     .evt_cells_in         (evt_cells_in),
-    .evt_cells_drop       (evt_cells_drop)
+    .evt_cells_drop       (evt_cells_drop),
+    .enqueue_idle         (enqueue_idle)
   );
 
   free_list u_free_list (
@@ -147,6 +154,7 @@ module linked_list #(
     .prefetch_valid (prefetch_valid),
     .prefetch_index (prefetch_index),
     .alloc_take     (alloc_take),
+    .bank_stocked   (bank_stocked),
     .release_valid  (release_valid),
     .release_addr   (release_addr)
   );
@@ -189,6 +197,10 @@ module linked_list #(
     .refill_position        (refill_position),
     .refill_flags           (refill_flags),
     .refill_next            (refill_next),
+    .release_one            (release_one),
+    .release_two            (release_two),
+    .enqueue_idle           (enqueue_idle),
+    .dequeue_idle           (dequeue_idle),
     .chan_ready             (chan_ready),
     .chan_count             (chan_count),
     .pool_used              (pool_used),
@@ -220,6 +232,9 @@ module linked_list #(
     .refill_next            (refill_next),
     .release_valid          (release_valid),
     .release_addr           (release_addr),
+    .release_one            (release_one),
+    .release_two            (release_two),
+    .dequeue_idle           (dequeue_idle),
     .bank_read_next         (bank_read_next),
     .bank_read_valid        (bank_read_valid),
     .bank_read_index        (bank_read_index),
@@ -251,7 +266,7 @@ module linked_list #(
       .read_data    (bank_read_data[b])
     );
 
-    bank_read_or_write : assert property (@(posedge clk) disable iff (reset)
+    bank_read_or_write : assert property (@(posedge clk) disable iff (reset !== 1'b0)
       !(bank_read_valid[b] && bank_write_valid[b]));
   end
 

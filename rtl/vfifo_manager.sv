@@ -47,6 +47,14 @@ module vfifo_manager #(
   input  logic [1:0][8:0]            refill_flags,
   input  logic [1:0][9:0]            refill_next,
 
+  // cells that dequeue returns to the free list
+  input  logic [NUM_CHAN-1:0]        release_one,
+  input  logic [NUM_CHAN-1:0]        release_two,
+
+  // nothing held in enqueue or dequeue
+  input  logic                       enqueue_idle,
+  input  logic                       dequeue_idle,
+
   // channel state
   output logic [NUM_CHAN-1:0]        chan_ready,
   output logic [NUM_CHAN-1:0][10:0]  chan_count,
@@ -61,13 +69,7 @@ module vfifo_manager #(
   logic [10:0] share;
   logic [11:0] limit;
   logic [10:0] pool_size;
-  logic [3:0]  empty_share_room;
-  logic [3:0]  empty_limit_room;
   logic [17:0] shares_total;
-
-  // The pool size less k - 2, for k from 0 to 9: the change of the pool count (-2 to 2)
-  // and the room asked for (0 to 5) select one, so that no adder precedes the compare
-  logic [9:0][12:0] size_less;
 
   assign shares_total = 18'(NUM_CHAN) * 18'(cfg_share);
 
@@ -76,20 +78,10 @@ module vfifo_manager #(
       share <= '0;
       limit <= '0;
       pool_size <= '0;
-      empty_share_room <= '0;
-      empty_limit_room <= '0;
-      size_less <= '0;
     end else begin
-      for (int k = 0; k < 4; k++) begin
-        empty_share_room[k] <= 12'(cfg_share) > 12'(k);
-        empty_limit_room[k] <= 12'(cfg_share) + 12'(cfg_borrow) > 12'(k);
-      end
       share <= 11'(cfg_share);
       limit <= 12'(cfg_share) + 12'(cfg_borrow);
       pool_size <= (shares_total >= 18'd1024) ? 11'd0 : 11'(18'd1024 - shares_total);
-      for (int k = 0; k < 10; k++) begin
-        size_less[k] <= (shares_total >= 18'd1024) ? 13'(2 - k) : 13'(18'd1026 - 18'(k) - shares_total);
-      end
     end
   end
 
@@ -258,21 +250,34 @@ module vfifo_manager #(
       end
     end
 
-    // Admission room, registered: bit k is set while count + k is below the share or the
-    // limit. The gaps to both bounds are kept beside the count and reloaded while the
-    // channel is empty, which is when the configuration may change.
+    // Admission room, registered: bit k is set while the cells held + k are below the share
+    // or the limit. A cell is held from its store until dequeue releases it to the free
+    // list, so a cell that has left the table but not yet the bank still counts, and
+    // admission never promises a cell that the free list does not have. The gaps to both
+    // bounds are kept beside the count and reloaded while the whole store is empty,
+    // which is when the configuration may change.
     logic signed [12:0] share_gap;
     logic signed [12:0] limit_gap;
+    logic signed [12:0] share_base;
+    logic signed [12:0] limit_base;
     logic [7:0]         share_above;
     logic [7:0]         limit_above;
-    logic [2:0]         change;
+    logic [1:0]         removed;
+    logic [1:0]         released;
+    logic [2:0]         added_select;
+    logic [2:0]         released_select;
     logic [4:0]         change_select;
+    logic [2:0]         count_change;
+    logic [4:0]         count_select;
     logic [12:0]        share_next;
     logic [12:0]        limit_next;
     logic [4:0][12:0]   share_step;
     logic [4:0][12:0]   limit_step;
     logic [4:0]         count_above;
     logic               occupied;
+
+    assign removed = commit_hit ? (row_pair[c] ? 2'd2 : 2'd1) : 2'd0;
+    assign released = {release_two[c], release_one[c]};
 
     // Index i of count_above tells whether the count after a change of i - 2 is nonzero
     assign count_above[0] = count[c] >= 11'd3;
@@ -281,42 +286,64 @@ module vfifo_manager #(
     assign count_above[3] = 1'b1;
     assign count_above[4] = 1'b1;
 
-    // Compare the gaps against small offsets early, then pick by the change of the count
-    for (genvar o = 0; o < 8; o++) begin : g_offset
-      assign share_above[o] = share_gap > 13'(o - 2);
-      assign limit_above[o] = limit_gap > 13'(o - 2);
+    // Change index 2 is no change; a commit lowers the count and a release the cells held
+    assign count_change = 3'd2 + 3'(added) - 3'(removed);
+    assign count_select = 5'(1) << count_change;
+    assign occupied = (count_above & count_select) != '0;
+
+    // Decode the change of the cells held straight to one-hot, with no adder behind the
+    // release registers, which reach every row
+    assign added_select = {stored[0] && stored[1], stored[0] != stored[1], stored == 2'b00};
+    assign released_select = {released[1], released[0], released == 2'b00};
+
+    always_comb begin
+      change_select = '0;
+      for (int a = 0; a < 3; a++) begin
+        for (int r = 0; r < 3; r++) begin
+          change_select[2 + a - r] = change_select[2 + a - r]
+                                   | (added_select[a] && released_select[r]);
+        end
+      end
     end
 
-    // A stored cell is a pool cell when it lands above the share, after the cells sent
-    logic [1:0] removed;
+    assign share_base = store_empty ? 13'(share) : share_gap;
+    assign limit_base = store_empty ? 13'(limit) : limit_gap;
 
-    assign removed = commit_hit ? (row_pair[c] ? 2'd2 : 2'd1) : 2'd0;
-    assign first_pool_row[c] = !share_above[3'd2 - 3'(removed)];
-    assign second_pool_row[c] = stored[0] ? !share_above[3'd3 - 3'(removed)] : first_pool_row[c];
+    // Compare the gaps against small offsets early, then pick by the change
+    for (genvar o = 0; o < 8; o++) begin : g_offset
+      assign share_above[o] = share_base > 13'(o - 2);
+      assign limit_above[o] = limit_base > 13'(o - 2);
+    end
 
-    // Cells above the share that a transfer takes
-    assign out_pair_row[c] = commit_hit && row_pair[c] && !share_above[0];
-    assign out_one_row[c] = commit_hit && !share_above[1];
+    // A stored cell is a pool cell when it lands above the share, after the cells released
+    assign first_pool_row[c] = !share_above[3'd2 - 3'(released)];
+    assign second_pool_row[c] = stored[0] ? !share_above[3'd3 - 3'(released)] : first_pool_row[c];
 
-    // Change index 2 is no change; a dequeue lowers it and stored cells raise it
-    assign change = 3'd2 + 3'(added) - 3'(removed);
-    assign change_select = 5'(1) << change;
-    assign occupied = (count_above & change_select) != '0;
+    // Released cells that were above the share
+    assign out_pair_row[c] = released[1] && !share_above[0];
+    assign out_one_row[c] = released != 2'b00 && !share_above[1];
 
     // Step the gaps by every possible change ahead of the late change. The steps are
     // combined by a one-hot select, so that synthesis does not fold them back into one
     // adder behind the change.
     for (genvar i = 0; i < 5; i++) begin : g_step
-      assign share_step[i] = share_gap + 13'(2 - i);
-      assign limit_step[i] = limit_gap + 13'(2 - i);
+      assign share_step[i] = share_base + 13'(2 - i);
+      assign limit_step[i] = limit_base + 13'(2 - i);
     end
+
+    logic [3:0] share_room_next;
+    logic [3:0] limit_room_next;
 
     always_comb begin
       share_next = '0;
       limit_next = '0;
+      share_room_next = '0;
+      limit_room_next = '0;
       for (int i = 0; i < 5; i++) begin
         share_next = share_next | ({13{change_select[i]}} & share_step[i]);
         limit_next = limit_next | ({13{change_select[i]}} & limit_step[i]);
+        share_room_next = share_room_next | ({4{change_select[i]}} & share_above[i +: 4]);
+        limit_room_next = limit_room_next | ({4{change_select[i]}} & limit_above[i +: 4]);
       end
     end
 
@@ -328,12 +355,10 @@ module vfifo_manager #(
         limit_room[c] <= '0;
         has_tail[c] <= 1'b0;
       end else begin
-        share_gap <= occupied ? share_next : 13'(share);
-        limit_gap <= occupied ? limit_next : 13'(limit);
-        for (int k = 0; k < 4; k++) begin
-          share_room[c][k] <= occupied ? share_above[k + 32'(change)] : empty_share_room[k];
-          limit_room[c][k] <= occupied ? limit_above[k + 32'(change)] : empty_limit_room[k];
-        end
+        share_gap <= share_next;
+        limit_gap <= limit_next;
+        share_room[c] <= share_room_next;
+        limit_room[c] <= limit_room_next;
         has_tail[c] <= occupied;
       end
     end
@@ -354,8 +379,11 @@ module vfifo_manager #(
   logic [1:0]          pool_returned;
   logic [11:0]         pool_base;
   logic [10:0]         pool_used_next;
-  logic [9:0]          pool_below;
   logic [2:0]          pool_change;
+  logic signed [12:0]  pool_free;
+  logic signed [12:0]  free_base;
+  logic signed [12:0]  free_next;
+  logic [9:0]          free_above;
 
   always_comb begin
     pool_in = 2'((store_select[0] & first_pool_row) != '0)
@@ -375,12 +403,15 @@ module vfifo_manager #(
   assign pool_base = 12'(pool_used) - 12'(pool_returned);
   assign pool_used_next = 11'(pool_base + 12'(pool_taken));
 
-  // Compare the registered count against each threshold, then pick by the change
-  for (genvar k = 0; k < 10; k++) begin : g_pool_below
-    assign pool_below[k] = $signed({2'b00, pool_used}) < $signed(size_less[k]);
-  end
-
+  // Keep the free pool beside the used count and compare it with small constants before
+  // the change picks one, so that no adder or wide compare sits on the room path
   assign pool_change = 3'd2 + 3'(pool_taken) - 3'(pool_returned);
+  assign free_base = store_empty ? 13'(pool_size) : pool_free;
+  assign free_next = free_base + 13'(pool_returned) - 13'(pool_taken);
+
+  for (genvar k = 0; k < 10; k++) begin : g_free_above
+    assign free_above[k] = free_base > 13'(k - 2);
+  end
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -388,38 +419,45 @@ module vfifo_manager #(
       pool_returned <= '0;
       pool_taken <= '0;
       pool_room <= '0;
+      pool_free <= '0;
       store_empty <= 1'b1;
     end else begin
       pool_used <= pool_used_next;
       pool_returned <= pool_out;
       pool_taken <= pool_in;
+      pool_free <= free_next;
       for (int j = 0; j < 6; j++) begin
-        pool_room[j] <= pool_below[4'(pool_change) + 4'(j)];
+        pool_room[j] <= free_above[4'(pool_change) + 4'(j)];
       end
-      store_empty <= count == '0;
+
+      // Report the store empty only while no cell is counted, queued or on its way out
+      store_empty <= count == '0 && enqueue_idle && dequeue_idle;
     end
   end
 
   // Invariants
-  commit_of_ready_channel : assert property (@(posedge clk) disable iff (reset)
+  commit_of_ready_channel : assert property (@(posedge clk) disable iff (reset !== 1'b0)
     commit_valid |-> chan_ready[commit_chan]);
 
-  refill_not_committed : assert property (@(posedge clk) disable iff (reset)
+  refill_not_committed : assert property (@(posedge clk) disable iff (reset !== 1'b0)
     commit_valid |-> !(refill_valid[0] && refill_chan[0] == commit_chan)
                   && !(refill_valid[1] && refill_chan[1] == commit_chan));
 
-  distinct_refills : assert property (@(posedge clk) disable iff (reset)
+  distinct_refills : assert property (@(posedge clk) disable iff (reset !== 1'b0)
     &refill_valid |-> refill_chan[0] != refill_chan[1]);
 
   for (genvar s = 0; s < 2; s++) begin : g_merge_check
     for (genvar r = 0; r < 2; r++) begin : g_refill
-      refill_and_enqueue_disjoint : assert property (@(posedge clk) disable iff (reset)
+      refill_and_enqueue_disjoint : assert property (@(posedge clk) disable iff (reset !== 1'b0)
         refill_valid[r] && update_store[s] && refill_chan[r] == update_chan[s]
           |-> count[update_chan[s]] >= (refill_position[r] ? 11'd3 : 11'd2));
     end
   end
 
-  pool_within_size : assert property (@(posedge clk) disable iff (reset)
+  pool_within_size : assert property (@(posedge clk) disable iff (reset !== 1'b0)
     pool_used <= pool_size);
+
+  pool_free_matches : assert property (@(posedge clk) disable iff (reset !== 1'b0)
+    !store_empty |-> pool_free == 13'(pool_size) - 13'(pool_used));
 
 endmodule

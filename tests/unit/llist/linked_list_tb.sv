@@ -665,11 +665,14 @@ module linked_list_tb;
     repeat (8) @(posedge clk);
   endtask
 
-  // A channel that can take one more cell now, below its share first, then from the pool
-  function automatic int top_up_channel(input int share);
+  // A channel that can take one more cell now, below its share first, then from the pool.
+  // Admission counts the cells that dequeue holds, so the room flags decide, not the counts.
+  function automatic int top_up_channel();
     for (int pass = 0; pass < 2; pass++) begin
       for (int c = 0; c < NUM_CHAN; c++) begin
-        if (pass == 0 ? chan_count[c] < 11'(share) : pool_used < dut.u_vfifo_manager.pool_size) begin
+        if (pass == 0 ? dut.u_vfifo_manager.share_room[c][0]
+                      : dut.u_vfifo_manager.limit_room[c][0]
+                        && pool_used < dut.u_vfifo_manager.pool_size) begin
           for (int b = 0; b < 4; b++) begin
             if (free_in_bank(b) != 0
                 && (chan_count[c] == 11'd0 || int'(dut.u_vfifo_manager.tail[c][9:8]) != b)) begin
@@ -695,8 +698,8 @@ module linked_list_tb;
     send_all();
 
     // Top up the channels whose transfers already left the store
-    while (free_cells() != 0 && top_up_channel(15) >= 0) begin
-      begin_packet(top_up_channel(15), 1);
+    while (free_cells() != 0 && top_up_channel() >= 0) begin
+      begin_packet(top_up_channel(), 1);
       send_all();
     end
     total = 0;
@@ -710,6 +713,60 @@ module linked_list_tb;
     end
     drain(100);
     finish_test("fill_and_empty", errors_at_start);
+  endtask
+
+  // Far more cells than the store holds on every channel but one, with the port stalled:
+  // the shares and the pool add up to the whole store, so it fills, and every cell must
+  // still be stored or dropped while the port stays stalled. The idle channel's share must
+  // then still be free for it.
+  task automatic test_stalled_overflow();
+    int errors_at_start;
+    int late;
+    int stored_before;
+    int dropped_before;
+    errors_at_start = errors;
+    start_test("stalled_overflow", 2, 100);
+    loss_allowed = 1'b1;
+    pick_channels(NUM_CHAN);
+    late = active.pop_back();
+    set_traffic(1000, 0, 4, 16, 0, 0, 0);
+    generating = 1'b1;
+    repeat (2500) @(posedge clk);
+    generating = 1'b0;
+    repeat (64) @(posedge clk);
+    $display("  with the port stalled: %0d cells offered, %0d stored, %0d dropped, %0d free",
+             offered, cells_in, cells_dropped, free_cells());
+    if (cut_valid != '0 || dut.u_enqueue.queue_valid != '0) begin
+      fail("cells wait in enqueue with the port stalled");
+    end
+    if (cells_in + cells_dropped != offered) begin
+      fail($sformatf("%0d cells offered, %0d decided", offered, cells_in + cells_dropped));
+    end
+    if (offered < 2000 || cells_dropped < offered - 1024 - 8) begin
+      fail($sformatf("%0d of %0d cells dropped", cells_dropped, offered));
+    end
+
+    // Send a one-cell packet on the idle channel, which is below its share
+    stored_before = cells_in;
+    dropped_before = cells_dropped;
+    active.delete();
+    active.push_back(late);
+    set_traffic(1000, 0, 1, 1, 0, 0, 0);
+    paced = 1'b1;
+    pace = 0;
+    generating = 1'b1;
+    for (int waited = 0; waited < 200 && next_packet[late] == 0; waited++) begin
+      @(posedge clk);
+    end
+    generating = 1'b0;
+    paced = 1'b0;
+    repeat (16) @(posedge clk);
+    if (cells_in != stored_before + 1 || cells_dropped != dropped_before) begin
+      fail($sformatf("channel %0d below its share: %0d cells stored, %0d dropped", late,
+                     cells_in - stored_before, cells_dropped - dropped_before));
+    end
+    drain(100);
+    finish_test("stalled_overflow", errors_at_start);
   endtask
 
   // Throughput with the queue manager always ready
@@ -763,6 +820,7 @@ module linked_list_tb;
     test_short_packets();
     test_drops();
     test_fill();
+    test_stalled_overflow();
     test_throughput("throughput_two_cells", 16, 2000, 1'b1);
     test_throughput("throughput_mode_a", 64, 1010, 1'b0);
     $display("%0d passed, %0d failed", passed, failed);

@@ -1,2 +1,2 @@
 # Let the second cell write a link memory that the first cell writes
-s/candidates != 4'd0 \&\& !conflict;/candidates != 4'd0;/
+s/second_if\[d\].store = second_if\[d\].want \&\& found \&\& !conflict;/second_if[d].store = second_if[d].want \&\& found;/
