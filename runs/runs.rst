@@ -44,8 +44,22 @@ not yet judged. Area is the standard-cell area after the stage; the macros add
      - 14,618
      - 88,012
 
+   * - place-16b
+     - a02526f
+     - 16
+     - placement
+     - -59.1
+     - -1,376
+     - not judged
+     - not routed
+     - not routed
+     - 15,677
+     - 96,204
+
 Records
 -------
 
 * *First synthesis and the channel count* (``first_synthesis.rst``) sets ``NUM_CHAN``.
 * *Placement at 16 channels* (``place_16a.rst``) lists the paths that the RTL must fix.
+* *Parser and cell store timing* (``place_16b.rst``) records the first round of RTL
+  fixes.
