@@ -30,9 +30,9 @@ lint-sizes:
 	    grep -A3 '^%Warning' build/lint/lint_$$channels.log | grep -B1 -A2 ' rtl/'; exit 1; fi; \
 	done
 
-# The bench on the RTL, by the sign-off command
+# The bench and its mutants on the RTL, by the sign-off command
 check-bench:
-	$(SIGNOFF) run $(CONFIG) --only lock,design,bench --out build/signoff/bench -j $(JOBS)
+	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,mutants --out build/signoff/bench -j $(JOBS)
 
 # Placed slack: every negative clock must stand in the pending list
 check-slack: $(BUILD)/3_place.def

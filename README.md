@@ -61,7 +61,7 @@ Verilator, Python 3, and the sign-off command `signoff`. Only `SIGNOFF PASS` fro
 
 | Command | Does |
 |---|---|
-| `make ci` | the test command: lint at 16, 64 and 96 channels, the bench by `signoff --only lock,design,bench`, synthesis and placement, the slack and floorplan checks (each also seen to fail on a bad input), the early sign-off on the placed DEF, and the equivalence check of the placed netlist |
+| `make ci` | the test command: lint at 16, 64 and 96 channels, the bench and its mutants by `signoff --only lock,design,bench,mutants`, synthesis and placement, the slack and floorplan checks (each also seen to fail on a bad input), the early sign-off on the placed DEF, and the equivalence check of the placed netlist |
 | `make place` | synthesis, floorplan and placement into `build/ilkrx/` |
 | `make sim` | the bench runs in the simulator of `tools/sim.mk` |
 | `make unit` | the unit benches |
