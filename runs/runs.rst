@@ -56,6 +56,18 @@ not yet judged. Area is the standard-cell area after the stage; the macros add
      - 15,677
      - 96,204
 
+   * - place-16c
+     - 3c3eb64
+     - 16
+     - placement
+     - -165.1
+     - -13,827
+     - not judged
+     - not routed
+     - not routed
+     - 15,766
+     - 97,906
+
 Records
 -------
 
@@ -63,3 +75,5 @@ Records
 * *Placement at 16 channels* (``place_16a.rst``) lists the paths that the RTL must fix.
 * *Parser and cell store timing* (``place_16b.rst``) records the first round of RTL
   fixes.
+* *Held cells and the free list* (``place_16c.rst``) records the admission fix and
+  the slack it cost.
