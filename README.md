@@ -11,7 +11,7 @@ the queue manager on a 512-bit valid/ready port. It is hardened flat on ASAP7 wi
 
 ![Placed layout](doc/images/ilkrx_placed.png)
 
-The picture is the placed design of run place-16a (west: the elastic buffer's two
+The picture is the placed design of run place-16c (west: the elastic buffer's two
 columns; middle: the core logic column; east: the 2 x 2 bank array with the link
 memories in its channel).
 
@@ -20,20 +20,30 @@ memories in its channel).
 The design is **not signed off**. This is the trial netlist: the whole RTL at full
 size (16 channels) with its testbench, the three-mode constraints and a placed
 design on the real floorplan. Clock trees, routing and the whole sign-off run are
-not done yet. Every open item stands in `signoff/pending`.
+not done yet. Every open item stands in `signoff/pending`. The figures below come
+from run place-16c at commit 3c3eb64 (the CI target on a clean clone) unless the
+table says otherwise.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, placed WNS (slow corner) | >= -34 ps at placement, 0 at sign-off | -166.7 ps | place-16a (a0b3f6d) |
-| rx, APB and scan clocks, placed WNS | >= 0 | 0 ps | place-16a |
-| Cells after synthesis | about 80,000 | 88,012 at `NUM_CHAN` = 16 | place-16a |
-| SLVT share | <= 28% | 11.4% | place-16a |
-| Utilization at the floorplan | 62% | 63.8% after placement | place-16a |
-| Die | 1.2:1 | 239.44 x 199.53 um | place-16a |
-| Scan chains | 16, by domain, balanced within one flop | 16 (rx 600, APB 76, core 1,171 to 1,172) | place-16a |
-| Constraints and taps, three modes (early sign-off) | pass | pass | place-16a |
-| Mode A throughput | >= 1,000 cells per 1,000 core cycles | see the bench | bench |
-| Insertion delay, skew, IR drop, DRC, LVS | caps of the specification | not measured yet | |
+| Bench runs on the RTL (sign-off `bench`) | all pass | 11 of 11 | place-16c |
+| Mode A throughput | >= 1,000 cells per 1,000 core cycles | 1,011 | bench run workload |
+| 72-byte packets after a stall, 16 channels | drain the backlog | 1,333 cells per 1,000 cycles against 1,253 offered | bench run backpressure |
+| Mutants caught, all modules / control logic | 85% / 70% | 66.7% (20 of 30) / passed | mutant run on 3c3eb64 |
+| Core clock, placed WNS (slow corner) | >= -34 ps at placement, 0 at sign-off | -165.1 ps (305 endpoints) | place-16c |
+| rx, APB and scan clocks, placed WNS | >= 0 | 0 ps | place-16c |
+| Cells after synthesis | about 80,000 | 97,906 at `NUM_CHAN` = 16 | place-16c |
+| SLVT share | <= 28% | 9.0% | place-16c |
+| Utilization | 62% at the floorplan | 63.9% after placement | place-16c |
+| Die | 1.2:1 | 243.97 x 203.31 um | place-16c |
+| Scan chains | 16, by domain, balanced within one flop | 16 (rx 600, APB 76, core 14 of 1,245 to 1,246) | place-16c |
+| Constraints and taps, three modes (early sign-off) | pass | pass | place-16c |
+| Placed netlist equal to the RTL | proved | proved in 36 s | place-16c |
+| Insertion delay, skew, hold, IR drop, DRC, LVS | caps of the specification | not measured yet | |
+
+Known weaknesses, each listed in `signoff/pending`: one channel alone with a backlog
+drains at only 185 cells per 1,000 core cycles, and the first control word after a
+core reset is accepted without a CRC24 check.
 
 ## Layout of the repository
 
