@@ -42,16 +42,19 @@ A second set of cases, found later by reading the plan, follows the first.
      - A new cell never goes to its channel's tail bank, two cells of a cycle never
        share a bank, and when two channels' tails share a link memory the second
        cell waits one cycle.
-     - Pipeline model; bench run ``backpressure``; link-write assertion in
-       ``enqueue``
+     - Pipeline model (case P1); bench run ``backpressure`` (case P1, two
+       channels' cells in one beat); cell store unit bench cases ``link_meet`` and
+       ``fill_and_empty`` (few free banks); link-write assertion in ``enqueue``.
+       The top-level bench does not force a reduced set of free banks.
    * - R4
      - critical
      - Enqueue and dequeue update one channel in one cycle, and a packet is orphaned
        or a cell is sent and freed twice.
      - The table merges both updates, forwards a same-cycle link write to the read,
        and masks a picked channel until its update lands.
-     - Pipeline model; bench run ``backpressure`` (back-to-back short packets on one
-       channel, queue manager always ready)
+     - Pipeline model (case P2); bench run ``backpressure`` (case P2, back-to-back
+       short packets on one channel, queue manager always ready); cell store unit
+       bench case ``meet_empty``
    * - R5
      - critical
      - The 2 x 2 bank array is 176 um tall in a 200 um die, which leaves bands too
@@ -127,14 +130,14 @@ Second set of cases
        another channel's open packet, and the packet is delivered as good.
      - On a bad CRC24 the burst that the word opens is discarded, every open packet
        ends with eop and err, and each channel discards data until its next SOP.
-     - Burst model; bench run ``errors``
+     - Burst model (case B1); bench run ``errors`` (case B1)
    * - S3
      - major
      - After an rx reset, a packet whose middle burst was lost is joined to its
        first burst and delivered without error.
      - When an rx reset is reported, every open packet ends with eop and err, and each
        channel waits for its own next SOP.
-     - Burst model; bench run ``rx_reset``
+     - Burst model (cases B2 to B4); bench run ``rx_reset`` (cases B2 to B4)
    * - S4
      - major
      - A learned round trip lowers a watermark to one cell, two cells of an open
