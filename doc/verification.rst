@@ -67,7 +67,7 @@ own random generator, so a run repeats exactly in any simulator. Each run prints
 phases, packets delivered and counter comparisons as it goes, and ends with
 ``BENCH PASS`` or ``BENCH FAIL``. A failed check prints a line with ``ERROR``. After
 40 errors the run stops. A watchdog ends every run at 400 us of simulated time. The
-eleven runs take about 4 s together in Verilator and about 20 s in the four-state
+eleven runs take about 5 s together in Verilator and about 20 s in the four-state
 simulator. The Verilator build of the whole design takes about 12 minutes, so you
 should build once and rerun the binary.
 
@@ -128,7 +128,9 @@ Runs
      - R2
    * - ``errors``
      - CRC24 errors on a burst control word and on an idle word, a PCS flag on a
-       control word and on a data word, channels 64 and 255, SOP inside a packet, a
+       control word, on a data word and on eight data words in a row (so that
+       flagged words share a beat), a CRC24 error with 14 channels open and
+       whole packets directly behind it, channels 64 and 255, SOP inside a packet, a
        burst without SOP, a 40-byte burst without EOP, EOP_Format 0001 and 0010, a
        data word outside a burst, and a bad burst that names an open packet's
        channel and carries another packet's words, and case B1. Background traffic
@@ -147,10 +149,12 @@ Runs
        at the rx side, every packet delivered after the port is released.
      - R6, R9, S4
    * - ``flow_control``
-     - Port stalled with a far end on the calendar: every channel at loop 40; one
-       channel alone at loops 40 and 60 with 64-byte bursts, ``RTT_VALUE`` against
-       the loop and against the round trip seen on the link, a long stall after
-       each, ``RTT_MAX``, ``RESERVE`` and ``RTT_CTRL``; round trip 80 with a channel
+     - Port stalled with a far end on the calendar: every channel at loop 40;
+       channel 7 alone at loop 8 with borrow 96 (watermark 48); channel 9 alone at
+       loops 40 and 60 with 64-byte bursts, ``RTT_VALUE`` against the loop and
+       against the round trip seen on the link, a long stall after each,
+       ``RTT_MAX``, ``RESERVE`` and ``RTT_CTRL``; ``RTT_DEFAULT`` of 42 and 85
+       loaded by ``RTT_CTRL`` and read back; round trip 80 with a channel
        that waits until the pool reaches the reserve and then sends at full rate.
        That last case uses share 8 and borrow 150 at 64 channels, and share 2 and
        borrow 300 below, so that the pool and not the watermarks stops the other
@@ -189,6 +193,22 @@ One channel alone is limited to about two cells every ten cycles (*Cell store*,
 pipeline), so this case needs many channels with backlog. The far end follows the
 calendar here too, so that a store that falls behind shows a low figure and not a
 flood of admission drops.
+
+Sweep and loop cases
+~~~~~~~~~~~~~~~~~~~~
+
+A bad CRC24 ends every open packet, and the design ends them two channels a cycle,
+so the parser stops taking beats for several cycles. In ``errors`` channels 1, 2 and
+4 to 15 have a packet open when the bad word arrives, and whole packets on channels
+4 to 15 follow it on the link without a gap. At the rx_clk_a rate these beats wait in
+the elastic buffer's queue during the sweep. Every one of those packets must be
+delivered whole, and every packet open at the bad word must end with ``qm_err``.
+
+The channel 7 case of ``flow_control`` runs at share 32 and borrow 96, so its
+watermark is 48 cells, and the far end stops 8 cycles after XOFF. An XOFF that comes
+late fails the latency check. The two ``RTT_DEFAULT`` values together set each of the
+low seven bits once and clear it once, and both still pass the configuration check
+at share 32 and borrow 120.
 
 Protocol model cases
 --------------------
@@ -352,6 +372,9 @@ Not checked
   whole.
 * The drain rate after a stall is compared with the offered rate only. The store's
   peak of one transfer a cycle with about ten channels in backlog is not required.
+* An XOFF that comes early is seen only when the count then stays below the
+  watermark. With one channel alone the count still passes the watermark by about
+  40 cells, so an XOFF up to that many cells early passes.
 * The calendar latency is bounded from the link, not from the enqueue, so a latency
   a little above 8 cycles would pass.
 * Scan shift and ``scan_out`` are not exercised. ``scan_en`` and ``scan_mode`` stay

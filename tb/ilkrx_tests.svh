@@ -676,6 +676,44 @@
     send_fresh(7);
     wait_core(200);
 
+    // Flag eight words in a row, so that at least two flagged words share a beat.
+    note("PCS flags on eight data words in a row");
+    first = make_packet(7, 256, 256);
+    burst = take_burst(first);
+    for (int i = 2; i < 10; i++)
+      burst.word_err[i] = 1'b1;
+    send_directed(burst);
+    send_fresh(7);
+    wait_core(200);
+
+    // The sweep that ends every open packet stalls the parser for a cycle per two
+    // channels, so the beats behind the bad word back up into the elastic
+    // buffer's skid entries. Whole packets follow directly to show what they held.
+    note("CRC24 error with 14 channels open, whole packets behind it");
+    begin
+      tx_packet opened[$];
+      int behind[$];
+      for (int c = 1; c < NUM_CHAN; c++)
+        if (c != 3) begin
+          first = make_packet(c, 512, 256);
+          opened.push_back(first);
+          directed.push_back(take_burst(first));
+        end
+      burst = take_burst(opened[0]);
+      burst.bad_crc = 1'b1;
+      directed.push_back(burst);
+      for (int c = 4; c < NUM_CHAN; c++) begin
+        first = make_packet(c, 256, 256);
+        behind.push_back(first.id);
+        directed.push_back(take_burst(first));
+      end
+      send_directed(take_burst(make_packet(1, 256, 256)));
+      wait_core(400);
+      foreach (opened[i])
+        expect_outcome(opened[i].id, ENDED_WITH_ERR, "packet open at the bad word");
+      expect_all_good(behind, "packets behind the sweep");
+    end
+
     note("channels at and above NUM_CHAN");
     send_directed(take_burst(make_packet(NUM_CHAN, 64, 256)));
     send_directed(take_burst(make_packet(255, 256, 256)));
@@ -870,6 +908,8 @@
     note($sformatf("%s: released, %0d packets delivered", where, model.delivered));
   endtask
 
+  localparam int RTT_PATTERNS[2] = '{42, 85};
+
   task automatic test_flow_control();
     int late = NUM_CHAN - 3;
     logic [31:0] value;
@@ -893,6 +933,18 @@
     check_calendar("every channel after a long stall");
     release_port("every channel");
     check_calendar("every channel drained");
+
+    // Run channel 7 at a watermark of 48 cells (borrow 96), away from the default
+    note("flow control: channel 7 alone, borrow 96, far end loop 8");
+    wait_store_empty();
+    apply_config(DEFAULT_SHARE, 96, 64, 96);
+    reg_write(RTT_SELECT, 7);
+    single_channel_phase(7, 8, 600, measured);
+    reg_expect(RTT_VALUE, 64, "RTT_VALUE with a loop of 8");
+    reg_expect(CELLS_DROPPED, 0, "CELLS_DROPPED with a loop of 8");
+    release_port("loop 8");
+    wait_store_empty();
+    apply_config(DEFAULT_SHARE, 120, 64, 96);
 
     note("flow control: one channel alone, far end loop 40");
     reg_write(RTT_SELECT, 9);
@@ -923,6 +975,18 @@
     reg_expect(RTT_VALUE, 64, "RTT_VALUE after RTT_CTRL");
     reg_expect(RTT_MAX, 64, "RTT_MAX after RTT_CTRL");
     reg_expect(RESERVE, 80, "RESERVE after RTT_CTRL");
+
+    // Check each bit of RTT_DEFAULT up to the largest value that still passes
+    wait_store_empty();
+    foreach (RTT_PATTERNS[i]) begin
+      apply_config(DEFAULT_SHARE, 120, RTT_PATTERNS[i], 96);
+      clear_rtt();
+      reg_expect(RTT_VALUE, RTT_PATTERNS[i], $sformatf("RTT_VALUE after RTT_CTRL with RTT_DEFAULT %0d", RTT_PATTERNS[i]));
+      reg_expect(RTT_MAX, RTT_PATTERNS[i], $sformatf("RTT_MAX after RTT_CTRL with RTT_DEFAULT %0d", RTT_PATTERNS[i]));
+      reg_expect(RESERVE, (RTT_PATTERNS[i] * 5 + 3) / 4, $sformatf("RESERVE with RTT_DEFAULT %0d", RTT_PATTERNS[i]));
+    end
+    apply_config(DEFAULT_SHARE, 120, 64, 96);
+    clear_rtt();
 
     // One channel stays idle until the pool falls to the reserve, then sends
     // at the full rate. With few channels the share is cut to 2 and the borrow
