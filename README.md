@@ -29,7 +29,7 @@ table says otherwise.
 | Bench runs on the RTL (sign-off `bench`) | all pass | 11 of 11 | place-16c |
 | Mode A throughput | >= 1,000 cells per 1,000 core cycles | 1,011 | bench run workload |
 | 72-byte packets after a stall, 16 channels | drain the backlog | 1,333 cells per 1,000 cycles against 1,253 offered | bench run backpressure |
-| Mutants caught, all modules / control logic | 85% / 70% | 73.3% (22 of 30) / passed | mutant run on the final commit |
+| Mutants caught, all modules / control logic | 85% / 70% | 73.3% (22 of 30) / passed | mutant run on 8f25678 |
 | Core clock, placed WNS (slow corner) | >= -34 ps at placement, 0 at sign-off | -165.1 ps (305 endpoints) | place-16c |
 | rx, APB and scan clocks, placed WNS | >= 0 | 0 ps | place-16c |
 | Cells after synthesis | about 80,000 | 97,906 at `NUM_CHAN` = 16 | place-16c |
