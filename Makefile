@@ -8,6 +8,7 @@ JOBS ?= 4
 include flow/flow.mk
 include tools/sim.mk
 include tools/equiv.mk
+include tools/checks.mk
 
 .PHONY: ci lint-sizes check-bench check-slack check-slack-bad signoff-early signoff picture unit model
 

@@ -383,3 +383,177 @@ Not checked
 * Only the design's own ``NUM_CHAN`` is run.
 * The design's own assertions are not part of the bench, but a failed one fails a
   run in either simulator.
+
+Own checks
+----------
+
+Three checks cover what the bench cannot see at the ports: the scan chains of a
+netlist, unknown values on the control outputs after each reset, and the rx clock at
+the output of the rx clock mux during a rate switch. Each runs in the four-state
+simulator from its own make target in ``tools/checks.mk``, prints its progress, and
+ends with a PASS or FAIL line and a non-zero exit code on failure. A check that cannot
+run, for a missing netlist, chain list or verdict, fails. Logs go to
+``build/checks``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 22 30 28
+
+   * - Target
+     - Bench
+     - Design
+     - Bad input (target)
+   * - ``scan-shift``
+     - ``tb/scan_shift_tb.sv``
+     - ``NETLIST``, else a netlist written from ``build/ilkrx/3_place.odb``
+     - ``tests/cases/scan_si_stuck.txt`` (``scan-shift-bad``)
+   * - ``xcheck``
+     - ``tb/xcheck_tb.sv``
+     - RTL, and ``NETLIST`` when it is set
+     - ``tests/cases/apb_pready_no_reset.sed`` (``xcheck-bad``)
+   * - ``rate-switch-pulse``
+     - ``tb/rate_switch_tb.sv``
+     - RTL, and ``NETLIST`` when it is set
+     - ``tests/cases/clock_switch_plain_mux.sv`` (``rate-switch-pulse-bad``)
+
+You name a netlist with ``NETLIST``, for example
+``make scan-shift NETLIST=build/ilkrx/final/ilkrx.v`` once the routed netlist exists.
+A netlist runs with the kit's cell models and no specify blocks, and the SRAMs take the
+models in ``tb/macros/``. The kit models RVT cells only, so the LVT and SLVT models are
+RVT copies under the other names, written into ``build/checks/cells``. The kit's clock
+gate model works as it is. A ``-bad`` target passes only when its check fails on the
+bad input with the expected message.
+
+Scan shift
+~~~~~~~~~~
+
+The bench holds ``scan_mode`` and ``scan_en`` high from time zero and runs
+``scan_clk`` at 200 MHz. The functional clocks keep running at their own rates, so the
+test muxes must block them. The resets stay released, since no flop has an
+asynchronous reset and none takes its data input while shifting. ``scan_in`` changes
+on the falling edge of ``scan_clk`` and ``scan_out`` is read just before it. Every
+chain is shifted at once, and each is judged alone:
+
+#. Flush every chain with 2,048 zeros. A chain whose output is then unknown fails, so
+   a chain longer than 2,048 flops fails too.
+#. Send a single one. The number of cycles until each ``scan_out`` changes is the
+   chain's length, and the level after the flush is its inversion. Every SDFH stage
+   inverts, so a chain of odd length inverts.
+#. Compare both with the chain list that ``scripts/scan_chains.py`` reads from the
+   netlist. The script follows each ``scan_out`` back from QN to SI, through buffers
+   and inverters, to its ``scan_in``, and fails unless every scan flop stands on
+   exactly one chain.
+#. Shift the length of the longest chain plus 256 pseudo-random bits into every chain
+   and compare each bit that leaves it with the bit that entered its length earlier,
+   inverted where the chain inverts.
+
+The placed netlist has these chains, and the simulated lengths equal the list.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Domain
+     - Flops each
+     - Inverting
+   * - 0
+     - rx
+     - 600
+     - no
+   * - 1
+     - APB
+     - 76
+     - no
+   * - 2 to 6
+     - core
+     - 1,246
+     - no
+   * - 7 to 15
+     - core
+     - 1,245
+     - yes
+
+In ``scan-shift-bad`` the script ties the scan input of flop 500 of chain 9 low in a
+copy of the netlist. The bench then runs without the chain list, and must report that
+the marker never reached ``scan_out[9]``.
+
+Control outputs after reset
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The bench starts with every register unknown and applies five resets in turn: all
+three from power-up (30 ns), the core reset alone (20 ns), the rx reset alone (two
+``rx_clk_a`` periods), the APB reset alone (15 ns) and all three together (30 ns).
+From 20 ns after each release it samples the control outputs at every rising edge of
+``core_clk`` and ``apb_clk`` for 2,000 core cycles, about 2,390 edges, and reads
+``STATUS`` once in that window so that ``apb_pready`` and ``apb_pslverr`` move. Any
+unknown bit fails. The link stays idle and ``scan_mode`` and ``scan_en`` stay low.
+
+The control outputs are ``qm_valid``, ``qm_sop``, ``qm_eop``, ``qm_err``,
+``qm_chan``, ``qm_bytes``, ``cal_xon``, ``cal_slot``, ``apb_pready``, ``apb_pslverr``,
+``apb_irq`` and ``scan_out``. ``qm_data`` and ``apb_prdata`` are data buses and are not
+checked.
+
+In ``xcheck-bad`` a copy of ``rtl/apb_slave.sv`` loses the reset of ``apb_pready``,
+which must then be reported unknown.
+
+Rate-switch pulse monitor
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+This bench stands apart from the eleven bench runs. It sends 24 packets of 64 to 508
+bytes over channels 0 to 3 in mode A, switches to B, sends 24 more, and switches back
+to A. Each switch follows *Ports and registers*: the link is halted, ``STATUS[6]``
+must show the store empty, ``RATE_SWITCH`` is written, and ``STATUS`` is polled until
+its active source names the new one with bit 3 low. ``IRQ_STATUS[5]`` must then be
+set. Eight more switches to B and back follow with the link idle, because their
+requests meet the two sources at other phases, and a last 24 packets go in mode A.
+Every packet must reach the queue-manager port whole, with ``qm_err`` low, and
+``RX_DROPS`` must read 0.
+
+The probe watches pin Y of the cell instance ``u_rx_clock_mux.u_test_mux.u_mux``, the
+test mux of the rx clock. It is bound to every ``AO22x2_ASAP7_75t_R`` and stays active
+only where its own path contains that instance name. The RTL gives the name as a
+hierarchy whose Y pin drives ``rx_clk_g``, and the flat netlist keeps it as one escaped
+name, so the same bench serves both. From 100 ns after the first release the probe
+fails on an unknown level or on any high or low time shorter than 650 ps, the half
+period of ``rx_clk_a`` at the bench's 1 ps resolution. The run prints the shortest
+high and low times of each switch window and of the whole run.
+
+In ``rate-switch-pulse-bad`` the clock switch cell is replaced by a plain multiplexer
+on the select, which must cut at least one pulse short.
+
+Results
+~~~~~~~
+
+The placed netlist was written from ``build/ilkrx/3_place.odb``. Times are wall times
+with four threads and include the build.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - RTL
+     - Placed netlist
+     - Time
+   * - ``scan-shift``
+     -
+     - pass, 18,111 flops on 16 chains
+     - 26 s
+   * - ``xcheck``
+     - pass
+     - fail, ``scan_out[13]`` to ``[15]``
+     - 1 s, 7 s
+   * - ``rate-switch-pulse``
+     - pass, shortest pulse 650 ps
+     - pass, shortest pulse 650 ps
+     - 1 s, 5 s
+   * - every ``-bad`` target
+     - fails as required
+     - fails as required (``scan-shift-bad``)
+     - 1 to 7 s
+
+On the placed netlist ``scan_out[13]``, ``[14]`` and ``[15]`` stay unknown after every
+reset. Those chains end on data flops of dequeue (``ring`` and ``slot``) that have no
+reset, and the stitched chain drives each port straight from the last flop's QN. After
+power-up ``scan_out[1]``, ``[3]``, ``[6]`` and ``[7]`` are also unknown until the first
+APB access, for the same reason. Every other control output is known in every case.
+The RTL ties ``scan_out`` low, so only a netlist shows this.

@@ -1,0 +1,260 @@
+// Scan shift testbench
+
+`timescale 1ns/1ps
+
+module scan_shift_tb;
+
+  localparam int CHAINS = 16;
+
+  logic rx_clk_a;
+  logic rx_clk_b;
+  logic rx_rst_n;
+  logic rx_valid;
+  logic [511:0] rx_data;
+  logic [7:0] rx_ctrl;
+  logic [7:0] rx_err;
+  logic qm_valid;
+  logic qm_ready;
+  logic [511:0] qm_data;
+  logic [3:0] qm_chan;
+  logic qm_sop;
+  logic qm_eop;
+  logic [5:0] qm_bytes;
+  logic qm_err;
+  logic [15:0] cal_xon;
+  logic [0:0] cal_slot;
+  logic apb_clk;
+  logic apb_rst_n;
+  logic apb_psel;
+  logic apb_penable;
+  logic apb_pwrite;
+  logic [11:0] apb_paddr;
+  logic [31:0] apb_pwdata;
+  logic [3:0] apb_pstrb;
+  logic [31:0] apb_prdata;
+  logic apb_pready;
+  logic apb_pslverr;
+  logic apb_irq;
+  logic core_clk;
+  logic core_rst_n;
+  logic scan_clk;
+  logic scan_en;
+  logic scan_mode;
+  logic [15:0] scan_in;
+  logic [15:0] scan_out;
+
+  ilkrx dut (
+    .rx_clk_a(rx_clk_a),
+    .rx_clk_b(rx_clk_b),
+    .rx_rst_n(rx_rst_n),
+    .rx_valid(rx_valid),
+    .rx_data(rx_data),
+    .rx_ctrl(rx_ctrl),
+    .rx_err(rx_err),
+    .qm_valid(qm_valid),
+    .qm_ready(qm_ready),
+    .qm_data(qm_data),
+    .qm_chan(qm_chan),
+    .qm_sop(qm_sop),
+    .qm_eop(qm_eop),
+    .qm_bytes(qm_bytes),
+    .qm_err(qm_err),
+    .cal_xon(cal_xon),
+    .cal_slot(cal_slot),
+    .apb_clk(apb_clk),
+    .apb_rst_n(apb_rst_n),
+    .apb_psel(apb_psel),
+    .apb_penable(apb_penable),
+    .apb_pwrite(apb_pwrite),
+    .apb_paddr(apb_paddr),
+    .apb_pwdata(apb_pwdata),
+    .apb_pstrb(apb_pstrb),
+    .apb_prdata(apb_prdata),
+    .apb_pready(apb_pready),
+    .apb_pslverr(apb_pslverr),
+    .apb_irq(apb_irq),
+    .core_clk(core_clk),
+    .core_rst_n(core_rst_n),
+    .scan_clk(scan_clk),
+    .scan_en(scan_en),
+    .scan_mode(scan_mode),
+    .scan_in(scan_in),
+    .scan_out(scan_out)
+  );
+
+  // Functional clocks keep running, so that the test muxes are seen to block them.
+  initial begin
+    core_clk = 1'b0;
+    #0.211;
+    forever #(0.67796 / 2.0) core_clk = ~core_clk;
+  end
+
+  initial begin
+    rx_clk_a = 1'b0;
+    #0.377;
+    forever #(1.29937 / 2.0) rx_clk_a = ~rx_clk_a;
+  end
+
+  initial begin
+    rx_clk_b = 1'b0;
+    #1.029;
+    forever #(2.68024 / 2.0) rx_clk_b = ~rx_clk_b;
+  end
+
+  initial begin
+    apb_clk = 1'b0;
+    #1.6;
+    forever #2.5 apb_clk = ~apb_clk;
+  end
+
+  initial begin
+    scan_clk = 1'b0;
+    #0.9;
+    forever #2.5 scan_clk = ~scan_clk;
+  end
+
+  int errors;
+  int flush_cycles;
+  int length[CHAINS];
+  bit invert[CHAINS];
+  int expected_length;
+  int expected_invert;
+  int listed;
+
+  function automatic void fail(string message);
+    errors++;
+    $display("[%t] ERROR %s", $realtime, message);
+  endfunction
+
+  // Drive scan_in at the falling edge and read scan_out just before it, which shows
+  // the state after the last rising edge.
+  task automatic shift(input logic [15:0] data_in, output logic [15:0] data_out);
+    @(negedge scan_clk);
+    data_out = scan_out;
+    scan_in <= data_in;
+  endtask
+
+  // Pseudo-random pattern bit of each chain
+  function automatic bit pattern_bit(int chain, int index);
+    logic [31:0] state;
+    state = 32'(index) * 32'h9E3779B1 ^ 32'(chain + 1) * 32'h85EBCA6B;
+    state = state ^ (state >> 15);
+    state = state * 32'h2C1B3C6D;
+    state = state ^ (state >> 12);
+    return state[7];
+  endfunction
+
+  int longest;
+  int marker_seen;
+  logic [15:0] sample;
+  logic [15:0] steady;
+  int mismatches[CHAINS];
+
+  initial begin
+    $timeformat(-9, 3, " ns", 0);
+    errors = 0;
+    flush_cycles = 2048;
+    void'($value$plusargs("flush=%d", flush_cycles));
+
+    rx_rst_n = 1'b1;
+    core_rst_n = 1'b1;
+    apb_rst_n = 1'b1;
+    rx_valid = 1'b0;
+    rx_data = '0;
+    rx_ctrl = '0;
+    rx_err = '0;
+    qm_ready = 1'b0;
+    apb_psel = 1'b0;
+    apb_penable = 1'b0;
+    apb_pwrite = 1'b0;
+    apb_paddr = '0;
+    apb_pwdata = '0;
+    apb_pstrb = '0;
+    scan_mode = 1'b1;
+    scan_en = 1'b1;
+    scan_in = '0;
+
+    // Flush every chain with zeros
+    $display("scan shift: flushing every chain with %0d zeros", flush_cycles);
+    for (int i = 0; i < flush_cycles; i++)
+      shift(16'h0000, sample);
+    shift(16'h0000, steady);
+    for (int k = 0; k < CHAINS; k++) begin
+      length[k] = -1;
+      if ($isunknown(steady[k]))
+        fail($sformatf("chain %0d: scan_out is %b after the flush", k, steady[k]));
+    end
+
+    // Send one marker and time its arrival at each scan_out
+    $display("scan shift: sending a marker down every chain");
+    shift(16'hFFFF, sample);
+    marker_seen = 0;
+    for (int cycle = 1; cycle <= flush_cycles && marker_seen < CHAINS; cycle++) begin
+      shift(16'h0000, sample);
+      for (int k = 0; k < CHAINS; k++)
+        if (length[k] < 0 && sample[k] !== steady[k]) begin
+          length[k] = cycle;
+          invert[k] = steady[k];
+          marker_seen++;
+          if (sample[k] !== !steady[k])
+            fail($sformatf("chain %0d: marker arrives as %b", k, sample[k]));
+        end
+    end
+
+    // Compare with the chain list of the netlist, where one is given
+    longest = 0;
+    listed = 0;
+    for (int k = 0; k < CHAINS; k++) begin
+      if (length[k] < 0) begin
+        fail($sformatf("chain %0d: marker never arrived within %0d cycles", k, flush_cycles));
+        continue;
+      end
+      $display("scan shift: chain %2d is %0d flops long, %s", k, length[k], invert[k] ? "inverting" : "not inverting");
+      if ($value$plusargs($sformatf("chain_length_%0d=%%d", k), expected_length)
+          && $value$plusargs($sformatf("chain_invert_%0d=%%d", k), expected_invert)) begin
+        if (expected_length != length[k] || expected_invert != int'(invert[k]))
+          fail($sformatf("chain %0d: %0d flops and inversion %0d by simulation, %0d and %0d in the netlist", k,
+                         length[k], invert[k], expected_length, expected_invert));
+        listed++;
+      end else if ($test$plusargs("chains_listed")) begin
+        fail($sformatf("chain %0d is missing from the chain list", k));
+      end
+      if (length[k] > longest)
+        longest = length[k];
+    end
+
+    if (listed > 0)
+      $display("scan shift: %0d chains compared with the chain list of the netlist", listed);
+
+    // Shift a pattern through every chain and compare each bit
+    if (errors == 0) begin
+      $display("scan shift: shifting %0d pattern bits through every chain", longest + 256);
+      for (int k = 0; k < CHAINS; k++)
+        mismatches[k] = 0;
+      for (int cycle = 0; cycle < longest + 256 + longest; cycle++) begin
+        logic [15:0] data_in;
+        for (int k = 0; k < CHAINS; k++)
+          data_in[k] = pattern_bit(k, cycle);
+        shift(data_in, sample);
+        for (int k = 0; k < CHAINS; k++)
+          if (cycle >= length[k] && cycle - length[k] < longest + 256)
+            if (sample[k] !== (pattern_bit(k, cycle - length[k]) ^ invert[k])) begin
+              if (mismatches[k] < 3)
+                fail($sformatf("chain %0d: bit %0d of the pattern leaves as %b", k, cycle - length[k], sample[k]));
+              mismatches[k]++;
+            end
+      end
+      for (int k = 0; k < CHAINS; k++)
+        $display("scan shift: chain %2d, %0d of %0d pattern bits wrong", k, mismatches[k], longest + 256);
+    end
+
+    if (errors == 0) begin
+      $display("SCAN SHIFT PASS");
+    end else begin
+      $display("SCAN SHIFT FAIL (%0d errors)", errors);
+      $error("scan shift failed");
+    end
+    $finish;
+  end
+
+endmodule

@@ -1,0 +1,256 @@
+// Control outputs after reset
+
+`timescale 1ns/1ps
+
+module xcheck_tb;
+
+  // Cycles checked after each release, and the wait before the first of them
+  localparam int CHECK_CYCLES = 2000;
+  localparam real SETTLE_NS = 20.0;
+
+  logic rx_clk_a;
+  logic rx_clk_b;
+  logic rx_rst_n;
+  logic rx_valid;
+  logic [511:0] rx_data;
+  logic [7:0] rx_ctrl;
+  logic [7:0] rx_err;
+  logic qm_valid;
+  logic qm_ready;
+  logic [511:0] qm_data;
+  logic [3:0] qm_chan;
+  logic qm_sop;
+  logic qm_eop;
+  logic [5:0] qm_bytes;
+  logic qm_err;
+  logic [15:0] cal_xon;
+  logic [0:0] cal_slot;
+  logic apb_clk;
+  logic apb_rst_n;
+  logic apb_psel;
+  logic apb_penable;
+  logic apb_pwrite;
+  logic [11:0] apb_paddr;
+  logic [31:0] apb_pwdata;
+  logic [3:0] apb_pstrb;
+  logic [31:0] apb_prdata;
+  logic apb_pready;
+  logic apb_pslverr;
+  logic apb_irq;
+  logic core_clk;
+  logic core_rst_n;
+  logic scan_clk;
+  logic scan_en;
+  logic scan_mode;
+  logic [15:0] scan_in;
+  logic [15:0] scan_out;
+
+  ilkrx dut (
+    .rx_clk_a(rx_clk_a),
+    .rx_clk_b(rx_clk_b),
+    .rx_rst_n(rx_rst_n),
+    .rx_valid(rx_valid),
+    .rx_data(rx_data),
+    .rx_ctrl(rx_ctrl),
+    .rx_err(rx_err),
+    .qm_valid(qm_valid),
+    .qm_ready(qm_ready),
+    .qm_data(qm_data),
+    .qm_chan(qm_chan),
+    .qm_sop(qm_sop),
+    .qm_eop(qm_eop),
+    .qm_bytes(qm_bytes),
+    .qm_err(qm_err),
+    .cal_xon(cal_xon),
+    .cal_slot(cal_slot),
+    .apb_clk(apb_clk),
+    .apb_rst_n(apb_rst_n),
+    .apb_psel(apb_psel),
+    .apb_penable(apb_penable),
+    .apb_pwrite(apb_pwrite),
+    .apb_paddr(apb_paddr),
+    .apb_pwdata(apb_pwdata),
+    .apb_pstrb(apb_pstrb),
+    .apb_prdata(apb_prdata),
+    .apb_pready(apb_pready),
+    .apb_pslverr(apb_pslverr),
+    .apb_irq(apb_irq),
+    .core_clk(core_clk),
+    .core_rst_n(core_rst_n),
+    .scan_clk(scan_clk),
+    .scan_en(scan_en),
+    .scan_mode(scan_mode),
+    .scan_in(scan_in),
+    .scan_out(scan_out)
+  );
+
+  initial begin
+    core_clk = 1'b0;
+    #0.211;
+    forever #(0.67796 / 2.0) core_clk = ~core_clk;
+  end
+
+  initial begin
+    rx_clk_a = 1'b0;
+    #0.377;
+    forever #(1.29937 / 2.0) rx_clk_a = ~rx_clk_a;
+  end
+
+  initial begin
+    rx_clk_b = 1'b0;
+    #1.029;
+    forever #(2.68024 / 2.0) rx_clk_b = ~rx_clk_b;
+  end
+
+  initial begin
+    apb_clk = 1'b0;
+    #1.6;
+    forever #2.5 apb_clk = ~apb_clk;
+  end
+
+  initial begin
+    scan_clk = 1'b0;
+    #0.9;
+    forever #2.5 scan_clk = ~scan_clk;
+  end
+
+  int errors;
+  bit checking;
+  string phase;
+  int checked;
+  int unknown[string];
+
+  // Sample the control outputs
+  // Every core and APB edge in a window is checked. qm_data and apb_prdata are data buses and stay out.
+  task automatic check_outputs(string edge_name);
+    if (!checking)
+      return;
+    checked++;
+    check_bits("qm_valid", qm_valid, edge_name);
+    check_bits("qm_sop", qm_sop, edge_name);
+    check_bits("qm_eop", qm_eop, edge_name);
+    check_bits("qm_err", qm_err, edge_name);
+    check_bits("qm_chan", 64'(qm_chan), edge_name, 4);
+    check_bits("qm_bytes", 64'(qm_bytes), edge_name, 6);
+    check_bits("cal_xon", 64'(cal_xon), edge_name, 16);
+    check_bits("cal_slot", 64'(cal_slot), edge_name);
+    check_bits("apb_pready", apb_pready, edge_name);
+    check_bits("apb_pslverr", apb_pslverr, edge_name);
+    check_bits("apb_irq", apb_irq, edge_name);
+    check_bits("scan_out", 64'(scan_out), edge_name, 16);
+  endtask
+
+  // Report the first unknown value of each output in a case, and count the rest
+  function automatic void check_bits(string name, logic [63:0] value, string edge_name, int width = 1);
+    logic [63:0] mask;
+    mask = (64'd1 << width) - 64'd1;
+    if ($isunknown(value & mask)) begin
+      errors++;
+      if (!unknown.exists(name)) begin
+        unknown[name] = 0;
+        $display("[%t] ERROR %s: %s is %b at a %s edge", $realtime, phase, name, value[15:0] & mask[15:0],
+                 edge_name);
+      end
+      unknown[name]++;
+    end
+  endfunction
+
+  always @(posedge core_clk)
+    check_outputs("core_clk");
+
+  always @(posedge apb_clk)
+    check_outputs("apb_clk");
+
+  // APB read, to move pready and pslverr through an access
+  task automatic apb_read(input logic [11:0] address);
+    int waited;
+    @(posedge apb_clk);
+    apb_psel <= 1'b1;
+    apb_paddr <= address;
+    @(posedge apb_clk);
+    apb_penable <= 1'b1;
+    waited = 0;
+    do begin
+      @(posedge apb_clk);
+      waited++;
+    end while (apb_pready !== 1'b1 && waited < 100);
+    apb_psel <= 1'b0;
+    apb_penable <= 1'b0;
+    if (apb_pready !== 1'b1) begin
+      errors++;
+      $display("[%t] ERROR %s: read of %03h never completed", $realtime, phase, address);
+    end
+  endtask
+
+  // Apply one reset case, release it, and check a window after the release
+  task automatic reset_case(string name, bit core, bit rx, bit apb, real hold_ns);
+    int errors_before;
+    phase = name;
+    errors_before = errors;
+    checking = 1'b0;
+    if (core)
+      core_rst_n <= 1'b0;
+    if (rx)
+      rx_rst_n <= 1'b0;
+    if (apb)
+      apb_rst_n <= 1'b0;
+    #(hold_ns);
+    core_rst_n <= 1'b1;
+    rx_rst_n <= 1'b1;
+    apb_rst_n <= 1'b1;
+    $display("[%t] xcheck: %s, held %.1f ns and released", $realtime, name, hold_ns);
+    #(SETTLE_NS);
+    checked = 0;
+    unknown.delete();
+    checking = 1'b1;
+    repeat (8) @(posedge apb_clk);
+    apb_read(12'h004);
+    repeat (CHECK_CYCLES) @(posedge core_clk);
+    checking = 1'b0;
+    $display("[%t] xcheck: %s, %0d edges checked from %.0f ns after the release, %0d unknown values", $realtime,
+             name, checked, SETTLE_NS, errors - errors_before);
+    foreach (unknown[output_name])
+      $display("xcheck: %s, %s unknown at %0d edges", name, output_name, unknown[output_name]);
+  endtask
+
+  initial begin
+    $timeformat(-9, 3, " ns", 0);
+    errors = 0;
+    checking = 1'b0;
+    phase = "power-up";
+
+    rx_rst_n = 1'b0;
+    core_rst_n = 1'b0;
+    apb_rst_n = 1'b0;
+    rx_valid = 1'b0;
+    rx_data = '0;
+    rx_ctrl = '0;
+    rx_err = '0;
+    qm_ready = 1'b1;
+    apb_psel = 1'b0;
+    apb_penable = 1'b0;
+    apb_pwrite = 1'b0;
+    apb_paddr = '0;
+    apb_pwdata = '0;
+    apb_pstrb = '0;
+    scan_mode = 1'b0;
+    scan_en = 1'b0;
+    scan_in = '0;
+
+    // Each reset alone and all together, from power-up and again at the end
+    reset_case("all resets from power-up", 1, 1, 1, 30.0);
+    reset_case("core reset alone", 1, 0, 0, 20.0);
+    reset_case("rx reset alone", 0, 1, 0, 2.0 * 1.29937);
+    reset_case("APB reset alone", 0, 0, 1, 15.0);
+    reset_case("all resets together", 1, 1, 1, 30.0);
+
+    if (errors == 0) begin
+      $display("XCHECK PASS");
+    end else begin
+      $display("XCHECK FAIL (%0d unknown values)", errors);
+      $error("unknown control outputs after reset");
+    end
+    $finish;
+  end
+
+endmodule
