@@ -177,6 +177,12 @@ wait as well. Such a wait lasts at most three cycles, which is the time a releas
 takes to reach its prefetch register. The second cell is never dropped for want of a
 bank. It waits and is the first cell of the next cycle.
 
+A cell waits for a bank before its admission is known, so that the input queue shifts on
+registers and the bank choice alone. A cell that admission refuses while no bank is
+offered therefore waits a cycle before it is dropped. The second cell waits whenever
+either outcome of the first cell's admission would leave it without a bank, which differs
+from the exact rule only when the first cell is dropped.
+
 Tail loop
 ~~~~~~~~~
 
@@ -192,13 +198,14 @@ contains no table write:
 #. The first cell's address and flags are passed to the second slot when both belong to
    one channel.
 #. The banks are chosen and the update register, the bank and link write registers and
-   the free-list take are set.
+   the free-list take register are set.
 
 Whether the first cell is admitted is the latest result of the cycle. The second slot is
 therefore worked out twice, once for an admitted and once for a refused first cell, and
-the admission selects one of the two results just before the registers and the free-list
-take. The two cells' addresses are selected from the prefetch registers by the one-hot
-bank, with no bank number in between.
+the admission selects one of the two results just before the registers. The take reaches
+the free list through a register of its own, so the free list applies it a cycle later.
+The two cells' addresses are selected from the offered cells by the one-hot bank, with no
+bank number in between.
 
 The same cycle's dequeue commit is not applied over the slots. A tail that dequeue sends in
 that cycle still counts as a predecessor, so its bank is avoided and a link entry is
@@ -215,12 +222,19 @@ as two one-hot halves (group and position). It refills its pair from that regist
 whenever it holds fewer than two. The index loaded in a cycle is left out of that cycle's
 search through the one-hot halves, so it is never found twice and no 256-way decode
 precedes the search. Both possible next values of each prefetch register are formed from
-registers, so the late take of a cell only selects between them, and ``prefetch_valid`` is
-a register of its own for the same reason. Each bank gives at most one cell a cycle, and
-two cells are released a cycle. All 1,024 cells are free after reset.
+registers, so the registered take only selects between them. Each bank gives at most one
+cell a cycle, and two cells are released a cycle. All 1,024 cells are free after reset.
 
-``bank_stocked`` is a registered flag per bank that is set while the bank has a free cell
-in its bitmap or its prefetch registers, including a cell released in the previous cycle.
+Each bank offers one cell a cycle (``prefetch_valid`` and ``prefetch_index``). In the
+cycle after a take the free list has not yet shifted its pair, so the bank offers its
+second prefetched cell, or nothing when it held only one. A bank can therefore give a
+cell in every cycle while it holds two.
+
+``bank_stocked`` is set while the bank has a free cell in its bitmap or its prefetch
+registers. It is formed from three registers: a prefetched cell, a search that found a
+cell beyond the one it loaded, and a cell released in the previous cycle. In the cycle
+after a take it still counts the cell taken, so a first cell may wait one cycle before it
+is dropped for want of a bank.
 
 Dequeue
 -------
@@ -426,7 +440,8 @@ four-state run does not fire it.
    * - ``free_list``
      - A released cell is neither free nor prefetched, and two releases of a cycle differ.
    * - ``free_list``
-     - ``prefetch_valid`` agrees with the number of prefetched cells.
+     - The valid flags agree with the number of prefetched cells, and ``bank_stocked``
+       with the bitmap and the prefetch registers.
    * - ``vfifo_manager``
      - A commit is for a ready channel, and a refill never meets a commit or an enqueue
        write of the same field.

@@ -281,6 +281,7 @@ module enqueue #(
   logic       first_guaranteed;
   logic       first_admit;
   logic       first_no_bank;
+  logic       first_excused;
   logic       first_drop;
   logic       first_want;
   logic [3:0] first_forbid;
@@ -306,7 +307,8 @@ module enqueue #(
     // no cell is freed elsewhere, and waiting would hold the input for good.
     first_forbid = first_has_tail ? 4'(1) << look_tail[0][9:8] : 4'd0;
     first_no_bank = (bank_stocked & ~first_forbid) == 4'd0;
-    first_drop = first_cell && ((first_discarded && !first.sop) || !first_admit || first_no_bank);
+    first_excused = (first_discarded && !first.sop) || first_no_bank;
+    first_drop = first_cell && (first_excused || !first_admit);
     first_want = first_cell && !first_drop;
 
     // Leave the second cell a bank away from its own tail
@@ -318,8 +320,10 @@ module enqueue #(
     end else begin
       first_bank = pick_bank(first_candidates, rotation);
     end
-    first_store = first_want && first_candidates != 4'd0;
-    first_wait = first_want && first_candidates == 4'd0;
+    // A cell waits for a bank before its admission is known, so that the queue does not
+    // shift on the admission result. A cell that admission drops may so wait a cycle.
+    first_wait = first_cell && !first_excused && first_candidates == 4'd0;
+    first_store = first_want && !first_wait;
     first_addr = bank_address(first_bank, prefetch_index);
 
     // Close an open tail on a mark, a drop or a new SOP
@@ -340,21 +344,20 @@ module enqueue #(
   typedef struct packed {
     logic       has_tail;
     logic [9:0] old_tail;
+    logic [8:0] old_flags;
     logic       guaranteed;
     logic       drop;
-    logic       want;
     logic       link_conflict;
     logic       store;
-    logic       wait_cell;
     logic       close;
-    logic [8:0] prev_flags;
-    logic [8:0] tail_flags;
     logic [9:0] addr;
     logic       discard;
-    logic [3:0] take;
+    logic [3:0] first_take;
+    logic [3:0] bank;
   } second_t;
 
   second_t [1:0] second_if;
+  logic [1:0]    second_blocked;
   second_t       second_slot;
   logic [3:0]    lone_candidates;
   logic [3:0]    lone_bank;
@@ -378,8 +381,8 @@ module enqueue #(
   logic [9:0]    second_old_tail;
   logic          second_discard;
   logic          first_pool;
-  logic          second_want;
   logic          link_conflict;
+  logic [3:0]    second_take;
 
   // Pick the second cell's bank both for a first cell that is stored, in each bank it may
   // take, and for one that is not, so that the first cell's pick only selects the result
@@ -403,28 +406,23 @@ module enqueue #(
 
   always_comb begin
     for (int d = 0; d < 2; d++) begin
-      logic       assumed_want;
       logic       assumed_store;
-      logic       assumed_wait;
       logic       assumed_close;
       logic [8:0] assumed_tail_flags;
       logic       assumed_discard;
       logic       assumed_pool;
       logic       old_open;
-      logic [8:0] old_flags;
       logic       old_discard;
       logic       below_share;
       logic       below_limit;
       logic       found;
       logic       admit;
       logic       conflict;
-      logic [3:0] bank;
+      logic       want;
 
       // First slot under this outcome
-      assumed_want = first_cell && d == 0;
-      assumed_store = assumed_want && first_candidates != 4'd0;
-      assumed_wait = assumed_want && first_candidates == 4'd0;
-      assumed_close = queue_valid[0] && !assumed_wait && first_open
+      assumed_store = first_cell && d == 0 && !first_wait;
+      assumed_close = queue_valid[0] && !first_wait && first_open
                    && (!first_cell || d == 1 || first.sop);
       assumed_tail_flags = assumed_store ? first_flags
                          : assumed_close ? look_tail_flags[0] | CLOSE : look_tail_flags[0];
@@ -438,65 +436,66 @@ module enqueue #(
       // Second slot
       if (same_channel) begin
         second_if[d].has_tail = first_has_tail || assumed_store;
-        old_flags = assumed_tail_flags;
+        second_if[d].old_flags = assumed_tail_flags;
         second_if[d].old_tail = assumed_store ? first_addr : look_tail[0];
         old_discard = assumed_discard;
         below_share = assumed_store ? look_share_room[0][1] : look_share_room[0][0];
         below_limit = assumed_store ? look_limit_room[0][1] : look_limit_room[0][0];
       end else begin
         second_if[d].has_tail = look_has_tail[1];
-        old_flags = look_tail_flags[1];
+        second_if[d].old_flags = look_tail_flags[1];
         second_if[d].old_tail = look_tail[1];
         old_discard = second_discarded;
         below_share = look_share_room[1][0];
         below_limit = look_limit_room[1][0];
       end
-      old_open = second_if[d].has_tail && !old_flags[EOP];
-
-      second_if[d].guaranteed = below_share;
-      admit = below_share || (below_limit && (assumed_pool ? pool_free_two : pool_free_one));
-      second_if[d].drop = second_cell && !assumed_wait && ((old_discard && !second.sop) || !admit);
-      second_if[d].want = second_cell && !assumed_wait && !second_if[d].drop;
+      old_open = second_if[d].has_tail && !second_if[d].old_flags[EOP];
 
       found = assumed_store ? after_first_found : lone_candidates != 4'd0;
-      bank = assumed_store ? after_first_bank : lone_bank;
+      second_if[d].bank = assumed_store ? after_first_bank : lone_bank;
 
       // Two tails in one link memory: the second cell waits a cycle
       conflict = assumed_store && first_has_tail && !same_channel
               && look_has_tail[1] && look_tail[1][9:8] == look_tail[0][9:8];
       second_if[d].link_conflict = conflict;
 
-      second_if[d].store = second_if[d].want && found && !conflict;
-      second_if[d].wait_cell = assumed_wait || (second_if[d].want && (!found || conflict));
+      // A cell that is not discarded waits without a bank, whatever its admission
+      second_blocked[d] = second_cell && !(old_discard && !second.sop) && (!found || conflict);
+
+      second_if[d].guaranteed = below_share;
+      admit = below_share || (below_limit && (assumed_pool ? pool_free_two : pool_free_one));
+      second_if[d].drop = second_cell && ((old_discard && !second.sop) || !admit);
+      want = second_cell && !second_if[d].drop;
+      second_if[d].store = want && found && !conflict;
       second_if[d].addr = assumed_store ? after_first_addr : lone_addr;
 
-      second_if[d].close = queue_valid[1] && !second_if[d].wait_cell && old_open
+      second_if[d].close = queue_valid[1] && old_open
                         && (!second_cell || second_if[d].drop || second.sop);
-      second_if[d].prev_flags = second_if[d].close ? old_flags | CLOSE : old_flags;
-      second_if[d].tail_flags = second_if[d].store ? second_flags : second_if[d].prev_flags;
       if (second_cell) begin
         second_if[d].discard = (second.sop ? 1'b0 : old_discard) || (second_if[d].drop && !second.eop);
       end else begin
         second_if[d].discard = old_discard;
       end
-      second_if[d].take = (assumed_store ? first_bank : 4'd0)
-                        | (second_if[d].store ? bank : 4'd0);
+      second_if[d].first_take = assumed_store ? first_bank : 4'd0;
     end
+
+    // The second slot waits when either outcome of the first slot leaves it without a
+    // bank, so that its wait, and the queue shift, need no admission result
+    second_wait = first_wait || second_blocked != 2'b00;
 
     second_slot = first_drop ? second_if[1] : second_if[0];
     second_has_tail = second_slot.has_tail;
     second_old_tail = second_slot.old_tail;
     second_guaranteed = second_slot.guaranteed;
-    second_drop = second_slot.drop;
-    second_want = second_slot.want;
+    second_drop = second_slot.drop && !second_wait;
     link_conflict = second_slot.link_conflict;
-    second_store = second_slot.store;
-    second_wait = second_slot.wait_cell;
-    second_close = second_slot.close;
-    second_prev_flags = second_slot.prev_flags;
-    second_tail_flags = second_slot.tail_flags;
+    second_store = second_slot.store && !second_wait;
+    second_close = second_slot.close && !second_wait;
+    second_prev_flags = second_close ? second_slot.old_flags | CLOSE : second_slot.old_flags;
+    second_tail_flags = second_store ? second_flags : second_prev_flags;
     second_addr = second_slot.addr;
     second_discard = second_slot.discard;
+    second_take = second_slot.first_take | (second_store ? second_slot.bank : 4'd0);
     first_pool = first_store && !first_guaranteed;
   end
 
@@ -538,7 +537,7 @@ module enqueue #(
     update_prev_flags <= {second_prev_flags, first_prev_flags};
   end
 
-  assign alloc_take = second_slot.take;
+  assign alloc_take = second_take;
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -621,7 +620,7 @@ module enqueue #(
       evt_cells_drop <= '0;
     end else begin
       evt_cells_in <= 2'(first_store) + 2'(second_store);
-      evt_cells_drop <= 2'(first_drop) + 2'(second_drop);
+      evt_cells_drop <= 2'(first_drop && !first_wait) + 2'(second_drop);
     end
   end
 
@@ -636,7 +635,7 @@ module enqueue #(
     link_valid[0] |-> link_addr[0][9:8] != data_addr[0][9:8]);
 
   link_conflict_waits : assert property (@(posedge clk) disable iff (reset !== 1'b0)
-    link_conflict && second_want |-> second_wait && !second_store);
+    link_conflict |-> !second_store);
 
   writes_avoid_reads : assert property (@(posedge clk) disable iff (reset !== 1'b0)
     (alloc_take & bank_read_next) == 4'd0);

@@ -4,7 +4,7 @@ module free_list (
   input  logic            clk,
   input  logic            reset,
 
-  // prefetched free cell of each bank
+  // free cell offered in each bank, and the banks whose offer is taken
   output logic [3:0]      prefetch_valid,
   output logic [3:0][7:0] prefetch_index,
   input  logic [3:0]      alloc_take,
@@ -28,7 +28,32 @@ module free_list (
   // Two prefetched cells a bank; refill is decided from registers so that a late take
   // only shifts the pair
   logic [3:0][1:0]   held;
+  logic [3:0]        held_valid;
+  logic [3:0]        held_two;
+  logic [3:0][7:0]   held_index;
   logic [3:0][7:0]   spare_index;
+
+  // The take is registered and applied a cycle late, which keeps the admission decision
+  // of enqueue off the prefetch registers. In that cycle a bank offers its spare cell.
+  logic [3:0]        taken;
+  logic [3:0]        released;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      taken <= '0;
+    end else begin
+      taken <= alloc_take;
+    end
+  end
+
+  // A bank is stocked while it holds a prefetched cell or its map a free one. The map
+  // holds one when the last search found a cell beyond the one it loaded, or when a
+  // cell came back last cycle, so no wide reduction of the map is needed.
+  for (genvar bank = 0; bank < 4; bank++) begin : g_offer
+    assign bank_stocked[bank] = held_valid[bank] || found[bank] || released[bank];
+    assign prefetch_valid[bank] = taken[bank] ? held_two[bank] : held_valid[bank];
+    assign prefetch_index[bank] = taken[bank] ? spare_index[bank] : held_index[bank];
+  end
 
   // Find the lowest free index of a bank in two levels of sixteen
   function automatic logic [3:0] first_of_sixteen(input logic [15:0] bits);
@@ -83,52 +108,60 @@ module free_list (
 
     // Form every next prefetch value from registers, so that the late take only selects
     assign take_index = (held[bank] == 2'd1) ? found_index[bank] : spare_index[bank];
-    assign hold_index = (held[bank] == 2'd0) ? found_index[bank] : prefetch_index[bank];
+    assign hold_index = (held[bank] == 2'd0) ? found_index[bank] : held_index[bank];
     assign take_spare = (held[bank] == 2'd2) ? found_index[bank] : spare_index[bank];
     assign hold_spare = (held[bank] == 2'd1) ? found_index[bank] : spare_index[bank];
     assign take_held = held[bank] - 2'd1 + 2'(loaded);
     assign hold_held = held[bank] + 2'(loaded);
 
     always_ff @(posedge clk) begin
+      // After reset the whole map is free, and cell 0 is the first found
       if (reset) begin
         free_map[bank] <= '1;
-        bank_stocked[bank] <= 1'b1;
+        released[bank] <= 1'b0;
+        held_two[bank] <= 1'b0;
         held[bank] <= '0;
-        prefetch_valid[bank] <= 1'b0;
-        found[bank] <= 1'b0;
+        held_valid[bank] <= 1'b0;
+        found[bank] <= 1'b1;
         found_index[bank] <= '0;
-        prefetch_index[bank] <= '0;
+        held_index[bank] <= '0;
         spare_index[bank] <= '0;
       end else begin
         free_map[bank] <= free_map_next[bank];
-        bank_stocked[bank] <= free_map_next[bank] != '0
-                           || (alloc_take[bank] ? take_held : hold_held) != 2'd0;
-        held[bank] <= alloc_take[bank] ? take_held : hold_held;
-        prefetch_valid[bank] <= alloc_take[bank] ? take_held != 2'd0 : hold_held != 2'd0;
+        released[bank] <= release_map[bank] != '0;
+        held[bank] <= taken[bank] ? take_held : hold_held;
+        held_valid[bank] <= taken[bank] ? take_held != 2'd0 : hold_held != 2'd0;
+        held_two[bank] <= (taken[bank] ? take_held : hold_held) == 2'd2;
         found[bank] <= group_any != '0;
         found_index[bank] <= {group, group_first[group]};
-        prefetch_index[bank] <= alloc_take[bank] ? take_index : hold_index;
-        spare_index[bank] <= alloc_take[bank] ? take_spare : hold_spare;
+        held_index[bank] <= taken[bank] ? take_index : hold_index;
+        spare_index[bank] <= taken[bank] ? take_spare : hold_spare;
       end
     end
   end
 
   // Invariants
-  prefetch_valid_matches : assert property (@(posedge clk) disable iff (reset !== 1'b0)
-    prefetch_valid == {held[3] != 2'd0, held[2] != 2'd0, held[1] != 2'd0, held[0] != 2'd0});
+  held_valid_matches : assert property (@(posedge clk) disable iff (reset !== 1'b0)
+    held_valid == {held[3] != 2'd0, held[2] != 2'd0, held[1] != 2'd0, held[0] != 2'd0});
 
   for (genvar bank = 0; bank < 4; bank++) begin : g_check
-    take_of_prefetch : assert property (@(posedge clk) disable iff (reset !== 1'b0)
+    take_of_offer : assert property (@(posedge clk) disable iff (reset !== 1'b0)
       alloc_take[bank] |-> prefetch_valid[bank]);
-    taken_cell_in_use : assert property (@(posedge clk) disable iff (reset !== 1'b0)
+    offered_cell_in_use : assert property (@(posedge clk) disable iff (reset !== 1'b0)
       alloc_take[bank] |-> !free_map[bank][prefetch_index[bank]]);
+    taken_cell_held : assert property (@(posedge clk) disable iff (reset !== 1'b0)
+      taken[bank] |-> held_valid[bank]);
+    stocked_matches : assert property (@(posedge clk) disable iff (reset !== 1'b0)
+      bank_stocked[bank] == (free_map[bank] != '0 || held[bank] != 2'd0));
+    held_two_matches : assert property (@(posedge clk) disable iff (reset !== 1'b0)
+      held_two[bank] == (held[bank] == 2'd2));
   end
 
   for (genvar r = 0; r < 2; r++) begin : g_release_check
     release_of_used_cell : assert property (@(posedge clk) disable iff (reset !== 1'b0)
       release_valid[r] |-> !free_map[release_addr[r][9:8]][release_addr[r][7:0]]
         && !(held[release_addr[r][9:8]] != 2'd0
-             && prefetch_index[release_addr[r][9:8]] == release_addr[r][7:0])
+             && held_index[release_addr[r][9:8]] == release_addr[r][7:0])
         && !(held[release_addr[r][9:8]] == 2'd2
              && spare_index[release_addr[r][9:8]] == release_addr[r][7:0]));
   end

@@ -85,6 +85,28 @@ module vfifo_manager #(
     end
   end
 
+  // Thresholds against small offsets, taken by the rows of an empty store
+  logic signed [12:0] share_wide;
+  logic signed [12:0] limit_wide;
+  logic signed [12:0] pool_size_wide;
+  logic [7:0]         share_fresh_above;
+  logic [7:0]         limit_fresh_above;
+  logic [9:0]         pool_fresh_above;
+  logic               empty_next;
+
+  assign share_wide = 13'(share);
+  assign limit_wide = 13'(limit);
+  assign pool_size_wide = 13'(pool_size);
+
+  for (genvar o = 0; o < 8; o++) begin : g_fresh
+    assign share_fresh_above[o] = share_wide > 13'(o - 2);
+    assign limit_fresh_above[o] = limit_wide > 13'(o - 2);
+  end
+
+  for (genvar k = 0; k < 10; k++) begin : g_pool_fresh
+    assign pool_fresh_above[k] = pool_size_wide > 13'(k - 2);
+  end
+
   logic [NUM_CHAN-1:0][9:0]  head;
   logic [NUM_CHAN-1:0][9:0]  second;
   logic [NUM_CHAN-1:0][9:0]  third;
@@ -250,6 +272,18 @@ module vfifo_manager #(
       end
     end
 
+    // Each row keeps its own copy of the store-empty flag, which selects the gaps of
+    // every row; one shared register would drive some 400 loads through a buffer tree.
+    logic row_empty;
+
+    always_ff @(posedge clk) begin
+      if (reset) begin
+        row_empty <= 1'b1;
+      end else begin
+        row_empty <= empty_next;
+      end
+    end
+
     // Admission room, registered: bit k is set while the cells held + k are below the share
     // or the limit. A cell is held from its store until dequeue releases it to the free
     // list, so a cell that has left the table but not yet the bank still counts, and
@@ -306,13 +340,13 @@ module vfifo_manager #(
       end
     end
 
-    assign share_base = store_empty ? 13'(share) : share_gap;
-    assign limit_base = store_empty ? 13'(limit) : limit_gap;
+    assign share_base = row_empty ? 13'(share) : share_gap;
+    assign limit_base = row_empty ? 13'(limit) : limit_gap;
 
     // Compare the gaps against small offsets early, then pick by the change
     for (genvar o = 0; o < 8; o++) begin : g_offset
-      assign share_above[o] = share_base > 13'(o - 2);
-      assign limit_above[o] = limit_base > 13'(o - 2);
+      assign share_above[o] = row_empty ? share_fresh_above[o] : share_gap > 13'(o - 2);
+      assign limit_above[o] = row_empty ? limit_fresh_above[o] : limit_gap > 13'(o - 2);
     end
 
     // A stored cell is a pool cell when it lands above the share, after the cells released
@@ -409,8 +443,11 @@ module vfifo_manager #(
   assign free_base = store_empty ? 13'(pool_size) : pool_free;
   assign free_next = free_base + 13'(pool_returned) - 13'(pool_taken);
 
+  // Report the store empty only while no cell is counted, queued or on its way out
+  assign empty_next = count == '0 && enqueue_idle && dequeue_idle;
+
   for (genvar k = 0; k < 10; k++) begin : g_free_above
-    assign free_above[k] = free_base > 13'(k - 2);
+    assign free_above[k] = store_empty ? pool_fresh_above[k] : pool_free > 13'(k - 2);
   end
 
   always_ff @(posedge clk) begin
@@ -430,8 +467,7 @@ module vfifo_manager #(
         pool_room[j] <= free_above[4'(pool_change) + 4'(j)];
       end
 
-      // Report the store empty only while no cell is counted, queued or on its way out
-      store_empty <= count == '0 && enqueue_idle && dequeue_idle;
+      store_empty <= empty_next;
     end
   end
 

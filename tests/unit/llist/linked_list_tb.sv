@@ -401,7 +401,7 @@ module linked_list_tb;
           end
         end
       end
-      if (dut.u_enqueue.link_conflict && dut.u_enqueue.second_want) begin
+      if (dut.u_enqueue.link_conflict && dut.u_enqueue.second_wait) begin
         hits_link_wait++;
       end
       if (dut.u_dequeue.kept != 4'd0) begin
