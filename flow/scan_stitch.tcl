@@ -5,6 +5,8 @@ source $::env(ILKRX_FLOW)/scan_cells.tcl
 set block [ord::get_db_block]
 set dbu [$block getDefUnits]
 set scan_en [[$block findBTerm scan_en] getNet]
+set scan_mode [[$block findBTerm scan_mode] getNet]
+set gate_master [[ord::get_db] findMaster AND2x2_ASAP7_75t_R]
 
 # Sort scan flops by clock domain
 # The functional mode A constraints are loaded here, so each flop's clock is its domain clock.
@@ -127,10 +129,19 @@ foreach chain $ordered {
     $scan_input connect $previous
     set previous [output_net $block [$inst findITerm QN]]
   }
+  # Gate the chain's end with scan_mode, so that scan_out is low, not the state of an
+  # unreset flop, in functional modes
   set port [$block findBTerm "scan_out\[$chain_index\]"]
+  set gate [odb::dbInst_create $block $gate_master "scan_out_gate_$chain_index"]
+  $gate setLocation {*}[[lindex $chain end] getLocation]
+  $gate setPlacementStatus PLACED
+  [$gate findITerm A] connect $previous
+  [$gate findITerm B] connect $scan_mode
+  set gated [odb::dbNet_create $block "scan_out_gated_$chain_index"]
+  [$gate findITerm Y] connect $gated
   set tied [$port getNet]
   $port disconnect
-  $port connect $previous
+  $port connect $gated
 
   # Remove the tie cell that held the port low
   if {[llength [$tied getBTerms]] == 0} {
@@ -146,3 +157,6 @@ foreach chain $ordered {
   puts "scan stitch: chain $chain_index has [llength $chain] flops, last [[lindex $chain end] getName]"
   incr chain_index
 }
+
+# Join the gates to the supply nets
+global_connect

@@ -64,6 +64,8 @@ def trace(instances, aliases):
                 net = pins["SI"]
             elif master.startswith(("BUF", "HB")):
                 net = pins["A"]
+            elif master.startswith("AND2") and aliases.get(pins.get("B"), pins.get("B")) == "scan_mode":
+                net = pins["A"]
             elif master.startswith("INV"):
                 inverters += 1
                 net = pins["A"]
