@@ -53,7 +53,13 @@ proc rx_gate_output {port} {
   for {set depth 0} {$depth < 8 && ![llength $gate] && [llength $nets]} {incr depth} {
     set loads [get_pins -of_objects $nets -filter "direction == input"]
     set gate [get_cells -quiet -of_objects $loads -filter "ref_name =~ ICG*"]
-    set buffers [get_cells -quiet -of_objects $loads -filter "is_buffer == true"]
+    # Read is_buffer by value, since timers print it as 1 or as true
+    set buffers {}
+    foreach cell [get_cells -quiet -of_objects $loads] {
+      if {[get_property $cell is_buffer] in {1 true}} {
+        lappend buffers $cell
+      }
+    }
     set nets [expr {[llength $buffers] ? [get_nets -of_objects [get_pins -of_objects $buffers -filter "direction == output"]] : {}}]
   }
   set gate_out [get_pins -of_objects [require_match $gate "clock gate on $port"] -filter "direction == output"]
