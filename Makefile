@@ -9,6 +9,7 @@ include flow/flow.mk
 include tools/sim.mk
 include tools/equiv.mk
 include tools/checks.mk
+include scripts/views.mk
 
 .PHONY: ci lint-sizes check-bench check-slack check-slack-bad signoff-early signoff picture unit model
 
