@@ -4,8 +4,8 @@ Physical design
 Fafnir-ILKRX is hardened as one flat block on the ASAP7 PDK. Data enters from the PCS on the west edge, crosses
 into the core clock through the elastic buffer, is cut into cells and stored in the bank array on the east side, and
 leaves towards the queue manager on the east edge. The floorplan follows that flow from west to east. This guide
-describes the floorplan, the power grid, the clocks and the pin order, and shows you how to run the flow through
-placement.
+describes the floorplan, the power grid, the clocks, the pin order and the routing, and shows you how to run the flow
+from synthesis to GDS.
 
 Floorplan
 ---------
@@ -113,6 +113,10 @@ M6        horiz.  0.288        5.4        0.096     Top straps, which are also t
 The grid ends at M6. pdngen's default via arrays between M6 and M7 break the V6 spacing rule, so any later grid
 above M6 must give ``add_pdn_connect`` a ``-cut_pitch``. Signal routing runs from M2 to M7.
 
+The M6 straps are also the block's supply pins. In the final DEF, VDD and VSS are pins with one M6 shape for each of
+their 37 straps, which span the die. The top joins its grid to these shapes, and sign-off's grid and drop checks feed
+each supply there.
+
 The static drop limit is 3% of the supply on each rail, counting 6 mW for each bank, 2 mW for each
 elastic-buffer macro and 1 mW for each link memory. The drop has not been analysed yet.
 
@@ -139,6 +143,51 @@ interlock flops, and nothing else.
 
 The clock tree targets are an insertion of at most 380 ps on the core tree and 450 ps on the rx tree through the
 mux, in both functional modes, and at most 60 ps of skew in each domain.
+
+Clock tree
+~~~~~~~~~~
+
+The tree builder makes one tree below each root, and the hooks around it (``flow/pre_cts.tcl`` and
+``flow/post_cts.tcl``) prepare the design and finish the tree:
+
+#. Clock wires are estimated with the resistance and capacitance of M5, on which the upper levels of the tree are
+   routed. The platform's clock wire value (51 ohm/um) is more than twice that of M5 (19 ohm/um), and it makes the
+   tree deeper than it needs to be.
+#. The clock pins of the 17 SRAMs are taken off their nets. The tree builder would otherwise put the macros on a
+   branch of their own, clocked well ahead of the registers around them.
+#. The tree is built from LVT buffers (BUFx4, BUFx8 and BUFx12) with a skew bound of 60 ps for each clock
+   (``ILKRX_CLOCK_SKEW``). With RVT buffers the core tree reached 420 ps, over its target.
+#. Each SRAM clock pin gets a buffer of its own, placed at the pin. It is a copy of the nearest leaf buffer of the
+   same tree, on a branch without a clock gate, and it is driven from the net that feeds that leaf. The macro then
+   sits at the depth of the registers. Hanging the pins straight on leaf nets was tried first: seven write clocks
+   of the elastic buffer landed on one rx leaf, whose wire delay rose to 120 ps, and the capture register missed
+   hold by 320 ps.
+#. The constraints are read again against the built tree, and timing is repaired at the slow and the fast corner
+   together, with margins of 10 ps for setup and hold. The SRAM views are typical only and stand in both corners.
+#. Hold is repaired once more under the shift constraints, with a margin of 15 ps, because the functional
+   constraints hold scan_en low and time neither the chains nor the ports against scan_clk. Later stages repair
+   the functional mode only. The functional constraints are read last.
+
+The tree and final stages write a summary for every mode (``reports/4_cts_timing_MODE.rpt`` and
+``reports/6_final_timing_MODE.rpt``). Insertion is the late arrival at the slow corner, derates included, at the rising-edge registers (clock gates left out) and at the SRAM
+clock pins. The rx interlock flops are clocked straight from their ports and are no sinks of the tree. The
+figures below are from the extracted routed database.
+
+======== =========== ======= ===================== ============ ==================
+Mode     Clock       Sinks   Registers (ps)        Spread (ps)  SRAM clocks (ps)
+======== =========== ======= ===================== ============ ==================
+func_a   core_clk    17,452  322 / 333 / 355       33           329 to 352
+func_a   rx_clk_a    600     323 / 326 / 361       38           344 to 389
+func_a   apb_clk     76      122 / 125 / 126       4            none
+func_b   rx_clk_b    600     323 / 327 / 361       38           345 to 389
+shift    scan_clk    18,128  326 / 337 / 387       61           333 to 415
+======== =========== ======= ===================== ============ ==================
+
+The register figures give the earliest, mean and latest insertion. The core and APB trees of func_b are those of
+func_a. In shift mode, scan_clk reaches every domain, so its spread holds the difference between the trees, and it is
+1 ps over the 60 ps target. The
+rx SRAMs come up to 30 ps after the rx registers, because the write clocks of the northern elastic-buffer macros
+are fed from a branch about 100 um south of them, where the rx registers stand.
 
 Constraints
 -----------
@@ -179,8 +228,9 @@ with ``set_false_path -hold``. Setup uncertainty is 3% of each period (rounded u
 8 ps, and the derates are 5% early and late, 10% on the SRAMs, whose views are typical only.
 
 After the clock tree, ``flow/post_cts.tcl`` sets ``::clock_tree_built`` to 1 and reads the SDC again before it
-repairs timing, so the port delays then refer to the mean arrival of the built tree. The flow itself repairs
-timing only there (``SKIP_CTS_REPAIR_TIMING``).
+repairs timing, so the port delays then refer to the mean arrival of the built tree. The tree step itself repairs
+timing only there (``SKIP_CTS_REPAIR_TIMING``). The flow runs on the func_a constraints. The hook also reads the
+shift constraints for one hold repair, as described under `Clock tree`_.
 
 Scan
 ----
@@ -204,11 +254,58 @@ near the scan pins on the south edge. The core chains differ by one flop at most
 port or from another domain, or whose name holds ``sync_meta``, is a synchronizer first stage and is never the last
 flop of a chain. The scan flops have only QN, so the chain inverts at every stage.
 
+Routing
+-------
+
+Signals are routed on M2 to M7 and clocks on M4 to M7, and no net is routed above M7. The global router keeps a
+fifth of M2 to M4 for the detailed router, and hands all of M5 to M7 to global routes
+(``flow/pre_global_route.tcl``). Over the link memories and the banks only M5 to M7 are free, M6 is the only
+horizontal layer there, and the extra M5 straps over each macro take part of the vertical tracks. The buses of the
+datapath channel cross the link column on these layers. With the platform's reserve of a quarter on every layer,
+global routing ended with 312 gcell edges over capacity, 262 of them on M6, all near x = 175 um. With the settings
+above, and up to 100 congestion iterations, it ends with none, also after the repairs at global route. Read
+``reports/5_congestion_summary.rpt`` for the usage of each layer. The router writes the
+``reports/5_congestion*.rpt`` files only where edges stay over capacity.
+
+Before global routing, the same hook puts a buffer on every output port that logic drives directly, and marks it
+dont_touch. Stitching ties the last flop of a chain straight to its scan_out port, and setup repair can turn a
+port buffer into an inverter. The global route stage repairs design rules, with 20% of margin on slew and
+capacitance for the gap between estimate and extraction, and timing once more on the routed estimate, in the
+func_a mode. The detailed router must finish with no violation, or the stage stops. The kit has no antenna rules, but the route stage still runs the
+antenna check, and it finds no violating net or pin (``reports/5_antennas.rpt``).
+
+The final stage fills every free site with filler and decap cells, extracts the parasitics and times the design
+with the SPEF read for each corner (``flow/final_report.tcl``). The stock report reads the SPEF once, which leaves
+the fast corner's hold a few ps off. The stage writes the DEF, the netlist without the physical-only cells, and
+the GDS, streamed with the platform's layer map. The SRAMs have no layout in the kit, so the GDS holds their
+outlines only (``GDS_ALLOW_EMPTY``).
+
+The flow runs on the func_a constraints, so each stage also writes a summary for every mode. The slack at each
+stage is as follows (setup WNS at the slow corner, hold WNS at both corners, and no failing endpoint unless
+noted):
+
+===================== ====== ========== ========== =============== ====================
+Stage                 Mode   Setup slow Hold slow  Hold fast       Routing
+                             (ps)       (ps)       (ps)
+===================== ====== ========== ========== =============== ====================
+Tree, placed wires    func_a 13.1       30.2       14.1
+Tree, placed wires    shift  160.7      30.2       14.1
+Global route          func_a 19.4       10.2       10.2            no overflow
+Extracted, final      func_a 3.5        23.8       9.8             no router violation
+Extracted, final      func_b 3.5        23.8       9.8
+Extracted, final      shift  210.4      17.1       -1.8 (two ends)
+===================== ====== ========== ========== =============== ====================
+
+The global route figures are those of its repair, which takes the slow and the fast corner together. Slack on
+paths into and out of the SRAMs rests on their typical-only views and is an estimate. The two endpoints that
+miss hold in shift mode are APB inputs (apb_pstrb[0] and apb_pstrb[3]), which the stages after the tree no
+longer repair in that mode.
+
 Running the flow
 ----------------
 
 Run every stage from the repository root. Each stage writes its database as ``.odb`` and ``.def`` into
-``build/ilkrx/``:
+``build/ilkrx/``, and the final stage writes the files that sign-off reads into ``build/ilkrx/final/``:
 
 ============================================ =================================================
 Command                                      Result
@@ -218,7 +315,11 @@ Command                                      Result
 ``make -f flow/flow.mk place``               ``3_place.odb``, ``3_place.def``,
                                              ``reports/3_place_timing.rpt``
 ``make -f flow/flow.mk cts``                 ``4_cts.odb``, ``4_cts.def``, after timing repair
-                                             against the built tree
+                                             against the built tree, ``reports/4_cts_timing_*.rpt``
+``make -f flow/flow.mk route``               ``5_route.odb``, ``5_route.def``, with the
+                                             congestion, router and antenna reports
+``make -f flow/flow.mk final``               ``final/ilkrx.def``, ``.gds``, ``.v``, ``.odb``
+                                             and ``.spef``, ``reports/6_final_timing_*.rpt``
 ``make -f flow/flow.mk check-floorplan``     Floorplan and scan check of ``3_place.def``
 ``make -f flow/flow.mk check-floorplan-bad`` Shows the check failing on
                                              ``tests/cases/floorplan_bad.def``

@@ -3,6 +3,7 @@
 # Design
 export ILKRX_FLOW ?= $(abspath $(dir $(DESIGN_CONFIG)))
 export ILKRX_SDC ?= $(abspath $(ILKRX_FLOW)/../constraints/func_a.sdc)
+export ILKRX_SHIFT_SDC ?= $(abspath $(ILKRX_FLOW)/../constraints/shift.sdc)
 export DESIGN_NAME = ilkrx
 export DESIGN_NICKNAME = ilkrx
 export PLATFORM = asap7
@@ -43,11 +44,34 @@ export POST_GLOBAL_PLACE_TCL = $(ILKRX_FLOW)/scan_stitch.tcl
 export POST_DETAIL_PLACE_TCL = $(ILKRX_FLOW)/report_timing.tcl
 export ILKRX_CORE_CHAINS = 14
 
+# Timing corners
+# Repair after the tree works on the slow and the fast corner together. The SRAMs have only a typical view, so it
+# stands in both.
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+# The slew and capacitance margins (%) cover the gap between the router's estimate and extraction.
+export SETUP_SLACK_MARGIN = 10
+export HOLD_SLACK_MARGIN = 10
+export ILKRX_SHIFT_HOLD_MARGIN = 15
+export SLEW_MARGIN = 20
+export CAP_MARGIN = 20
+
 # Clock tree
 # Timing repair waits for the hook, which reads the constraints again against the built tree.
-export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL = $(ILKRX_FLOW)/pre_cts.tcl
 export POST_CTS_TCL = $(ILKRX_FLOW)/post_cts.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+# LVT buffers keep the core tree under its 380 ps target, which RVT buffers missed by 40 ps. The skew bound is in ps.
+export CTS_BUF_LIST = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
+export ILKRX_CLOCK_SKEW = 60
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list {$(CTS_BUF_LIST)} $(ILKRX_CTS_ARGS)
 
 # Routing
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
+export PRE_GLOBAL_ROUTE_TCL = $(ILKRX_FLOW)/pre_global_route.tcl
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 100 -congestion_report_iter_step 10 -verbose
+
+# Finishing
+export POST_FINAL_REPORT_TCL = $(ILKRX_FLOW)/final_report.tcl

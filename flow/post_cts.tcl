@@ -1,10 +1,76 @@
-# Constraints after the clock tree
+# Clock tree completion and timing repair
 
-# Read the constraints again with the tree built, so that the port delays refer to the mean arrival of the real
-# tree, then repair timing on that basis.
+source $::env(ILKRX_FLOW)/clock_tree.tcl
+
+# Hang the SRAM clock pins on the register tree
+# Each pin gets a buffer of its own, a copy of the nearest leaf buffer of its tree, driven from the net that feeds
+# that leaf. The macro then sits at the depth of the registers, and no leaf net takes its long wire and large pin.
+set block [ord::get_db_block]
+set leaves_of {}
+set index 0
+foreach entry $::sram_clock_pins {
+  lassign $entry inst_name pin_name driver
+  set root_key [join $driver /]
+  if {![dict exists $leaves_of $root_key]} {
+    lassign $driver driver_name driver_pin
+    set root [[[$block findInst $driver_name] findITerm $driver_pin] getNet]
+    dict set leaves_of $root_key [tree_leaf_buffers $root]
+  }
+  set iterm [[$block findInst $inst_name] findITerm $pin_name]
+  lassign [$iterm getAvgXY] found pin_x pin_y
+  set best ""
+  set best_distance 0
+  foreach leaf [dict get $leaves_of $root_key] {
+    lassign [$leaf getLocation] x y
+    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $leaf
+      set best_distance $distance
+    }
+  }
+  if {$best eq ""} {
+    utl::error FLW 942 "clock tree: no leaf buffer under $root_key for $inst_name/$pin_name"
+  }
+  set feed [buffer_input_net $best]
+  set buffer [odb::dbInst_create $block [$best getMaster] "clkbuf_sram_$index"]
+  set net [odb::dbNet_create $block "clknet_sram_$index"]
+  $net setSigType CLOCK
+  $buffer setLocation $pin_x $pin_y
+  $buffer setPlacementStatus PLACED
+  foreach buffer_pin [$buffer getITerms] {
+    if {[$buffer_pin isInputSignal]} {
+      $buffer_pin connect $feed
+    } elseif {[$buffer_pin isOutputSignal]} {
+      $buffer_pin connect $net
+    }
+  }
+  $iterm connect $net
+  puts [format "clock tree: %s/%s by clkbuf_sram_%d from %s, beside %s" $inst_name $pin_name $index [$feed getName] \
+    [$best getName]]
+  incr index
+}
+global_connect
+detailed_placement
+
+# Read the constraints again with the tree built
+# The port delays then refer to the mean arrival of the real tree.
 set ::clock_tree_built 1
 read_sdc $::env(ILKRX_SDC)
+set_propagated_clock [all_clocks]
+
+# Repair setup and hold at both corners
 estimate_parasitics -placement
 repair_timing_helper
+
+# Repair hold in shift mode
+# The functional constraints hold scan_en low, so they time neither the chains nor the ports against scan_clk.
+# Later stages repair the functional mode alone, so this pass keeps a wider margin for the routed wires. The
+# functional constraints are read again afterwards, and scan_mode then blocks scan_clk at the clock muxes.
+read_sdc $::env(ILKRX_SHIFT_SDC)
+set_propagated_clock [all_clocks]
+repair_timing -hold -hold_margin $::env(ILKRX_SHIFT_HOLD_MARGIN) -verbose
+read_sdc $::env(ILKRX_SDC)
+set_propagated_clock [all_clocks]
+
 detailed_placement
 check_placement -verbose
