@@ -8,10 +8,10 @@ EQUIV_THREADS ?= 4
 EQUIV_MACROS := fakeregfile_64x64 fakeram7_256x256 fakeram7_256x32
 EQUIV_CLOCKS := core_clk rx_clk_a rx_clk_b apb_clk scan_clk
 
-# Pick the netlist
+# Pick the netlist: the routed database, else the placed one, else synthesis
 # The source is named by its real path, so make never runs the flow's own rule for it.
-EQUIV_ODB ?= $(BUILD)/3_place.odb
-EQUIV_SOURCE := $(or $(realpath $(EQUIV_ODB)),$(realpath $(BUILD)/1_synth.v),$(EQUIV_ODB))
+EQUIV_ODB ?= $(BUILD)/final/ilkrx.odb
+EQUIV_SOURCE := $(or $(realpath $(EQUIV_ODB)),$(realpath $(BUILD)/3_place.odb),$(realpath $(BUILD)/1_synth.v),$(EQUIV_ODB))
 
 # Synthesis stages guide the search
 # Without them the placed netlist ended with no answer after 860 s, and with them it was proved in 50 s.
