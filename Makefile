@@ -8,13 +8,22 @@ JOBS ?= 4
 include flow/flow.mk
 include tools/sim.mk
 include tools/equiv.mk
+# The own simulation checks read the routed database
+CHECK_ODB = $(BUILD)/final/ilkrx.odb
 include tools/checks.mk
 include scripts/views.mk
 
-.PHONY: ci lint-sizes check-bench check-slack check-slack-bad signoff-early signoff picture unit model
+.PHONY: ci netlist-checks lint-sizes check-bench check-slack-place check-slack check-slack-bad signoff-early signoff picture unit model
 
-# Continuous integration: bench, flow as far as it goes, early sign-off, equivalence, floorplan check
-ci: lint-sizes check-bench place check-slack check-slack-bad signoff-early equiv check-floorplan check-floorplan-bad
+# Continuous integration: bench, mutants and coverage, the flow to GDS, slack, floorplan and hand-off checks,
+# early sign-off, equivalence of the routed netlist, and the own simulation checks
+ci: lint-sizes check-bench final check-slack-place check-slack check-slack-bad signoff-early equiv \
+  check-floorplan check-floorplan-bad views views-bad scan-shift scan-shift-bad xcheck-bad rate-switch-pulse-bad \
+  netlist-checks
+
+# The reset and rate-switch checks on the RTL and on the routed netlist
+netlist-checks: $(CHECK_PLACED)
+	$(MAKE) xcheck rate-switch-pulse NETLIST=$(CHECK_PLACED)
 
 # Lint the RTL at the smallest, planned and largest channel counts
 # The kit's cell models are read in place; only warnings in the project's RTL fail.
@@ -32,17 +41,26 @@ lint-sizes:
 	    grep -A3 '^%Warning' build/lint/lint_$$channels.log | grep -B1 -A2 ' rtl/'; exit 1; fi; \
 	done
 
-# The bench and its mutants on the RTL, by the sign-off command
+# The bench, its coverage and its mutants on the RTL, by the sign-off command
 check-bench:
-	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,mutants --out build/signoff/bench -j $(JOBS)
+	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/bench -j $(JOBS)
 
 # Placed slack: every negative clock must stand in the pending list
-check-slack: $(BUILD)/3_place.def
+check-slack-place: $(BUILD)/3_place.def
 	$(PYTHON) scripts/check_slack.py --report $(BUILD)/reports/3_place_timing.rpt --pending signoff/pending --stage place
 
-# Show that the slack check fails on an unlisted miss
+# Routed slack of each mode at both corners: every miss must stand in the pending list
+check-slack: $(BUILD)/final/ilkrx.def
+	@status=0; for mode in func_a func_b shift; do \
+	  $(PYTHON) scripts/check_slack.py --report $(BUILD)/reports/6_final_timing_$$mode.rpt --mode $$mode \
+	    --pending signoff/pending --stage final || status=1; \
+	done; exit $$status
+
+# Show that the slack checks fail on unlisted misses
 check-slack-bad:
 	! $(PYTHON) scripts/check_slack.py --report tests/cases/slack_unlisted.rpt --pending tests/cases/pending_empty --stage place
+	! $(PYTHON) scripts/check_slack.py --report tests/cases/final_timing_unlisted.rpt --mode shift \
+	  --pending tests/cases/pending_empty --stage final
 
 # Constraints and taps on the placed layout
 signoff-early: $(BUILD)/3_place.def
