@@ -230,9 +230,9 @@ cycle after a take the free list has not yet shifted its pair, so the bank offer
 second prefetched cell, or nothing when it held only one. A bank can therefore give a
 cell in every cycle while it holds two.
 
-``bank_stocked`` is set while the bank has a free cell in its bitmap or its prefetch
-registers. It is formed from three registers: a prefetched cell, a search that found a
-cell beyond the one it loaded, and a cell released in the previous cycle. In the cycle
+``bank_stocked`` is a registered flag per bank that is set while the bank has a free cell
+in its bitmap or its prefetch registers. It is formed from the next prefetch count, the
+search result and the released cells, with no reduction of the whole bitmap. In the cycle
 after a take it still counts the cell taken, so a first cell may wait one cycle before it
 is dropped for want of a bank.
 

@@ -36,7 +36,6 @@ module free_list (
   // The take is registered and applied a cycle late, which keeps the admission decision
   // of enqueue off the prefetch registers. In that cycle a bank offers its spare cell.
   logic [3:0]        taken;
-  logic [3:0]        released;
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -46,11 +45,7 @@ module free_list (
     end
   end
 
-  // A bank is stocked while it holds a prefetched cell or its map a free one. The map
-  // holds one when the last search found a cell beyond the one it loaded, or when a
-  // cell came back last cycle, so no wide reduction of the map is needed.
   for (genvar bank = 0; bank < 4; bank++) begin : g_offer
-    assign bank_stocked[bank] = held_valid[bank] || found[bank] || released[bank];
     assign prefetch_valid[bank] = taken[bank] ? held_two[bank] : held_valid[bank];
     assign prefetch_index[bank] = taken[bank] ? spare_index[bank] : held_index[bank];
   end
@@ -118,7 +113,7 @@ module free_list (
       // After reset the whole map is free, and cell 0 is the first found
       if (reset) begin
         free_map[bank] <= '1;
-        released[bank] <= 1'b0;
+        bank_stocked[bank] <= 1'b1;
         held_two[bank] <= 1'b0;
         held[bank] <= '0;
         held_valid[bank] <= 1'b0;
@@ -128,7 +123,11 @@ module free_list (
         spare_index[bank] <= '0;
       end else begin
         free_map[bank] <= free_map_next[bank];
-        released[bank] <= release_map[bank] != '0;
+        // A bank is stocked while it holds a prefetched cell or its map a free one. The
+        // map holds one when this search finds a cell beyond the one it loads, or when a
+        // cell comes back, so no wide reduction of the map is needed.
+        bank_stocked[bank] <= (taken[bank] ? take_held != 2'd0 : hold_held != 2'd0)
+                           || group_any != '0 || release_map[bank] != '0;
         held[bank] <= taken[bank] ? take_held : hold_held;
         held_valid[bank] <= taken[bank] ? take_held != 2'd0 : hold_held != 2'd0;
         held_two[bank] <= (taken[bank] ? take_held : hold_held) == 2'd2;

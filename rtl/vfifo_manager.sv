@@ -66,45 +66,46 @@ module vfifo_manager #(
   localparam int EOP = 7;
 
   // Admission thresholds, steady while the store is empty
-  logic [10:0] share;
-  logic [11:0] limit;
-  logic [10:0] pool_size;
-  logic [17:0] shares_total;
+  logic [10:0]        share;
+  logic [11:0]        limit;
+  logic [10:0]        pool_size;
+  logic [17:0]        shares_total;
+  logic signed [12:0] share_wide;
+  logic signed [12:0] limit_wide;
+  logic signed [12:0] pool_size_wide;
+  logic               empty_next;
 
   assign shares_total = 18'(NUM_CHAN) * 18'(cfg_share);
+  assign share_wide = 13'(cfg_share);
+  assign limit_wide = 13'(cfg_share) + 13'(cfg_borrow);
+  assign pool_size_wide = (shares_total >= 18'd1024) ? 13'd0 : 13'(18'd1024 - shares_total);
+
+  // The thresholds against small offsets are registered beside the thresholds, and the
+  // rows of an empty store take them
+  logic [7:0] share_fresh_above;
+  logic [7:0] limit_fresh_above;
+  logic [9:0] pool_fresh_above;
 
   always_ff @(posedge clk) begin
     if (reset) begin
       share <= '0;
       limit <= '0;
       pool_size <= '0;
+      share_fresh_above <= '0;
+      limit_fresh_above <= '0;
+      pool_fresh_above <= '0;
     end else begin
-      share <= 11'(cfg_share);
-      limit <= 12'(cfg_share) + 12'(cfg_borrow);
-      pool_size <= (shares_total >= 18'd1024) ? 11'd0 : 11'(18'd1024 - shares_total);
+      share <= 11'(share_wide);
+      limit <= 12'(limit_wide);
+      pool_size <= 11'(pool_size_wide);
+      for (int o = 0; o < 8; o++) begin
+        share_fresh_above[o] <= share_wide > 13'(o - 2);
+        limit_fresh_above[o] <= limit_wide > 13'(o - 2);
+      end
+      for (int k = 0; k < 10; k++) begin
+        pool_fresh_above[k] <= pool_size_wide > 13'(k - 2);
+      end
     end
-  end
-
-  // Thresholds against small offsets, taken by the rows of an empty store
-  logic signed [12:0] share_wide;
-  logic signed [12:0] limit_wide;
-  logic signed [12:0] pool_size_wide;
-  logic [7:0]         share_fresh_above;
-  logic [7:0]         limit_fresh_above;
-  logic [9:0]         pool_fresh_above;
-  logic               empty_next;
-
-  assign share_wide = 13'(share);
-  assign limit_wide = 13'(limit);
-  assign pool_size_wide = 13'(pool_size);
-
-  for (genvar o = 0; o < 8; o++) begin : g_fresh
-    assign share_fresh_above[o] = share_wide > 13'(o - 2);
-    assign limit_fresh_above[o] = limit_wide > 13'(o - 2);
-  end
-
-  for (genvar k = 0; k < 10; k++) begin : g_pool_fresh
-    assign pool_fresh_above[k] = pool_size_wide > 13'(k - 2);
   end
 
   logic [NUM_CHAN-1:0][9:0]  head;
