@@ -11,7 +11,7 @@ take ``NUM_CHAN`` as a parameter.
 Pipeline
 --------
 
-A beat moves through six registers. Every stage holds its contents while the stage
+A beat moves through seven registers. Every stage holds its contents while the stage
 after it is full, and a beat enters when ``eb_valid`` and ``eb_ready`` are both high.
 
 .. list-table::
@@ -28,27 +28,30 @@ after it is full, and a beat enters when ``eb_valid`` and ``eb_ready`` are both 
      - CRC24 state after each word within its half of the beat, counted from zero at
        the start of the half and restarted after each control word, with the word's
        CRC24 field and the residue folded in (``local_check``)
-   * - decision input (two entries, ``entry_*``)
+   * - checked beat (``chk_*``)
      - end state of the lower half added to the upper half, carried state of the
        previous beat added in front of the first control word, comparison of every
-       control word with its field, carry register update, and the segment bounds of
-       all eight start positions (``entry_bound``)
+       control word with its field (``chk_bad``), carry register update
+   * - decision input (two entries, ``entry_*``)
+     - segment bounds of all eight start positions, and where a failed control word
+       ends each of them (``entry_bound``)
    * - segment (``seg_*``)
      - decision: burst and channel state, error rules, mark sweep
    * - operation (``cut_*``)
      - cell assembly, word rotation, byte counts, hold-back
 
-The check stage writes each beat into the two decision entries in turn
+The bounds stage writes each beat into the two decision entries in turn
 (``write_entry``), and the decision reads the entry that ``read_entry`` names. An
 entry is loaded only under registered flags, and the end of a beat only moves the
 read pointer. The two entries buffer as much as a beat register with a one-entry
-skid register, and the check stage stalls only while both are full.
+skid register, and the checked beat waits only while both are full.
 
-An operation therefore leaves ``cut_*`` six cycles after its beat was taken, if no
+An operation therefore leaves ``cut_*`` seven cycles after its beat was taken, if no
 stage stalls. A cell that is held back waits further for the next word or control
-word of its burst. The event outputs follow one cycle after the segment register,
-because the decision registers the flags and word masks of each segment
-(``event_*``) and the counts are added up in the next cycle.
+word of its burst. The event outputs follow two cycles after the segment register.
+The decision registers the flags of each segment and the terms of its word masks
+(``term_*``), the masks are formed in the next cycle (``event_*``), and the counts
+are added up in the cycle after that.
 
 The CRC24 is linear, so the register after a word is a fixed XOR matrix of the
 register before it plus a fixed XOR matrix of the word. The parser uses this in three
@@ -80,19 +83,22 @@ one. Idle control words elsewhere in the segment have no effect. The parser pass
 first position and the count of each of the two runs of words.
 
 The positions that bound a segment depend only on the beat and on where the segment
-starts, so the check stage finds them for every start position from the control words
-and stores them with the beat: the first control word, the first burst control word,
-the control word and the burst control word after it, the run lengths, the EOP_Format
-fields, the channel of the burst control word and the error flags of each run. The
-decision keeps the start as a mask of the words from the start on (``start_window``)
-and as a one-hot register for each entry (``start_hot``), which is zero for the entry
-not being read. It selects the bounds of its start from both entries at once and only
-then applies the failed control words. A failed word is always a control word, so it
-can end the search for the burst control word early but never moves the first control
-word or the one after the burst control word. A burst control word that is found lies
-before every failed word, so the close in front of it always has the flags of a
-passing word. The decision uses those flags for the channel bypass and applies a
-failed closing word only to the close's own outputs.
+starts, so the bounds stage finds them for every start position from the registered
+control words and check results, and stores them with the beat: the first control
+word, the first burst control word, the control word and the burst control word after
+it, the run lengths, the EOP_Format fields, the channel of the burst control word and
+the error flags of each run. It also applies the failed control words to each start
+position. A failed word is always a control word, so it can end the search for the
+burst control word early but never moves the first control word or the one after the
+burst control word. The stored flags say whether each of these is found, where the
+scope ends, and whether the first and the next control word failed. The decision keeps
+the start as a mask of the words from the start on (``start_window``) and as a
+one-hot register for each entry (``start_hot``), which is zero for the entry not being
+read. It selects the bounds of its start from both entries at once, with no search of
+its own. A burst control word that is found lies before every failed word, so the
+close in front of it always has the flags of a passing word. The decision uses those
+flags for the channel bypass and applies a failed closing word only to the close's
+own outputs.
 
 A segment can end at six places: the first control word, the burst control word, four
 words after it (to release a cell), the control word after it, the next burst control
@@ -104,7 +110,7 @@ the new run ends at the next control word unless the cut releases a cell.
 With bursts that end without EOP (a multiple of eight words) every beat takes one
 cycle. With minimum EOP bursts (nine words and a control word) the worst beat gives
 four cells, for example ``[A9, C(B), B1 to B5, idle]`` with A5 to A8 held back, and
-takes two cycles. The unit testbench measures 700 cycles for 501 beats of minimum EOP
+takes two cycles. The unit testbench measures 699 cycles for 501 beats of minimum EOP
 bursts back to back, which is 7 cycles for every 5 beats. Mode A needs at most
 5 x 1475 / 769.6 = 9.58 cycles for 5 beats.
 
@@ -254,7 +260,7 @@ interface of the plan.
      - the new burst closes in the same segment
    * - ``evt_crc_err``, ``evt_proto_err``, ``evt_pcs_err``, ``evt_bursts``
      - 4 each
-     - events of the segment taken two cycles before
+     - events of the segment taken three cycles before
 
 The operations of a segment leave in the order of the table rows: cells released from
 the continuing burst, its closing cell or mark, the marks, cells of the new burst,

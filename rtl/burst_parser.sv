@@ -159,6 +159,7 @@ module burst_parser #(
   logic         local_take;
 
   logic         check_fire;
+  logic         chk_take;
   logic         store_full;
 
   // The reset marker enters the pipeline as an entry of its own, so it stays
@@ -314,7 +315,7 @@ module burst_parser #(
     end
   end
 
-  assign check_fire = local_valid && !store_full;
+  assign check_fire = local_valid && chk_take;
   assign local_take = !local_valid || check_fire;
 
   always_ff @(posedge clk) begin
@@ -336,74 +337,39 @@ module burst_parser #(
     end
   end
 
-  // Decision input store
-  // Checked beats go into two entries in turn, and the decision reads the
-  // entry that read_entry names. Only registered flags enable the entries,
-  // so the end of a beat drives the read pointer and the start registers
-  // alone, not the load enable of some thousand beat and bound bits.
-  logic         beat_valid;
-  logic         beat_token;
-  logic [511:0] beat_data;
-  logic [7:0]   beat_ctrl;
-  logic [7:0]   beat_err;
-  logic [7:0]   beat_bad;
-  logic         beat_done;
+  // Stage 4: checked beat
+  // The check result is registered here before the segment bounds take it,
+  // so that the decision selects failed-word flags per start position
+  // instead of searching the check result behind the entry select.
+  logic         chk_valid;
+  logic         chk_token;
+  logic [511:0] chk_data;
+  logic [7:0]   chk_ctrl;
+  logic [7:0]   chk_err;
+  logic [7:0]   chk_bad;
+  logic         store_write;
 
-  // read_entry and read_hot hold the same choice. The data select takes the
-  // first and the decision inputs the second, to keep the 512-bit fan-out
-  // off the decision.
-  logic [1:0]        entry_token;
-  logic [1:0][511:0] entry_data;
-  logic [1:0][7:0]   entry_ctrl;
-  logic [1:0][7:0]   entry_err;
-  logic [1:0][7:0]   entry_bad;
-  logic              write_entry;
-  logic              read_entry;
-  logic [1:0]        read_hot;
+  assign store_write = chk_valid && !store_full;
+  assign chk_take    = !chk_valid || !store_full;
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      beat_valid  <= 1'b0;
-      store_full  <= 1'b0;
-      write_entry <= 1'b0;
-      read_entry  <= 1'b0;
-      read_hot    <= 2'b01;
-    end else begin
-      if (check_fire) begin
-        write_entry <= !write_entry;
-      end
-      if (beat_done) begin
-        read_entry <= !read_entry;
-        read_hot   <= {read_hot[0], read_hot[1]};
-      end
-      if (check_fire && !beat_done) begin
-        beat_valid <= 1'b1;
-        store_full <= beat_valid;
-      end else if (beat_done && !check_fire) begin
-        beat_valid <= store_full;
-        store_full <= 1'b0;
-      end
+      chk_valid <= 1'b0;
+      chk_token <= 1'b0;
+    end else if (chk_take) begin
+      chk_valid <= local_valid;
+      chk_token <= local_token;
     end
   end
 
   always_ff @(posedge clk) begin
-    for (int e = 0; e < 2; e++) begin
-      if (check_fire && write_entry == 1'(e)) begin
-        entry_token[e] <= local_token;
-        entry_data[e]  <= local_data;
-        entry_ctrl[e]  <= local_ctrl;
-        entry_err[e]   <= local_err;
-        entry_bad[e]   <= check_bad;
-      end
+    if (chk_take) begin
+      chk_data <= local_data;
+      chk_ctrl <= local_ctrl;
+      chk_err  <= local_err;
+      chk_bad  <= check_bad;
     end
   end
-
-  // Select the entry being read
-  assign beat_token = |(entry_token & read_hot);
-  assign beat_data  = read_entry ? entry_data[1] : entry_data[0];
-  assign beat_ctrl  = (entry_ctrl[0] & {8{read_hot[0]}}) | (entry_ctrl[1] & {8{read_hot[1]}});
-  assign beat_err   = (entry_err[0] & {8{read_hot[0]}}) | (entry_err[1] & {8{read_hot[1]}});
-  assign beat_bad   = (entry_bad[0] & {8{read_hot[0]}}) | (entry_bad[1] & {8{read_hot[1]}});
 
   // Segment bounds of every start position
 
@@ -412,9 +378,8 @@ module burst_parser #(
   // Within those bounds its words fall into fixed regions: the continuing
   // burst up to the first control word, the new burst after the burst control
   // word, and idle fill after the next control word.
-  // The bounds are found here for all eight start positions from the control
-  // words alone, and the decision applies the check result, to keep the
-  // position search out of the segment loop.
+  // The bounds and the effect of failed control words on them are found here
+  // for all eight start positions, so the decision only selects them.
   typedef struct packed {
     logic [3:0]    first;
     logic [3:0]    open;
@@ -435,6 +400,15 @@ module burst_parser #(
     logic          run1_long;
     logic          run1_err;
     logic          run1_err_release;
+    logic          bad_found;
+    logic [3:0]    scope_end;
+    logic          open_found;
+    logic          next_found;
+    logic          second_found;
+    logic          second_open_next;
+    logic          bad_in_release;
+    logic          close0_bad;
+    logic          close1_bad;
   } bounds_t;
 
   bounds_t [7:0]      bound;
@@ -443,45 +417,118 @@ module burst_parser #(
   always_comb begin
     logic [7:0] burst_word;
     for (int i = 0; i < 8; i++) begin
-      burst_word[i] = local_data[64*i+62];
+      burst_word[i] = chk_data[64*i+62];
     end
 
     for (int start = 0; start < 8; start++) begin
       logic [7:0] window;
       logic [7:0] after_open;
       logic [7:0] open_field;
+      logic [3:0] bad_pos;
       window                    = 8'hFF << start;
-      bound[start].first        = first_set(local_ctrl & window);
-      bound[start].open         = first_set(local_ctrl & burst_word & window);
+      bound[start].first        = first_set(chk_ctrl & window);
+      bound[start].open         = first_set(chk_ctrl & burst_word & window);
       after_open                = bound[start].open[3] ? 8'd0 : span(bound[start].open + 4'd1, 4'd8);
-      bound[start].next         = first_set(local_ctrl & after_open);
-      bound[start].second       = first_set(local_ctrl & burst_word & after_open);
+      bound[start].next         = first_set(chk_ctrl & after_open);
+      bound[start].second       = first_set(chk_ctrl & burst_word & after_open);
       bound[start].run0_words   = bound[start].first - 4'(start);
       bound[start].run1_words   = bound[start].next - bound[start].open - 4'd1;
-      bound[start].run0_err     = |(local_err & span(4'(start), bound[start].first));
-      bound[start].first_format = local_data[64*bound[start].first[2:0]+57 +: 4];
-      bound[start].next_format  = local_data[64*bound[start].next[2:0]+57 +: 4];
-      open_field                = local_data[64*bound[start].open[2:0]+32 +: 8];
+      bound[start].run0_err     = |(chk_err & span(4'(start), bound[start].first));
+      bound[start].first_format = chk_data[64*bound[start].first[2:0]+57 +: 4];
+      bound[start].next_format  = chk_data[64*bound[start].next[2:0]+57 +: 4];
+      open_field                = chk_data[64*bound[start].open[2:0]+32 +: 8];
       bound[start].open_chan    = CW'(open_field);
       bound[start].open_range   = 32'(open_field) < NUM_CHAN;
-      bound[start].open_sop     = local_data[64*bound[start].open[2:0]+61];
+      bound[start].open_sop     = chk_data[64*bound[start].open[2:0]+61];
       bound[start].open_is_first    = bound[start].open == bound[start].first;
       bound[start].second_is_next   = bound[start].second == bound[start].next;
       bound[start].release_end      = bound[start].open + 4'd5;
       bound[start].next_in_release  = bound[start].next < bound[start].release_end;
       bound[start].run1_long        = bound[start].run1_words > 4'd4;
-      bound[start].run1_err         = |(local_err & after_open & span(4'd0, bound[start].next));
-      bound[start].run1_err_release = |(local_err & after_open & span(4'd0, bound[start].release_end));
+      bound[start].run1_err         = |(chk_err & after_open & span(4'd0, bound[start].next));
+      bound[start].run1_err_release = |(chk_err & after_open & span(4'd0, bound[start].release_end));
+
+      // A failed word is always a control word, so it can only end the
+      // search for a burst control word early. The first control word and
+      // the one after the new burst's control word are never past it.
+      bad_pos                       = first_set(chk_bad & window);
+      bound[start].bad_found        = !bad_pos[3];
+      bound[start].scope_end        = bad_pos[3] ? 4'd8 : bad_pos + 4'd1;
+      bound[start].open_found       = !bound[start].open[3] && bad_pos > bound[start].open;
+      bound[start].next_found       = bound[start].open_found && !bound[start].next[3];
+      bound[start].second_found     = bound[start].open_found && !bound[start].second[3] && bad_pos > bound[start].second;
+      bound[start].second_open_next = bound[start].next_found && bound[start].second_found && bound[start].second_is_next;
+      bound[start].bad_in_release   = bad_pos < bound[start].release_end;
+      bound[start].close0_bad       = !bound[start].first[3] && chk_bad[bound[start].first[2:0]];
+      bound[start].close1_bad       = bound[start].next_found && chk_bad[bound[start].next[2:0]];
+    end
+  end
+
+  // Decision input store
+  // Checked beats go into two entries in turn, and the decision reads the
+  // entry that read_entry names. Only registered flags enable the entries,
+  // so the end of a beat drives the read pointer and the start registers
+  // alone, not the load enable of some thousand beat and bound bits.
+  logic         beat_valid;
+  logic         beat_token;
+  logic [511:0] beat_data;
+  logic [7:0]   beat_ctrl;
+  logic [7:0]   beat_err;
+  logic         beat_done;
+
+  // read_entry and read_hot hold the same choice. The data select takes the
+  // first and the decision inputs the second, to keep the 512-bit fan-out
+  // off the decision.
+  logic [1:0]        entry_token;
+  logic [1:0][511:0] entry_data;
+  logic [1:0][7:0]   entry_ctrl;
+  logic [1:0][7:0]   entry_err;
+  logic              write_entry;
+  logic              read_entry;
+  logic [1:0]        read_hot;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      beat_valid  <= 1'b0;
+      store_full  <= 1'b0;
+      write_entry <= 1'b0;
+      read_entry  <= 1'b0;
+      read_hot    <= 2'b01;
+    end else begin
+      if (store_write) begin
+        write_entry <= !write_entry;
+      end
+      if (beat_done) begin
+        read_entry <= !read_entry;
+        read_hot   <= {read_hot[0], read_hot[1]};
+      end
+      if (store_write && !beat_done) begin
+        beat_valid <= 1'b1;
+        store_full <= beat_valid;
+      end else if (beat_done && !store_write) begin
+        beat_valid <= store_full;
+        store_full <= 1'b0;
+      end
     end
   end
 
   always_ff @(posedge clk) begin
     for (int e = 0; e < 2; e++) begin
-      if (check_fire && write_entry == 1'(e)) begin
+      if (store_write && write_entry == 1'(e)) begin
+        entry_token[e] <= chk_token;
+        entry_data[e]  <= chk_data;
+        entry_ctrl[e]  <= chk_ctrl;
+        entry_err[e]   <= chk_err;
         entry_bound[e] <= bound;
       end
     end
   end
+
+  // Select the entry being read
+  assign beat_token = |(entry_token & read_hot);
+  assign beat_data  = read_entry ? entry_data[1] : entry_data[0];
+  assign beat_ctrl  = (entry_ctrl[0] & {8{read_hot[0]}}) | (entry_ctrl[1] & {8{read_hot[1]}});
+  assign beat_err   = (entry_err[0] & {8{read_hot[0]}}) | (entry_err[1] & {8{read_hot[1]}});
 
   // Decision stage: burst and channel state
 
@@ -559,14 +606,13 @@ module burst_parser #(
     return {eop, err, last, proto};
   endfunction
 
-  // Bounds at the segment start, with failed control words applied
+  // Bounds at the segment start
   // The start position is also kept as a mask of the words from the start on
   // and as a one-hot copy per entry, which selects the bounds of the entry
   // being read through one AND-OR and spares the fan-out of the start bits.
   logic [7:0]      start_window;
   logic [1:0][7:0] start_hot;
   bounds_t         start_bound;
-  logic [3:0]      bad_pos;
   logic [3:0]      scope_end;
   logic [3:0]      first_pos;
   logic [3:0]      open_pos;
@@ -579,9 +625,6 @@ module burst_parser #(
   logic            second_found;
   logic            second_open_next;
 
-  // A failed word is always a control word, so it can only end the search for
-  // a burst control word early. The first control word and the one after the
-  // new burst's control word are never past it.
   always_comb begin
     start_bound = '0;
     for (int e = 0; e < 2; e++) begin
@@ -590,18 +633,17 @@ module burst_parser #(
       end
     end
 
-    bad_pos          = first_set(beat_bad & start_window);
-    bad_found        = !bad_pos[3];
-    scope_end        = bad_found ? bad_pos + 4'd1 : 4'd8;
+    bad_found        = start_bound.bad_found;
+    scope_end        = start_bound.scope_end;
     first_pos        = start_bound.first;
     first_found      = !first_pos[3];
     open_pos         = start_bound.open;
-    open_found       = !open_pos[3] && bad_pos > open_pos;
+    open_found       = start_bound.open_found;
     next_pos         = start_bound.next;
-    next_found       = open_found && !next_pos[3];
+    next_found       = start_bound.next_found;
     second_open_pos  = start_bound.second;
-    second_found     = open_found && !second_open_pos[3] && bad_pos > second_open_pos;
-    second_open_next = next_found && second_found && start_bound.second_is_next;
+    second_found     = start_bound.second_found;
+    second_open_next = start_bound.second_open_next;
   end
 
   // Continuing burst and its close
@@ -632,7 +674,7 @@ module burst_parser #(
     run0_total = active0 ? 4'(pending0) + run0_words : 4'd0;
     release0   = (run0_total == 4'd0) ? 2'd0 : 2'((run0_total - 4'd1) >> 2);
     close0     = active0 && first_found;
-    close0_bad = first_found && beat_bad[first_pos[2:0]];
+    close0_bad = start_bound.close0_bad;
     // Compare with the negated count, which is ready before the bounds are selected
     close0_aligned    = 3'(run0_words) == 3'(3'd0 - burst_count);
     close0_count      = burst_count + 3'(run0_words);
@@ -697,7 +739,7 @@ module burst_parser #(
     run1_words       = start_bound.run1_words;
     release1         = open_active && start_bound.run1_long;
     close1           = open_active && next_found && !second_open_next;
-    close1_bad       = next_found && beat_bad[next_pos[2:0]];
+    close1_bad       = start_bound.close1_bad;
     run1_carried_err = open_sop ? 1'b0 : err_eff;
     {close1_good_eop, close1_good_err, close1_good_last, close1_good_proto} = close_flags(1'b0, start_bound.next_format,
                                                                                           run1_words[2:0] == 3'd0, run1_words != 4'd0,
@@ -766,9 +808,12 @@ module burst_parser #(
   logic                walk_close1_err;
   logic [3:0]          walk_close1_last;
   logic                walk_crc;
-  logic [7:0]          walk_idle;
+  logic                walk_idle_none;
+  logic                walk_idle_first;
+  logic                walk_idle_gap;
+  logic                walk_idle_next;
+  logic                walk_words;
   logic [2:0]          walk_proto;
-  logic [7:0]          walk_pcs;
   logic [1:0]          walk_bursts;
 
   always_comb begin
@@ -779,8 +824,6 @@ module burst_parser #(
     logic       release_short;
     logic [3:0] kept1_words;
     logic       run1_packet_err;
-    logic [7:0] idle_mask;
-    logic [7:0] taken;
     logic       open_value;
     logic       wait_value;
     logic       err_value;
@@ -791,8 +834,7 @@ module burst_parser #(
     take_open     = open_found && !cut_first && !cut_open;
     take_next     = take_open && next_found && !cut_next &&
                     (!cut_release || start_bound.next_in_release) && (!cut_second || !start_bound.second_is_next);
-    take_bad      = bad_found && (cut_scope || (cut_release && bad_pos < start_bound.release_end));
-    taken         = start_window & span(4'd0, segment_end);
+    take_bad      = bad_found && (cut_scope || (cut_release && start_bound.bad_in_release));
 
     // Words of the new burst, cut short only at a release
     release_short   = cut_release && !start_bound.next_in_release;
@@ -805,21 +847,12 @@ module burst_parser #(
     walk_run1_first = 3'(open_pos + 4'd1);
     walk_run1_words = open_active ? kept1_words : 4'd0;
 
-    // Data words seen outside any burst
-    idle_mask = 8'd0;
-    if (!active0 && burst_state == BURST_NONE) begin
-      idle_mask = idle_mask | (start_window & span(4'd0, first_pos));
-    end
-    if (take_first && !take_open) begin
-      idle_mask = idle_mask | span(first_pos + 4'd1, segment_end);
-    end
-    if (take_first && take_open && !start_bound.open_is_first) begin
-      idle_mask = idle_mask | span(first_pos + 4'd1, open_pos);
-    end
-    if (take_next) begin
-      idle_mask = idle_mask | span(next_pos + 4'd1, segment_end);
-    end
-    idle_mask = idle_mask & ~beat_ctrl & taken;
+    // Data words seen outside any burst, as terms of the word masks
+    walk_idle_none  = !active0 && burst_state == BURST_NONE;
+    walk_idle_first = take_first && !take_open;
+    walk_idle_gap   = take_first && take_open && !start_bound.open_is_first;
+    walk_idle_next  = take_next;
+    walk_words      = 1'b1;
 
     walk_close0      = close0 && take_first;
     walk_close0_eop  = close0_eop;
@@ -837,9 +870,7 @@ module burst_parser #(
 
     // Event flags and word masks
     walk_crc    = take_bad;
-    walk_pcs    = beat_err & ~beat_ctrl & taken;
     walk_bursts = {walk_close1, walk_close0};
-    walk_idle   = idle_mask;
     walk_proto  = {walk_close0 && close0_proto, walk_close1 && close1_proto, take_open && open_proto};
 
     // Burst state
@@ -905,8 +936,7 @@ module burst_parser #(
       walk_mark       = 1'b0;
       walk_close1     = 1'b0;
       walk_crc        = 1'b0;
-      walk_pcs        = 8'd0;
-      walk_idle       = 8'd0;
+      walk_words      = 1'b0;
       walk_proto      = 3'd0;
       walk_bursts     = 2'd0;
       next_open       = chan_open;
@@ -1014,8 +1044,76 @@ module burst_parser #(
   end
 
   // Event counts
-  // The flags and word masks of a segment are counted in the cycle after it,
-  // to keep the adders off the segment decision.
+  // The word masks of a segment are formed in the cycle after it from
+  // registered terms, and counted in the cycle after that, to keep the span
+  // logic and the adders off the segment decision.
+  logic       term_crc;
+  logic [2:0] term_proto;
+  logic [1:0] term_bursts;
+  logic       term_words;
+  logic       term_idle_none;
+  logic       term_idle_first;
+  logic       term_idle_gap;
+  logic       term_idle_next;
+  logic [3:0] term_first;
+  logic [3:0] term_open;
+  logic [3:0] term_next;
+  logic [3:0] term_end;
+  logic [7:0] term_window;
+  logic [7:0] term_ctrl;
+  logic [7:0] term_err;
+
+  always_ff @(posedge clk) begin
+    if (reset || !segment_fire) begin
+      term_crc    <= 1'b0;
+      term_proto  <= 3'd0;
+      term_bursts <= 2'd0;
+      term_words  <= 1'b0;
+    end else begin
+      term_crc    <= walk_crc;
+      term_proto  <= walk_proto;
+      term_bursts <= walk_bursts;
+      term_words  <= walk_words;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    term_idle_none  <= walk_idle_none;
+    term_idle_first <= walk_idle_first;
+    term_idle_gap   <= walk_idle_gap;
+    term_idle_next  <= walk_idle_next;
+    term_first      <= first_pos;
+    term_open       <= open_pos;
+    term_next       <= next_pos;
+    term_end        <= segment_end;
+    term_window     <= start_window;
+    term_ctrl       <= beat_ctrl;
+    term_err        <= beat_err;
+  end
+
+  logic [7:0] idle_mask;
+  logic [7:0] pcs_mask;
+
+  always_comb begin
+    logic [7:0] taken;
+    taken     = term_words ? term_window & span(4'd0, term_end) : 8'd0;
+    idle_mask = 8'd0;
+    if (term_idle_none) begin
+      idle_mask = idle_mask | (term_window & span(4'd0, term_first));
+    end
+    if (term_idle_first) begin
+      idle_mask = idle_mask | span(term_first + 4'd1, term_end);
+    end
+    if (term_idle_gap) begin
+      idle_mask = idle_mask | span(term_first + 4'd1, term_open);
+    end
+    if (term_idle_next) begin
+      idle_mask = idle_mask | span(term_next + 4'd1, term_end);
+    end
+    idle_mask = idle_mask & ~term_ctrl & taken;
+    pcs_mask  = term_err & ~term_ctrl & taken;
+  end
+
   logic       event_crc;
   logic [7:0] event_idle;
   logic [2:0] event_proto;
@@ -1023,18 +1121,18 @@ module burst_parser #(
   logic [1:0] event_bursts;
 
   always_ff @(posedge clk) begin
-    if (reset || !segment_fire) begin
+    if (reset) begin
       event_crc    <= 1'b0;
       event_idle   <= 8'd0;
       event_proto  <= 3'd0;
       event_pcs    <= 8'd0;
       event_bursts <= 2'd0;
     end else begin
-      event_crc    <= walk_crc;
-      event_idle   <= walk_idle;
-      event_proto  <= walk_proto;
-      event_pcs    <= walk_pcs;
-      event_bursts <= walk_bursts;
+      event_crc    <= term_crc;
+      event_idle   <= idle_mask;
+      event_proto  <= term_proto;
+      event_pcs    <= pcs_mask;
+      event_bursts <= term_bursts;
     end
   end
 

@@ -42,6 +42,7 @@ module cell_cutter #(
 
   // Pending words of the open burst: a partial cell, or a complete cell held back
   logic [2:0]       pend_count;
+  logic [4:0]       pend_hot;
   logic [3:0][63:0] pend_word;
   logic [CW-1:0]    cur_chan;
   logic             cur_sop;
@@ -51,11 +52,17 @@ module cell_cutter #(
   assign beat_word = seg_data;
 
   // Cells of both runs
+  // The continuing run's totals are summed once for each pending count and
+  // picked by the one-hot copy of the count, to keep the adder off the slot
+  // list that steers the 512-bit word selects.
   logic [3:0] run0_words;
   logic [3:0] run1_words;
   logic [2:0] run0_first;
   logic [2:0] run1_first;
   logic [3:0] run0_total;
+  logic       run0_empty;
+  logic [1:0] run0_rest;
+  logic [2:0] run0_lag;
   logic [1:0] run0_release;
   logic [1:0] run1_release;
   logic [1:0] run0_last_cell;
@@ -67,7 +74,19 @@ module cell_cutter #(
     run0_first     = seg_run0_first;
     run1_first     = seg_run1_first;
     run0_total     = 4'(pend_count) + run0_words;
-    run0_last_cell = (run0_total == 4'd0) ? 2'd0 : 2'((run0_total - 4'd1) >> 2);
+    run0_empty     = pend_hot[0] && run0_words == 4'd0;
+    run0_last_cell = 2'd0;
+    run0_rest      = 2'd0;
+    run0_lag       = 3'd0;
+    for (int p = 0; p < 5; p++) begin
+      logic [3:0] total;
+      total = 4'(p) + run0_words;
+      if (pend_hot[p]) begin
+        run0_last_cell = run0_last_cell | ((total == 4'd0) ? 2'd0 : 2'((total - 4'd1) >> 2));
+        run0_rest      = run0_rest | 2'(total - 4'd1);
+        run0_lag       = run0_lag | 3'(run0_first - 3'(p));
+      end
+    end
     run1_last_cell = (run1_words == 4'd0) ? 2'd0 : 2'((run1_words - 4'd1) >> 2);
     run0_release   = run0_last_cell;
     run1_release   = run1_last_cell;
@@ -114,7 +133,7 @@ module cell_cutter #(
     if (seg_close0 && count < 2) begin
       op            = '0;
       op.valid      = 1'b1;
-      op.mark       = run0_total == 4'd0;
+      op.mark       = run0_empty;
       op.cell_index       = run0_last_cell;
       op.last       = 1'b1;
       op.eop        = seg_close0_eop || op.mark;
@@ -178,19 +197,17 @@ module cell_cutter #(
   // The words of every cell that a slot can carry are formed from the pending
   // count and the run positions alone. The slot list only picks among them
   // at the end, to keep the operation count off the 512-bit word selects.
-  logic [2:0]       run0_lag;
   logic [7:0][63:0] run0_word;
   logic [7:0][63:0] run1_word;
   logic [3:0][63:0] head_word;
 
   always_comb begin
-    run0_lag = run0_first - pend_count;
     for (int m = 0; m < 8; m++) begin
       run0_word[m] = beat_word[3'(run0_lag + 3'(m))];
       run1_word[m] = beat_word[3'(run1_first + 3'(m))];
     end
     for (int j = 0; j < 4; j++) begin
-      head_word[j] = (3'(j) < pend_count) ? pend_word[j] : run0_word[j];
+      head_word[j] = (|(pend_hot >> (j + 1))) ? pend_word[j] : run0_word[j];
     end
   end
 
@@ -201,9 +218,7 @@ module cell_cutter #(
   logic [5:0]            close1_bytes;
 
   always_comb begin
-    logic [1:0] run0_rest;
     logic [1:0] run1_rest;
-    run0_rest    = 2'(run0_total - 4'd1);
     run1_rest    = 2'(run1_words - 4'd1);
     close0_bytes = 6'({run0_rest, 3'd0}) + 6'(seg_close0_last);
     close1_bytes = 6'({run1_rest, 3'd0}) + 6'(seg_close1_last);
@@ -286,10 +301,12 @@ module cell_cutter #(
   always_ff @(posedge clk) begin
     if (reset) begin
       pend_count <= 3'd0;
+      pend_hot   <= 5'd1;
       cur_chan   <= '0;
       cur_sop    <= 1'b0;
     end else if (seg_fire) begin
       pend_count <= next_count;
+      pend_hot   <= 5'd1 << next_count;
       cur_chan   <= next_chan;
       cur_sop    <= next_sop;
     end
