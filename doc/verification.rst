@@ -67,9 +67,10 @@ own random generator, so a run repeats exactly in any simulator. Each run prints
 phases, packets delivered and counter comparisons as it goes, and ends with
 ``BENCH PASS`` or ``BENCH FAIL``. A failed check prints a line with ``ERROR``. After
 40 errors the run stops. A watchdog ends every run at 400 us of simulated time. The
-eleven runs take about 5 s together in Verilator and about 20 s in the four-state
-simulator. The Verilator build of the whole design takes about 12 minutes, so you
-should build once and rerun the binary.
+eleven runs take about 8 s together in Verilator on a loaded machine. They have not
+been timed in the four-state simulator since the admission and flow control runs
+grew, which took about 20 s for all runs before. The Verilator build of the whole
+design takes about 12 minutes, so you should build once and rerun the binary.
 
 Runs
 ----
@@ -128,13 +129,16 @@ Runs
      - R2
    * - ``errors``
      - CRC24 errors on a burst control word and on an idle word, a PCS flag on a
-       control word, on a data word and on eight data words in a row (so that
-       flagged words share a beat), a CRC24 error with 14 channels open and
+       control word, on a data word, on eight data words in a row and on every word
+       of a burst (so that every pair of word lanes is flagged in one beat), a CRC24
+       error with 14 channels open and
        whole packets directly behind it, channels 64 and 255, SOP inside a packet, a
        burst without SOP, a 40-byte burst without EOP, EOP_Format 0001 and 0010, a
        data word outside a burst, and a bad burst that names an open packet's
        channel and carries another packet's words, and case B1. Background traffic
-       on channels 0 and 3 follows the calendar. Every counter exact, ``IRQ_STATUS[2]`` and
+       on channels 0 and 3 follows the calendar. With the link idle, a 40-byte packet
+       opens and closes inside one beat, once with a good closing word and once with
+       a bad one in the same beat. Every counter exact, ``IRQ_STATUS[2]`` and
        ``[3]``, and no admission drop (``IRQ_STATUS[1]`` low).
      - R9, S2
    * - ``admission``
@@ -145,16 +149,24 @@ Runs
        exactly. After the port drains, the rest of the packet must still be dropped.
        With share 2 and borrow 100, 1.5 times the store is sent over every channel
        to the stalled port, and all but 1,024 cells and the cells that dequeue holds
-       must be dropped at admission. ``POOL_USED``, ``IRQ_STATUS[1]``, no beat lost
-       at the rx side, every packet delivered after the port is released.
+       must be dropped at admission. With share 4 and borrow 15, and again with
+       borrow 16, every channel is filled past its limit with the port stalled and
+       topped up once dequeue holds all it can, so ``POOL_USED`` must read exactly
+       ``NUM_CHAN`` times the borrow. With share ``1024 / NUM_CHAN``, borrow 0 and
+       round trips of 0 there is no pool, and a CRC24 error ends a packet on every
+       channel but one, which then gets whole packets straight behind the sweep.
+       This runs once for each channel, and no cell may be dropped. ``POOL_USED``,
+       ``IRQ_STATUS[1]``, no beat lost at the rx side, every packet delivered after
+       the port is released.
      - R6, R9, S4
    * - ``flow_control``
      - Port stalled with a far end on the calendar: every channel at loop 40;
-       channel 7 alone at loop 8 with borrow 96 (watermark 48); channel 9 alone at
+       channel 7 alone at loop 8 with borrow 96 (watermark 48), then every channel
+       at that watermark; channel 1 alone at
        loops 40 and 60 with 64-byte bursts, ``RTT_VALUE`` against the loop and
        against the round trip seen on the link, a long stall after each,
        ``RTT_MAX``, ``RESERVE`` and ``RTT_CTRL``; ``RTT_DEFAULT`` of 42 and 85
-       loaded by ``RTT_CTRL`` and read back; round trip 80 with a channel
+       loaded by ``RTT_CTRL`` and read back on every channel; round trip 80 with a channel
        that waits until the pool reaches the reserve and then sends at full rate.
        That last case uses share 8 and borrow 150 at 64 channels, and share 2 and
        borrow 300 below, so that the pool and not the watermarks stops the other
@@ -171,7 +183,8 @@ Runs
      - R3, R4, S5
    * - ``registers``
      - Reset value of every register, unmapped addresses, field widths, byte
-       strobes, writes without strobes, read-only and write-only registers,
+       strobes on every read-write register, writes without strobes, read-only and
+       write-only registers,
        ``STATUS[6]``, counter clear against traffic, ``IRQ_STATUS`` and
        ``IRQ_ENABLE`` with ``apb_irq``, ``RTT_CTRL``.
      -
@@ -204,11 +217,32 @@ so the parser stops taking beats for several cycles. In ``errors`` channels 1, 2
 the elastic buffer's queue during the sweep. Every one of those packets must be
 delivered whole, and every packet open at the bad word must end with ``qm_err``.
 
+After the sweep the parser takes a beat every cycle until the queue is empty, so the
+first packet behind it arrives at two cells a cycle for several cycles in a row. The
+``admission`` run repeats the sweep with no pool at all (share ``1024 / NUM_CHAN``,
+borrow 0), once with each channel first behind it. A cell below its channel's share
+must then be admitted on the share alone, because a cell taken for a pool cell has no
+pool to go to and is dropped.
+
 The channel 7 case of ``flow_control`` runs at share 32 and borrow 96, so its
 watermark is 48 cells, and the far end stops 8 cycles after XOFF. An XOFF that comes
-late fails the latency check. The two ``RTT_DEFAULT`` values together set each of the
-low seven bits once and clear it once, and both still pass the configuration check
-at share 32 and borrow 120.
+late fails the latency check. Every channel then fills at the same watermark at loop
+40. The pool stays under its reserve there, so a channel that shows XOFF while the
+model's count is clearly below 48 fails the calendar comparison. The two
+``RTT_DEFAULT`` values together set each of the low seven bits once and clear it
+once, and both still pass the configuration check at share 32 and borrow 120. Each
+is read back through ``RTT_VALUE`` on every channel.
+
+Filling a channel to its limit
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A beat carries two cells of one burst, and both reach the store in one cycle. When
+the cell that fills a channel to ``CHAN_SHARE + BORROW_MAX`` is the first of such a
+pair, the second must be refused in the same cycle. The ``admission`` run fills every
+channel at limits of 19 and 20 cells, so that the filling cell is the first of a pair
+for one of the two parities. It then sends one more packet to every channel, after
+dequeue has taken all that it can hold with the port stalled, so that every channel
+holds exactly its limit and ``POOL_USED`` reads ``NUM_CHAN`` times ``BORROW_MAX``.
 
 Protocol model cases
 --------------------
@@ -383,6 +417,61 @@ Not checked
 * Only the design's own ``NUM_CHAN`` is run.
 * The design's own assertions are not part of the bench, but a failed one fails a
   run in either simulator.
+
+Coverage and mutants
+--------------------
+
+Sign-off measures line and branch coverage of the RTL over all runs together, and
+runs the bench on mutants of the RTL. The figures below are from the bench of this
+chapter.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Required
+     - Result
+   * - Lines
+     - 90%
+     - 99.8% (2,037 of 2,041)
+   * - Branches
+     - 90%
+     - 99.7% (724 of 726)
+   * - Mutants over all modules
+     - 26 of 30
+     - 26 of 30, 2 more proved equivalent
+   * - Mutants in control logic
+     - 14 of 20
+     - 16 of 20, 2 more proved equivalent
+
+A few branches are reached by no input at 16 channels and are excluded with their
+reasons in the sign-off configuration. The calendar has a single slot, so the
+compares against its last slot are always true, and ``RTT_SELECT`` cannot name a
+channel at or above ``NUM_CHAN``. A burst that opens and closes inside one beat
+holds at most six data words, so its close always carries eop. A segment of the
+parser carries at most two operations, so the cell cutter never forms a third cell
+of a continuing run. Counter saturation is reachable but takes 2^32 events, so it
+stays uncovered and is not excluded. No run loads the third entry of the elastic
+buffer's output queue since the parser gained a two-beat store of its own, which takes
+up the beats that arrive during a CRC24 sweep. A longer stall of the parser would
+reach it, so it is not excluded either.
+
+Some mutants change nothing that the ports can show, and no test is written for
+them:
+
+* A mutant that inverts ``scan_clk`` at the rx test clock mux acts only while
+  ``scan_mode`` is high. The functional runs keep it low, and ``scan_out`` is tied
+  to zero in the RTL.
+* A mutant that drops the lane limit of the dequeue refill (``lane < 2``) acts only
+  when three link entries return in one cycle. Dequeue keeps at most two link reads
+  in flight, which its own assertion checks.
+* A mutant that closes an open tail for an SOP cell that waits for a bank changes
+  only the second slot's result in that cycle, and the second slot waits with the
+  first, so nothing of it is written.
+
+Two survivors of the latest draw have not been analysed: an inverted ``held_two`` flag of
+bank 3 in the free list, and an inverted bit in the parser's compare of the second
+burst control word of a beat with the next control word.
 
 Own checks
 ----------

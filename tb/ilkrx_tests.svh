@@ -686,6 +686,17 @@
     send_fresh(7);
     wait_core(200);
 
+    // Flag every word of a burst, so that every pair of word lanes is flagged
+    // together in some beat.
+    note("PCS flags on every data word of a burst");
+    first = make_packet(7, 256, 256);
+    burst = take_burst(first);
+    foreach (burst.word_err[i])
+      burst.word_err[i] = 1'b1;
+    send_directed(burst);
+    send_fresh(7);
+    wait_core(200);
+
     // The sweep that ends every open packet stalls the parser for a cycle per two
     // channels, so the beats behind the bad word back up into the elastic
     // buffer's skid entries. Whole packets follow directly to show what they held.
@@ -781,8 +792,82 @@
 
     wait_all_sent();
     halt_and_drain("errors");
+
+    // With the link idle the next beat starts with a burst control word, so a
+    // 40-byte burst opens and closes inside one beat.
+    note("a 40-byte packet that opens and closes in one beat");
+    first = make_packet(5, 40, 256);
+    send_directed(take_burst(first));
+    wait_core(200);
+    expect_outcome(first.id, DELIVERED_GOOD, "40-byte packet in one beat");
+
+    note("a 40-byte packet whose closing control word fails in the same beat");
+    first = make_packet(6, 40, 256);
+    directed.push_back(take_burst(first));
+    burst = take_burst(make_packet(9, 256, 256));
+    burst.bad_crc = 1'b1;
+    send_directed(burst);
+    wait_core(200);
+    expect_outcome(first.id, ENDED_WITH_ERR, "40-byte packet closed by a bad CRC24");
+    send_fresh(6);
+    send_fresh(9);
+    wait_link_still();
+    wait_port_quiet();
+
     check_counters("errors");
     reg_expect(IRQ_STATUS, 32'h0C, "IRQ_STATUS after CRC and protocol errors", 32'h0E);
+  endtask
+
+  // Fill every channel past its limit with the port stalled, then top each one
+  // up once dequeue holds all it can. Every channel then holds exactly its
+  // limit, so the pool holds the borrow of each.
+  task automatic fill_to_limit(int borrow);
+    note($sformatf("admission: every channel filled to its limit of %0d cells with the port stalled", 4 + borrow));
+    apply_config(4, borrow, 8, 8);
+    clear_rtt();
+    ready_percent = 0;
+    queue_even(3, 0, NUM_CHAN, 256, 256);
+    send_enable = 1'b1;
+    wait_all_sent();
+    wait_core(300);
+    queue_even(1, 0, NUM_CHAN, 256, 256);
+    wait_all_sent();
+    wait_core(300);
+    reg_range(POOL_USED, NUM_CHAN * borrow, NUM_CHAN * borrow, $sformatf("POOL_USED with every channel at share 4 and borrow %0d", borrow));
+    ready_percent = 100;
+    halt_and_drain($sformatf("limit %0d", 4 + borrow));
+  endtask
+
+  // Open a packet on every other channel, end them all with a bad CRC24 and
+  // send whole packets straight behind it. The beats wait in the elastic
+  // buffer during the sweep, so the target's cells then come two a cycle for
+  // several cycles in a row.
+  task automatic sweep_backlog(int target);
+    tx_packet opened[$];
+    tx_packet packet;
+    tx_burst burst;
+    int behind[$];
+    for (int c = 0; c < NUM_CHAN; c++)
+      if (c != target) begin
+        packet = make_packet(c, 512, 256);
+        opened.push_back(packet);
+        directed.push_back(take_burst(packet));
+      end
+    burst = take_burst(opened[0]);
+    burst.bad_crc = 1'b1;
+    directed.push_back(burst);
+    for (int i = 0; i < 3; i++) begin
+      packet = make_packet((target + i) % NUM_CHAN, i == 0 ? 1024 : 256, 256);
+      behind.push_back(packet.id);
+      while (!packet.done())
+        directed.push_back(take_burst(packet));
+    end
+    wait_link_still();
+    wait_core(300);
+    foreach (opened[i])
+      if (!model.outcome.exists(opened[i].id) || model.outcome[opened[i].id] != ENDED_WITH_ERR)
+        expect_outcome(opened[i].id, ENDED_WITH_ERR, $sformatf("sweep before channel %0d, open packet", target));
+    expect_all_good(behind, $sformatf("packets behind the sweep before channel %0d", target));
   endtask
 
   localparam int POOL_CELLS_SENT = 16 * NUM_CHAN * (96 / NUM_CHAN);
@@ -872,6 +957,23 @@
       fail("STATUS shows the store empty with cells stored");
     ready_percent = 100;
     halt_and_drain("pool");
+
+    // Limits of both parities, so that the cell that fills a channel is the
+    // first of a beat's two cells in one of them
+    fill_to_limit(15);
+    fill_to_limit(16);
+
+    // With the whole store shared out, a cell that is taken for a pool cell is
+    // dropped, so a guaranteed cell must be admitted on its share alone.
+    note("admission: CRC24 sweeps with no pool and whole packets behind them");
+    apply_config(1024 / NUM_CHAN, 0, 0, 0);
+    clear_rtt();
+    reg_read(CELLS_DROPPED, dropped);
+    for (int c = 0; c < NUM_CHAN; c++)
+      sweep_backlog(c);
+    reg_expect(CELLS_DROPPED, dropped, "CELLS_DROPPED after the sweeps with no pool");
+    halt_and_drain("sweeps with no pool");
+
     check_counters("admission");
     apply_config(DEFAULT_SHARE, 120, 64, 96);
     clear_rtt();
@@ -943,12 +1045,25 @@
     reg_expect(RTT_VALUE, 64, "RTT_VALUE with a loop of 8");
     reg_expect(CELLS_DROPPED, 0, "CELLS_DROPPED with a loop of 8");
     release_port("loop 8");
+
+    // The same watermark of 48 cells on every channel, under the pool's reserve
+    note("flow control: every channel at a watermark of 48 cells, far end loop 40, port stalled");
+    far_loop = 40;
+    clear_crossings();
+    xoff_check = 1'b1;
+    ready_percent = 0;
+    queue_even(8, 0, NUM_CHAN, 256, 256);
+    send_enable = 1'b1;
+    wait_core(2500);
+    check_calendar("every channel at watermark 48");
+    reg_expect(CELLS_DROPPED, 0, "CELLS_DROPPED with every channel at watermark 48");
+    release_port("every channel at watermark 48");
     wait_store_empty();
     apply_config(DEFAULT_SHARE, 120, 64, 96);
 
     note("flow control: one channel alone, far end loop 40");
-    reg_write(RTT_SELECT, 9);
-    single_channel_phase(9, 40, 600, measured);
+    reg_write(RTT_SELECT, 1);
+    single_channel_phase(1, 40, 600, measured);
     reg_expect(RTT_VALUE, 64, "RTT_VALUE with a loop shorter than RTT_DEFAULT");
     wait_core(3000);
     reg_expect(RTT_VALUE, 64, "RTT_VALUE after a long stall");
@@ -958,13 +1073,13 @@
     // The model's crossing may come up to COUNT_SLACK cells before the
     // design's, so the link round trip is an upper bound.
     note("flow control: one channel alone, far end loop 60");
-    single_channel_phase(9, 60, 600, measured);
+    single_channel_phase(1, 60, 600, measured);
     reg_read(RTT_VALUE, value);
     if (int'(value) < 61 || int'(value) > 60 + 24 || int'(value) < measured - COUNT_SLACK - 8 || int'(value) > measured + 4)
       fail($sformatf("RTT_VALUE reads %0d with a far-end loop of 60 and a round trip of %0d on the link", value, measured));
     else
       note($sformatf("RTT_VALUE %0d for a loop of 60 (link round trip %0d)", value, measured));
-    model.rtt[9] = int'(value);
+    model.rtt[1] = int'(value);
     reg_expect(RTT_MAX, value, "RTT_MAX follows the largest round trip");
     reg_expect(RESERVE, (value * 5 + 3) / 4, "RESERVE at the measured round trip");
     wait_core(3000);
@@ -984,7 +1099,14 @@
       reg_expect(RTT_VALUE, RTT_PATTERNS[i], $sformatf("RTT_VALUE after RTT_CTRL with RTT_DEFAULT %0d", RTT_PATTERNS[i]));
       reg_expect(RTT_MAX, RTT_PATTERNS[i], $sformatf("RTT_MAX after RTT_CTRL with RTT_DEFAULT %0d", RTT_PATTERNS[i]));
       reg_expect(RESERVE, (RTT_PATTERNS[i] * 5 + 3) / 4, $sformatf("RESERVE with RTT_DEFAULT %0d", RTT_PATTERNS[i]));
+
+      // Every channel takes the default, not only the selected one
+      for (int c = 0; c < NUM_CHAN; c++) begin
+        reg_write(RTT_SELECT, c);
+        reg_expect(RTT_VALUE, RTT_PATTERNS[i], $sformatf("RTT_VALUE of channel %0d with RTT_DEFAULT %0d", c, RTT_PATTERNS[i]));
+      end
     end
+    reg_write(RTT_SELECT, 0);
     apply_config(DEFAULT_SHARE, 120, 64, 96);
     clear_rtt();
 
@@ -1220,18 +1342,34 @@
     reg_write(CHAN_SHARE, DEFAULT_SHARE);
     reg_write(BORROW_MAX, 32'hFFFF_FFFF);
     reg_expect(BORROW_MAX, 32'h7FF, "BORROW_MAX field");
+    reg_write(BORROW_MAX, 32'h0000_0500, 4'b0010);
+    reg_expect(BORROW_MAX, 32'h5FF, "BORROW_MAX after a byte-1 write");
+    reg_write(BORROW_MAX, 32'h0000_0078, 4'b0001);
+    reg_expect(BORROW_MAX, 32'h578, "BORROW_MAX after a byte-0 write");
     reg_write(BORROW_MAX, 120);
     reg_write(RTT_DEFAULT, 32'hFFFF_FFFF);
     reg_expect(RTT_DEFAULT, 32'h3FF, "RTT_DEFAULT field");
+    reg_write(RTT_DEFAULT, 32'h0000_0100, 4'b0010);
+    reg_expect(RTT_DEFAULT, 32'h1FF, "RTT_DEFAULT after a byte-1 write");
+    reg_write(RTT_DEFAULT, 32'h0000_0040, 4'b0001);
+    reg_expect(RTT_DEFAULT, 32'h140, "RTT_DEFAULT after a byte-0 write");
     reg_write(RTT_DEFAULT, 64);
     reg_write(RTT_WINDOW, 32'hFFFF_FFFF);
     reg_expect(RTT_WINDOW, 32'h3FF, "RTT_WINDOW field");
+    reg_write(RTT_WINDOW, 32'h0000_0200, 4'b0010);
+    reg_expect(RTT_WINDOW, 32'h2FF, "RTT_WINDOW after a byte-1 write");
+    reg_write(RTT_WINDOW, 32'h0000_0060, 4'b0001);
+    reg_expect(RTT_WINDOW, 32'h260, "RTT_WINDOW after a byte-0 write");
     reg_write(RTT_WINDOW, 96);
     reg_write(RTT_SELECT, 32'hFFFF_FFFF);
     reg_expect(RTT_SELECT, NUM_CHAN - 1, "RTT_SELECT field");
+    reg_write(RTT_SELECT, 32'h0000_FF00, 4'b0010);
+    reg_expect(RTT_SELECT, NUM_CHAN - 1, "RTT_SELECT after a byte-1 write");
     reg_write(RTT_SELECT, 0);
     reg_write(IRQ_ENABLE, 32'hFFFF_FFFF);
     reg_expect(IRQ_ENABLE, 32'h3F, "IRQ_ENABLE field");
+    reg_write(IRQ_ENABLE, 32'h0000_FF00, 4'b0010);
+    reg_expect(IRQ_ENABLE, 32'h3F, "IRQ_ENABLE after a byte-1 write");
     reg_write(IRQ_ENABLE, 0);
 
     note("registers: read-only and write-only registers");
