@@ -152,6 +152,10 @@ foreach chain $ordered {
     }
     if {[llength [$tied getITerms]] == 0} {
       odb::dbNet_destroy $tied
+    } else {
+      # A tie net that still feeds other logic may carry the port's name, which the netlist would read as a second
+      # driver of the port
+      $tied rename "scan_tie_$chain_index"
     }
   }
   puts "scan stitch: chain $chain_index has [llength $chain] flops, last [[lindex $chain end] getName]"
