@@ -380,7 +380,8 @@ Registers
 The APB target is APB4 (``apb_pstrb`` is used for writes to read-write registers).
 Every access takes at least three ``apb_clk`` cycles because it crosses into the core
 clock. An access to an address that no register uses ends with PSLVERR and reads 0.
-A write to a read-only register is ignored and ends without error. Writes with
+A write to a read-only register is ignored and ends without error. Bits of a write
+that no field holds are ignored, and no field lies above bit 10. Writes with
 ``apb_pstrb`` all zero change nothing. Counters are 32 bits, saturate at all ones,
 and clear on any write with a strobe set; an event in the same core cycle as the
 clear is counted after it. Reset values are for ``NUM_CHAN`` = 16.

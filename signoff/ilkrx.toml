@@ -89,3 +89,30 @@ scheme = "synchroniser"
 from = ["u_rx_clock_mux.rate_sel_c", "u_rx_clock_mux.u_switch.sync_out_a", "u_rx_clock_mux.u_switch.sync_out_b"]
 gated_by = ["u_rx_clock_mux.rate_sel_c"]
 reason = "glitch-free clock switch: each source's enable is synchronized in its own clock on the falling edge and interlocked with the other source's enable, under the select register"
+
+# Write data bits that no register reads
+[[allow]]
+what = "unread_input"
+names = ["apb_pwdata[11]", "apb_pwdata[12]", "apb_pwdata[13]", "apb_pwdata[14]", "apb_pwdata[15]", "apb_pwdata[16]", "apb_pwdata[17]", "apb_pwdata[18]", "apb_pwdata[19]", "apb_pwdata[20]", "apb_pwdata[21]", "apb_pwdata[22]", "apb_pwdata[23]", "apb_pwdata[24]", "apb_pwdata[25]", "apb_pwdata[26]", "apb_pwdata[27]", "apb_pwdata[28]", "apb_pwdata[29]", "apb_pwdata[30]", "apb_pwdata[31]"]
+reason = "no register field lies above bit 10 (the widest, BORROW_MAX, has 11 bits), so writes of bits 11 to 31 are ignored as the interface specification states and their flops are removed"
+
+# Coverage exclusions: code that no input reaches at this channel count
+[[coverage.exclude]]
+module = "burst_parser"
+text = ["close1_eop ? 1'b0 : run1_packet_err"]
+reason = "a burst that opens and closes inside one beat holds at most six data words, and a burst without EOP must hold a multiple of eight, so such a close always sets eop"
+
+[[coverage.exclude]]
+module = "cell_cutter"
+text = ["end else if (slot[k].cell_index[1]) begin"]
+reason = "a segment carries at most two operations, so a continuing run releases or closes only its cells 0 and 1 in one segment, and cell index 2 never reaches a slot"
+
+[[coverage.exclude]]
+module = "flow_control"
+text = ["end else if (scan_row == LAST_SLOT) begin", "assign pass_max = (row_s3 == '0 || pass_acc < row_max) ? row_max : pass_acc;", "if (row_s3 == '0) begin", "if (row_s3 == LAST_SLOT && (pass_clean || row_s3 == '0)) begin", "if (next_slot == LAST_SLOT) begin"]
+reason = "at NUM_CHAN 16 the calendar has one slot, so the one-bit slot and row registers hold only slot 0, which is also the last slot"
+
+[[coverage.exclude]]
+module = "flow_control"
+text = ["if (int'(rtt_rd_chan) < NUM_CHAN) begin"]
+reason = "at NUM_CHAN 16 RTT_SELECT is four bits wide, so every value it can hold names a channel"
