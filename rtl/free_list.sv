@@ -90,6 +90,12 @@ module free_list (
     assign group = first_of_sixteen(group_any);
 
     // Mark released cells free
+    logic [1:0] release_here;
+
+    for (genvar r = 0; r < 2; r++) begin : g_release_here
+      assign release_here[r] = release_valid[r] && release_addr[r][9:8] == 2'(bank);
+    end
+
     always_comb begin
       release_map[bank] = '0;
       for (int r = 0; r < 2; r++) begin
@@ -127,7 +133,7 @@ module free_list (
         // map holds one when this search finds a cell beyond the one it loads, or when a
         // cell comes back, so no wide reduction of the map is needed.
         bank_stocked[bank] <= (taken[bank] ? take_held != 2'd0 : hold_held != 2'd0)
-                           || group_any != '0 || release_map[bank] != '0;
+                           || group_any != '0 || release_here != 2'b00;
         held[bank] <= taken[bank] ? take_held : hold_held;
         held_valid[bank] <= taken[bank] ? take_held != 2'd0 : hold_held != 2'd0;
         held_two[bank] <= (taken[bank] ? take_held : hold_held) == 2'd2;
