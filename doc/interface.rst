@@ -213,7 +213,8 @@ Ports
      - in, out
      - 16
      - scan
-     - chain k runs from ``scan_in[k]`` to ``scan_out[k]``
+     - chain k runs from ``scan_in[k]`` to ``scan_out[k]``; ``scan_out`` is low while
+       ``scan_mode`` is low
 
 Receive bundle
 --------------

@@ -438,7 +438,8 @@ domain, chain 1 the APB domain and chains 2 to 15 the core domain, balanced with
 flop. Flops are swapped for scan flops after the floorplan and stitched by location
 after the first global placement. Clock gates take ``scan_en`` on their test-enable
 pin. No chain ends on a synchronizer's first stage. Shift runs at 200 MHz on
-``scan_clk``.
+``scan_clk``. Each ``scan_out`` is gated by ``scan_mode``, so it is low in the
+functional modes, whatever the state of the last flop of its chain.
 
 Memories
 --------
