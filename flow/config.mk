@@ -41,7 +41,7 @@ export PDN_TCL = $(ILKRX_FLOW)/pdn.tcl
 # Placement
 export PLACE_DENSITY = 0.62
 export POST_GLOBAL_PLACE_TCL = $(ILKRX_FLOW)/scan_stitch.tcl
-export POST_DETAIL_PLACE_TCL = $(ILKRX_FLOW)/report_timing.tcl
+export POST_DETAIL_PLACE_TCL = $(ILKRX_FLOW)/place_repair.tcl
 export ILKRX_CORE_CHAINS = 14
 
 # Timing corners
@@ -71,6 +71,7 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list {$(CTS_BU
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 export PRE_GLOBAL_ROUTE_TCL = $(ILKRX_FLOW)/pre_global_route.tcl
+export POST_GLOBAL_ROUTE_TCL = $(ILKRX_FLOW)/post_global_route.tcl
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 100 -congestion_report_iter_step 10 -verbose
 
 # Finishing

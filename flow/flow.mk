@@ -38,12 +38,13 @@ final: $(BUILD)/final/ilkrx.def
 SYNTH_INPUTS = $(RTL_FILES) tools/synth.tcl tools/flow.mk $(wildcard constraints/*.sdc)
 FLOORPLAN_INPUTS = $(BUILD)/1_synth.v flow/config.mk flow/floorplan.tcl flow/pins.tcl flow/scan_cells.tcl \
   flow/scan_swap.tcl flow/macros.tcl flow/tapcell.tcl flow/pdn.tcl $(FLOW_SDC) constraints/ilkrx.sdc
-PLACE_INPUTS = $(BUILD)/2_floorplan.def flow/config.mk flow/scan_cells.tcl flow/scan_stitch.tcl flow/report_timing.tcl \
+PLACE_INPUTS = $(BUILD)/2_floorplan.def flow/config.mk flow/scan_cells.tcl flow/scan_stitch.tcl flow/place_repair.tcl flow/report_timing.tcl \
   $(FLOW_SDC) constraints/ilkrx.sdc
 CTS_INPUTS = $(BUILD)/3_place.def flow/config.mk tools/route.mk flow/pre_cts.tcl flow/post_cts.tcl flow/clock_tree.tcl \
   flow/mode_report.tcl flow/timing_summary.tcl $(FLOW_SDC) constraints/func_b.sdc constraints/shift.sdc \
   constraints/ilkrx.sdc
-ROUTE_INPUTS = $(BUILD)/4_cts.def flow/config.mk tools/route.mk flow/pre_global_route.tcl $(FLOW_SDC) constraints/ilkrx.sdc
+ROUTE_INPUTS = $(BUILD)/4_cts.def flow/config.mk tools/route.mk flow/pre_global_route.tcl flow/post_global_route.tcl \
+  $(FLOW_SDC) constraints/shift.sdc constraints/ilkrx.sdc
 FINAL_INPUTS = $(BUILD)/5_route.def flow/config.mk flow/final_report.tcl flow/mode_report.tcl flow/timing_summary.tcl \
   $(FLOW_SDC) constraints/func_b.sdc constraints/shift.sdc constraints/ilkrx.sdc
 
