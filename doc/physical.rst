@@ -164,7 +164,7 @@ The tree builder makes one tree below each root, and the hooks around it (``flow
    hold by 320 ps.
 #. The constraints are read again against the built tree, and timing is repaired at the slow and the fast corner
    together, with margins of 10 ps for setup and hold. The SRAM views are typical only and stand in both corners.
-#. Hold is repaired once more under the shift constraints, with a margin of 15 ps, because the functional
+#. Hold is repaired once more under the shift constraints, with a margin of 30 ps, because the functional
    constraints hold scan_en low and time neither the chains nor the ports against scan_clk. Later stages repair
    the functional mode only. The functional constraints are read last.
 

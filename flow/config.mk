@@ -53,7 +53,9 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 # The slew and capacitance margins (%) cover the gap between the router's estimate and extraction.
 export SETUP_SLACK_MARGIN = 10
 export HOLD_SLACK_MARGIN = 10
-export ILKRX_SHIFT_HOLD_MARGIN = 15
+# The shift-mode hold pass after the tree is the only one, and the routed wires and the functional hold buffers of
+# global routing took up to 23 ps of its margin, so it keeps 30 ps.
+export ILKRX_SHIFT_HOLD_MARGIN = 30
 export SLEW_MARGIN = 20
 export CAP_MARGIN = 20
 
@@ -71,7 +73,6 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list {$(CTS_BU
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 export PRE_GLOBAL_ROUTE_TCL = $(ILKRX_FLOW)/pre_global_route.tcl
-export POST_GLOBAL_ROUTE_TCL = $(ILKRX_FLOW)/post_global_route.tcl
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 100 -congestion_report_iter_step 10 -verbose
 
 # Finishing
