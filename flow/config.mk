@@ -67,6 +67,10 @@ export SKIP_CTS_REPAIR_TIMING = 1
 # LVT buffers keep the core tree under its 380 ps target, which RVT buffers missed by 40 ps. The skew bound is in ps.
 export CTS_BUF_LIST = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
 export ILKRX_CLOCK_SKEW = 60
+# The elastic buffer's write clocks (wclk) are fed one buffer above their nearest rx leaf: fed at the leaf's own
+# input they came up to 30 ps after the rx registers, and the rx skew reached 61 ps. The core SRAMs lie among their
+# registers and stay at leaf depth: lifted, they came 30 ps early.
+export ILKRX_SRAM_CLOCK_LIFT = wclk=1
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list {$(CTS_BUF_LIST)} $(ILKRX_CTS_ARGS)
 
 # Routing

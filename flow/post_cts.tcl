@@ -3,8 +3,8 @@
 source $::env(ILKRX_FLOW)/clock_tree.tcl
 
 # Hang the SRAM clock pins on the register tree
-# Each pin gets a buffer of its own, a copy of the nearest leaf buffer of its tree, driven from the net that feeds
-# that leaf. The macro then sits at the depth of the registers, and no leaf net takes its long wire and large pin.
+# Each pin gets a buffer of its own, a copy of the nearest leaf buffer of its tree, driven from the tree above that
+# leaf. The macro then sits near the depth of the registers, and no leaf net takes its long wire and large pin.
 set block [ord::get_db_block]
 set leaves_of {}
 set index 0
@@ -32,6 +32,27 @@ foreach entry $::sram_clock_pins {
     utl::error FLW 942 "clock tree: no leaf buffer under $root_key for $inst_name/$pin_name"
   }
   set feed [buffer_input_net $best]
+
+  # Feed the pin from higher in the tree by the buffers that ILKRX_SRAM_CLOCK_LIFT gives for its pin name. Such a
+  # pin stands far from the registers around its leaf, and its own buffer and wire make up for the buffers left out.
+  set lift 0
+  foreach {pattern levels} [string map {= " "} $::env(ILKRX_SRAM_CLOCK_LIFT)] {
+    if {[string match $pattern $pin_name]} {
+      set lift $levels
+    }
+  }
+  for {set level 0} {$level < $lift} {incr level} {
+    set parent ""
+    foreach feed_pin [$feed getITerms] {
+      if {[$feed_pin isOutputSignal]} {
+        set parent [$feed_pin getInst]
+      }
+    }
+    if {$parent eq "" || [clock_cell_kind [[$parent getMaster] getName]] ne "buffer"} {
+      break
+    }
+    set feed [buffer_input_net $parent]
+  }
   set buffer [odb::dbInst_create $block [$best getMaster] "clkbuf_sram_$index"]
   set net [odb::dbNet_create $block "clknet_sram_$index"]
   $net setSigType CLOCK
