@@ -157,6 +157,10 @@ class Netlist:
         name = self.design["components"][instance]["master"]
         return name.startswith("BUF") or name.startswith("HB")
 
+    def is_repeater(self, instance):
+        """Buffers and the inverter pairs that timing repair puts on long nets."""
+        return self.is_buffer(instance) or self.design["components"][instance]["master"].startswith("INV")
+
 
 def check(args):
     failures = []
@@ -403,7 +407,7 @@ def check(args):
         return source is not None and domain_of.get(source) not in (None, domain_of.get(name))
 
     def next_stage(net):
-        """Scan inputs and ports reached from a net through buffers and the scan_out gates."""
+        """Scan inputs and ports reached from a net through repeaters and the scan_out gates."""
         found = []
         stack = [net]
         while stack:
@@ -413,7 +417,7 @@ def check(args):
                     found.append(("PIN", pin))
                 elif pin == "SI":
                     found.append((owner, pin))
-                elif netlist.is_buffer(owner) or owner.startswith("scan_out_gate_"):
+                elif netlist.is_repeater(owner) or owner.startswith("scan_out_gate_"):
                     outputs = [output for output, direction in netlist.master(owner)["pins"].items()
                                if direction == "OUTPUT" and (owner, output) in netlist.net_of]
                     stack.extend(netlist.net_of[(owner, output)] for output in outputs)
