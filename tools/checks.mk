@@ -54,7 +54,7 @@ check_netlist_found = test -f $(1) || { echo "$(2): FAIL, no netlist $(1)"; exit
 
 check_poppy = poppy sim --threads $(CHECK_THREADS) --build-threads $(CHECK_THREADS) --cache $(CHECK_DIR)/cache --seed 1
 check_rtl_args = $(addprefix -v ,$(CHECK_RTL_CELLS)) $(CHECK_MACROS)
-check_netlist_args = -nospecify $(addprefix -v ,$(CHECK_NETLIST_CELLS)) $(CHECK_MACROS)
+check_netlist_args = -nospecify -DNETLIST_CELLS $(addprefix -v ,$(CHECK_NETLIST_CELLS)) $(CHECK_MACROS)
 
 # One run: $(call check_run,label,verdict word,log,simulator arguments)
 # Progress lines pass through as the run goes. The run passes on exit 0 with the PASS verdict as its last verdict.
