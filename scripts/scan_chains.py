@@ -64,7 +64,7 @@ def trace(instances, aliases):
                 net = pins["SI"]
             elif master.startswith(("BUF", "HB")):
                 net = pins["A"]
-            elif master.startswith("AND2") and aliases.get(pins.get("B"), pins.get("B")) == "scan_mode":
+            elif name.startswith("scan_out_gate_") and master.startswith("AND2"):
                 net = pins["A"]
             elif master.startswith("INV"):
                 inverters += 1

@@ -45,6 +45,12 @@ endmodule
 
 bind AO22x2_ASAP7_75t_R rx_clock_probe u_rx_clock_probe (.clk(Y));
 
+// Timing repair may give the test mux another threshold voltage in a netlist
+`ifdef NETLIST_CELLS
+bind AO22x2_ASAP7_75t_L rx_clock_probe u_rx_clock_probe (.clk(Y));
+bind AO22x2_ASAP7_75t_SL rx_clock_probe u_rx_clock_probe (.clk(Y));
+`endif
+
 module rate_switch_tb;
   import ilkrx_ref_pkg::crc24_word;
   import ilkrx_ref_pkg::control_word;
