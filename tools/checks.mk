@@ -52,7 +52,7 @@ $(CHECK_PLACED): $(CHECK_DIR)/placed.key
 SCAN_NETLIST = $(or $(NETLIST),$(CHECK_PLACED))
 check_netlist_found = test -f $(1) || { echo "$(2): FAIL, no netlist $(1)"; exit 1; }
 
-check_poppy = poppy sim --threads $(CHECK_THREADS) --build-threads $(CHECK_THREADS) --cache $(CHECK_DIR)/cache --seed 1
+check_poppy = poppy sim --threads $(CHECK_THREADS) --build-threads $(CHECK_THREADS) --cache $(CHECK_DIR)/cache --seed 1 -I tb
 check_rtl_args = $(addprefix -v ,$(CHECK_RTL_CELLS)) $(CHECK_MACROS)
 check_netlist_args = -nospecify -DNETLIST_CELLS $(addprefix -v ,$(CHECK_NETLIST_CELLS)) $(CHECK_MACROS)
 
