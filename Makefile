@@ -74,9 +74,10 @@ signoff:
 model:
 	$(MAKE) -f model/model.mk model
 
-# Layout picture of the placed design
-picture: $(BUILD)/3_place.def
-	LAYOUT_DEF=$< LAYOUT_PNG=doc/images/ilkrx_placed.png QT_QPA_PLATFORM=offscreen openroad -no_init -exit scripts/layout_picture.tcl
+# Layout pictures of the placed and the routed design
+picture: $(BUILD)/3_place.def $(BUILD)/final/ilkrx.def
+	LAYOUT_DEF=$(BUILD)/3_place.def LAYOUT_PNG=doc/images/ilkrx_placed.png QT_QPA_PLATFORM=offscreen openroad -no_init -exit scripts/layout_picture.tcl
+	LAYOUT_DEF=$(BUILD)/final/ilkrx.def LAYOUT_PNG=doc/images/ilkrx_routed.png QT_QPA_PLATFORM=offscreen openroad -no_init -exit scripts/layout_picture.tcl
 
 # Unit benches of each part, outside CI
 unit:

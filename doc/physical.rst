@@ -176,18 +176,21 @@ figures below are from the extracted routed database.
 ======== =========== ======= ===================== ============ ==================
 Mode     Clock       Sinks   Registers (ps)        Spread (ps)  SRAM clocks (ps)
 ======== =========== ======= ===================== ============ ==================
-func_a   core_clk    17,452  322 / 333 / 355       33           329 to 352
-func_a   rx_clk_a    600     323 / 326 / 361       38           344 to 389
-func_a   apb_clk     76      122 / 125 / 126       4            none
-func_b   rx_clk_b    600     323 / 327 / 361       38           345 to 389
-shift    scan_clk    18,128  326 / 337 / 387       61           333 to 415
+func_a   core_clk    18,255  330 / 336 / 352       47           337 to 376
+func_a   rx_clk_a    600     339 / 346 / 393       55           366 to 386
+func_a   apb_clk     76      107 / 108 / 109       2            none
+func_b   rx_clk_b    600     338 / 345 / 392       54           365 to 384
+shift    scan_clk    18,931  331 / 339 / 418       87           339 to 411
 ======== =========== ======= ===================== ============ ==================
 
-The register figures give the earliest, mean and latest insertion. The core and APB trees of func_b are those of
-func_a. In shift mode, scan_clk reaches every domain, so its spread holds the difference between the trees, and it is
-1 ps over the 60 ps target. The
-rx SRAMs come up to 30 ps after the rx registers, because the write clocks of the northern elastic-buffer macros
-are fed from a branch about 100 um south of them, where the rx registers stand.
+The figures are from run route-16e, read by ``make views`` (``scripts/check_clock_trees.py``), whose spread
+counts flops and SRAM clock pins together. The register figures give the earliest, mean and latest insertion.
+The core and APB trees of func_b are those of func_a. In shift mode, scan_clk reaches every domain, so the spread
+over all of them holds the difference between the trees; within each tree it is at most 55 ps. The elastic
+buffer's write clocks are fed one buffer above their nearest rx leaf (``ILKRX_SRAM_CLOCK_LIFT``), because the
+northern macros stand about 100 um from the rx registers. Fed at leaf depth they came up to 30 ps after the rx
+registers, and the rx spread was 61 ps (run route-16d). The core SRAMs stay at leaf depth: lifted, they came
+30 ps ahead of the core registers.
 
 Constraints
 -----------
@@ -288,18 +291,21 @@ noted):
 Stage                 Mode   Setup slow Hold slow  Hold fast       Routing
                              (ps)       (ps)       (ps)
 ===================== ====== ========== ========== =============== ====================
-Tree, placed wires    func_a 13.1       30.2       14.1
-Tree, placed wires    shift  160.7      30.2       14.1
-Global route          func_a 19.4       10.2       10.2            no overflow
-Extracted, final      func_a 3.5        23.8       9.8             no router violation
-Extracted, final      func_b 3.5        23.8       9.8
-Extracted, final      shift  210.4      17.1       -1.8 (two ends)
+Placement, repaired   func_a 0.0        not timed  not timed
+Tree, placed wires    func_a -39.0 (54) 56.8       26.5
+Tree, placed wires    shift  177.9      56.8       29.9
+Extracted, final      func_a 21.0       38.4       16.1            2 gcell edges over
+                                                                   at global route, no
+                                                                   router violation
+Extracted, final      func_b 21.0       38.4       16.1
+Extracted, final      shift  203.9      38.4       13.5
 ===================== ====== ========== ========== =============== ====================
 
-The global route figures are those of its repair, which takes the slow and the fast corner together. Slack on
-paths into and out of the SRAMs rests on their typical-only views and is an estimate. The two endpoints that
-miss hold in shift mode are APB inputs (apb_pstrb[0] and apb_pstrb[3]), which the stages after the tree no
-longer repair in that mode.
+The figures are from run route-16e. The setup misses after the tree (54 endpoints) appeared when the margin of the
+shift-mode hold pass was raised from 15 to 30 ps, and the repair at global route closes them. Slack on paths into and out of the SRAMs rests
+on their typical-only views and is an estimate. Global routing ended with one horizontal and one vertical gcell
+edge over capacity, which the detailed router resolved. Run route-16d, with the same RTL, ended global routing with
+none.
 
 Running the flow
 ----------------

@@ -477,3 +477,12 @@ The kit's views of these macros have typical timing only, so sign-off applies a 
 derate to them, and every timing, power or drop figure that rests on them is an
 estimate. The kit's model of ``fakeregfile_64x64`` has the wrong ports, so the project
 has its own models of all three macros for simulation.
+
+RTL freeze
+----------
+
+The RTL is frozen as of commit b548b95, at 98,177 cells after synthesis with
+``NUM_CHAN`` = 16. It passes the bench, and its routed layout meets setup and hold in
+every mode at both corners. A later change to ``rtl/`` needs a reason from a sign-off
+report, a review finding or a failing test, and its commit names that reason.
+

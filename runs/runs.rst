@@ -3,9 +3,11 @@ Runs
 
 One row per run that reached a stage. Figures come from the flow's reports in the run's
 build folder at the commit named. Slack is at the slow corner with 5% OCV and the
-specification's uncertainty, before clock tree synthesis (ideal clocks), so hold is
-not yet judged. Area is the standard-cell area after the stage; the macros add
-14,683 um2.
+specification's uncertainty. For placed runs it is taken with ideal clocks, so hold is
+not judged there. For routed runs (route-*) the core WNS is given at placement and on
+the extracted layout (the worst of the three modes), TNS on the extracted layout, and
+hold is the worst of every mode at the fast corner. Area is the standard-cell area
+after the stage; the macros add 14,683 um2.
 
 .. list-table::
    :header-rows: 1
@@ -68,6 +70,40 @@ not yet judged. Area is the standard-cell area after the stage; the macros add
      - 15,766
      - 97,906
 
+   * - route-16a
+     - 187d7a6
+     - 16
+     - GDS
+     - -128.7 placed, +21.5 routed
+     - 0 routed
+     - +7.2 (shift, fast)
+     - none
+     - 0
+     - see record
+     - 96,653
+   * - route-16c
+     - b548b95
+     - 16
+     - GDS
+     - -155.1 placed, +6.6 routed
+     - 0 routed
+     - -8.0 (shift, fast)
+     - none
+     - 0
+     - see record
+     - 98,177
+   * - route-16d
+     - 7822370
+     - 16
+     - GDS, whole sign-off
+     - 0.0 placed, +27.1 routed
+     - 0
+     - +7.1 (shift, fast)
+     - none
+     - 0
+     - see record
+     - 98,177
+
 Records
 -------
 
@@ -77,3 +113,5 @@ Records
   fixes.
 * *Held cells and the free list* (``place_16c.rst``) records the admission fix and
   the slack it cost.
+* *Clock trees, routing and repair at placement* (``route_16.rst``) records the first
+  routed runs and why placement now repairs setup.

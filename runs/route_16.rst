@@ -1,0 +1,99 @@
+Clock trees, routing and repair at placement
+============================================
+
+The flow now runs from the RTL to a filled GDS: clock trees with the SRAM clock pins on
+the register trees, timing repair at both corners after the tree, global and detailed
+routing on M2 to M7, fill, extraction and a timing summary of every mode at both
+corners. Each run below started from an empty build folder on a clean checkout of the
+commit named, at 8 threads.
+
+Placed slack did not predict routed slack. Run route-16a placed at -128.7 ps and ended
+at +21.5 ps after the tree and repair. Run route-16c placed at -155.1 ps and ended at
++6.6 ps. The placed figure moved by up to 100 ps between runs whose logic on the worst
+path had not changed, because synthesis relaxes the whole core clock while any path
+misses by far, and placement then left weak cells on long wires that only the repair
+after the tree resized. Run route-16d therefore repairs setup at the end of placement,
+ahead of the placed timing summary, as the stages after the tree do.
+
+Route-16c also showed 20 hold misses in shift mode at the fast corner (-8.0 ps, on
+``rx_data`` capture flops and one ``scan_in`` path). The stock repair at global route
+times func_a only, and its hold buffers and the routed wires undid the margin of the
+shift-mode pass after the tree. From route-16d, the shift-mode hold pass runs again
+after global routing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - route-16a
+     - route-16c
+     - route-16d
+     - route-16e
+   * - Commit
+     - 187d7a6
+     - b548b95
+     - 7822370
+     - 720f28f
+   * - Cells after synthesis
+     - 96,653
+     - 98,177
+     - 98,177
+     - 98,177
+   * - Core WNS at placement (ps)
+     - -128.7
+     - -155.1
+     - 0.0
+     - 0.0
+   * - func_a setup, slow, after the tree (ps)
+     - +13.1
+     - +11.8
+     - -40.9 (54 endpoints)
+     - -39.0 (54 endpoints)
+   * - func_a and func_b setup, slow, extracted (ps)
+     - +21.5
+     - +6.6
+     - +27.1
+     - +21.0
+   * - func_a hold, fast, extracted (ps)
+     - +8.7
+     - +9.0
+     - +18.3
+     - +16.1
+   * - shift hold, fast, extracted (ps)
+     - +7.2
+     - -8.0 (20 endpoints)
+     - +7.1
+     - +13.5
+   * - Gcell edges over capacity after global route
+     - not recorded
+     - not recorded
+     - 0
+     - 2
+   * - Router violations
+     - 0
+     - 0
+     - 0
+     - 0
+
+The RTL of route-16c adds a register stage to the parser's check, builds its event
+masks a cycle later, and registers ``bank_stocked`` and the empty-store thresholds of
+the cell store. It placed worse than route-16a, and its worst placed paths were the
+free list's own search and the dequeue refill, which had not changed. Its worst
+routed path is in the cell store's admission, at +6.6 ps.
+
+Route-16d repairs setup at placement and raises the margin of the shift-mode hold pass
+after the tree from 15 to 30 ps. A hold pass in shift mode after global routing was
+tried first and dropped: the routed session cannot replace the functional input delays,
+which refer to the built tree, by those of shift mode, and the repair under the mixed
+constraints left 645 setup misses of up to -897 ps on port paths. The wider margin
+after the tree costs 54 setup misses at that stage, which the repair at global route
+closes.
+
+Route-16e feeds the elastic buffer's write clocks one buffer above their rx leaf. In
+route-16d the rx spread over flops and SRAM clock pins was 60.8 ps and the core tree's
+latest SRAM pin came at 380.3 ps (``make views``), both just over their limits. With
+every SRAM pin lifted, the core SRAMs came 30 ps early and the core spread rose to
+62.4 ps, so only the write clocks are lifted. In route-16e the rx spread is 54.5 ps and
+the core insertion 376.1 ps. The whole sign-off run was made on the layout of
+route-16d, which was already running when route-16e was made.
+
