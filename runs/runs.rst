@@ -103,6 +103,17 @@ after the stage; the macros add 14,683 um2.
      - 0
      - see record
      - 98,177
+   * - route-16e
+     - 720f28f
+     - 16
+     - GDS
+     - 0.0 placed, +21.0 routed
+     - 0
+     - +13.5 (shift, fast)
+     - 2 gcell edges
+     - 0
+     - 17,476 routed
+     - 98,177
 
 Records
 -------
