@@ -66,8 +66,9 @@ check-slack-bad:
 signoff-early: $(BUILD)/3_place.def
 	$(SIGNOFF) run $(CONFIG) --early $< --out build/signoff/early -j $(JOBS)
 
-# Whole sign-off, outside CI
-signoff:
+# Whole sign-off, outside CI: the routed layout, the project's own hand-off and simulation checks, then every check
+# of the sign-off command
+signoff: final check-slack views scan-shift netlist-checks
 	$(SIGNOFF) run $(CONFIG) -j $(JOBS)
 
 # Protocol models, outside CI
