@@ -9,37 +9,56 @@ returns per-channel XON and XOFF on the in-band calendar, and hands the packets 
 the queue manager on a 512-bit valid/ready port. It is hardened flat on ASAP7 with
 17 SRAMs and signed off in three modes (func_a, func_b, shift) on one layout.
 
-![Placed layout](doc/images/ilkrx_placed.png)
+![Routed layout](doc/images/ilkrx_routed.png)
 
-The picture is the placed design of run place-16c (west: the elastic buffer's two
+The picture is the routed design of run route-16e (west: the elastic buffer's two
 columns; middle: the core logic column; east: the 2 x 2 bank array with the link
-memories in its channel).
+memories in its channel). `doc/images/ilkrx_placed.png` shows the same floorplan
+before routing. Both are written by `make picture`.
 
 ## Status
 
-The design is **not signed off**. This is the trial netlist: the whole RTL at full
-size (16 channels) with its testbench, the three-mode constraints and a placed
-design on the real floorplan. Clock trees, routing and the whole sign-off run are
-not done yet. Every open item stands in `signoff/pending`. The figures below come
-from run place-16c at commit 3c3eb64 (the CI target on a clean clone) unless the
-table says otherwise.
+The design is **not signed off**. The whole RTL at full size (16 channels), its
+testbench, three-mode constraints and the flow from RTL to a routed, filled GDS are in
+place, and one whole sign-off run has been made on the routed layout. The RTL is
+frozen at commit b548b95 (see *RTL freeze* in `doc/plan.rst`). Every open item stands
+in `signoff/pending`.
+
+Figures come from these runs, each on a clean checkout of the commit named:
+
+* route-16d (commit 7822370): the layout of the whole sign-off run, which had not
+  finished at this commit; of its checks, lock, design, placement, size, structure,
+  grid, LVS, equivalence, crossings and bench had passed.
+* route-16e (commit 720f28f, the same RTL; the flow feeds the elastic buffer's write
+  clocks one buffer higher): the flow's timing, the hand-off views, the own checks and
+  the equivalence check. CI runs this flow.
+* ci-2bf9ba3 (a clean clone of commit 2bf9ba3, the same RTL and bench): the bench,
+  coverage and mutant figures, by `signoff --only lock,design,bench,coverage,mutants`.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Bench runs on the RTL (sign-off `bench`) | all pass | 11 of 11 | place-16c |
-| Mode A throughput | >= 1,000 cells per 1,000 core cycles | 1,011 | bench run workload |
-| 72-byte packets after a stall, 16 channels | drain the backlog | 1,333 cells per 1,000 cycles against 1,253 offered | bench run backpressure |
-| Mutants caught, all modules / control logic | 85% / 70% | 73.3% (22 of 30) / passed | mutant run on 8f25678 |
-| Core clock, placed WNS (slow corner) | >= -34 ps at placement, 0 at sign-off | -165.1 ps (305 endpoints) | place-16c |
-| rx, APB and scan clocks, placed WNS | >= 0 | 0 ps | place-16c |
-| Cells after synthesis | about 80,000 | 97,906 at `NUM_CHAN` = 16 | place-16c |
-| SLVT share | <= 28% | 9.0% | place-16c |
-| Utilization | 62% at the floorplan | 63.9% after placement | place-16c |
-| Die | 1.2:1 | 243.97 x 203.31 um | place-16c |
-| Scan chains | 16, by domain, balanced within one flop | 16 (rx 600, APB 76, core 14 of 1,245 to 1,246) | place-16c |
-| Constraints and taps, three modes (early sign-off) | pass | pass | place-16c |
-| Placed netlist equal to the RTL | proved | proved in 36 s | place-16c |
-| Insertion delay, skew, hold, IR drop, DRC, LVS | caps of the specification | not measured yet | |
+| Bench runs on the RTL (sign-off `bench`) | all pass | 11 of 11 | ci-2bf9ba3 |
+| Mode A throughput | >= 1,000 cells per 1,000 core cycles | 1,011 | ci-2bf9ba3, bench run workload |
+| 72-byte packets after a stall, 16 channels | drain the backlog | 1,380 cells per 1,000 cycles against 1,253 offered | ci-2bf9ba3, bench run backpressure |
+| Coverage, lines / branches | 90% / 90% | 99.8% (2,047 of 2,051) / 99.9% (723 of 724), 8 exclusions with reasons | ci-2bf9ba3 |
+| Mutants caught, all modules / control logic | 85% / 70% | 86.7% (26 of 30) / 80% (16 of 20) | ci-2bf9ba3 |
+| Core clock, placed WNS (slow corner) | >= -34 ps | 0.0 ps (setup repaired at placement) | route-16e |
+| Setup WNS, extracted, func_a and func_b / shift (slow) | >= 0 | +21.0 ps / +203.9 ps | route-16e |
+| Hold WNS, extracted, func_a and func_b / shift (fast) | >= 0 | +16.1 ps / +13.5 ps | route-16e |
+| Core tree insertion / skew (slow) | <= 380 ps / <= 60 ps | 376.1 ps / 46.6 ps | route-16e, `make views` |
+| rx tree insertion through the mux / skew (slow) | <= 450 ps / <= 60 ps | 393.4 ps / 54.5 ps (mode A), 392.0 / 54.4 (mode B) | route-16e, `make views` |
+| APB tree skew | <= 60 ps | 2.0 ps | route-16e, `make views` |
+| Gray pointer bus skew | <= 600 ps | 35.1 ps at most | route-16e, `make views` |
+| Cells after synthesis | about 80,000 | 98,177 at `NUM_CHAN` = 16 | route-16e |
+| SLVT share of logic cells | <= 28% | 10.9% | route-16e, `make views` |
+| Utilization (cells, taps, macros over the core) | 62% at the floorplan | 67.2% routed | route-16e, `make views` |
+| Die | 1.2:1 | 243.97 x 203.31 um | route-16e |
+| Scan chains | 16, by domain, balanced within one flop | 16 (rx 600, APB 76, core 14 of 1,303 to 1,304); shift simulation passes on the routed netlist | route-16e |
+| Global route overflow / router violations | 0 / 0 | 2 gcell edges / 0 (route-16d: 0 / 0) | route-16e |
+| Rate switch, rx clock pulses at the mux output | >= 650 ps, no beat lost | 650 ps, 96 of 96 packets, RTL and routed netlist | route-16e, `make rate-switch-pulse` |
+| Control outputs after each reset | never unknown | none unknown, RTL and routed netlist | route-16e, `make xcheck` |
+| Routed netlist equal to the RTL | proved | proved in 49 s | route-16e |
+| Whole sign-off, three modes | SIGNOFF PASS | not finished at this commit | route-16d |
 
 Known weaknesses, each listed in `signoff/pending`: one channel alone with a backlog
 drains at only 185 cells per 1,000 core cycles, and the first control word after a
@@ -50,12 +69,12 @@ core reset is accepted without a CRC24 check.
 | Folder | Contents |
 |---|---|
 | `rtl/` | SystemVerilog RTL, one module per file; top `ilkrx` |
-| `tb/`, `model/` | the top-level testbench, SRAM models, the reference model and the protocol models |
+| `tb/`, `model/` | the top-level testbench, the own check benches, SRAM models, the reference model and the protocol models |
 | `tests/` | unit benches (`tests/unit/`), test inputs (`tests/cases/`) |
 | `constraints/` | one SDC per mode |
-| `flow/` | flow settings and the floorplan, grid, scan and placement scripts |
+| `flow/` | flow settings and the floorplan, grid, scan, clock tree, routing and report scripts |
 | `tools/` | everything that names the synthesis, layout, simulation and equivalence tools (see `tools/README.rst`) |
-| `scripts/` | the project's own checks and the layout picture |
+| `scripts/` | the project's own checks (floorplan, slack, hand-off views, scan chains) and the layout picture |
 | `signoff/` | the sign-off configuration, its locked limits and the pending list |
 | `doc/` | the specification (`plan.rst`) and its chapters |
 | `runs/` | the table of runs and the records of runs that decided something |
@@ -71,13 +90,15 @@ Verilator, Python 3, and the sign-off command `signoff`. Only `SIGNOFF PASS` fro
 
 | Command | Does |
 |---|---|
-| `make ci` | the test command: lint at 16, 64 and 96 channels, the bench and its mutants by `signoff --only lock,design,bench,mutants`, synthesis and placement, the slack and floorplan checks (each also seen to fail on a bad input), the early sign-off on the placed DEF, and the equivalence check of the placed netlist |
-| `make place` | synthesis, floorplan and placement into `build/ilkrx/` |
+| `make ci` | the test command: lint at 16, 64 and 96 channels; the bench, its coverage and its mutants by `signoff --only lock,design,bench,coverage,mutants`; the flow from synthesis to GDS; the placed and routed slack checks, which fail on any miss that `signoff/pending` does not list (the router stage itself stops on any router violation); the early sign-off on the placed DEF; the equivalence check of the routed netlist; the floorplan and scan check; the hand-off views; the scan shift, reset and rate-switch simulations on the RTL and the routed netlist. Every check of the project's own is also run on a bad input, on which it must fail |
+| `make final` | the flow from synthesis to the routed, filled GDS in `build/ilkrx/` (`make place`, `make cts`, `make route` stop earlier) |
+| `make views` | clock insertion and skew per mode and corner, SLVT share and utilization, and Gray bus skew of the routed database (`scripts/views.mk`) |
+| `make scan-shift`, `make xcheck`, `make rate-switch-pulse` | the own simulation checks (`tools/checks.mk`); `NETLIST=` names a netlist |
 | `make sim` | the bench runs in the simulator of `tools/sim.mk` |
 | `make unit` | the unit benches |
 | `make model` | the two protocol models (outside CI) |
-| `make signoff` | the whole sign-off run (outside CI) |
-| `make picture` | the layout picture |
+| `make signoff` | the routed layout, the own checks, then the whole sign-off run (outside CI; over two hours on this machine) |
+| `make picture` | the layout pictures |
 
 `build/` is not committed. Stages are redone only when the content of their inputs
 changes.
@@ -85,8 +106,8 @@ changes.
 ## Equivalence check
 
 `make equiv` proves that the flow's last netlist does what the RTL does. The netlist
-is written from the placed database (`build/ilkrx/3_place.odb`), or taken from
-synthesis while no placed database exists. A pass means that every run of the
+is written from the routed database (`build/ilkrx/final/ilkrx.odb`), else from the
+placed one, else taken from synthesis. A pass means that every run of the
 netlist, from any power-up state, is matched by a run of the RTL at every output port
 and at the pins of the 17 SRAM macros, with all five clocks running freely.
 Registers are matched by behaviour, not by name, so the scan flops, buffers and
@@ -97,7 +118,7 @@ of `apb_pslverr` is inverted and passes only when the check reports a difference
 | Left out | Reason |
 |---|---|
 | Scan shift and test mode | `scan_en` and `scan_mode` are held low; the scan shift simulation covers the chains |
-| `scan_out` | tied low in the RTL, it carries the chains in the netlist |
+| `scan_out` | tied low in the RTL, it carries the chains in the netlist, gated by `scan_mode` |
 | Glitches on clocks and resets, clock-domain crossings | with several clocks the checker's pulse rules are off; sign-off checks the crossings |
 | SRAM contents | the macros are compared at their pins |
 | x values of the RTL | where the RTL reads an array past its end it gives x, and any netlist value is accepted there |
