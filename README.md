@@ -26,9 +26,12 @@ in `signoff/pending`.
 
 Figures come from these runs, each on a clean checkout of the commit named:
 
-* route-16d (commit 7822370): the layout of the whole sign-off run, which had not
-  finished at this commit; of its checks, lock, design, placement, size, structure,
-  grid, LVS, equivalence, crossings and bench had passed.
+* route-16d (commit 7822370): the layout of the whole sign-off run (excerpts in
+  `runs/signoff.rst`). At this commit it had passed lock, design, placement, size,
+  structure, grid, LVS, equivalence, RTL, crossings, bench, coverage, power, IR,
+  macros, electrical, parasitics, slack, corners and routing, failed gatesim on one
+  run (listed in `signoff/pending`), and was still running its DRC, clock, constraint
+  and mutant checks.
 * route-16e (commit 720f28f, the same RTL; the flow feeds the elastic buffer's write
   clocks one buffer higher): the flow's timing, the hand-off views, the own checks and
   the equivalence check. CI runs this flow.
@@ -58,11 +61,19 @@ Figures come from these runs, each on a clean checkout of the commit named:
 | Rate switch, rx clock pulses at the mux output | >= 650 ps, no beat lost | 650 ps, 96 of 96 packets, RTL and routed netlist | route-16e, `make rate-switch-pulse` |
 | Control outputs after each reset | never unknown | none unknown, RTL and routed netlist | route-16e, `make xcheck` |
 | Routed netlist equal to the RTL | proved | proved in 49 s | route-16e |
+| Sign-off slack, func_a and func_b: setup slow / hold fast | >= 0 | +32.9 ps / +17.8 ps | route-16d, whole sign-off |
+| Sign-off slack, shift: setup slow / hold fast | >= 0 | +202.5 ps / +4.2 ps | route-16d, whole sign-off |
+| Static IR drop (VDD, over the M6 block pins) | <= 3% | 0.97% | route-16d, whole sign-off |
+| LVS (metal and vias traced to cell pins), routing, grid | pass | pass | route-16d, whole sign-off |
+| Gate-level bench runs, synthesized and routed netlists | all pass | 21 of 22; the core reset run fails on the routed netlist | route-16d, whole sign-off |
 | Whole sign-off, three modes | SIGNOFF PASS | not finished at this commit | route-16d |
 
-Known weaknesses, each listed in `signoff/pending`: one channel alone with a backlog
-drains at only 185 cells per 1,000 core cycles, and the first control word after a
-core reset is accepted without a CRC24 check.
+Open items, each listed in `signoff/pending`: the core reset run of the bench fails on
+the routed netlist in gate-level simulation (cause not found; the netlist is proved
+equal to the RTL); one channel alone with a backlog drains at only 185 cells per 1,000
+core cycles; the first control word after a core reset is accepted without a CRC24
+check; and global routing of route-16e ends with 2 gcell edges over capacity, which the
+detailed router resolves.
 
 ## Layout of the repository
 
