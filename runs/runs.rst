@@ -126,3 +126,8 @@ Records
   the slack it cost.
 * *Clock trees, routing and repair at placement* (``route_16.rst``) records the first
   routed runs and why placement now repairs setup.
+* *Whole sign-off of run route-16d* (``signoff.rst``) gives the excerpts of the first
+  whole sign-off run.
+* ``signoff.csv`` holds the figures that the sign-off command compares in its record
+  check. It is written by ``signoff run signoff/ilkrx.toml --record``; the first rows
+  come from its placement and size checks on the layout of route-16d.
