@@ -63,7 +63,9 @@ still show their values from before it. The same run passes on the RTL and on th
 synthesized netlist, and the routed netlist is proved equal to the RTL (``equiv`` and
 ``rtl`` above, and ``make equiv``), so the cause is looked for in the zero-delay
 simulation of the clock tree and clock gates rather than in the logic, and it has not
-been found yet. The bench checks the outputs three core edges into the reset, the two synchronizer
+been found yet. The run fails the same way in the four-state simulator on the routed
+netlist of route-16e (``+test=core_reset +seed=5``, cells without delays), so it is
+not particular to the sign-off command's simulator. The bench checks the outputs three core edges into the reset, the two synchronizer
 edges of the specification and one register, which leaves no edge to spare. The item is listed in ``signoff/pending``.
 
 The DRC, clock, constraint, exception and mutant checks and the goals had not finished
