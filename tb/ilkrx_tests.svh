@@ -416,6 +416,9 @@
 
     note($sformatf("core reset for %.2f ns", length_ns));
     if (access_inside) begin
+      // Assert the pin between core clock edges, so that no simulator settles a race
+      // between the pin and the edge that samples it
+      @(negedge core_clk);
       model.reset_begin(cycle, 64);
       model.core_reset(cycle);
       core_rst_n = 1'b0;
