@@ -59,14 +59,17 @@ the run's timing tables, is:
 
 The one failing item is the core reset run of the bench on the routed netlist, from
 every start state. Three core clock edges into a reset, ``qm_valid`` and the calendar
-still show their values from before it. The same run passes on the RTL and on the
+still showed their values from before it. The same run passed on the RTL and on the
 synthesized netlist, and the routed netlist is proved equal to the RTL (``equiv`` and
-``rtl`` above, and ``make equiv``), so the cause is looked for in the zero-delay
-simulation of the clock tree and clock gates rather than in the logic, and it has not
-been found yet. The run fails the same way in the four-state simulator on the routed
-netlist of route-16e (``+test=core_reset +seed=5``, cells without delays), so it is
-not particular to the sign-off command's simulator. The bench checks the outputs three core edges into the reset, the two synchronizer
-edges of the specification and one register, which leaves no edge to spare. The item is listed in ``signoff/pending``.
+``rtl`` above, and ``make equiv``). The run failed the same way in the four-state
+simulator on the routed netlist of route-16e. The cause is in the bench: it pulled
+``core_rst_n`` low at the very instant of a rising ``core_clk`` edge (1190.440 ns), so
+whether that edge took the new level was a simulation race, which the RTL and the
+netlist, whose clock passes through the tree's buffers, settled differently. The check
+three edges into the reset had no edge to spare for it. The bench now pulls the pin at
+a falling edge. With that change the run passes on the RTL and on the routed netlist of
+route-16e in the four-state simulator; the sign-off command's gatesim check has not been
+run again, so the item stays in ``signoff/pending`` until it has.
 
 The DRC, clock, constraint, exception and mutant checks and the goals had not finished
 when this record was written.

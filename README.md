@@ -65,12 +65,13 @@ Figures come from these runs, each on a clean checkout of the commit named:
 | Sign-off slack, shift: setup slow / hold fast | >= 0 | +202.5 ps / +4.2 ps | route-16d, whole sign-off |
 | Static IR drop (VDD, over the M6 block pins) | <= 3% | 0.97% | route-16d, whole sign-off |
 | LVS (metal and vias traced to cell pins), routing, grid | pass | pass | route-16d, whole sign-off |
-| Gate-level bench runs, synthesized and routed netlists | all pass | 21 of 22; the core reset run fails on the routed netlist | route-16d, whole sign-off |
+| Gate-level bench runs, synthesized and routed netlists | all pass | 21 of 22; the core reset run failed on the routed netlist (bench race, fixed since) | route-16d, whole sign-off |
 | Whole sign-off, three modes | SIGNOFF PASS | not finished at this commit | route-16d |
 
-Open items, each listed in `signoff/pending`: the core reset run of the bench fails on
-the routed netlist in gate-level simulation (cause not found; the netlist is proved
-equal to the RTL); one channel alone with a backlog drains at only 185 cells per 1,000
+Open items, each listed in `signoff/pending`: the core reset run of the bench failed on
+the routed netlist in the sign-off run's gate-level simulation, from a race in the
+bench between the reset pin and a clock edge, which is now fixed but not yet rerun by
+the sign-off command; one channel alone with a backlog drains at only 185 cells per 1,000
 core cycles; the first control word after a core reset is accepted without a CRC24
 check; and global routing of route-16e ends with 2 gcell edges over capacity, which the
 detailed router resolves.
