@@ -71,5 +71,18 @@ a falling edge. With that change the run passes on the RTL and on the routed net
 route-16e in the four-state simulator; the sign-off command's gatesim check has not been
 run again, so the item stays in ``signoff/pending`` until it has.
 
-The DRC, clock, constraint, exception and mutant checks and the goals had not finished
-when this record was written.
+Later in the same run:
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 11203 s
+   FAIL  mutants      2 of 3 items passed, 12028 s
+           fail pending/all: nothing fails under the pending row ilkrx:mutants:all:
+           remove the row
+
+The mutant bars themselves passed (the run had read the pending list before that row
+was removed). The clock, constraint and exception checks of the shift mode, and with
+them the checks clocks, sdc, constrained, exceptions, goals and record, had not
+finished when the session's work ended, about three and a half hours into the run, so
+this run has no verdict. The early sign-off of route-16e's placed layout passed sdc,
+constrained and exceptions in all three modes (``make signoff-early``).

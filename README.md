@@ -20,18 +20,20 @@ before routing. Both are written by `make picture`.
 
 The design is **not signed off**. The whole RTL at full size (16 channels), its
 testbench, three-mode constraints and the flow from RTL to a routed, filled GDS are in
-place, and one whole sign-off run has been made on the routed layout. The RTL is
+place. A whole sign-off run on the routed layout passed every check that it finished
+except one gate-level bench run, and did not finish its clock and constraint checks,
+so it has no verdict. The RTL is
 frozen at commit b548b95 (see *RTL freeze* in `doc/plan.rst`). Every open item stands
 in `signoff/pending`.
 
 Figures come from these runs, each on a clean checkout of the commit named:
 
 * route-16d (commit 7822370): the layout of the whole sign-off run (excerpts in
-  `runs/signoff.rst`). At this commit it had passed lock, design, placement, size,
-  structure, grid, LVS, equivalence, RTL, crossings, bench, coverage, power, IR,
-  macros, electrical, parasitics, slack, corners and routing, failed gatesim on one
-  run (listed in `signoff/pending`), and was still running its DRC, clock, constraint
-  and mutant checks.
+  `runs/signoff.rst`). It passed lock, design, placement, size, structure, grid, LVS,
+  DRC, equivalence, RTL, crossings, bench, coverage, power, IR, macros, electrical,
+  parasitics, slack, corners and routing, and the mutant bars; gatesim failed on one
+  run (listed in `signoff/pending`). Its clock, constraint and exception checks had not
+  finished after three and a half hours, so the run has no verdict.
 * route-16e (commit 720f28f, the same RTL; the flow feeds the elastic buffer's write
   clocks one buffer higher): the flow's timing, the hand-off views, the own checks and
   the equivalence check. CI runs this flow.
@@ -64,9 +66,9 @@ Figures come from these runs, each on a clean checkout of the commit named:
 | Sign-off slack, func_a and func_b: setup slow / hold fast | >= 0 | +32.9 ps / +17.8 ps | route-16d, whole sign-off |
 | Sign-off slack, shift: setup slow / hold fast | >= 0 | +202.5 ps / +4.2 ps | route-16d, whole sign-off |
 | Static IR drop (VDD, over the M6 block pins) | <= 3% | 0.97% | route-16d, whole sign-off |
-| LVS (metal and vias traced to cell pins), routing, grid | pass | pass | route-16d, whole sign-off |
+| LVS (metal and vias traced to cell pins), DRC, routing, grid | pass | pass | route-16d, whole sign-off |
 | Gate-level bench runs, synthesized and routed netlists | all pass | 21 of 22; the core reset run failed on the routed netlist (bench race, fixed since) | route-16d, whole sign-off |
-| Whole sign-off, three modes | SIGNOFF PASS | not finished at this commit | route-16d |
+| Whole sign-off, three modes | SIGNOFF PASS | no verdict: clocks, sdc, constrained, exceptions, goals and record unfinished | route-16d |
 
 Open items, each listed in `signoff/pending`: the core reset run of the bench failed on
 the routed netlist in the sign-off run's gate-level simulation, from a race in the
