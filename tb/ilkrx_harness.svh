@@ -105,3 +105,24 @@ initial begin
   #0.9;
   forever #2.5 scan_clk = ~scan_clk;
 end
+
+// Drive every input to its idle level, with the given resets, test controls and qm_ready
+task automatic idle_inputs(input logic resets_n, input logic test, input logic ready);
+  rx_rst_n = resets_n;
+  core_rst_n = resets_n;
+  apb_rst_n = resets_n;
+  rx_valid = 1'b0;
+  rx_data = '0;
+  rx_ctrl = '0;
+  rx_err = '0;
+  qm_ready = ready;
+  apb_psel = 1'b0;
+  apb_penable = 1'b0;
+  apb_pwrite = 1'b0;
+  apb_paddr = '0;
+  apb_pwdata = '0;
+  apb_pstrb = '0;
+  scan_mode = test;
+  scan_en = test;
+  scan_in = '0;
+endtask

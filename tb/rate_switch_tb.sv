@@ -341,23 +341,7 @@ module rate_switch_tb;
     for (int c = 0; c < NUM_CHAN; c++)
       open_packet[c] = 1'b0;
 
-    rx_rst_n = 1'b0;
-    core_rst_n = 1'b0;
-    apb_rst_n = 1'b0;
-    rx_valid = 1'b0;
-    rx_data = '0;
-    rx_ctrl = '0;
-    rx_err = '0;
-    qm_ready = 1'b1;
-    apb_psel = 1'b0;
-    apb_penable = 1'b0;
-    apb_pwrite = 1'b0;
-    apb_paddr = '0;
-    apb_pwdata = '0;
-    apb_pstrb = '0;
-    scan_mode = 1'b0;
-    scan_en = 1'b0;
-    scan_in = '0;
+    idle_inputs(1'b0, 1'b0, 1'b1);
 
     // Reset all three domains, then watch the rx clock from a settled mux
     #30;

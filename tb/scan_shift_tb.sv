@@ -52,23 +52,7 @@ module scan_shift_tb;
     flush_cycles = 2048;
     void'($value$plusargs("flush=%d", flush_cycles));
 
-    rx_rst_n = 1'b1;
-    core_rst_n = 1'b1;
-    apb_rst_n = 1'b1;
-    rx_valid = 1'b0;
-    rx_data = '0;
-    rx_ctrl = '0;
-    rx_err = '0;
-    qm_ready = 1'b0;
-    apb_psel = 1'b0;
-    apb_penable = 1'b0;
-    apb_pwrite = 1'b0;
-    apb_paddr = '0;
-    apb_pwdata = '0;
-    apb_pstrb = '0;
-    scan_mode = 1'b1;
-    scan_en = 1'b1;
-    scan_in = '0;
+    idle_inputs(1'b1, 1'b1, 1'b0);
 
     // Flush every chain with zeros
     $display("scan shift: flushing every chain with %0d zeros", flush_cycles);

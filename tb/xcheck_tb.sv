@@ -115,23 +115,7 @@ module xcheck_tb;
     checking = 1'b0;
     phase = "power-up";
 
-    rx_rst_n = 1'b0;
-    core_rst_n = 1'b0;
-    apb_rst_n = 1'b0;
-    rx_valid = 1'b0;
-    rx_data = '0;
-    rx_ctrl = '0;
-    rx_err = '0;
-    qm_ready = 1'b1;
-    apb_psel = 1'b0;
-    apb_penable = 1'b0;
-    apb_pwrite = 1'b0;
-    apb_paddr = '0;
-    apb_pwdata = '0;
-    apb_pstrb = '0;
-    scan_mode = 1'b0;
-    scan_en = 1'b0;
-    scan_in = '0;
+    idle_inputs(1'b0, 1'b0, 1'b1);
 
     // Each reset alone and all together, from power-up and again at the end
     reset_case("all resets from power-up", 1, 1, 1, 30.0);
