@@ -422,8 +422,9 @@ Coverage and mutants
 --------------------
 
 Sign-off measures line and branch coverage of the RTL over all runs together, and
-runs the bench on mutants of the RTL. The figures below are from the bench of this
-chapter.
+runs the bench on mutants of the RTL. The coverage figures are from the run on a clean
+clone of commit 2bf9ba3, the mutant figures from the run at commit 41a8599, which has
+the same RTL and the core reset run's current form.
 
 .. list-table::
    :header-rows: 1
@@ -433,13 +434,13 @@ chapter.
      - Result
    * - Lines
      - 90%
-     - 99.8% (2,037 of 2,041)
+     - 99.8% (2,047 of 2,051)
    * - Branches
      - 90%
-     - 99.7% (724 of 726)
+     - 99.9% (723 of 724)
    * - Mutants over all modules
      - 26 of 30
-     - 26 of 30, 2 more proved equivalent
+     - 26 of 30, 3 more proved equivalent
    * - Mutants in control logic
      - 14 of 20
      - 16 of 20, 2 more proved equivalent
@@ -469,9 +470,12 @@ them:
   only the second slot's result in that cycle, and the second slot waits with the
   first, so nothing of it is written.
 
-Two survivors of the latest draw have not been analysed: an inverted ``held_two`` flag of
-bank 3 in the free list, and an inverted bit in the parser's compare of the second
-burst control word of a beat with the next control word.
+The survivors of the latest draw are the ``scan_clk`` and refill mutants above, an
+inverted ``held_two`` flag of bank 3 in the free list, an inverted bit of the pool size
+in the cell store's thresholds, and in control logic the enqueue tail lookup's channel
+compare, the parser's open flag at a reset marker and its ``cut_open`` condition, and
+the ``head_valid`` term of the elastic buffer's pop. Apart from the first two, they
+have not been analysed.
 
 Own checks
 ----------
@@ -494,7 +498,7 @@ run, for a missing netlist, chain list or verdict, fails. Logs go to
      - Bad input (target)
    * - ``scan-shift``
      - ``tb/scan_shift_tb.sv``
-     - ``NETLIST``, else a netlist written from ``build/ilkrx/3_place.odb``
+     - ``NETLIST``, else a netlist written from ``build/ilkrx/final/ilkrx.odb``
      - ``tests/cases/scan_si_stuck.txt`` (``scan-shift-bad``)
    * - ``xcheck``
      - ``tb/xcheck_tb.sv``
