@@ -1,7 +1,7 @@
 # Fafnir-ILKRX sign-off configuration
 include = "signoff/ilkrx.limits.toml"
 design = "design.json"
-patience = 3
+patience = 6
 
 [files]
 synth = "build/ilkrx/1_synth.v"
