@@ -106,7 +106,7 @@ after the stage; the macros add 14,683 um2.
    * - route-16e
      - 720f28f
      - 16
-     - GDS
+     - GDS, whole sign-off (PASS at dba0125)
      - 0.0 placed, +21.0 routed
      - 0
      - +13.5 (shift, fast)
@@ -126,8 +126,8 @@ Records
   the slack it cost.
 * *Clock trees, routing and repair at placement* (``route_16.rst``) records the first
   routed runs and why placement now repairs setup.
-* *Whole sign-off of run route-16d* (``signoff.rst``) gives the excerpts of the first
-  whole sign-off run.
+* *Whole sign-off* (``signoff.rst``) gives the excerpts of the whole sign-off runs:
+  SIGNOFF PASS on route-16e, and the first run on route-16d, which had no verdict.
 * ``signoff.csv`` holds the figures that the sign-off command compares in its record
-  check. It is written by ``signoff run signoff/ilkrx.toml --record``; the first rows
-  come from its placement and size checks on the layout of route-16d.
+  check. It is written by ``signoff run signoff/ilkrx.toml --record``; its rows come
+  from the whole run on the layout of route-16e.

@@ -1,88 +1,155 @@
-Whole sign-off of run route-16d
-===============================
+Whole sign-off
+==============
 
-``make signoff`` (``signoff run signoff/ilkrx.toml -j 4``) ran on the routed layout of
-run route-16d (commit 7822370, RTL of commit b548b95), in all three modes at the slow
-and fast corners and at the typical corner for power, alongside other jobs on the
-machine. The excerpts below are the check lines of its log as they were printed.
+Run route-16e
+-------------
+
+``signoff run signoff/ilkrx.toml --record -j 8`` ran on the routed layout of run
+route-16e, built by ``make final THREADS=8`` at commit dba0125 (flow of commit 720f28f,
+RTL of commit b548b95), in all three modes at the slow and fast corners and at the
+typical corner. It ran alone on the machine and took 2 hours 24 minutes. The check
+lines of its log, as printed:
 
 .. code-block:: text
 
    PASS  lock         2 of 2 items passed, 0 s
-   PASS  placement    4 of 4 items passed, 124 s
-   PASS  size         2 of 2 items passed, 125 s
-   PASS  design       14 of 14 items passed, 132 s
-   PASS  structure    7 of 7 items passed, 156 s
-   PASS  grid         7 of 7 items passed, 176 s
-   PASS  lvs          7 of 7 items passed, 1705 s
-   PASS  equiv        6 of 6 items passed, 3291 s
-   PASS  crossings    12 of 12 items passed, 5590 s
-   PASS  bench        18 of 18 items passed, 7241 s
-   PASS  power        7 of 7 items passed, 7463 s
-   PASS  coverage     11 of 11 items passed, 7629 s
-   PASS  macros       15 of 15 items passed, 7843 s
-   PASS  ir           2 of 2 items passed, 8012 s
-   PASS  electrical   19 of 19 items passed, 8034 s
-   PASS  parasitics   3 of 3 items passed, 8039 s
-   PASS  slack        54 of 54 items passed, 8051 s
-   PASS  corners      14 of 14 items passed, 8058 s
-   PASS  routing      5 of 5 items passed, 8179 s
-   PASS  rtl          7 of 7 items passed, 8285 s
-   FAIL  gatesim      21 of 22 items passed, 8621 s
-           fail final/test=core_reset,seed=5: fails from seed1, seed2, seed3, ones:
-           BENCH FAIL (1 errors), after: [1192.474 ns] ERROR core in reset but
-           qm_valid 1 cal_xon ffff cal_slot 0
-   N/A   frozen, rebuilt, antenna
+   PASS  size         2 of 2 items passed, 105 s
+   PASS  design       14 of 14 items passed, 111 s
+   PASS  placement    4 of 4 items passed, 118 s
+   PASS  structure    7 of 7 items passed, 153 s
+   PASS  grid         7 of 7 items passed, 163 s
+   PASS  equiv        6 of 6 items passed, 1196 s
+   PASS  crossings    12 of 12 items passed, 1338 s
+   PASS  lvs          7 of 7 items passed, 2419 s
+   PASS  rtl          7 of 7 items passed, 3564 s
+   PASS  coverage     11 of 11 items passed, 3796 s
+   PASS  bench        18 of 18 items passed, 4078 s
+   PASS  macros       15 of 15 items passed, 4479 s
+   PASS  parasitics   3 of 3 items passed, 4781 s
+   PASS  electrical   19 of 19 items passed, 4781 s
+   PASS  slack        54 of 54 items passed, 4792 s
+   PASS  corners      14 of 14 items passed, 4800 s
+   PASS  power        7 of 7 items passed, 4886 s
+   PASS  routing      5 of 5 items passed, 5533 s
+   PASS  ir           2 of 2 items passed, 5534 s
+   PASS  gatesim      22 of 22 items passed, 5541 s
+   PASS  drc          3 of 3 items passed, 5790 s
+   PASS  mutants      2 of 2 items passed, 6152 s
+   PASS  exceptions   3 of 3 items passed, 8603 s
+   PASS  clocks       27 of 27 items passed, 8606 s
+   PASS  constrained  26 of 26 items passed, 8606 s
+   PASS  sdc          36 of 36 items passed, 8609 s
+   PASS  goals        1 of 1 items passed, 0 s
+   N/A   frozen, rebuilt, antenna, levels, faults, record
+   SIGNOFF PASS ilkrx: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
-The static IR drop is 0.97% of the supply on VDD, fed over its 37 pin shapes on the M6
-straps, against the limit of 3%. The worst slack of each mode and corner, taken from
-the run's timing tables, is:
+The worst slack of each mode and corner, from the slack check's items:
 
 .. list-table::
    :header-rows: 1
 
    * - Mode
-     - Setup, slow (ps)
-     - Hold, slow (ps)
-     - Setup, fast (ps)
-     - Hold, fast (ps)
+     - Corner
+     - Setup (ps)
+     - Hold (ps)
+     - Worst setup path
+     - Worst hold path
    * - func_a, func_b
-     - +32.9 (``u_burst_parser.chan_err[7]``)
-     - +39.8
-     - +194.7
-     - +17.8
+     - SS
+     - +29.3
+     - +37.9
+     - ``u_burst_parser.start_hot[1]`` to ``sweep[2]``
+     - ``u_free_list.free_map[512]`` to ``free_map[981]/SI``
+   * - func_a, func_b
+     - TT
+     - +149.5
+     - +24.2
+     - bank 1 ``rd_out[70]`` to ``u_dequeue.slot[866]``
+     - as at SS
+   * - func_a, func_b
+     - FF
+     - +197.8
+     - +14.6
+     - bank 3 ``rd_out[49]`` to ``u_dequeue.slot[845]``
+     - as at SS
    * - shift
-     - +202.5
-     - +39.8
-     - +361.9
-     - +4.2 (``u_capture.capture_data[193]``)
+     - SS
+     - +200.3
+     - +37.9
+     - ``rx_rst_n`` to its reset synchronizer's gate
+     - as in func_a
+   * - shift
+     - TT
+     - +303.0
+     - +19.9
+     - as at SS
+     - ``rx_data[268]`` to ``u_capture.capture_data[268]``
+   * - shift
+     - FF
+     - +360.9
+     - +4.3
+     - as at SS
+     - ``rx_data[268]`` to ``u_capture.capture_data[268]``
 
-The one failing item is the core reset run of the bench on the routed netlist, from
-every start state. Three core clock edges into a reset, ``qm_valid`` and the calendar
-still showed their values from before it. The same run passed on the RTL and on the
-synthesized netlist, and the routed netlist is proved equal to the RTL (``equiv`` and
-``rtl`` above, and ``make equiv``). The run failed the same way in the four-state
-simulator on the routed netlist of route-16e. The cause is in the bench: it pulled
-``core_rst_n`` low at the very instant of a rising ``core_clk`` edge (1190.440 ns), so
-whether that edge took the new level was a simulation race, which the RTL and the
-netlist, whose clock passes through the tree's buffers, settled differently. The check
-three edges into the reset had no edge to spare for it. The bench now pulls the pin at
-a falling edge. With that change the run passes on the RTL and on the routed netlist of
-route-16e in the four-state simulator; the sign-off command's gatesim check has not been
-run again, so the item stays in ``signoff/pending`` until it has.
+Output ports have +84.8 ps of setup slack (``qm_data[333]``, SS) and +66.4 ps of hold
+slack (``qm_data[87]``, FF). Paths into the SRAM macros are estimates, since the macros
+have typical timing views only.
 
-Later in the same run:
+Other figures of the run:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - Port register skew, core / rx A / rx B / APB / scan (SS)
+     - 13.4 / 48.1 / 49.0 / 0.6 / 88.7 ps, against 33.9 / 65.0 / 134.0 / 250 / 250
+   * - Clock slew, worst pin (TT)
+     - 27.8 ps, against 60
+   * - Static IR drop, VDD over its 37 pin shapes on the M6 straps
+     - 0.98% (6.8 mV), against 3%
+   * - Power, bench workload at TT
+     - 199.9 mW, of which the macros 135.4 mW
+   * - Coverage, lines / branches
+     - 99.8% / 99.9%
+   * - Mutants caught, all modules / control logic
+     - 26 of 30 / 16 of 20
+   * - Gate-level bench runs, synthesized and routed netlists
+     - 22 of 22
+   * - Router violations, wire length
+     - 0, 958,688 um
+   * - DRC
+     - 0 violations on the 105 windows of 10 um that the check drew from the die's 525
+
+The DRC check runs the kit's deck on a fifth of the die's windows, as the command draws
+them. The run's notes also say that the checks read the SRAMs as black boxes (LVS and
+DRC from their LEF pins, power from their Liberty and the locked macro powers), that
+LVS traces metal and vias to the cell pins and extracts no device, that the crossings
+check reads structure only, and that activity for power comes from a run without cell
+delays. The four surviving mutants over all modules are in ``free_list`` (a held-cell
+bit), ``dequeue`` (a refill record), the rx test clock mux (``scan_clk`` inverted) and
+``vfifo_manager`` (a pool size bit), and the four in control logic are in ``enqueue``
+(a tail compare), ``burst_parser`` (two) and ``elastic_buffer`` (``head_valid``).
+
+The project's own rows in ``signoff/pending`` are not sign-off items and stay open:
+the first control word after a core reset, the rate of one channel alone, and the
+2 gcell edges over capacity at the end of global routing.
+
+Run route-16d
+-------------
+
+The first whole run, on the layout of route-16d (commit 7822370), passed every check
+that it finished except one gate-level bench run, and ran alongside other jobs for over
+three and a half hours without finishing its clock and constraint checks, so it has no
+verdict. Its one failing item was the core reset run on the routed netlist. The bench
+pulled ``core_rst_n`` low at the instant of a rising ``core_clk`` edge (1190.440 ns),
+so whether that edge took the new level was a simulation race, which the RTL and the
+netlist settled differently. The bench now pulls the pin at a falling edge, and the
+run of route-16e above passes gatesim with 22 of 22 runs.
 
 .. code-block:: text
 
-   PASS  drc          3 of 3 items passed, 11203 s
-   FAIL  mutants      2 of 3 items passed, 12028 s
-           fail pending/all: nothing fails under the pending row ilkrx:mutants:all:
-           remove the row
-
-The mutant bars themselves passed (the run had read the pending list before that row
-was removed). The clock, constraint and exception checks of the shift mode, and with
-them the checks clocks, sdc, constrained, exceptions, goals and record, had not
-finished when the session's work ended, about three and a half hours into the run, so
-this run has no verdict. The early sign-off of route-16e's placed layout passed sdc,
-constrained and exceptions in all three modes (``make signoff-early``).
+   FAIL  gatesim      21 of 22 items passed, 8621 s
+           fail final/test=core_reset,seed=5: fails from seed1, seed2, seed3, ones:
+           BENCH FAIL (1 errors), after: [1192.474 ns] ERROR core in reset but
+           qm_valid 1 cal_xon ffff cal_slot 0

@@ -18,35 +18,30 @@ before routing. Both are written by `make picture`.
 
 ## Status
 
-The design is **not signed off**. The whole RTL at full size (16 channels), its
-testbench, three-mode constraints and the flow from RTL to a routed, filled GDS are in
-place. A whole sign-off run on the routed layout passed every check that it finished
-except one gate-level bench run, and did not finish its clock and constraint checks,
-so it has no verdict. The RTL is
-frozen at commit b548b95 (see *RTL freeze* in `doc/plan.rst`). Every open item stands
-in `signoff/pending`.
+The design is **signed off**: the whole sign-off run on the routed layout of run
+route-16e ends with `SIGNOFF PASS` in all three modes (excerpts in *Whole sign-off*,
+`runs/signoff.rst`). The RTL is frozen at commit b548b95 (see *RTL freeze* in
+`doc/plan.rst`). Three items of the project's own stay open in `signoff/pending`; they
+are not sign-off items and are listed below the table.
 
-Figures come from these runs, each on a clean checkout of the commit named:
+Figures come from these runs:
 
-* route-16d (commit 7822370): the layout of the whole sign-off run (excerpts in
-  `runs/signoff.rst`). It passed lock, design, placement, size, structure, grid, LVS,
-  DRC, equivalence, RTL, crossings, bench, coverage, power, IR, macros, electrical,
-  parasitics, slack, corners and routing, and the mutant bars; gatesim failed on one
-  run (listed in `signoff/pending`). Its clock, constraint and exception checks had not
-  finished after three and a half hours, so the run has no verdict.
-* route-16e (commit 720f28f, the same RTL; the flow feeds the elastic buffer's write
-  clocks one buffer higher): the flow's timing, the hand-off views, the own checks and
-  the equivalence check. CI runs this flow.
-* ci-2bf9ba3 (a clean clone of commit 2bf9ba3, the same RTL and bench): the bench,
-  coverage and mutant figures, by `signoff --only lock,design,bench,coverage,mutants`.
+* signoff-16e: the whole sign-off run (`signoff run signoff/ilkrx.toml --record -j 8`)
+  at commit dba0125 on the layout of route-16e, built from that commit by
+  `make final THREADS=8`.
+* route-16e (commit 720f28f, reproduced exactly on a clean clone and at commit dba0125):
+  the flow's timing, the hand-off views, the own checks and the equivalence check. CI
+  runs this flow.
+* route-16d (commit 7822370): the first whole run, which had no verdict (see
+  *Whole sign-off*).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Bench runs on the RTL (sign-off `bench`) | all pass | 11 of 11 | ci-2bf9ba3 |
-| Mode A throughput | >= 1,000 cells per 1,000 core cycles | 1,011 | ci-2bf9ba3, bench run workload |
-| 72-byte packets after a stall, 16 channels | drain the backlog | 1,380 cells per 1,000 cycles against 1,253 offered | ci-2bf9ba3, bench run backpressure |
-| Coverage, lines / branches | 90% / 90% | 99.8% (2,047 of 2,051) / 99.9% (723 of 724), 8 exclusions with reasons | ci-2bf9ba3 |
-| Mutants caught, all modules / control logic | 85% / 70% | 86.7% (26 of 30) / 80% (16 of 20) | ci-2bf9ba3 |
+| Bench runs on the RTL (sign-off `bench`) | all pass | 11 of 11 | signoff-16e |
+| Mode A throughput | >= 1,000 cells per 1,000 core cycles | 1,011 | signoff-16e, bench run workload |
+| 72-byte packets after a stall, 16 channels | drain the backlog | 1,380 cells per 1,000 cycles against 1,253 offered | signoff-16e, bench run backpressure |
+| Coverage, lines / branches | 90% / 90% | 99.8% (2,047 of 2,051) / 99.9% (723 of 724), 8 exclusions with reasons | signoff-16e |
+| Mutants caught, all modules / control logic | 85% / 70% | 86.7% (26 of 30) / 80% (16 of 20); the eight survivors are listed in *Whole sign-off* | signoff-16e |
 | Core clock, placed WNS (slow corner) | >= -34 ps | 0.0 ps (setup repaired at placement) | route-16e |
 | Setup WNS, extracted, func_a and func_b / shift (slow) | >= 0 | +21.0 ps / +203.9 ps | route-16e |
 | Hold WNS, extracted, func_a and func_b / shift (fast) | >= 0 | +16.1 ps / +13.5 ps | route-16e |
@@ -63,20 +58,20 @@ Figures come from these runs, each on a clean checkout of the commit named:
 | Rate switch, rx clock pulses at the mux output | >= 650 ps, no beat lost | 650 ps, 96 of 96 packets, RTL and routed netlist | route-16e, `make rate-switch-pulse` |
 | Control outputs after each reset | never unknown | none unknown, RTL and routed netlist | route-16e, `make xcheck` |
 | Routed netlist equal to the RTL | proved | proved in 49 s | route-16e |
-| Sign-off slack, func_a and func_b: setup slow / hold fast | >= 0 | +32.9 ps / +17.8 ps | route-16d, whole sign-off |
-| Sign-off slack, shift: setup slow / hold fast | >= 0 | +202.5 ps / +4.2 ps | route-16d, whole sign-off |
-| Static IR drop (VDD, over the M6 block pins) | <= 3% | 0.97% | route-16d, whole sign-off |
-| LVS (metal and vias traced to cell pins), DRC, routing, grid | pass | pass | route-16d, whole sign-off |
-| Gate-level bench runs, synthesized and routed netlists | all pass | 21 of 22; the core reset run failed on the routed netlist (bench race, fixed since) | route-16d, whole sign-off |
-| Whole sign-off, three modes | SIGNOFF PASS | no verdict: clocks, sdc, constrained, exceptions, goals and record unfinished | route-16d |
+| Sign-off slack, func_a and func_b: setup slow / hold fast | >= 0 | +29.3 ps / +14.6 ps | signoff-16e |
+| Sign-off slack, shift: setup slow / hold fast | >= 0 | +200.3 ps / +4.3 ps | signoff-16e |
+| Static IR drop (VDD, over the M6 block pins) | <= 3% | 0.98% | signoff-16e |
+| LVS (metal and vias traced to cell pins), DRC (on the 105 of 525 windows that the check draws), routing, grid | pass | pass | signoff-16e |
+| Gate-level bench runs, synthesized and routed netlists | all pass | 22 of 22 | signoff-16e |
+| Port register skew, core / rx (mode A) at SS | within the clocks check's bounds (33.9 / 65.0 ps) | 13.4 / 48.1 ps | signoff-16e |
+| Power, bench workload, typical corner | reported | 199.9 mW (macros 135.4 mW) | signoff-16e |
+| Whole sign-off, three modes | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed, 6 not applicable | signoff-16e |
 
-Open items, each listed in `signoff/pending`: the core reset run of the bench failed on
-the routed netlist in the sign-off run's gate-level simulation, from a race in the
-bench between the reset pin and a clock edge, which is now fixed but not yet rerun by
-the sign-off command; one channel alone with a backlog drains at only 185 cells per 1,000
-core cycles; the first control word after a core reset is accepted without a CRC24
-check; and global routing of route-16e ends with 2 gcell edges over capacity, which the
-detailed router resolves.
+Open items of the project's own, each listed in `signoff/pending`: one channel alone
+with a backlog drains at only 185 cells per 1,000 core cycles; the first control word
+after a core reset is accepted without a CRC24 check; and global routing of route-16e
+ends with 2 gcell edges over capacity, which the detailed router resolves with no
+violation.
 
 ## Layout of the repository
 
