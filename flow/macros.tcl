@@ -44,15 +44,15 @@ proc height_of {inst} {
 # Stack macros from north to south, centered on the core's height, one orientation each
 # All signal pins of these macros lie on the west edge, so MY turns them east. Where a column is too tall for the
 # core, the gaps between its macros shrink, down to abutment, since their pins face sideways.
-proc place_column {insts x orients {wanted ""}} {
+proc place_column {insts x orients} {
   global core_y0 core_y1 gap halo dbu
   set heights 0.0
   foreach inst $insts {
     set heights [expr {$heights + [height_of $inst]}]
   }
   set room [expr {$core_y1 - $core_y0 - 2.0 * $halo}]
-  set spacing [expr {$wanted eq "" ? $gap : $wanted}]
-  if {[llength $insts] > 1 && $heights + $spacing * ([llength $insts] - 1) > $room} {
+  set spacing $gap
+  if {[llength $insts] > 1 && $heights + $gap * ([llength $insts] - 1) > $room} {
     set spacing [expr {max(0.0, ($room - $heights) / ([llength $insts] - 1))}]
   }
   set total [expr {$heights + $spacing * ([llength $insts] - 1)}]
@@ -85,19 +85,15 @@ set bank_width [width_of [lindex $banks 0]]
 set channel $::env(ILKRX_DATAPATH_CHANNEL)
 set bank_east_x [expr {$core_x1 - $::env(ILKRX_SKID_WIDTH) - $bank_width}]
 set bank_west_x [expr {$bank_east_x - $channel - $bank_width}]
-# Open streets between the banks of each column and between the link memories
-# Nets from the logic column in the west reach the pin edges in the channel through these streets. At two halos
-# wide they left global routing with overflow where a street meets a pin edge.
-set bank_gap $::env(ILKRX_BANK_GAP)
-place_column [list [lindex $banks 1] [lindex $banks 0]] $bank_west_x {MY MY} $bank_gap
-place_column [list [lindex $banks 3] [lindex $banks 2]] $bank_east_x {R0 R0} $bank_gap
+place_column [list [lindex $banks 1] [lindex $banks 0]] $bank_west_x {MY MY}
+place_column [list [lindex $banks 3] [lindex $banks 2]] $bank_east_x {R0 R0}
 
 # Link memories down the middle of the datapath channel
 # Each sits level with its bank and faces the bank column that it serves.
 set link_width [width_of [lindex $links 0]]
 set link_x [expr {$bank_west_x + $bank_width + ($channel - $link_width) / 2.0}]
 set link_order [lmap index {3 1 2 0} {lindex $links $index}]
-place_column $link_order $link_x {MY R0 MY R0} $::env(ILKRX_LINK_GAP)
+place_column $link_order $link_x {MY R0 MY R0}
 
 # Report the logic column between the elastic buffer and the banks
 set column [expr {$bank_west_x - $halo - ($east_x + $regfile_width + $halo)}]
