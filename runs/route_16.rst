@@ -94,6 +94,21 @@ route-16d the rx spread over flops and SRAM clock pins was 60.8 ps and the core 
 latest SRAM pin came at 380.3 ps (``make views``), both just over their limits. With
 every SRAM pin lifted, the core SRAMs came 30 ps early and the core spread rose to
 62.4 ps, so only the write clocks are lifted. In route-16e the rx spread is 54.5 ps and
-the core insertion 376.1 ps. The whole sign-off run was made on the layout of
-route-16d, which was already running when route-16e was made.
+the core insertion 376.1 ps. The first whole sign-off run was made on the layout of
+route-16d, which was already running when route-16e was made. The second, on
+route-16e, ends with SIGNOFF PASS.
+
+Route-16e ends global routing with 2 gcell edges over capacity, both at the south-east
+corner of bank 1, where the 4.3 um street between banks 0 and 1 meets the channel of
+the bank's pin edge. The nets there are scan and write nets from flops in the logic
+column west of bank 1, whose buffers sit at the pin edge, and read data of bank 1 on
+their way south to the dequeue logic. Run route-16f (commit f52b054) opened the street
+between the banks to 10.8 um and, since the overflow then moved to the corner of link
+memory 2, the streets between the link memories to 8.64 um. Global routing then ended
+with no overflow and the router with no violation, at +18.5 ps of setup and +17.2 ps
+of hold (shift, fast). But the rx tree's skew rose to 81.7 ps against its 60 ps limit
+(``make views``): 72 pointer, synchronizer and reset flops of the rx domain came 25 ps
+later than in route-16e, at up to 420.7 ps, while the capture register stayed at
+340 ps. The change was taken back, so the flow makes route-16e, and the overflow stays
+listed in ``signoff/pending``. Wider streets need the rx tree balanced as well.
 

@@ -114,6 +114,17 @@ after the stage; the macros add 14,683 um2.
      - 0
      - 17,476 routed
      - 98,177
+   * - route-16f
+     - f52b054 (taken back)
+     - 16
+     - GDS
+     - 0.0 placed, +18.5 routed
+     - 0
+     - +17.2 (shift, fast)
+     - none
+     - 0
+     - see record
+     - 98,177
 
 Records
 -------
