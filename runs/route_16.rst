@@ -109,6 +109,8 @@ with no overflow and the router with no violation, at +18.5 ps of setup and +17.
 of hold (shift, fast). But the rx tree's skew rose to 81.7 ps against its 60 ps limit
 (``make views``): 72 pointer, synchronizer and reset flops of the rx domain came 25 ps
 later than in route-16e, at up to 420.7 ps, while the capture register stayed at
-340 ps. The change was taken back, so the flow makes route-16e, and the overflow stays
+340 ps. Their branch runs through a third-level tree buffer placed near y = 73 um,
+about 28 um north of both its driver and its leaf buffers, and two BUFx4 stages. The
+change was taken back, so the flow makes route-16e, and the overflow stays
 listed in ``signoff/pending``. Wider streets need the rx tree balanced as well.
 
