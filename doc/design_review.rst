@@ -136,8 +136,10 @@ Second set of cases
      - After an rx reset, a packet whose middle burst was lost is joined to its
        first burst and delivered without error.
      - When an rx reset is reported, every open packet ends with eop and err, and each
-       channel waits for its own next SOP.
-     - Burst model (cases B2 to B4); bench run ``rx_reset`` (cases B2 to B4)
+       channel waits for its own next SOP. The first control word after an rx reset
+       or a core reset, power-up included, is handled as one with a bad CRC24.
+     - Burst model (cases B2 to B4); bench run ``rx_reset`` (cases B2 to B4); bench
+       run ``core_reset`` (case B4 after a core reset)
    * - S4
      - major
      - A learned round trip lowers a watermark to one cell, two cells of an open

@@ -305,6 +305,11 @@ Errors and their handling:
        its next burst with SOP. The first control word after the drain is handled as
        one with a CRC24 mismatch, so the burst that it opens is discarded
      - ``CRC_ERRORS`` for that word
+   * - Core reset, power-up included
+     - Every channel discards data until its next burst with SOP. The first control
+       word after the reset is handled as one with a CRC24 mismatch, so the burst
+       that it opens is discarded
+     - ``CRC_ERRORS`` for that word
 
 Storage and admission
 ---------------------
@@ -493,7 +498,7 @@ clear is counted after it. Reset values are for ``NUM_CHAN`` = 16.
      - counter
      - 0
      - control words with a CRC24 mismatch or a PCS flag, and the first control
-       word after an rx reset
+       word after each rx reset and core reset, power-up included
    * - 0x054
      - ``PROTO_ERRORS``
      - counter

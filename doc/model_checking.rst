@@ -46,7 +46,7 @@ Properties
 Size and what is left out
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Two channels are needed for a burst to be filed under the wrong channel, and three words for a packet to lose its middle. The model leaves out burst lengths (BurstMax, BurstShort), byte counts, the CRC24 polynomial, channel numbers at or above NUM_CHAN, the flow-control and calendar fields, the cell cutter and its holdback, the error counters and a core reset, whose end is the start state.
+Two channels are needed for a burst to be filed under the wrong channel, and three words for a packet to lose its middle. The model leaves out burst lengths (BurstMax, BurstShort), byte counts, the CRC24 polynomial, channel numbers at or above NUM_CHAN, the flow-control and calendar fields, the cell cutter and its holdback, the error counters and a core reset. The start state is a link whose first word is the transmitter's first, so rule 4 is not applied to it. The RTL applies rule 4 after a core reset as well, and the bench run ``core_reset`` checks it.
 
 Counterexamples
 ~~~~~~~~~~~~~~~
@@ -94,7 +94,7 @@ These rules are part of the specification.
 #. When the CRC24 of a control word is bad, the parser discards the burst that the word opens, ends every open packet with eop and err, and discards each channel's data until that channel's next SOP.
 #. A word flagged by the PCS is handled as a control word with a bad CRC24 (rule 1), and the CRC24 span that contains it counts as bad.
 #. When an rx reset is reported, the parser discards the burst in progress, ends every open packet with eop and err, and discards each channel's data until that channel's next SOP.
-#. The first control word after a drain is handled as one with a bad CRC24 (rule 1), even when it carries SOP, because its CRC24 covers words that were lost. The RTL applies this after an rx reset. After a core reset the parser starts without state and leaves that word unchecked, which the chapter *Burst parser and cell cutter* lists as an open hazard.
+#. The first control word after a drain is handled as one with a bad CRC24 (rule 1), even when it carries SOP, because its CRC24 covers words that were lost. The RTL applies this after an rx reset and after a core reset, power-up included.
 #. A burst control word with SOP on a channel with an open packet ends that packet with eop and err and opens the new packet.
 #. A burst without SOP on a channel with no open packet is discarded. It is counted as a protocol error unless the channel waits for SOP after rule 1 or rule 3.
 #. A packet that is ended before any of its cells was stored leaves nothing to mark. It is dropped and counted.
@@ -177,7 +177,7 @@ Case   Directed test
 B1     Corrupt the channel field of a burst control word with SOP while two channels interleave, and expect every open packet to end with qm_err and the burst it opens to be discarded.
 B2     Reset the rx side so that the idle control word with a packet's EOP is lost, send nothing more on that channel, and expect that packet with qm_eop and qm_err.
 B3     Reset the rx side in the middle of a channel 0 packet, then send SOP on channel 1 and a burst without SOP on channel 0, and expect channel 0's data to be discarded until its next SOP.
-B4     Reset the rx side, corrupt the channel field of the first burst control word with SOP after the drain, and expect its burst to be discarded.
+B4     Reset the rx side, corrupt the channel field of the first burst control word with SOP after the drain, and expect its burst to be discarded. Repeat with a core reset in place of the rx reset.
 P1     Let the tails of two channels lie in one bank and enqueue a cell for each in one cycle, and expect the second cell one cycle later with both lists intact.
 P2     Keep qm_ready high, send a one-cell packet on a channel, and enqueue the next packet's first cell in the cycle the first is sent, and expect both packets once and in order.
 ====== ===========================================================================================================

@@ -177,14 +177,14 @@ The specification leaves these points to the design:
 * The rx reset marker applies after every beat taken up to and including the cycle
   of the ``rx_reset_seen`` pulse. ``eb_ready`` is low for one cycle while it enters
   the pipeline.
-* The first control word after an rx reset is handled as a word with a bad CRC24
-  (rule 4 of *Model checking*), whatever its CRC24 says, and counts in
-  ``CRC_ERRORS``. The burst that it opens is discarded.
-* The first control word after a core reset is not checked, because its CRC24
-  covers words that were lost in the drain, and the parser has no state to tell a
-  lost span from a corrupted word. A PCS flag on it still counts as a CRC error.
-  Note that a corrupted channel field in that one word is therefore not caught
-  (the hazard of case B4, after a core reset instead of an rx reset).
+* The first control word after every reset of the parser is handled as a word with
+  a bad CRC24 (rule 4 of *Model checking*), whatever its CRC24 says. This applies
+  after an rx reset and after a core reset, power-up included, because the CRC24
+  of that word covers words that the parser never saw, and a corrupted channel
+  field in it would otherwise open a burst on the wrong channel (case B4). The
+  word counts once in ``CRC_ERRORS`` and the burst that it opens is discarded, so
+  after power-up you will read ``CRC_ERRORS`` as 1 once traffic has started and
+  the first burst on the link is lost.
 * Bit 63 of a control word is ignored, because ``rx_ctrl`` alone marks control words.
   Bits 56, 55:40 and 31:24 are ignored as well.
 * The EOP_Format of a control word that closes no active burst is ignored.

@@ -486,3 +486,17 @@ The RTL is frozen as of commit b548b95, at 98,177 cells after synthesis with
 every mode at both corners. A later change to ``rtl/`` needs a reason from a sign-off
 report, a review finding or a failing test, and its commit names that reason.
 
+These changes were made after the freeze:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - Reason
+   * - The burst parser fails the first control word after a core reset, power-up
+       included, as it already did after an rx reset (``carry_untrusted`` resets
+       to 1). The word counts in ``CRC_ERRORS`` and the burst that it opens is
+       discarded.
+     - The hazard of case B4 after a core reset. The parser used to accept that
+       word unchecked, so a corrupted channel field in it opened a burst on the
+       wrong channel and delivered its data there.

@@ -117,7 +117,8 @@ Runs
        at its reset value, and a read in mode B). A read that starts five apb_clk
        cycles after the release must complete without error, and ``STATUS`` must
        still show the source in use. Configuration registers back to their reset
-       values, cycles to the first transfer printed.
+       values, cycles to the first transfer printed. Case B4 follows in mode A after
+       a core reset with the link still.
      - R1, R2
    * - ``apb_reset``
      - APB reset alone in mode B mid-traffic, while a read is in its access phase.
@@ -285,6 +286,14 @@ delivered at all) besides the scoreboard's checks.
        is the SOP of a channel 0 packet with its channel field changed to 1, and
        its CRC24 is recomputed over the changed word alone, so that it is good over
        the words the parser saw. Its packet must not be delivered on any channel.
+   * - B4
+     - ``core_reset``
+     - The link stops at a packet boundary while ``qm_ready`` is high in only 20% of
+       cycles, so that the store still holds cells, and the core is reset. The first
+       control word after the reset is the same changed SOP, whose CRC24 is then
+       good over the whole link. Its packet must not be delivered on any channel,
+       the next channel 0 and channel 1 packets must be delivered whole,
+       ``CRC_ERRORS`` must read 1 and ``PROTO_ERRORS`` 0.
    * - P1
      - ``backpressure``
      - 150 packets of 40 bytes on each of channels 5 and 6, alternating, so that many
@@ -384,12 +393,13 @@ Where the specification leaves a choice, the bench takes the reading below.
   end with PSLVERR and have no effect. One that starts five cycles after it must
   complete. After ``apb_rst_n`` rises, an access in the first cycle must wait and
   complete.
-* Rule 4 of the parser holds for every first control word after a drain, also when
-  its CRC24 happens to be good. The chapter *Burst parser and cell cutter* says that
-  this word is not checked, which would accept such a word, so case B4 follows
-  rule 4.
-* ``CRC_ERRORS`` is not compared after an rx reset, because the count for the first
-  control word after a drain is not stated.
+* Rule 4 of the parser holds for the first control word after every rx reset and
+  core reset, power-up included, also when its CRC24 happens to be good. The
+  reference model applies it in every run, so the first burst on the link after
+  power-up is discarded, counts once in ``CRC_ERRORS`` and sets ``IRQ_STATUS[2]``.
+* ``CRC_ERRORS`` is not compared after a reset in mid-traffic, because the model
+  does not know which control word the parser sees first. After a reset with the
+  link still it is compared exactly.
 * A beat in the first rx cycle after an rx reset may be dropped while the drain
   runs, but must not corrupt a packet begun after it.
 

@@ -251,6 +251,7 @@ package ilkrx_ref_pkg;
       this.num_chan = num_chan;
       chan_share = 512 / num_chan;
       crc = 24'hFFFFFF;
+      after_drain = 1;
       reset_rtt();
     endfunction
 
@@ -486,12 +487,12 @@ package ilkrx_ref_pkg;
       expect_crc = crc24_word(crc, {word.data[63:24], 24'h000000}) ^ 24'hFFFFFF;
       crc = 24'hFFFFFF;
       bad = (expect_crc != word.data[23:0]) || word.err;
-      if (bad)
-        crc_errors++;
 
-      // The first control word after a drain is untrusted whatever its CRC24
+      // Fail the first control word after a reset or drain whatever its CRC24
       bad = bad || after_drain;
       after_drain = 0;
+      if (bad)
+        crc_errors++;
       eop_format = word.data[60:57];
 
       // Close the burst that ends here
@@ -631,9 +632,16 @@ package ilkrx_ref_pkg;
     endfunction
 
     // A core reset empties the store, so nothing that was sent before it may
-    // be delivered after it.
+    // be delivered after it. The parser starts over as at power-up, and its
+    // event counters return to zero.
     function void core_reset(longint cycle);
       last_core_reset_release = -1;
+      after_drain = 1;
+      crc_errors = 0;
+      proto_errors = 0;
+      pcs_errors = 0;
+      bursts_min = 0;
+      bursts_max = 0;
       for (int c = 0; c < num_chan; c++) begin
         count[c] = 0;
         sure[c] = 0;

@@ -299,9 +299,9 @@ module burst_parser #(
         residue = residue ^ crc_advance(carry_state, i + 1);
       end
       // Skip the check of the first control word after a resynchronization
-      // because its CRC24 covers words that were never received. After an rx
-      // reset that word is failed outright, since a corrupted channel field
-      // could otherwise open a burst on the wrong channel.
+      // because its CRC24 covers words that were never received. After a core
+      // or rx reset that word is failed outright, since a corrupted channel
+      // field could otherwise open a burst on the wrong channel.
       check_bad[i] = local_ctrl[i] && (local_err[i] || (first_segment[i] && carry_untrusted) || (!(first_segment[i] && carry_unknown) && residue != 24'd0));
     end
 
@@ -322,7 +322,7 @@ module burst_parser #(
     if (reset) begin
       carry_state     <= CRC_INIT;
       carry_unknown   <= 1'b1;
-      carry_untrusted <= 1'b0;
+      carry_untrusted <= 1'b1;
     end else if (check_fire) begin
       if (local_token) begin
         carry_unknown   <= 1'b1;

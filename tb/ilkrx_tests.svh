@@ -492,6 +492,86 @@
       note($sformatf("first transfer %0d core cycles after the core reset ended", cycle - released));
   endtask
 
+  // Core reset with the link still, so that the model knows the first
+  // control word that the parser sees after it. The store may still hold
+  // cells, which the reset discards.
+  task automatic quiet_core_reset(string what);
+    logic [31:0] value;
+    realtime release_time;
+    int waited;
+
+    note($sformatf("%s: core reset with the link still", what));
+    @(negedge core_clk);
+    model.reset_begin(cycle, 64);
+    model.core_reset(cycle);
+    core_rst_n = 1'b0;
+    wait_core(20);
+    @(negedge core_clk);
+    core_rst_n = 1'b1;
+    release_time = $realtime;
+    model.reset_end(cycle, 0);
+    model.last_core_reset_release = cycle;
+    drop_open_assemblies();
+
+    // Return the model to the reset configuration
+    model.chan_share = DEFAULT_SHARE;
+    model.borrow_max = 120;
+    model.rtt_default = 64;
+    model.rtt_window = 96;
+    model.reset_rtt();
+
+    // Wait for the drain to end
+    wait_apb_after(release_time, 5);
+    waited = 0;
+    do begin
+      reg_read(STATUS, value);
+      waited++;
+    end while (value[5] && waited < 100);
+    if (value[5])
+      fail($sformatf("%s: STATUS still shows the rx side in reset", what));
+    wait_core(200);
+  endtask
+
+  // Case B4 after a core reset: the first burst control word names the wrong
+  // channel under a CRC24 that covers the corrupted word.
+  task automatic core_reset_first_word();
+    tx_packet corrupted;
+    tx_packet fresh_zero;
+    tx_packet fresh_one;
+    tx_burst burst;
+
+    // Stop the link at a packet boundary while the port is slow
+    note("case B4 after a core reset: corrupted channel in the first SOP control word");
+    ready_percent = 20;
+    send_enable = 1'b0;
+    wait_sender_idle();
+    quiet_core_reset("B4 after a core reset");
+    ready_percent = 100;
+
+    // Send the corrupted packet, then one good packet on each channel
+    corrupted = make_packet(0, 256, 64);
+    burst = take_burst(corrupted);
+    burst.corrupt_chan = 1;
+    burst.own_crc = 1'b1;
+    directed.push_back(burst);
+    while (!corrupted.done())
+      directed.push_back(take_burst(corrupted));
+    wait_link_still();
+    fresh_zero = make_packet(0, 256, 256);
+    directed.push_back(take_burst(fresh_zero));
+    fresh_one = make_packet(1, 256, 256);
+    directed.push_back(take_burst(fresh_one));
+    wait_link_still();
+    wait_port_quiet();
+
+    // Check outcomes and the count of the failed word
+    expect_outcome(corrupted.id, NOT_DELIVERED, "B4 after a core reset, packet whose first control word was corrupted");
+    expect_outcome(fresh_zero.id, DELIVERED_GOOD, "B4 after a core reset, next channel 0 packet");
+    expect_outcome(fresh_one.id, DELIVERED_GOOD, "B4 after a core reset, next channel 1 packet");
+    reg_range(CRC_ERRORS, model.crc_errors, model.crc_errors, "CRC_ERRORS after B4 after a core reset");
+    reg_range(PROTO_ERRORS, model.proto_errors, model.proto_errors, "PROTO_ERRORS after B4 after a core reset");
+  endtask
+
   task automatic test_core_reset();
     note("core reset in mode A");
     queue_even(768 / NUM_CHAN, 0, NUM_CHAN, 256, 256);
@@ -500,6 +580,9 @@
     wait_core(1500);
     pulse_core_reset(30.0, 1'b0, 1'b1, 1'b1);
     wait_core(1500);
+    core_reset_first_word();
+    send_enable = 1'b1;
+    wait_core(1000);
     halt_and_drain("mode A core reset");
     reg_expect(STATUS, status_for(0, 1), "STATUS after a core reset in mode A");
 
@@ -1424,7 +1507,11 @@
     reg_range(CELLS_OUT, cells_out - out_low, cells_out - out_high, "CELLS_OUT counted after the clear");
     reg_range(PACKETS_OUT, packets_out, packets_out, "PACKETS_OUT never cleared");
 
+    // Earlier traffic sets IRQ_STATUS[2] when a control word failed, the
+    // first one after power-up included
     note("registers: interrupts");
+    reg_expect(IRQ_STATUS, model.crc_errors > 0 ? 32'h4 : 32'h0, "IRQ_STATUS[2] after the earlier traffic", 32'h4);
+    reg_write(IRQ_STATUS, 32'h3F);
     reg_write(IRQ_ENABLE, 32'h3F);
     apply_config(1, 120, 64, 96);
     reg_expect(IRQ_STATUS, 32'h1, "IRQ_STATUS after a refused configuration", 32'h3F);

@@ -357,9 +357,10 @@ module parser_tb #(
       waiting[c] = 1'b1;
       packet_err[c] = 1'b0;
     end
+    // The first control word after a reset fails like one after a marker
     crc         = 24'hFFFFFF;
     crc_unknown = 1'b1;
-    crc_failed  = 1'b0;
+    crc_failed  = 1'b1;
     state       = DISCARD;
     chan        = 0;
     burst_sop   = 1'b0;
@@ -839,7 +840,10 @@ module parser_tb #(
     $display("parser bench, NUM_CHAN %0d, seed %0d%s", NUM_CHAN, seed, (fault == "") ? "" : {", fault ", fault});
 
     // Minimum EOP bursts at the mode A rate
+    // Each stream that opens with a control word starts with an idle word, which
+    // takes the failure of the first control word after reset.
     stream_clear();
+    push_idle();
     push_control(1'b1, 1'b1, 4'd0, 0);
     for (int b = 0; b < 400; b++) begin
       push_random_data(9);
@@ -852,6 +856,7 @@ module parser_tb #(
 
     // Same stream back to back, to measure the cycles a beat needs
     stream_clear();
+    push_idle();
     push_control(1'b1, 1'b1, 4'd0, 0);
     for (int b = 0; b < 400; b++) begin
       push_random_data(9);
@@ -865,6 +870,7 @@ module parser_tb #(
 
     // Full bursts at the mode A rate
     stream_clear();
+    push_idle();
     for (int b = 0; b < 200; b++) begin
       push_control(1'b1, b < 4, 4'd0, b % 4);
       push_random_data(32);
@@ -886,6 +892,7 @@ module parser_tb #(
 
     // Back-to-back control words and eight in one beat
     stream_clear();
+    push_idle();
     push_control(1'b1, 1'b1, 4'd0, 0);
     push_control(1'b1, 1'b1, 4'd0, 1);
     push_control(1'b1, 1'b1, 4'b1000, 2);
@@ -909,8 +916,10 @@ module parser_tb #(
     stream_to_items();
     run_test("control_run", 1'b0, 100);
 
-    // Every error of the table
+    // Every error of the table, after an idle word that takes the failure of
+    // the first control word after reset
     stream_clear();
+    push_idle();
     push_control(1'b1, 1'b1, 4'd0, 0);
     push_random_data(8);
     push_control(1'b1, 1'b1, 4'd0, 1);
@@ -1014,9 +1023,10 @@ module parser_tb #(
     chan6 = channel_cells(1'b0, 6);
     chan7 = channel_cells(1'b0, 7);
     chan9 = channel_cells(1'b0, 9);
-    // Two CRC24 faults, and the first control word after the rx reset marker
-    if (model_crc_errors != 3) begin
-      $display("  error_table: %0d control words failed, 3 expected", model_crc_errors);
+    // Two CRC24 faults, and the first control word after the reset and after
+    // the rx reset marker
+    if (model_crc_errors != 4) begin
+      $display("  error_table: %0d control words failed, 4 expected", model_crc_errors);
       bad++;
     end
     if (model_pcs_errors != 1) begin

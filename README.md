@@ -68,10 +68,9 @@ Figures come from these runs:
 | Whole sign-off, three modes | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed, 6 not applicable | signoff-16e |
 
 Open items of the project's own, each listed in `signoff/pending`: one channel alone
-with a backlog drains at only 185 cells per 1,000 core cycles; the first control word
-after a core reset is accepted without a CRC24 check; and global routing of route-16e
-ends with 2 gcell edges over capacity, which the detailed router resolves with no
-violation.
+with a backlog drains at only 185 cells per 1,000 core cycles, and global routing of
+route-16e ends with 2 gcell edges over capacity, which the detailed router resolves
+with no violation.
 
 ## Layout of the repository
 
