@@ -53,9 +53,9 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 # The slew and capacitance margins (%) cover the gap between the router's estimate and extraction.
 export SETUP_SLACK_MARGIN = 10
 export HOLD_SLACK_MARGIN = 10
-# The shift-mode hold pass after the tree is the only one, and the routed wires and the functional hold buffers of
-# global routing took up to 23 ps of its margin, so it keeps 30 ps.
-export ILKRX_SHIFT_HOLD_MARGIN = 30
+# The shift-mode hold pass after the tree works on placed wires. Routing took up to 47 ps of its margin, so it keeps
+# 50 ps, and the repair on the routed database mends what is left.
+export ILKRX_SHIFT_HOLD_MARGIN = 50
 export SLEW_MARGIN = 20
 export CAP_MARGIN = 20
 
@@ -71,12 +71,19 @@ export ILKRX_CLOCK_SKEW = 60
 # input they came up to 30 ps after the rx registers, and the rx skew reached 61 ps. The core SRAMs lie among their
 # registers and stay at leaf depth: lifted, they came 30 ps early.
 export ILKRX_SRAM_CLOCK_LIFT = wclk=1
+# Every SRAM clock pin gets the largest tree buffer. A copy of its leaf's BUFx4 took 68 ps into a bank's clock pin,
+# and the banks came last on the core tree (376 ps).
+export ILKRX_SRAM_CLOCK_BUFFER = BUFx12_ASAP7_75t_L
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list {$(CTS_BUF_LIST)} $(ILKRX_CTS_ARGS)
 
 # Routing
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 export PRE_GLOBAL_ROUTE_TCL = $(ILKRX_FLOW)/pre_global_route.tcl
+# The shift-mode hold repair on the routed database buffers every end under this margin (ps). Sign-off's extraction
+# read the worst shift-mode hold path 10 to 13 ps below the flow's.
+export ILKRX_SHIFT_ECO_HOLD_MARGIN = 20
+export ILKRX_ECO_HOLD_ARGS
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 100 -congestion_report_iter_step 10 -verbose
 
 # Finishing

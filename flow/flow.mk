@@ -22,7 +22,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(abspath flow/config.mk) WORK_HOME=$(ORFS_WORK) \
   OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(THREADS) \
   ILKRX_FLOW=$(abspath flow) ILKRX_NETLIST=$(abspath $(BUILD)/1_synth.v) ILKRX_SDC=$(abspath $(FLOW_SDC)) \
-  DONT_USE_CELLS='$(DONT_USE)' ILKRX_CTS_ARGS='$(ILKRX_CTS_ARGS)'
+  DONT_USE_CELLS='$(DONT_USE)' ILKRX_CTS_ARGS='$(ILKRX_CTS_ARGS)' ILKRX_ECO_HOLD_ARGS='$(ILKRX_ECO_HOLD_ARGS)'
 
 .PHONY: synth floorplan place cts route final check-floorplan check-floorplan-bad FORCE
 synth: $(BUILD)/1_synth.v
@@ -43,7 +43,8 @@ PLACE_INPUTS = $(BUILD)/2_floorplan.def flow/config.mk flow/scan_cells.tcl flow/
 CTS_INPUTS = $(BUILD)/3_place.def flow/config.mk tools/route.mk flow/pre_cts.tcl flow/post_cts.tcl flow/clock_tree.tcl \
   flow/mode_report.tcl flow/timing_summary.tcl $(FLOW_SDC) constraints/func_b.sdc constraints/shift.sdc \
   constraints/ilkrx.sdc
-ROUTE_INPUTS = $(BUILD)/4_cts.def flow/config.mk tools/route.mk flow/pre_global_route.tcl $(FLOW_SDC) constraints/ilkrx.sdc
+ROUTE_INPUTS = $(BUILD)/4_cts.def flow/config.mk tools/route.mk flow/pre_global_route.tcl flow/shift_hold_eco.tcl \
+  $(FLOW_SDC) constraints/shift.sdc constraints/ilkrx.sdc
 FINAL_INPUTS = $(BUILD)/5_route.def flow/config.mk flow/final_report.tcl flow/mode_report.tcl flow/timing_summary.tcl \
   $(FLOW_SDC) constraints/func_b.sdc constraints/shift.sdc constraints/ilkrx.sdc
 
@@ -116,15 +117,20 @@ $(BUILD)/4_cts.def: $(BUILD)/cts.key
 $(BUILD)/5_route.def: $(BUILD)/route.key
 	rm -f $(ORFS_REPORTS)/congestion*.rpt $(BUILD)/reports/5_congestion*.rpt
 	$(ORFS) do-5_1_grt do-5_2_route
+	$(ORFS) run RUN_SCRIPT=$(abspath flow/shift_hold_eco.tcl) RUN_LOG_NAME_STEM=5_2_shift_hold_eco > /dev/null \
+	  || { tail -20 $(ORFS_LOGS)/5_2_shift_hold_eco.log; exit 1; }
+	@grep -h '^shift hold eco:' $(ORFS_LOGS)/5_2_shift_hold_eco.log
 	cp $(ORFS_RESULTS)/5_2_route.odb $(BUILD)/5_route.odb
 	@grep -h -A12 'Final congestion report' $(ORFS_LOGS)/5_1_grt.log | tee $(BUILD)/reports/5_congestion_summary.rpt
 	@for report in $(ORFS_REPORTS)/congestion*.rpt; do \
 	  [ -e $$report ] && cp $$report $(BUILD)/reports/5_$$(basename $$report); done; true
 	cp $(ORFS_REPORTS)/5_route_drc.rpt $(BUILD)/reports/5_route_drc.rpt
+	cp $(ORFS_REPORTS)/5_2_shift_hold_eco_drc.rpt $(BUILD)/reports/5_shift_hold_eco_drc.rpt
 	cp $(ORFS_REPORTS)/drt_antennas.log $(BUILD)/reports/5_antennas.rpt
 	@grep -h 'Number of violations' $(ORFS_LOGS)/5_2_route.log | tail -1
 	@grep -h 'ANT-000[12]' $(ORFS_LOGS)/5_2_route.log | tail -2
-	@test ! -s $(BUILD)/reports/5_route_drc.rpt || { echo "route: router violations in $(BUILD)/reports/5_route_drc.rpt"; exit 1; }
+	@for report in 5_route_drc 5_shift_hold_eco_drc; do \
+	  test ! -s $(BUILD)/reports/$$report.rpt || { echo "route: router violations in $(BUILD)/reports/$$report.rpt"; exit 1; }; done
 	ILKRX_ODB=$(BUILD)/5_route.odb ILKRX_DEF=$@ $(pnr_command) flow/write_def.tcl > $(BUILD)/reports/5_write_def.log 2>&1
 
 # Fill, final reports and GDS

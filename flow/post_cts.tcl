@@ -3,9 +3,11 @@
 source $::env(ILKRX_FLOW)/clock_tree.tcl
 
 # Hang the SRAM clock pins on the register tree
-# Each pin gets a buffer of its own, a copy of the nearest leaf buffer of its tree, driven from the tree above that
-# leaf. The macro then sits near the depth of the registers, and no leaf net takes its long wire and large pin.
+# Each pin gets a buffer of its own at the pin, driven from the tree above the nearest leaf buffer. The macro then
+# sits near the depth of the registers, and no leaf net takes its long wire and large pin.
 set block [ord::get_db_block]
+set sram_buffer_master [[ord::get_db] findMaster $::env(ILKRX_SRAM_CLOCK_BUFFER)]
+set fed_nets {}
 set leaves_of {}
 set index 0
 foreach entry $::sram_clock_pins {
@@ -53,7 +55,7 @@ foreach entry $::sram_clock_pins {
     }
     set feed [buffer_input_net $parent]
   }
-  set buffer [odb::dbInst_create $block [$best getMaster] "clkbuf_sram_$index"]
+  set buffer [odb::dbInst_create $block $sram_buffer_master "clkbuf_sram_$index"]
   set net [odb::dbNet_create $block "clknet_sram_$index"]
   $net setSigType CLOCK
   $buffer setLocation $pin_x $pin_y
@@ -66,9 +68,29 @@ foreach entry $::sram_clock_pins {
     }
   }
   $iterm connect $net
+  if {$lift} {
+    dict set fed_nets [$feed getName] $feed
+  }
   puts [format "clock tree: %s/%s by clkbuf_sram_%d from %s, beside %s" $inst_name $pin_name $index [$feed getName] \
     [$best getName]]
   incr index
+}
+
+# Size up the tree buffers that feed lifted SRAM buffers
+# A lifted feed can take several SRAM buffers and their long wires on top of its own branches. Left at the size
+# that the tree builder chose, its slew delayed every register below it.
+dict for {name feed} $fed_nets {
+  foreach feed_pin [$feed getITerms] {
+    if {![$feed_pin isOutputSignal]} {
+      continue
+    }
+    set driver [$feed_pin getInst]
+    set driver_master [[$driver getMaster] getName]
+    if {[clock_cell_kind $driver_master] eq "buffer" && $driver_master ne [$sram_buffer_master getName]} {
+      $driver swapMaster $sram_buffer_master
+      puts "clock tree: [$driver getName] on $name from $driver_master to [$sram_buffer_master getName]"
+    }
+  }
 }
 global_connect
 detailed_placement

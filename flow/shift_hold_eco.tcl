@@ -1,0 +1,69 @@
+# Shift-mode hold repair on the routed database
+
+source $::env(SCRIPTS_DIR)/load.tcl
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $::env(RESULTS_DIR)/5_2_route.odb
+set block [ord::get_db_block]
+
+# Time shift mode alone against the built tree
+# A session of its own keeps the functional port delays out of this repair. The only shift-mode hold pass before
+# this one ran on placed wires, and routing took up to 47 ps of its margin.
+set ::clock_tree_built 1
+read_sdc $::env(ILKRX_SHIFT_SDC)
+set_propagated_clock [all_clocks]
+source $::env(PLATFORM_DIR)/setRC.tcl
+
+# Extract the routed wires for both corners
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+set spef $::env(RESULTS_DIR)/5_2_shift_hold_eco.spef
+write_spef $spef
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $spef
+}
+report_worst_slack -min -digits 1
+
+# Note every cell and where it stands
+set before {}
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [$inst getLocation]
+}
+
+# Add hold buffers
+global_route -start_incremental
+repair_timing -hold -hold_margin $::env(ILKRX_SHIFT_ECO_HOLD_MARGIN) {*}$::env(ILKRX_ECO_HOLD_ARGS) -verbose
+detailed_placement
+
+# Take the wires off every net whose cells were added or moved, so that the router draws them again
+set touched {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [dict get $before $name] eq [$inst getLocation]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ni {POWER GROUND}} {
+      dict set touched [$net getName] $net
+    }
+  }
+}
+dict for {name net} $touched {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+puts "shift hold eco: [expr {[llength [$block getInsts]] - [dict size $before]}] cells added, [dict size $touched] nets to route again"
+global_route -end_incremental
+
+# Route the new and opened nets
+detailed_route -output_drc $::env(REPORTS_DIR)/5_2_shift_hold_eco_drc.rpt -verbose 1
+check_antennas -report_file $::env(REPORTS_DIR)/5_2_shift_hold_eco_antennas.log
+
+# Read the routed result again
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $spef
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $spef
+}
+report_worst_slack -min -digits 1
+write_db $::env(RESULTS_DIR)/5_2_route.odb
