@@ -114,3 +114,89 @@ about 28 um north of both its driver and its leaf buffers, and two BUFx4 stages.
 change was taken back, so the flow makes route-16e, and the overflow stays
 listed in ``signoff/pending``. Wider streets need the rx tree balanced as well.
 
+
+SRAM clock buffers and the shift-mode hold repair
+--------------------------------------------------
+
+Two clock tree faults set the figures of route-16e. Each SRAM clock pin hung on a copy
+of its nearest leaf buffer, which for a bank was a BUFx4: it took 68 ps to drive the
+macro's clock pin and wire, so the banks came last on the core tree (376 ps against the
+380 ps limit). The nine write clocks of the elastic buffer, lifted one level, all hung on
+the net that also feeds the rx pointer and synchronizer flops. Its BUFx8 then drove
+55 fF with a 100 ps slew, and those flops came 60 ps after the capture register. Every
+SRAM pin now gets a BUFx12, and the driver of a lifted feed is sized to BUFx12.
+
+The trees then met their limits with room to spare, but the shift-mode hold margin
+moved between runs. The pass after the tree works on placed wires, and routing took
+30 to 47 ps of its margin, most of it on paths from core flops into the rx
+synchronizers, whose capture clock runs through the rx tree's test mux. Raising its
+margin from 30 to 40 and 50 ps did not help in step (the trials below), and sign-off
+read a trial at 40 ps as a miss: ``hold/shift/FF: -0.003493 ns ... read_gray[2] to
+g_read_sync[2].u_sync.sync_meta``. The flow now repairs shift-mode hold once more
+after detailed routing, on extracted wires, in a session with the shift-mode
+constraints alone. It adds hold buffers only, at the ends under 20 ps, and neither
+moves nor shrinks a cell, so functional paths keep their routed timing. A first try
+that let the repair resize cells shrank 345 of them and cost 39 ps of functional setup.
+
+The trials ran at 8 threads on an uncommitted tree from commit 5270ddc (frozen RTL).
+Route-16h is commit 41ef161, with the parser change of commit 3c9ffb8.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - route-16e
+     - trial, margin 30
+     - trial, margin 40
+     - trial, margin 50
+     - route-16h
+   * - Shift-mode hold pass after the tree (ps)
+     - 30
+     - 30
+     - 40
+     - 50
+     - 50, and the repair after routing
+   * - Core tree insertion / skew, slow (ps)
+     - 376.1 / 46.6
+     - 353.1 / 24.4
+     - 360.2 / 26.9
+     - not read
+     - 365.3 / 44.6
+   * - rx tree insertion / skew, slow, mode A (ps)
+     - 393.4 / 54.5
+     - 385.5 / 45.6
+     - 384.1 / 44.6
+     - not read
+     - 348.3 / 44.0
+   * - Setup, func_a and func_b, slow (ps)
+     - +21.0
+     - +22.5
+     - +20.4
+     - +20.3
+     - +12.6
+   * - Hold, func_a, fast (ps)
+     - +16.1
+     - +14.9
+     - +15.2
+     - +17.5
+     - +20.3
+   * - Hold, shift, fast (ps)
+     - +13.5
+     - +0.4
+     - +9.1 (sign-off -3.5)
+     - +2.5
+     - +20.3
+   * - Gcell edges over capacity at the end of global routing
+     - 2
+     - 1
+     - 0
+     - not read
+     - 0
+
+In route-16h the repair after routing added 26 hold buffers, opened 52 nets and routed
+them again in under a minute with no violation. Global routing ends with no edge over
+capacity, but 7% of the die asks for more than the router can fill, up to 137% near
+(176.7, 169.9) um, east of bank 2's pin edge. The detailed router routes it clean. The
+parser change of route-16h raised the cells after synthesis from 98,177 to 100,318, and
+the routed cell area is 18,500 um2 with 69.0% utilization against the views' 70%
+ceiling (``make views``).

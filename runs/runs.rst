@@ -125,6 +125,17 @@ after the stage; the macros add 14,683 um2.
      - 0
      - see record
      - 98,177
+   * - route-16h
+     - 41ef161
+     - 16
+     - GDS, whole sign-off
+     - 0.0 placed, +12.6 routed
+     - 0
+     - +20.3 (every mode, fast)
+     - none
+     - 0
+     - 18,500 routed
+     - 100,318
 
 Records
 -------
@@ -136,7 +147,8 @@ Records
 * *Held cells and the free list* (``place_16c.rst``) records the admission fix and
   the slack it cost.
 * *Clock trees, routing and repair at placement* (``route_16.rst``) records the first
-  routed runs and why placement now repairs setup.
+  routed runs, why placement now repairs setup, and why the SRAM clock buffers are
+  sized and shift-mode hold is repaired again after routing (route-16h).
 * *Whole sign-off* (``signoff.rst``) gives the excerpts of the whole sign-off runs:
   SIGNOFF PASS on route-16e, and the first run on route-16d, which had no verdict.
 * ``signoff.csv`` holds the figures that the sign-off command compares in its record
