@@ -119,7 +119,7 @@ $(BUILD)/5_route.def: $(BUILD)/route.key
 	$(ORFS) do-5_1_grt do-5_2_route
 	$(ORFS) run RUN_SCRIPT=$(abspath flow/shift_hold_eco.tcl) RUN_LOG_NAME_STEM=5_2_shift_hold_eco > /dev/null \
 	  || { tail -20 $(ORFS_LOGS)/5_2_shift_hold_eco.log; exit 1; }
-	@grep -h '^shift hold eco:' $(ORFS_LOGS)/5_2_shift_hold_eco.log
+	@grep -h '^shift eco:' $(ORFS_LOGS)/5_2_shift_hold_eco.log
 	cp $(ORFS_RESULTS)/5_2_route.odb $(BUILD)/5_route.odb
 	@grep -h -A12 'Final congestion report' $(ORFS_LOGS)/5_1_grt.log | tee $(BUILD)/reports/5_congestion_summary.rpt
 	@for report in $(ORFS_REPORTS)/congestion*.rpt; do \

@@ -1,4 +1,4 @@
-# Shift-mode hold repair on the routed database
+# Shift-mode repair on the routed database
 
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
@@ -22,22 +22,31 @@ foreach corner $::env(CORNERS) {
 }
 report_worst_slack -min -digits 1
 
-# Note every cell and where it stands
+# Note every cell, where it stands and what it is
 set before {}
 foreach inst [$block getInsts] {
-  dict set before [$inst getName] [$inst getLocation]
+  dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
 }
 
-# Add hold buffers
+# Repair slew and load on the scan enable and test mode trees
+# Every mode holds scan_en and scan_mode by case analysis, and timing gives a held net no slew, so no repair saw
+# these trees: a rebuffering INVx1 drove 21 scan enables at 342 ps, over the 320 ps limit. They are let go for
+# this repair alone.
 global_route -start_incremental
+set test_controls [get_ports {scan_en scan_mode}]
+unset_case_analysis $test_controls
+repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
+set_case_analysis 1 $test_controls
+
+# Add hold buffers
 repair_timing -hold -hold_margin $::env(ILKRX_SHIFT_ECO_HOLD_MARGIN) {*}$::env(ILKRX_ECO_HOLD_ARGS) -verbose
 detailed_placement
 
-# Take the wires off every net whose cells were added or moved, so that the router draws them again
+# Take the wires off every net whose cells were added, moved or resized, so that the router draws them again
 set touched {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[dict exists $before $name] && [dict get $before $name] eq [$inst getLocation]} {
+  if {[dict exists $before $name] && [dict get $before $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]} {
     continue
   }
   foreach iterm [$inst getITerms] {
@@ -52,7 +61,7 @@ dict for {name net} $touched {
     odb::dbWire_destroy [$net getWire]
   }
 }
-puts "shift hold eco: [expr {[llength [$block getInsts]] - [dict size $before]}] cells added, [dict size $touched] nets to route again"
+puts "shift eco: [expr {[llength [$block getInsts]] - [dict size $before]}] cells added, [dict size $touched] nets to route again"
 global_route -end_incremental
 
 # Route the new and opened nets
