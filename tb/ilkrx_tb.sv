@@ -224,6 +224,7 @@ module ilkrx_tb;
   bit send_enable;
   bit far_end_obeys;
   bit rx_on_b;
+  bit rx_on_scan;
   int next_id;
   longint beats_sent;
   longint beats_in_rx_reset;
@@ -365,11 +366,11 @@ module ilkrx_tb;
   endtask
 
   always @(posedge rx_clk_a)
-    if (checks_on && !rx_on_b)
+    if (checks_on && !rx_on_b && !rx_on_scan)
       send_beat();
 
   always @(posedge rx_clk_b)
-    if (checks_on && rx_on_b)
+    if (checks_on && rx_on_b && !rx_on_scan)
       send_beat();
 
   function automatic bit sender_idle();
@@ -949,6 +950,7 @@ module ilkrx_tb;
     far_end_obeys = 1'b0;
     far_loop = 32;
     rx_on_b = 1'b0;
+    rx_on_scan = 1'b0;
     tx_crc = 24'hFFFFFF;
     tx_burst_open = 1'b0;
     tx_eop_format = 4'b0000;

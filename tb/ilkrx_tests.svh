@@ -136,8 +136,90 @@
     send_enable = 1'b1;
     wait_all_sent();
     halt_and_drain("mode B");
+
+    // Send 1.5 times the store over every channel to the stalled port, so that the
+    // pool runs out and the banks empty, and then drain it.
+    note("mode B: the store filled over every channel with the port stalled");
+    apply_config(2, 100, 8, 8);
+    clear_rtt();
+    ready_percent = 0;
+    queue_even(96 / NUM_CHAN, 0, NUM_CHAN, 512, 256);
+    send_enable = 1'b1;
+    wait_all_sent();
+    wait_core(300);
+    reg_range(POOL_USED, longint'(model.pool_used_lower(COUNT_SLACK)) > model.pool_size() ? model.pool_size()
+              : longint'(model.pool_used_lower(COUNT_SLACK)), model.pool_size(), "POOL_USED with the store full in mode B");
+    reg_range(CELLS_DROPPED, model.drops_definite, model.drops_possible, "CELLS_DROPPED with the store full in mode B");
+
+    // Keep the store full while the port takes a transfer in about four cycles,
+    // so that every freed cell is taken again at once
+    note("mode B: 72-byte packets on every channel into the full store, qm_ready high 25% of cycles");
+    ready_percent = 25;
+    queue_even(96 / NUM_CHAN, 0, NUM_CHAN, 72, 256);
+    wait_all_sent();
+    ready_percent = 100;
+    halt_and_drain("store full in mode B");
+
+    // Take the empty store's counts, since cells that may have been dropped
+    // leave the model's upper counts high
+    wait_store_empty();
+    for (int c = 0; c < NUM_CHAN; c++)
+      model.set_count(c, 0);
+    apply_config(DEFAULT_SHARE, 120, 64, 96);
+    clear_rtt();
+
     check_counters("mode B");
     reg_expect(RX_DROPS, 0, "RX_DROPS after mode B traffic");
+  endtask
+
+  // In scan mode every domain runs on scan_clk and captures on its rising edge.
+  // Each beat is driven from the falling edge and withdrawn a quarter period
+  // after the rising edge, so that no other edge of scan_clk sees it.
+  localparam int SCAN_LENGTHS[6] = '{64, 72, 256, 328, 512, 1024};
+
+  task automatic scan_mode_traffic();
+    tx_packet packet;
+    int ids[$];
+    int beats;
+
+    note("scan mode: packets on scan_clk with scan_en low and the port stalled");
+    ready_percent = 0;
+    wait_core(4);
+    rx_on_scan = 1'b1;
+    rx_valid <= 1'b0;
+
+    // Enter scan mode while scan_clk is low
+    @(negedge scan_clk);
+    scan_mode <= 1'b1;
+    repeat (8) @(posedge scan_clk);
+
+    // Send the packets one beat a scan_clk period
+    foreach (SCAN_LENGTHS[i]) begin
+      packet = make_packet(i, SCAN_LENGTHS[i], 256);
+      ids.push_back(packet.id);
+      while (!packet.done())
+        directed.push_back(take_burst(packet));
+    end
+    beats = 0;
+    while (!sender_idle()) begin
+      @(negedge scan_clk);
+      send_beat();
+      beats++;
+      @(posedge scan_clk);
+      #(scan_period / 4.0);
+      rx_valid <= 1'b0;
+    end
+    note($sformatf("scan mode: %0d beats sent on scan_clk", beats));
+
+    // Let the core store the cells, then leave scan mode while scan_clk is low
+    repeat (200) @(posedge scan_clk);
+    @(negedge scan_clk);
+    scan_mode <= 1'b0;
+    wait_core(20);
+    rx_on_scan = 1'b0;
+    ready_percent = 100;
+    wait_port_quiet();
+    expect_all_good(ids, "packets sent in scan mode");
   endtask
 
   task automatic test_rate_switch();
@@ -176,6 +258,7 @@
     expect_irq(1'b0, "IRQ_STATUS[5] cleared");
     reg_write(IRQ_ENABLE, 32'h0);
 
+    scan_mode_traffic();
     check_counters("rate switch");
     reg_expect(RX_DROPS, 0, "RX_DROPS after the switches");
   endtask
@@ -679,6 +762,43 @@
     reg_expect(STATUS, status_for(1, 1), "STATUS after an APB reset");
   endtask
 
+  // SOP on an open channel in the beat where an idle control word closes another
+  // burst. The mark for the open packet must end it at once, so the link is held
+  // right after the SOP control word until that packet has left the port.
+  task automatic sop_after_idle_close();
+    tx_packet open_one;
+    tx_packet closing;
+    tx_packet fresh;
+    tx_burst burst;
+
+    note("SOP on an open channel after an idle control word, new packet held after its control word");
+    open_one = make_packet(10, 512, 256);
+    closing = make_packet(11, 96, 256);
+    fresh = make_packet(10, 64, 256);
+
+    // Words 0 to 32 open channel 10, 33 to 45 send a whole channel 11 packet, so
+    // that beat 5 carries six words of it, the idle close and the SOP word.
+    link_hold = 1'b1;
+    push_burst(take_burst(open_one));
+    push_burst(take_burst(closing));
+    push_control(1'b0, 1'b0, 0, 1'b0, 1'b0);
+    push_control(1'b1, 1'b1, 10, 1'b0, 1'b0);
+    wait_link_still();
+    wait_core(300);
+    expect_outcome(open_one.id, ENDED_WITH_ERR, "packet open at a later SOP, before the new packet's data");
+    expect_outcome(closing.id, DELIVERED_GOOD, "packet closed by the idle word");
+
+    // Send the new packet's data and let the sender close it
+    burst = take_burst(fresh);
+    foreach (burst.words[i])
+      push_data(burst.words[i], 1'b0);
+    tx_eop_format = burst.eop_format;
+    link_hold = 1'b0;
+    wait_link_still();
+    wait_port_quiet();
+    expect_outcome(fresh.id, DELIVERED_GOOD, "packet whose SOP ended the open one");
+  endtask
+
   task automatic test_errors();
     tx_packet first;
     tx_packet second;
@@ -899,6 +1019,7 @@
     send_fresh(9);
     wait_link_still();
     wait_port_quiet();
+    sop_after_idle_close();
 
     check_counters("errors");
     reg_expect(IRQ_STATUS, 32'h0C, "IRQ_STATUS after CRC and protocol errors", 32'h0E);
@@ -1043,6 +1164,26 @@
       fail("STATUS shows the store empty with cells stored");
     ready_percent = 100;
     halt_and_drain("pool");
+
+    // A channel alone may borrow up to the pool size, 1,024 less NUM_CHAN shares,
+    // so with a borrow above it the channel's pool cells stop at exactly that size.
+    note("admission: one channel takes the whole pool at share 2");
+    apply_config(2, 1000, 8, 8);
+    clear_rtt();
+    ready_percent = 0;
+    for (int p = 0; p < 12; p++)
+      queue_packet(6, 3072, 256);
+    send_enable = 1'b1;
+    wait_all_sent();
+    wait_core(300);
+    reg_range(POOL_USED, model.pool_size(), model.pool_size(), "POOL_USED with one channel holding the whole pool");
+    reg_range(CELLS_DROPPED, model.drops_definite, model.drops_possible, "CELLS_DROPPED with the whole pool taken");
+
+    // Take the count from the design, since the cells that may have been
+    // dropped leave the model's upper count above it
+    model.set_count(6, model.chan_share + model.pool_size());
+    ready_percent = 100;
+    halt_and_drain("whole pool");
 
     // Limits of both parities, so that the cell that fills a channel is the
     // first of a beat's two cells in one of them
@@ -1272,6 +1413,7 @@
     longint moved;
     longint offered;
     tx_packet packet;
+    tx_burst burst;
     int ids[$];
 
     // One channel alone cannot be served every cycle, so the far end follows
@@ -1320,6 +1462,58 @@
     halt_and_drain("P2");
     expect_all_good(ids, "P2");
     far_end_obeys = 1'b0;
+
+    // Stall the port while a channel holds one cell and then two, first as a
+    // whole packet and then as the open start of one.
+    note("backpressure: stalls with one and two cells stored on channel 9");
+    for (int cells = 1; cells <= 2; cells++) begin
+      ready_percent = 0;
+      wait_core(4);
+      packet = make_packet(9, 32 * cells, 256);
+      send_directed(take_burst(packet));
+      wait_link_still();
+      wait_core(200);
+      if (model.outcome.exists(packet.id))
+        fail($sformatf("packet %0d left the stalled port", packet.id));
+      ready_percent = 100;
+      wait_port_quiet();
+      expect_outcome(packet.id, DELIVERED_GOOD, $sformatf("packet of %0d cells after a stall", cells));
+    end
+    ready_percent = 0;
+    wait_core(4);
+    packet = make_packet(9, 192, 64);
+    burst = take_burst(packet);
+    burst.hold_after = 1'b1;
+    send_directed(burst);
+    wait_link_still();
+    wait_core(200);
+    ready_percent = 100;
+    wait_core(200);
+    ready_percent = 0;
+    link_hold = 1'b0;
+    while (!packet.done())
+      directed.push_back(take_burst(packet));
+    wait_link_still();
+    wait_core(200);
+    ready_percent = 100;
+    wait_port_quiet();
+    expect_outcome(packet.id, DELIVERED_GOOD, "packet held open with two cells stored");
+
+    // A beat of four 8-byte packets gives four cells and four closes, more than the
+    // parser and enqueue take at the beat rate, so beats back up into the elastic
+    // buffer. A train of 100 beats must still fit in its 64 beats.
+    note("backpressure: 400 back-to-back 8-byte packets over every channel");
+    ids.delete();
+    for (int i = 0; i < 400; i++) begin
+      packet = make_packet(i % NUM_CHAN, 8, 256);
+      channel_packets[i % NUM_CHAN].push_back(packet);
+      ids.push_back(packet.id);
+    end
+    send_enable = 1'b1;
+    wait_all_sent();
+    halt_and_drain("8-byte packets");
+    expect_all_good(ids, "8-byte packets");
+    reg_expect(RX_DROPS, 0, "RX_DROPS after 8-byte packets");
 
     note("backpressure: back-to-back 72-byte packets on 16 channels");
     for (int i = 0; i < 480; i++)
