@@ -200,3 +200,23 @@ capacity, but 7% of the die asks for more than the router can fill, up to 137% n
 parser change of route-16h raised the cells after synthesis from 98,177 to 100,318, and
 the routed cell area is 18,500 um2 with 69.0% utilization against the views' 70%
 ceiling (``make views``).
+
+Slew on the scan enable tree
+----------------------------
+
+The whole sign-off run on route-16h failed one check, electrical, in every mode at SS:
+
+.. code-block:: text
+
+   fail slew/func_a/SS: 22 pins over; worst u_elastic_buffer.head_beat[307]$_DFF_P_/SE 0.3422 ns (at most 0.32)
+
+An INVx1 that timing repair had put into the scan enable tree drove 21 scan enables
+of the elastic buffer's output registers. Every mode holds ``scan_en`` and
+``scan_mode`` by case analysis, and timing gives a held net no slew, so neither the
+flow's repairs nor its reports saw it (the slew read 9 ps with the case analysis in
+place and 346 ps without it). The repair stage after routing now lets both ports go
+for one ``repair_design`` pass ahead of the hold repair, and reroutes the nets of
+resized cells as well as those of new and moved ones. In route-16i (commit 331ae7b) the
+pass resized 5 cells and added 2 buffers, the worst scan enable slew at SS fell to
+199 ps, and the slack of every mode is that of route-16h. The router rerouted 70 nets
+and ended with no violation.

@@ -128,13 +128,24 @@ after the stage; the macros add 14,683 um2.
    * - route-16h
      - 41ef161
      - 16
-     - GDS, whole sign-off
+     - GDS, whole sign-off stopped after an electrical miss
      - 0.0 placed, +12.6 routed
      - 0
      - +20.3 (every mode, fast)
      - none
      - 0
      - 18,500 routed
+     - 100,318
+   * - route-16i
+     - 331ae7b
+     - 16
+     - GDS, whole sign-off
+     - 0.0 placed, +12.6 routed
+     - 0
+     - +20.3 (every mode, fast)
+     - none
+     - 0
+     - 18,501 routed
      - 100,318
 
 Records
@@ -148,7 +159,8 @@ Records
   the slack it cost.
 * *Clock trees, routing and repair at placement* (``route_16.rst``) records the first
   routed runs, why placement now repairs setup, and why the SRAM clock buffers are
-  sized and shift-mode hold is repaired again after routing (route-16h).
+  sized, shift-mode hold is repaired again after routing (route-16h), and the scan
+  enable tree is repaired for slew (route-16i).
 * *Whole sign-off* (``signoff.rst``) gives the excerpts of the whole sign-off runs:
   SIGNOFF PASS on route-16e, and the first run on route-16d, which had no verdict.
 * ``signoff.csv`` holds the figures that the sign-off command compares in its record
