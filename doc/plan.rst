@@ -500,3 +500,5 @@ These changes were made after the freeze:
      - The hazard of case B4 after a core reset. The parser used to accept that
        word unchecked, so a corrupted channel field in it opened a burst on the
        wrong channel and delivered its data there.
+
+With this change synthesis gives 100,318 cells (run route-16h, commit 3c9ffb8 onwards).

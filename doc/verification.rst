@@ -475,6 +475,11 @@ Not checked
 * Scan shift and ``scan_out`` are not exercised. ``scan_en`` stays low, and
   ``scan_mode`` is high only in the scan-mode part of ``rate_switch``.
 * Counter saturation at all ones and the wrap of ``RX_DROPS`` take too long to reach.
+* After a core reset in mid-traffic the reference model fails the next control word
+  that it sees, which need not be the first one that the parser takes after the
+  drain. The packets around that word are allowed to go missing, so such a run
+  cannot tell which word the parser failed. The case with the link still, in
+  ``core_reset``, checks the rule exactly.
 * Only the design's own ``NUM_CHAN`` is run.
 * The design's own assertions are not part of the bench, but a failed one fails a
   run in either simulator.
@@ -483,8 +488,8 @@ Coverage and mutants
 --------------------
 
 Sign-off measures line and branch coverage of the RTL over all runs together, and
-runs the bench on mutants of the RTL. The figures below are from one sign-off run of
-the bench and RTL described here.
+runs the bench on mutants of the RTL. The figures below are from the whole sign-off
+run signoff-16i at commit dd2cb9f, on the bench and RTL described here.
 
 .. list-table::
    :header-rows: 1
@@ -520,7 +525,8 @@ in scan mode* and the whole-pool case of ``admission`` were added for five survi
 of the draw: the ``cut_open`` condition of the parser, an inverted ``held_two`` flag
 of bank 3 in the free list, the ``head_valid`` term of the elastic buffer's pop, an
 inverted ``scan_clk`` at the rx test clock mux and an inverted bit 2 of the pool
-size. Each is now caught, and the bench without these cases passes on each of them.
+size. Each is now caught, and the bench without these cases passes on a copy of the
+RTL with that change made by hand.
 
 Three mutants survive:
 
