@@ -1,6 +1,116 @@
 Whole sign-off
 ==============
 
+Run route-16i
+-------------
+
+``signoff run signoff/ilkrx.toml --record -j 8`` runs on the routed layout of run
+route-16i, built by ``make final THREADS=8`` (the same DEF as at commit 331ae7b), at
+commit dd2cb9f, whose bench holds the new cases for the surviving mutants. The check
+lines of its log so far:
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  size         2 of 2 items passed, 109 s
+   PASS  placement    4 of 4 items passed, 112 s
+   PASS  design       14 of 14 items passed, 127 s
+   PASS  structure    7 of 7 items passed, 161 s
+   PASS  grid         7 of 7 items passed, 164 s
+   PASS  lvs          7 of 7 items passed, 1590 s
+   PASS  crossings    12 of 12 items passed, 1616 s
+   PASS  equiv        6 of 6 items passed, 2934 s
+   PASS  bench        18 of 18 items passed, 3438 s
+   PASS  parasitics   3 of 3 items passed, 3905 s
+   PASS  electrical   19 of 19 items passed, 3905 s
+   PASS  slack        54 of 54 items passed, 3915 s
+   PASS  corners      14 of 14 items passed, 3920 s
+   PASS  macros       15 of 15 items passed, 4414 s
+   PASS  rtl          7 of 7 items passed, 4504 s
+   PASS  coverage     11 of 11 items passed, 4622 s
+   PASS  routing      5 of 5 items passed, 5100 s
+   PASS  gatesim      22 of 22 items passed, 5378 s
+   PASS  power        7 of 7 items passed, 5537 s
+   PASS  ir           2 of 2 items passed, 5800 s
+
+DRC, mutants and the exceptions, clocks, constrained and sdc audits were still
+running. The worst slack of each mode and corner, read from the slack check's path
+reports:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Corner
+     - Setup (ps)
+     - Hold (ps)
+     - Worst setup path
+     - Worst hold path
+   * - func_a, func_b
+     - SS
+     - +14.9
+     - +44.0
+     - ``u_dequeue.bundle[29]`` to ``u_enqueue.queue_select[12]``
+     - ``u_dequeue.read_bundle[26]`` to ``read_bundle[25]`` (scan path)
+   * - func_a, func_b
+     - TT
+     - +133.5
+     - +29.2
+     - bank 1 read data to ``u_dequeue.slot[984]``
+     - as at SS
+   * - func_a, func_b
+     - FF
+     - +177.0
+     - +19.3
+     - bank 1 read data to ``u_dequeue.slot[906]``
+     - ``u_burst_parser.entry_bound[400]`` to ``entry_bound[95]``
+   * - shift
+     - SS / TT / FF
+     - +206.1 / +306.8 / +364.8
+     - +44.0 / +29.2 / +19.3
+     - ``rx_rst_n`` into the reset logic
+     - as in func_a
+
+The static IR drop on VDD is 1.07% (``ir/VDD.log``). The worst shift-mode hold slack
+is +19.3 ps, against +4.3 ps in the run on route-16e, after the repair on the routed
+database.
+
+Run route-16h
+-------------
+
+``signoff run signoff/ilkrx.toml --record -j 8`` ran on the layout of route-16h at
+commit 41ef161, beside other jobs, and was stopped after 80 minutes, once the
+electrical check had failed in every mode. The checks that had finished:
+
+.. code-block:: text
+
+   PASS  lock, placement, size, design, grid, structure
+   PASS  crossings    12 of 12 items passed, 1630 s
+   PASS  lvs          7 of 7 items passed, 2239 s
+   PASS  bench        18 of 18 items passed, 2708 s
+   PASS  rtl          7 of 7 items passed, 3178 s
+   PASS  equiv        6 of 6 items passed, 3590 s
+   PASS  coverage     11 of 11 items passed, 4102 s
+   PASS  macros       15 of 15 items passed, 4357 s
+   PASS  parasitics   3 of 3 items passed, 4480 s
+   FAIL  electrical   16 of 19 items passed, 4481 s
+           fail slew/func_a/SS: 22 pins over; worst u_elastic_buffer.head_beat[307]$_DFF_P_/SE 0.3422 ns (at most 0.32), u_elastic_buffer.head_beat[523]$_DFF_P_/SE 0.3422 ns (at most 0.32)
+           (the same for func_b and shift at SS)
+   PASS  slack        54 of 54 items passed, 4490 s
+   PASS  corners      14 of 14 items passed, 4494 s
+   PASS  power        7 of 7 items passed, 4801 s
+
+The slew miss came from an INVx1 in the scan enable tree, which no repair had seen
+because every mode holds ``scan_en`` by case analysis. Run route-16i repairs it (see
+*Clock trees, routing and repair at placement*, section *Slew on the scan enable
+tree*). Routing, IR drop, DRC, gate-level simulation, mutants and the clock and
+constraint audits did not run on route-16h.
+
+Before this run, a check of slack, clocks and electrical alone on a trial layout (the
+shift-mode hold pass at 40 ps, no repair after routing) read one shift-mode hold miss,
+``hold/shift/FF: -0.003493 ns`` from ``read_gray[2]`` into its synchronizer, which led
+to the repair after routing.
+
 Run route-16e
 -------------
 

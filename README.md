@@ -11,66 +11,73 @@ the queue manager on a 512-bit valid/ready port. It is hardened flat on ASAP7 wi
 
 ![Routed layout](doc/images/ilkrx_routed.png)
 
-The picture is the routed design of run route-16e (west: the elastic buffer's two
+The picture is the routed design of run route-16i (west: the elastic buffer's two
 columns; middle: the core logic column; east: the 2 x 2 bank array with the link
 memories in its channel). `doc/images/ilkrx_placed.png` shows the same floorplan
 before routing. Both are written by `make picture`.
 
 ## Status
 
-The design is **signed off**: the whole sign-off run on the routed layout of run
-route-16e ends with `SIGNOFF PASS` in all three modes (excerpts in *Whole sign-off*,
-`runs/signoff.rst`). The RTL is frozen at commit b548b95 (see *RTL freeze* in
-`doc/plan.rst`). Three items of the project's own stay open in `signoff/pending`; they
-are not sign-off items and are listed below the table.
+The layout of run route-16i is in its whole sign-off run (signoff-16i). Every check
+that it has finished passes: lock, size, placement, design, structure, grid, LVS,
+crossings, equiv, bench, parasitics, electrical, slack, corners, macros, rtl,
+coverage, routing, gatesim, power and IR. Its DRC, mutant and clock and constraint
+audits had not finished when this was written, so the design is not yet signed off on
+route-16i. The earlier layout of route-16e was signed off (`SIGNOFF PASS`, run
+signoff-16e). Excerpts of both runs are in *Whole sign-off*, `runs/signoff.rst`.
+
+The RTL is frozen at commit b548b95 (see *RTL freeze* in `doc/plan.rst`), with one
+later change, at commit 3c9ffb8, whose reason is review case B4 after a core reset.
+One item of the project's own stays open in `signoff/pending`; it is not a sign-off
+item and is given below the table.
 
 Figures come from these runs:
 
-* signoff-16e: the whole sign-off run (`signoff run signoff/ilkrx.toml --record -j 8`)
-  at commit dba0125 on the layout of route-16e, built from that commit by
+* signoff-16i: the whole sign-off run (`signoff run signoff/ilkrx.toml --record -j 8`)
+  at commit dd2cb9f on the layout of route-16i, built from that commit by
   `make final THREADS=8`.
-* route-16e (commit 720f28f, reproduced exactly on a clean clone and at commit dba0125):
-  the flow's timing, the hand-off views, the own checks and the equivalence check. CI
-  runs this flow.
-* route-16d (commit 7822370): the first whole run, which had no verdict (see
-  *Whole sign-off*).
+* route-16i (commit 331ae7b, reproduced exactly at commit dd2cb9f): the flow's timing,
+  the hand-off views, the own checks and the equivalence check. CI runs this flow.
+* signoff-16e (commit dba0125, layout route-16e): the last whole run before the parser
+  change and the clock tree and repair changes, with `SIGNOFF PASS`. Its record stays
+  in *Whole sign-off*, `runs/signoff.rst`.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Bench runs on the RTL (sign-off `bench`) | all pass | 11 of 11 | signoff-16e |
-| Mode A throughput | >= 1,000 cells per 1,000 core cycles | 1,011 | signoff-16e, bench run workload |
-| 72-byte packets after a stall, 16 channels | drain the backlog | 1,380 cells per 1,000 cycles against 1,253 offered | signoff-16e, bench run backpressure |
-| Coverage, lines / branches | 90% / 90% | 99.8% (2,047 of 2,051) / 99.9% (723 of 724), 8 exclusions with reasons | signoff-16e |
-| Mutants caught, all modules / control logic | 85% / 70% | 86.7% (26 of 30) / 80% (16 of 20); the eight survivors are listed in *Whole sign-off* | signoff-16e |
-| Core clock, placed WNS (slow corner) | >= -34 ps | 0.0 ps (setup repaired at placement) | route-16e |
-| Setup WNS, extracted, func_a and func_b / shift (slow) | >= 0 | +21.0 ps / +203.9 ps | route-16e |
-| Hold WNS, extracted, func_a and func_b / shift (fast) | >= 0 | +16.1 ps / +13.5 ps | route-16e |
-| Core tree insertion / skew (slow) | <= 380 ps / <= 60 ps | 376.1 ps / 46.6 ps | route-16e, `make views` |
-| rx tree insertion through the mux / skew (slow) | <= 450 ps / <= 60 ps | 393.4 ps / 54.5 ps (mode A), 392.0 / 54.4 (mode B) | route-16e, `make views` |
-| APB tree skew | <= 60 ps | 2.0 ps | route-16e, `make views` |
-| Gray pointer bus skew | <= 600 ps | 35.1 ps at most | route-16e, `make views` |
-| Cells after synthesis | about 80,000 | 98,177 at `NUM_CHAN` = 16 | route-16e |
-| SLVT share of logic cells | <= 28% | 10.9% | route-16e, `make views` |
-| Utilization (cells, taps, macros over the core) | 62% at the floorplan | 67.2% routed | route-16e, `make views` |
-| Die | 1.2:1 | 243.97 x 203.31 um | route-16e |
-| Scan chains | 16, by domain, balanced within one flop | 16 (rx 600, APB 76, core 14 of 1,303 to 1,304); shift simulation passes on the routed netlist | route-16e |
-| Global route overflow / router violations | 0 / 0 | 2 gcell edges / 0 (route-16d: 0 / 0) | route-16e |
-| Rate switch, rx clock pulses at the mux output | >= 650 ps, no beat lost | 650 ps, 96 of 96 packets, RTL and routed netlist | route-16e, `make rate-switch-pulse` |
-| Control outputs after each reset | never unknown | none unknown, RTL and routed netlist | route-16e, `make xcheck` |
-| Routed netlist equal to the RTL | proved | proved in 49 s | route-16e |
-| Sign-off slack, func_a and func_b: setup slow / hold fast | >= 0 | +29.3 ps / +14.6 ps | signoff-16e |
-| Sign-off slack, shift: setup slow / hold fast | >= 0 | +200.3 ps / +4.3 ps | signoff-16e |
-| Static IR drop (VDD, over the M6 block pins) | <= 3% | 0.98% | signoff-16e |
-| LVS (metal and vias traced to cell pins), DRC (on the 105 of 525 windows that the check draws), routing, grid | pass | pass | signoff-16e |
-| Gate-level bench runs, synthesized and routed netlists | all pass | 22 of 22 | signoff-16e |
-| Port register skew, core / rx (mode A) at SS | within the clocks check's bounds (33.9 / 65.0 ps) | 13.4 / 48.1 ps | signoff-16e |
-| Power, bench workload, typical corner | reported | 199.9 mW (macros 135.4 mW) | signoff-16e |
-| Whole sign-off, three modes | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed, 6 not applicable | signoff-16e |
+| Bench runs on the RTL (sign-off `bench`) | all pass | 11 of 11 | signoff-16i |
+| Mode A throughput | >= 1,000 cells per 1,000 core cycles | 1,011 | signoff-16i, bench run workload |
+| 72-byte packets after a stall, 16 channels | drain the backlog | 1,321 cells per 1,000 cycles against 1,253 offered | signoff-16i, bench run backpressure |
+| Coverage, lines / branches | 90% / 90% | passes (figures in `doc/verification.rst` come from the end of the run) | signoff-16i |
+| Mutants caught, all modules / control logic | 85% / 70% | not finished; 29 of 30 and 18 of 20 on the frozen RTL before the parser change | signoff-16i |
+| Core clock, placed WNS (slow corner) | >= -34 ps | 0.0 ps (setup repaired at placement) | route-16i |
+| Setup WNS, extracted, func_a and func_b / shift (slow) | >= 0 | +12.6 ps / +210.2 ps | route-16i |
+| Hold WNS, extracted, func_a and func_b / shift (fast) | >= 0 | +20.3 ps / +20.3 ps | route-16i |
+| Core tree insertion / skew (slow) | <= 380 ps / <= 60 ps | 365.3 ps / 44.6 ps | route-16i, `make views` |
+| rx tree insertion through the mux / skew (slow) | <= 450 ps / <= 60 ps | 348.4 ps / 44.0 ps (mode A), 349.6 / 44.0 (mode B) | route-16i, `make views` |
+| APB tree skew | <= 60 ps | 1.2 ps | route-16i, `make views` |
+| Gray pointer bus skew | <= 600 ps | 91.0 ps at most | route-16i, `make views` |
+| Cells after synthesis | about 80,000 | 100,318 at `NUM_CHAN` = 16 | route-16i |
+| SLVT share of logic cells | <= 28% | 11.5% | route-16i, `make views` |
+| Utilization (cells, taps, macros over the core) | 62% at the floorplan | 69.0% routed | route-16i, `make views` |
+| Die | 1.2:1 | 245.92 x 204.93 um | route-16i |
+| Scan chains | 16, by domain, balanced within one flop | 16 (rx 600, APB 76, core 14 of 1,303 to 1,304); shift simulation passes on the routed netlist | route-16i |
+| Global route overflow / router violations | 0 / 0 | 0 / 0 | route-16i |
+| Rate switch, rx clock pulses at the mux output | >= 650 ps, no beat lost | 650 ps, 96 of 96 packets, RTL and routed netlist | route-16i, `make rate-switch-pulse` |
+| Control outputs after each reset | never unknown | none unknown, RTL and routed netlist | route-16i, `make xcheck` |
+| Routed netlist equal to the RTL | proved | proved in 58 s | route-16i |
+| Sign-off slack, func_a and func_b: setup slow / hold fast | >= 0 | +14.9 ps / +19.3 ps | signoff-16i |
+| Sign-off slack, shift: setup slow / hold fast | >= 0 | +206.1 ps / +19.3 ps | signoff-16i |
+| Static IR drop (VDD) | <= 3% | 1.07% | signoff-16i |
+| LVS (metal and vias traced to cell pins), routing, grid, electrical | pass | pass | signoff-16i |
+| DRC on the windows that the check draws | pass | not finished | signoff-16i |
+| Gate-level bench runs, synthesized and routed netlists | all pass | 22 of 22 | signoff-16i |
+| Whole sign-off, three modes | SIGNOFF PASS | not finished; route-16e had SIGNOFF PASS (signoff-16e) | signoff-16i |
 
-Open items of the project's own, each listed in `signoff/pending`: one channel alone
-with a backlog drains at only 185 cells per 1,000 core cycles, and global routing of
-route-16e ends with 2 gcell edges over capacity, which the detailed router resolves
-with no violation.
+Open items of the project's own, listed in `signoff/pending`: one channel alone with a
+backlog drains at only 185 cells per 1,000 core cycles. Known weaknesses of the checks
+are listed where they apply: the surviving mutants and the reference model's handling
+of a core reset in *Verification*, and the DRC windows that the sign-off command draws
+in *Whole sign-off*.
 
 ## Layout of the repository
 
