@@ -505,10 +505,10 @@ run signoff-16i at commit dd2cb9f, on the bench and RTL described here.
      - 99.9% (723 of 724)
    * - Mutants over all modules
      - 26 of 30
-     - 29 of 30, 3 more proved equivalent
+     - 29 of 30, 2 more proved equivalent and 1 set aside
    * - Mutants in control logic
      - 14 of 20
-     - 18 of 20, 2 more proved equivalent
+     - 17 of 20, 2 more proved equivalent
 
 A few branches are reached by no input at 16 channels and are excluded with their
 reasons in the sign-off configuration. The calendar has a single slot, so the
@@ -525,10 +525,14 @@ in scan mode* and the whole-pool case of ``admission`` were added for five survi
 of the draw: the ``cut_open`` condition of the parser, an inverted ``held_two`` flag
 of bank 3 in the free list, the ``head_valid`` term of the elastic buffer's pop, an
 inverted ``scan_clk`` at the rx test clock mux and an inverted bit 2 of the pool
-size. Each is now caught, and the bench without these cases passes on a copy of the
-RTL with that change made by hand.
+size. On the frozen RTL (before the parser change of commit 3c9ffb8) each was caught,
+and the bench without these cases passed on a copy of the RTL with that change made by
+hand. In signoff-16i, on the current RTL, the ``head_valid`` mutant of the elastic
+buffer survives again. The parser change discards the first burst after power-up,
+which changes the traffic of every run; why the case no longer reaches that mutant
+was not traced. This is a listed miss, and its case must be rebuilt.
 
-Three mutants survive:
+Four mutants survive in signoff-16i, the ``head_valid`` mutant above and these three:
 
 * ``refill_record[lane] = entry_record[m]`` in dequeue, its enable stuck at 1. The
   loop then also writes the record of lanes whose ``refill_valid`` is low, and a lane

@@ -139,7 +139,7 @@ after the stage; the macros add 14,683 um2.
    * - route-16i
      - 331ae7b
      - 16
-     - GDS, whole sign-off
+     - GDS, whole sign-off (PASS at dd2cb9f)
      - 0.0 placed, +12.6 routed
      - 0
      - +20.3 (every mode, fast)
@@ -162,7 +162,8 @@ Records
   sized, shift-mode hold is repaired again after routing (route-16h), and the scan
   enable tree is repaired for slew (route-16i).
 * *Whole sign-off* (``signoff.rst``) gives the excerpts of the whole sign-off runs:
-  SIGNOFF PASS on route-16e, and the first run on route-16d, which had no verdict.
+  SIGNOFF PASS on route-16i and on route-16e, the run on route-16h stopped after its
+  electrical miss, and the first run on route-16d, which had no verdict.
 * ``signoff.csv`` holds the figures that the sign-off command compares in its record
   check. It is written by ``signoff run signoff/ilkrx.toml --record``; its rows come
-  from the whole run on the layout of route-16e.
+  from the whole run on the layout of route-16i.

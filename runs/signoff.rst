@@ -4,10 +4,10 @@ Whole sign-off
 Run route-16i
 -------------
 
-``signoff run signoff/ilkrx.toml --record -j 8`` runs on the routed layout of run
+``signoff run signoff/ilkrx.toml --record -j 8`` ran on the routed layout of run
 route-16i, built by ``make final THREADS=8`` (the same DEF as at commit 331ae7b), at
-commit dd2cb9f, whose bench holds the new cases for the surviving mutants. The check
-lines of its log so far:
+commit dd2cb9f, whose bench holds the new cases for the surviving mutants. It took
+2 hours 1 minute, with two extra DRC draws beside it. It ends with SIGNOFF PASS:
 
 .. code-block:: text
 
@@ -32,9 +32,17 @@ lines of its log so far:
    PASS  gatesim      22 of 22 items passed, 5378 s
    PASS  power        7 of 7 items passed, 5537 s
    PASS  ir           2 of 2 items passed, 5800 s
+   PASS  drc          3 of 3 items passed, 6089 s
+   PASS  mutants      2 of 2 items passed, 6331 s
+   PASS  exceptions   3 of 3 items passed, 7207 s
+   PASS  constrained  26 of 26 items passed, 7208 s
+   PASS  clocks       27 of 27 items passed, 7209 s
+   PASS  sdc          36 of 36 items passed, 7210 s
+   PASS  goals        1 of 1 items passed, 0 s
+   N/A   frozen, rebuilt, antenna, levels, faults, record
+   SIGNOFF PASS ilkrx: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
-DRC, mutants and the exceptions, clocks, constrained and sdc audits were still
-running. The worst slack of each mode and corner, read from the slack check's path
+The worst slack of each mode and corner, read from the slack check's path
 reports:
 
 .. list-table::
@@ -71,9 +79,18 @@ reports:
      - ``rx_rst_n`` into the reset logic
      - as in func_a
 
-The static IR drop on VDD is 1.07% (``ir/VDD.log``). The worst shift-mode hold slack
-is +19.3 ps, against +4.3 ps in the run on route-16e, after the repair on the routed
-database.
+Other figures of the run: static IR drop 1.07% (7.5 mV) on VDD; power 199.9 mW on the
+bench workload at the typical corner (macros 135.5 mW); port register skew at SS
+10.2 ps on the core clock (bound 33.9 ps) and 22.6 ps on rx_clk_a (bound 65.0 ps);
+largest clock slew at a register 33.5 ps at TT; coverage 99.9% of lines and 99.9% of
+branches; mutants 29 of 30 over all modules and 17 of 20 in control logic. The worst
+shift-mode hold slack is +19.3 ps, against +4.3 ps in the run on route-16e, after the
+repair on the routed database.
+
+The DRC check draws 105 of the die's 525 windows. Two more draws on the same GDS,
+``signoff run signoff/ilkrx.toml --only drc --seed 2`` and ``--seed 3``, also passed,
+so 315 window draws passed in all; windows that no draw took were not checked.
+``runs/signoff.csv`` now holds the figures of this run.
 
 Run route-16h
 -------------

@@ -18,13 +18,9 @@ before routing. Both are written by `make picture`.
 
 ## Status
 
-The layout of run route-16i is in its whole sign-off run (signoff-16i). Every check
-that it has finished passes: lock, size, placement, design, structure, grid, LVS,
-crossings, equiv, bench, parasitics, electrical, slack, corners, macros, rtl,
-coverage, routing, gatesim, power and IR. Its DRC, mutant and clock and constraint
-audits had not finished when this was written, so the design is not yet signed off on
-route-16i. The earlier layout of route-16e was signed off (`SIGNOFF PASS`, run
-signoff-16e). Excerpts of both runs are in *Whole sign-off*, `runs/signoff.rst`.
+The design is **signed off**: the whole sign-off run on the routed layout of run
+route-16i ends with `SIGNOFF PASS` in all three modes (run signoff-16i, excerpts in
+*Whole sign-off*, `runs/signoff.rst`).
 
 The RTL is frozen at commit b548b95 (see *RTL freeze* in `doc/plan.rst`), with one
 later change, at commit 3c9ffb8, whose reason is review case B4 after a core reset.
@@ -38,17 +34,17 @@ Figures come from these runs:
   `make final THREADS=8`.
 * route-16i (commit 331ae7b, reproduced exactly at commit dd2cb9f): the flow's timing,
   the hand-off views, the own checks and the equivalence check. CI runs this flow.
-* signoff-16e (commit dba0125, layout route-16e): the last whole run before the parser
-  change and the clock tree and repair changes, with `SIGNOFF PASS`. Its record stays
-  in *Whole sign-off*, `runs/signoff.rst`.
+* signoff-16e (commit dba0125, layout route-16e): the whole run before the parser
+  change and the clock tree and repair changes, also with `SIGNOFF PASS`. Its record
+  stays in *Whole sign-off*, `runs/signoff.rst`.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Bench runs on the RTL (sign-off `bench`) | all pass | 11 of 11 | signoff-16i |
 | Mode A throughput | >= 1,000 cells per 1,000 core cycles | 1,011 | signoff-16i, bench run workload |
 | 72-byte packets after a stall, 16 channels | drain the backlog | 1,321 cells per 1,000 cycles against 1,253 offered | signoff-16i, bench run backpressure |
-| Coverage, lines / branches | 90% / 90% | passes (figures in `doc/verification.rst` come from the end of the run) | signoff-16i |
-| Mutants caught, all modules / control logic | 85% / 70% | not finished; 29 of 30 and 18 of 20 on the frozen RTL before the parser change | signoff-16i |
+| Coverage, lines / branches | 90% / 90% | 99.9% (2,049 of 2,051) / 99.9% (723 of 724), exclusions with reasons | signoff-16i |
+| Mutants caught, all modules / control logic | 85% / 70% | 96.7% (29 of 30) / 85% (17 of 20); the four survivors are listed in *Verification* | signoff-16i |
 | Core clock, placed WNS (slow corner) | >= -34 ps | 0.0 ps (setup repaired at placement) | route-16i |
 | Setup WNS, extracted, func_a and func_b / shift (slow) | >= 0 | +12.6 ps / +210.2 ps | route-16i |
 | Hold WNS, extracted, func_a and func_b / shift (fast) | >= 0 | +20.3 ps / +20.3 ps | route-16i |
@@ -69,15 +65,18 @@ Figures come from these runs:
 | Sign-off slack, shift: setup slow / hold fast | >= 0 | +206.1 ps / +19.3 ps | signoff-16i |
 | Static IR drop (VDD) | <= 3% | 1.07% | signoff-16i |
 | LVS (metal and vias traced to cell pins), routing, grid, electrical | pass | pass | signoff-16i |
-| DRC on the windows that the check draws | pass | not finished | signoff-16i |
+| DRC on the windows that the check draws | pass | pass on 105 of 525 windows, and on two more draws (`--seed 2`, `--seed 3`) | signoff-16i |
 | Gate-level bench runs, synthesized and routed netlists | all pass | 22 of 22 | signoff-16i |
-| Whole sign-off, three modes | SIGNOFF PASS | not finished; route-16e had SIGNOFF PASS (signoff-16e) | signoff-16i |
+| Port register skew, core / rx (mode A) at SS | within the clocks check's bounds (33.9 / 65.0 ps) | 10.2 / 22.6 ps | signoff-16i |
+| Power, bench workload, typical corner | reported | 199.9 mW (macros 135.5 mW) | signoff-16i |
+| Whole sign-off, three modes | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed, 6 not applicable | signoff-16i |
 
 Open items of the project's own, listed in `signoff/pending`: one channel alone with a
 backlog drains at only 185 cells per 1,000 core cycles. Known weaknesses of the checks
-are listed where they apply: the surviving mutants and the reference model's handling
-of a core reset in *Verification*, and the DRC windows that the sign-off command draws
-in *Whole sign-off*.
+are listed where they apply: the surviving mutants (among them the elastic buffer's
+`head_valid` mutant, which the bench caught before the parser change and no longer
+does) and the reference model's handling of a core reset in *Verification*, and the
+DRC windows that the sign-off command draws in *Whole sign-off*.
 
 ## Layout of the repository
 
