@@ -14,15 +14,25 @@ MODELS := burst pipeline
 BURST_CASES := CRC_ENDS_ALL RESET_ENDS_ALL RESET_ENDS_ALL+DRAIN_CRC_BAD DRAIN_CRC_BAD
 PIPELINE_CASES := TAIL_WAIT MERGE
 
-.PHONY: model counterexamples $(MODELS:%=model-%)
+.PHONY: model counterexamples rumur-check $(MODELS:%=model-%)
 
 model: $(MODELS:%=model-%)
 
 $(MODEL_OUT):
 	mkdir -p $@
 
+# Install the checker from the distribution when it is missing
+rumur-check:
+	@if ! command -v $(RUMUR) > /dev/null; then \
+	  echo "model: $(RUMUR) missing, installing the rumur package"; \
+	  sudo=""; [ "$$(id -u)" -eq 0 ] || sudo=sudo; \
+	  $$sudo apt-get update -q && $$sudo env DEBIAN_FRONTEND=noninteractive apt-get install -y -q rumur || exit 1; \
+	fi
+	@command -v $(RUMUR) > /dev/null || { echo "model: $(RUMUR) not found after install"; exit 1; }
+	@echo "model: using $$(command -v $(RUMUR)), $$($(RUMUR) --version 2>&1 | head -1)"
+
 # Generate and compile each verifier
-$(MODEL_OUT)/%.c: $(MODEL_SRC)/%.m | $(MODEL_OUT)
+$(MODEL_OUT)/%.c: $(MODEL_SRC)/%.m | $(MODEL_OUT) rumur-check
 	$(RUMUR) $(RUMUR_FLAGS) --output $@ $<
 
 $(MODEL_OUT)/%.bin: $(MODEL_OUT)/%.c
@@ -44,7 +54,7 @@ $(MODELS:%=model-%): model-%: $(MODEL_OUT)/%.bin
 	echo "model $*: PASS"
 
 # Clear each switch and expect the verifier to find the counterexample
-counterexamples: | $(MODEL_OUT)
+counterexamples: | $(MODEL_OUT) rumur-check
 	@failed=0; \
 	for entry in $(BURST_CASES:%=burst:%) $(PIPELINE_CASES:%=pipeline:%); do \
 	  name=$${entry%%:*}; switches=$${entry#*:}; tag=$$name-$$(echo $$switches | tr '+' '-'); \
