@@ -8,21 +8,21 @@ Running the models
 
 You run both models from the top of the repository::
 
-   make -f model/model.mk model
+   make model
 
-Rumur generates a verifier in C for each model, which is compiled with ``-O2 -mcx16`` and run on two threads in ``build/model/``. The target fails if either verifier reports an error or runs longer than five minutes. It is not part of CI.
+Rumur generates a verifier in C for each model, which is compiled with ``-O2 -mcx16`` and run on two threads in ``build/model/``. When ``rumur`` is not on the path, the target installs the distribution's ``rumur`` package first (with sudo unless it runs as root) and fails if the checker is still missing. The target fails if either verifier reports an error or runs longer than five minutes. It is not part of CI.
 
 Each model has rule switches near its top. With every switch true the model is the specified design. The target ``counterexamples`` clears the switches one run at a time and fails unless each run finds its counterexample, which shows that the checks can fail::
 
    make -f model/model.mk counterexamples
 
-Results of the run ``make -f model/model.mk model`` with rumur 2025.02.02:
+Results of the run ``make model`` at commit 7834a8c, with rumur 2025.02.02 installed by the target on a machine that lacked it. The times are wall times of each verifier on two threads. The counterexample runs found all six counterexamples in the same session.
 
 ========== =========== ============ ======== ========
 Model      States      Rules fired  Time     Result
 ========== =========== ============ ======== ========
 burst.m    50,009      342,874      1 s      pass
-pipeline.m 113,568     448,864      5 s      pass
+pipeline.m 113,568     448,864      4 s      pass
 ========== =========== ============ ======== ========
 
 Burst and control-word model
