@@ -13,13 +13,14 @@ CHECK_ODB = $(BUILD)/final/ilkrx.odb
 include tools/checks.mk
 include scripts/views.mk
 
-.PHONY: ci netlist-checks lint-sizes check-bench check-slack-place check-slack check-slack-bad signoff-early signoff picture unit model
+.PHONY: ci netlist-checks lint-sizes check-bench check-slack-place check-slack check-slack-bad signoff-early signoff picture unit model \
+  unit-cells unit-cells-bad
 
 # Continuous integration: bench, mutants and coverage, the flow to GDS, slack, floorplan and hand-off checks,
-# early sign-off, equivalence of the routed netlist, and the own simulation checks
+# early sign-off, equivalence of the routed netlist, the own simulation checks and the cells of each unit
 ci: lint-sizes check-bench final check-slack-place check-slack check-slack-bad signoff-early equiv \
   check-floorplan check-floorplan-bad views views-bad scan-shift scan-shift-bad xcheck-bad rate-switch-pulse-bad \
-  netlist-checks
+  netlist-checks unit-cells unit-cells-bad
 
 # The reset and rate-switch checks on the RTL and on the routed netlist
 netlist-checks: $(CHECK_PLACED)
@@ -79,6 +80,36 @@ model:
 picture: $(BUILD)/3_place.def $(BUILD)/final/ilkrx.def
 	LAYOUT_DEF=$(BUILD)/3_place.def LAYOUT_PNG=doc/images/ilkrx_placed.png QT_QPA_PLATFORM=offscreen openroad -no_init -exit scripts/layout_picture.tcl
 	LAYOUT_DEF=$(BUILD)/final/ilkrx.def LAYOUT_PNG=doc/images/ilkrx_routed.png QT_QPA_PLATFORM=offscreen openroad -no_init -exit scripts/layout_picture.tcl
+
+# Cells, flops and macros of each unit in the synthesized netlist
+UNIT_CELLS_DIR = build/unit_cells
+UNIT_CELLS_LIB_DIR = $(FLOW_HOME)/platforms/asap7/lib/NLDM
+UNIT_CELLS_LIBS = $(foreach vt,RVT LVT SLVT,$(wildcard $(UNIT_CELLS_LIB_DIR)/asap7sc7p5t_*_$(vt)_SS_nldm_*.lib*)) \
+  $(foreach macro,$(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["macros"]))'),\
+  $(UNIT_CELLS_LIB_DIR)/$(macro).lib)
+unit_cells = $(PYTHON) scripts/unit_cells.py --liberty $(UNIT_CELLS_LIBS) --netlist $(1) --summary $(2) --output $(3)
+
+unit-cells: $(BUILD)/1_synth.v
+	@$(call unit_cells,$<,$(BUILD)/reports/synth_summary.txt,$(UNIT_CELLS_DIR)/unit_cells.rst) \
+	  --source " at commit $$(git rev-parse --short HEAD)"
+
+# Show that the count fails on a summary one cell over and on a netlist without the burst parser
+# $(call unit_cells_bad,netlist,summary,log,reason)
+define unit_cells_bad
+	@echo "unit-cells-bad: $(notdir $(1)) with $(notdir $(2)) must fail with '$(4)'"
+	@if $(call unit_cells,$(1),$(2),$(UNIT_CELLS_DIR)/bad/table.rst) > $(3) 2>&1; then \
+	  cat $(3); echo "unit-cells-bad: FAIL, the count passed"; exit 1; fi
+	@grep FAIL $(3); grep -q '$(4)' $(3) || { echo "unit-cells-bad: FAIL, no '$(4)' in $(3)"; exit 1; }
+endef
+
+unit-cells-bad: $(BUILD)/1_synth.v
+	@mkdir -p $(UNIT_CELLS_DIR)/bad
+	awk '{ $$2 = $$2 + 1; print }' $(BUILD)/reports/synth_summary.txt > $(UNIT_CELLS_DIR)/bad/summary_one_more.txt
+	$(call unit_cells_bad,$<,$(UNIT_CELLS_DIR)/bad/summary_one_more.txt,$(UNIT_CELLS_DIR)/bad/one_more.log,do not add up)
+	sed 's/\\u_burst_parser\./\\u_gone./' $< > $(UNIT_CELLS_DIR)/bad/no_parser.v
+	$(call unit_cells_bad,$(UNIT_CELLS_DIR)/bad/no_parser.v,$(BUILD)/reports/synth_summary.txt,\
+	  $(UNIT_CELLS_DIR)/bad/no_parser.log,no cells in Burst parser)
+	@echo "unit-cells-bad: PASS, the count failed on both bad inputs"
 
 # Unit benches of each part, outside CI
 unit:
