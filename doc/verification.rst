@@ -518,7 +518,7 @@ at most six data words, so its close always carries eop. A segment of the parser
 carries at most two operations, so the cell cutter never forms a third cell of a
 continuing run. Counter saturation is reachable but takes 2^32 events, so it stays
 uncovered and is not excluded. The third entry of the elastic buffer's output queue
-is loaded only by the train of 8-byte packets in ``backpressure``.
+is loaded only by the trains of 8-byte packets in ``backpressure``.
 
 The cases of *SOP after an idle close*, *Full store and short packets* and *Traffic
 in scan mode* and the whole-pool case of ``admission`` were added for five survivors
@@ -527,10 +527,38 @@ of bank 3 in the free list, the ``head_valid`` term of the elastic buffer's pop,
 inverted ``scan_clk`` at the rx test clock mux and an inverted bit 2 of the pool
 size. On the frozen RTL (before the parser change of commit 3c9ffb8) each was caught,
 and the bench without these cases passed on a copy of the RTL with that change made by
-hand. In signoff-16i, on the current RTL, the ``head_valid`` mutant of the elastic
-buffer survives again. The parser change discards the first burst after power-up,
-which changes the traffic of every run; why the case no longer reaches that mutant
-was not traced. This is a listed miss, and its case must be rebuilt.
+hand.
+
+The ``head_valid`` mutant of the elastic buffer then survived again in signoff-16i.
+It pops whenever ``eb_ready`` is high, so every cycle in which the head is empty and
+the parser is ready takes one from the queue count. The valid flags stay correct, and
+the count is short by the number of such cycles modulo four. When the parser next
+stalls with beats waiting in the macros, the reads follow the count. A count short by
+one or two lets the queue take one or two beats beyond its three entries, and a beat
+is lost. A count short by three stops the queue at two entries, which no port shows.
+Which of these the first stall of a train meets is set by the core cycle in which the
+train starts, and the ports cannot set that cycle through the pointer synchronizers.
+On the frozen RTL the 400-packet train of ``backpressure`` met its first stall with
+the count one short and lost a beat. The parser change discards the first burst after
+power-up, so one packet fewer reaches the port, and in the parts of ``backpressure``
+where the far end follows the calendar the link moves with it (case P1 alone takes
+1,232 ns instead of 526 ns on the mutated design). The train then started at 6,822 ns
+instead of 6,129 ns, met its first stall with the count exact, and every later stall
+stayed exact, so the mutant passed.
+
+The case is now a series of trains after the 400-packet train. Each train carries 32
+beats of four 8-byte packets over every channel and starts one rx cycle later than the
+one before, once the port has been quiet for 50 cycles, 24 trains in all. A segment
+opens at most one burst, so the parser takes one such beat every four cycles against
+one every 1.92 cycles from the link, and every train stalls the buffer with beats
+waiting in the macros. Every packet must arrive whole and ``RX_DROPS`` must stay 0.
+To show that beats did wait, the last transfer of each train must follow the end of
+the link traffic by at least 40 cycles more than that of a lone beat of the same
+packets. It follows by 89 to 90 cycles, against 25 for the lone beat. On the mutant,
+6 of the 24 trains lose a beat. With the core period set from 0.65 to 0.70 ns and the
+trains delayed by 0 to 7 core cycles, each of 40 such runs lost a beat in 3 trains or
+more. The mutant is caught by ``signoff run signoff/ilkrx.toml --only
+lock,design,bench,coverage,mutants``.
 
 Four mutants survive in signoff-16i, the ``head_valid`` mutant above and these three:
 

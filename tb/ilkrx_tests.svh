@@ -1404,7 +1404,39 @@
   // 72-byte packets are ten words on the link, three cells each
   localparam int LINE_RATE_72 = 1252;
 
+  // Send beats of four 8-byte packets over every channel, gap rx cycles after
+  // an rx edge. The lag runs from the cycle in which the link has nothing left
+  // to send to the last transfer at the port.
+  task automatic short_packet_train(int beats, int gap, string what, output longint lag);
+    tx_packet packet;
+    int ids[$];
+    longint still;
+
+    // Start gap cycles after an rx edge
+    @(posedge rx_clk_a);
+    repeat (gap) @(posedge rx_clk_a);
+
+    // Queue the packets and let the link go
+    for (int i = 0; i < 4 * beats; i++) begin
+      packet = make_packet(i % NUM_CHAN, 8, 256);
+      channel_packets[i % NUM_CHAN].push_back(packet);
+      ids.push_back(packet.id);
+    end
+    send_enable = 1'b1;
+
+    // Time the last transfer from the end of the link traffic
+    while (!sender_idle())
+      @(posedge core_clk);
+    still = cycle;
+    send_enable = 1'b0;
+    wait_port_quiet(50);
+    lag = last_transfer_cycle - still;
+    expect_all_good(ids, what);
+  endtask
+
   task automatic test_backpressure();
+    longint lone_lag;
+    longint lag;
     longint start_cycle;
     longint start_cells;
     longint start_offered;
@@ -1514,6 +1546,28 @@
     halt_and_drain("8-byte packets");
     expect_all_good(ids, "8-byte packets");
     reg_expect(RX_DROPS, 0, "RX_DROPS after 8-byte packets");
+
+    // A segment opens at most one burst, so the parser takes one of these beats
+    // every four cycles while the link brings one every 1.92, and it stalls the
+    // buffer with beats waiting in the macros. What the queue holds at the first
+    // stall depends on the core cycle in which the train starts, which the pointer
+    // synchronizers keep out of the bench's hands, so each train starts one rx
+    // cycle later than the one before, 24 in all.
+    note("backpressure: 24 trains of 32 beats of 8-byte packets, each started one rx cycle later");
+    short_packet_train(1, 0, "lone beat of 8-byte packets", lone_lag);
+    for (int train = 0; train < 24; train++) begin
+      short_packet_train(32, train, $sformatf("train %0d", train), lag);
+
+      // Check that beats waited in the macros: at four cycles a beat, 40 cycles
+      // more than a lone beat are more beats than the parser and the queue hold.
+      if (lag < lone_lag + 40)
+        fail($sformatf("train %0d: last transfer %0d cycles after the link went still, a lone beat's %0d, so no beat waited in the buffer",
+                       train, lag, lone_lag));
+      else
+        note($sformatf("train %0d: last transfer %0d cycles after the link went still, a lone beat's %0d",
+                       train, lag, lone_lag));
+    end
+    reg_expect(RX_DROPS, 0, "RX_DROPS after the trains of 8-byte packets");
 
     note("backpressure: back-to-back 72-byte packets on 16 channels");
     for (int i = 0; i < 480; i++)
