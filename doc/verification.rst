@@ -118,8 +118,14 @@ Runs
        at its reset value, and a read in mode B). A read that starts five apb_clk
        cycles after the release must complete without error, and ``STATUS`` must
        still show the source in use. Configuration registers back to their reset
-       values, cycles to the first transfer printed. Case B4 follows in mode A after
-       a core reset with the link still.
+       values, cycles to the first transfer printed. Around both resets every
+       packet fits in one burst (256 bytes in mode A, 8 to 256 bytes in mode B).
+       After each reset the link is halted and the port drained, and the packets
+       whose SOP was sent after the reset was asserted are judged in link order.
+       Those not delivered must all come before the first delivered one, none may
+       end with ``qm_err``, at least one must be delivered, and ``CRC_ERRORS`` must
+       read exactly 1. The run prints how many were missing. Case B4 follows in
+       mode A after a core reset with the link still.
      - R1, R2
    * - ``apb_reset``
      - APB reset alone in mode B mid-traffic, while a read is in its access phase.
@@ -448,9 +454,22 @@ Where the specification leaves a choice, the bench takes the reading below.
   core reset, power-up included, also when its CRC24 happens to be good. The
   reference model applies it in every run, so the first burst on the link after
   power-up is discarded, counts once in ``CRC_ERRORS`` and sets ``IRQ_STATUS[2]``.
-* ``CRC_ERRORS`` is not compared after a reset in mid-traffic, because the model
-  does not know which control word the parser sees first. After a reset with the
-  link still it is compared exactly.
+* After a core reset in mid-traffic the parser's first control word is pinned by
+  the check in ``core_reset``, not by the model. The bench cannot see where the
+  drain ends, but the rx side then writes a contiguous tail of the beats sent, and
+  in that tail every burst control word opens a packet of one burst. The first
+  control word that the parser takes is therefore an SOP word, its packet is
+  lost, and every later packet must arrive whole. A parser that fails no word
+  leaves ``CRC_ERRORS`` at 0, and one that fails two leaves it at 2. One that
+  fails a later word accepts the packet before it, which then ends with
+  ``qm_err``, and loses a packet after a delivered one. The check fails when a
+  control word without SOP went ahead of the first delivered packet, because that
+  word could have been the failed one. It was seen to fail at both resets of the
+  run on copies of the RTL whose parser fails the second control word after a
+  core reset, no control word, or both the first and the second.
+* ``CRC_ERRORS`` is not compared after an rx reset in mid-traffic, because the
+  model does not know which control word the parser sees first there. After a
+  reset with the link still it is compared exactly.
 * A beat in the first rx cycle after an rx reset may be dropped while the drain
   runs, but must not corrupt a packet begun after it.
 
@@ -475,11 +494,16 @@ Not checked
 * Scan shift and ``scan_out`` are not exercised. ``scan_en`` stays low, and
   ``scan_mode`` is high only in the scan-mode part of ``rate_switch``.
 * Counter saturation at all ones and the wrap of ``RX_DROPS`` take too long to reach.
-* After a core reset in mid-traffic the reference model fails the next control word
-  that it sees, which need not be the first one that the parser takes after the
-  drain. The packets around that word are allowed to go missing, so such a run
-  cannot tell which word the parser failed. The case with the link still, in
-  ``core_reset``, checks the rule exactly.
+* After a core reset in mid-traffic the check sees which word the parser counts
+  as failed and that no packet behind it is harmed, but not that the packet the
+  word opens is discarded. That packet cannot be told from one whose SOP was lost
+  in the drain, so a parser that counts the word and still delivers its packet
+  passes there. On such a copy of the RTL both mid-traffic checks passed, and the
+  run failed at power-up and in case B4 after a core reset with the link still.
+* After an rx reset in mid-traffic the model fails no control word, and packets
+  begun in the window may go missing, so such a run cannot tell which word the
+  parser failed. Cases B3 and B4 in ``rx_reset``, with the link quiet, check the
+  rule exactly.
 * Only the design's own ``NUM_CHAN`` is run.
 * The design's own assertions are not part of the bench, but a failed one fails a
   run in either simulator.

@@ -247,6 +247,15 @@ package ilkrx_ref_pkg;
     int errors;
     longint last_core_reset_release = -1;
 
+    // SOP control words seen after a core reset in mid-traffic, in link order,
+    // with the control words without SOP that came before each
+    bit sop_trace_on;
+    bit sop_trace_wants_id;
+    int sop_trace_id[$];
+    int sop_trace_chan[$];
+    int sop_trace_plain[$];
+    int plain_controls;
+
     function new(int num_chan);
       this.num_chan = num_chan;
       chan_share = 512 / num_chan;
@@ -596,10 +605,39 @@ package ilkrx_ref_pkg;
       append_bytes(packet, word.data, word.cycle);
     endfunction
 
+    // Note each SOP word and the packet number of the data word after it.
+    function void trace_word(link_word word);
+      if (word.ctrl) begin
+        sop_trace_wants_id = 0;
+        if (word.data[62] && word.data[61]) begin
+          sop_trace_id.push_back(-1);
+          sop_trace_chan.push_back(int'(word.data[39:32]));
+          sop_trace_plain.push_back(plain_controls);
+          sop_trace_wants_id = 1;
+        end else begin
+          plain_controls++;
+        end
+      end else if (sop_trace_wants_id) begin
+        sop_trace_id[$] = int'(word.data[55:32]);
+        sop_trace_wants_id = 0;
+      end
+    endfunction
+
+    function void start_sop_trace();
+      sop_trace_id.delete();
+      sop_trace_chan.delete();
+      sop_trace_plain.delete();
+      plain_controls = 0;
+      sop_trace_wants_id = 0;
+      sop_trace_on = 1;
+    endfunction
+
     function void process(link_word word);
       if (uncertain && word.cycle > uncertain_until) begin
         uncertain = 0;
       end
+      if (sop_trace_on)
+        trace_word(word);
       if (word.ctrl)
         control(word);
       else

@@ -504,6 +504,7 @@
       @(negedge core_clk);
       model.reset_begin(cycle, 64);
       model.core_reset(cycle);
+      model.start_sop_trace();
       core_rst_n = 1'b0;
       wait_core(4);
       apb_access(1'b0, ID, 32'h0, 4'h0, value, slverr);
@@ -518,6 +519,7 @@
       #(apb_period - 0.3 - length_ns);
       model.reset_begin(cycle, 64);
       model.core_reset(cycle);
+      model.start_sop_trace();
       core_rst_n = 1'b0;
       #(length_ns);
       core_rst_n = 1'b1;
@@ -573,6 +575,74 @@
       fail("no transfer within 5000 cycles of the core reset");
     else
       note($sformatf("first transfer %0d core cycles after the core reset ended", cycle - released));
+  endtask
+
+  // Packets of one burst each, so that every burst control word carries SOP
+  task automatic queue_one_burst(int packets, int first_chan, int channels);
+    int length;
+    for (int i = 0; i < packets; i++) begin
+      case (random.range(0, 5))
+        0: length = 64;
+        1: length = 72;
+        2: length = 256;
+        3: length = random.range(8, 40);
+        default: length = random.range(41, 255);
+      endcase
+      queue_packet(first_chan + random.range(0, channels - 1), length, 256);
+    end
+  endtask
+
+  // Check the packets whose SOP went on the link after a core reset in
+  // mid-traffic, once the port has drained. The rx side keeps a contiguous
+  // tail of the beats sent, and every burst there opens a packet of one
+  // burst, so the failed first control word must leave a prefix of these
+  // packets missing, every later one whole, and CRC_ERRORS at 1.
+  task automatic check_core_reset_word(string where);
+    int id;
+    int outcome;
+    int missing;
+    int delivered;
+    int late;
+    int first_late;
+
+    model.sop_trace_on = 0;
+    missing = 0;
+    delivered = 0;
+    late = 0;
+    first_late = -1;
+    foreach (model.sop_trace_id[i]) begin
+      id = model.sop_trace_id[i];
+      outcome = model.outcome.exists(id) ? model.outcome[id] : NOT_DELIVERED;
+      if (outcome == NOT_DELIVERED) begin
+        if (delivered == 0) begin
+          missing++;
+        end else begin
+          late++;
+          if (first_late < 0)
+            first_late = i;
+        end
+        continue;
+      end
+      if (outcome == ENDED_WITH_ERR)
+        fail($sformatf("%s: channel %0d packet %0d, SOP %0d after the core reset, ends with err",
+                       where, model.sop_trace_chan[i], id, i));
+
+      // A control word without SOP ahead of the first delivered packet could
+      // be the failed one, and would leave the check blind.
+      if (delivered == 0 && model.sop_trace_plain[i] != 0)
+        fail($sformatf("%s: %0d control words without SOP went ahead of the first delivered packet",
+                       where, model.sop_trace_plain[i]));
+      delivered++;
+    end
+    if (late > 0)
+      fail($sformatf("%s: %0d packets missing after a delivered one, first channel %0d packet %0d (SOP %0d after the core reset)",
+                     where, late, model.sop_trace_chan[first_late], model.sop_trace_id[first_late], first_late));
+    if (delivered == 0)
+      fail($sformatf("%s: none of the %0d packets begun after the core reset was delivered", where,
+                     model.sop_trace_id.size()));
+    note($sformatf("%s: %0d packets begun after the core reset, the first %0d missing, %0d delivered",
+                   where, model.sop_trace_id.size(), missing, delivered));
+    reg_range(CRC_ERRORS, 1, 1, $sformatf("CRC_ERRORS after the core reset in %s", where));
   endtask
 
   // Core reset with the link still, so that the model knows the first
@@ -663,20 +733,28 @@
     wait_core(1500);
     pulse_core_reset(30.0, 1'b0, 1'b1, 1'b1);
     wait_core(1500);
+    halt_and_drain("mode A core reset");
+    check_core_reset_word("mode A");
+
+    // Refill the store ahead of case B4
+    queue_even(256 / NUM_CHAN, 0, NUM_CHAN, 256, 256);
+    send_enable = 1'b1;
+    wait_core(1000);
     core_reset_first_word();
     send_enable = 1'b1;
     wait_core(1000);
-    halt_and_drain("mode A core reset");
+    halt_and_drain("mode A after case B4");
     reg_expect(STATUS, status_for(0, 1), "STATUS after a core reset in mode A");
 
     rate_switch(1'b1);
     note("core reset in mode B, shorter than one rx_clk_b period");
-    queue_mixed(300, 0, NUM_CHAN, 256);
+    queue_one_burst(500, 0, NUM_CHAN);
     send_enable = 1'b1;
     wait_core(2000);
     pulse_core_reset(2.0, 1'b1, 1'b0, 1'b0);
     wait_core(2000);
     halt_and_drain("mode B core reset");
+    check_core_reset_word("mode B");
     reg_expect(STATUS, status_for(1, 1), "STATUS after a core reset in mode B");
     reg_expect(RATE_SWITCH, 1, "RATE_SWITCH after a core reset in mode B");
 
