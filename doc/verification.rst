@@ -188,7 +188,7 @@ Runs
    * - ``backpressure``
      - Back-to-back 72-byte packets on one channel, cases P1 and P2, stalls with one
        and two cells stored on a channel, 400 back-to-back 8-byte packets over every
-       channel, 72-byte packets on 16 channels with ``qm_ready`` high, mixed packets
+       channel, 24 short trains of 8-byte packets at staggered start cycles, 72-byte packets on 16 channels with ``qm_ready`` high, mixed packets
        with ``qm_ready`` high 60% of cycles, and the backlog case below. The far end follows the calendar in
        every part but the 16-channel one, because one channel alone is not served at
        line rate. The run prints the cell rate of the single channel. Order and no
@@ -288,7 +288,10 @@ packet, which is then released for 200 cycles before the rest is sent. Then 400
 packets of 8 bytes go back to back over every channel. A beat then carries four
 packets, more cells and closes than the parser and the enqueue take in the time of a
 beat, so beats back up into the elastic buffer. The train must arrive whole with
-``RX_DROPS`` at 0.
+``RX_DROPS`` at 0. Then 24 trains of 32 beats of such packets follow, each started
+one rx cycle later than the one before, so that the stalls of the elastic buffer meet
+its read side in every phase. They are described with the mutants in *Coverage and
+mutants*.
 
 Traffic in scan mode
 ~~~~~~~~~~~~~~~~~~~~
@@ -513,7 +516,8 @@ Coverage and mutants
 
 Sign-off measures line and branch coverage of the RTL over all runs together, and
 runs the bench on mutants of the RTL. The figures below are from the whole sign-off
-run signoff-16i at commit dd2cb9f, on the bench and RTL described here.
+run signoff-16i-clean (``make signoff`` from an empty build folder at commit
+ef53012), on the bench and RTL described here.
 
 .. list-table::
    :header-rows: 1
@@ -532,7 +536,7 @@ run signoff-16i at commit dd2cb9f, on the bench and RTL described here.
      - 29 of 30, 2 more proved equivalent and 1 set aside
    * - Mutants in control logic
      - 14 of 20
-     - 17 of 20, 2 more proved equivalent
+     - 18 of 20, 2 more proved equivalent
 
 A few branches are reached by no input at 16 channels and are excluded with their
 reasons in the sign-off configuration. The calendar has a single slot, so the
@@ -582,9 +586,11 @@ packets. It follows by 89 to 90 cycles, against 25 for the lone beat. On the mut
 6 of the 24 trains lose a beat. With the core period set from 0.65 to 0.70 ns and the
 trains delayed by 0 to 7 core cycles, each of 40 such runs lost a beat in 3 trains or
 more. The mutant is caught by ``signoff run signoff/ilkrx.toml --only
-lock,design,bench,coverage,mutants``.
+lock,design,bench,coverage,mutants`` and in the whole run signoff-16i-clean. Because
+the ports cannot set the start cycle, the case catches it by repeating the train at
+every phase rather than by forcing one alignment.
 
-Four mutants survive in signoff-16i, the ``head_valid`` mutant above and these three:
+Three mutants survive in signoff-16i-clean:
 
 * ``refill_record[lane] = entry_record[m]`` in dequeue, its enable stuck at 1. The
   loop then also writes the record of lanes whose ``refill_valid`` is low, and a lane
