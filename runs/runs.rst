@@ -147,6 +147,17 @@ after the stage; the macros add 14,683 um2.
      - 0
      - 18,501 routed
      - 100,318
+   * - route-16i, clean build
+     - ef53012
+     - 16
+     - GDS from an empty build folder (same DEF), ``make signoff`` (PASS, run signoff-16i-clean)
+     - 0.0 placed, +12.6 routed
+     - 0
+     - +20.3 (every mode, fast)
+     - none
+     - 0
+     - 18,501 routed
+     - 100,318
 
 Records
 -------
@@ -162,8 +173,10 @@ Records
   sized, shift-mode hold is repaired again after routing (route-16h), and the scan
   enable tree is repaired for slew (route-16i).
 * *Whole sign-off* (``signoff.rst``) gives the excerpts of the whole sign-off runs:
-  SIGNOFF PASS on route-16i and on route-16e, the run on route-16h stopped after its
+  SIGNOFF PASS on route-16i from a clean build by ``make signoff`` (signoff-16i-clean),
+  on route-16i (signoff-16i) and on route-16e, the run on route-16h stopped after its
   electrical miss, and the first run on route-16d, which had no verdict.
 * ``signoff.csv`` holds the figures that the sign-off command compares in its record
   check. It is written by ``signoff run signoff/ilkrx.toml --record``; its rows come
-  from the whole run on the layout of route-16i.
+  from the whole run on the layout of route-16i, with the bench figures renewed at
+  commit ef53012.

@@ -1,6 +1,134 @@
 Whole sign-off
 ==============
 
+Run signoff-16i-clean
+---------------------
+
+``make signoff THREADS=8 JOBS=8`` ran from a fresh clone at commit ef53012, with
+``build/`` linked to an empty folder. It built the flow from synthesis to GDS (the
+DEF is the same as route-16i's, sha256 4698645d...), ran the own checks (slack,
+hand-off views, scan shift, reset and rate switch on the RTL and the routed netlist),
+and then ``signoff run signoff/ilkrx.toml -j 8`` without ``--record``, so that the
+record check compared the run with ``runs/signoff.csv``. The limits hold the outline
+goal of at most 50,400 um2 for the die. The commit's bench holds the staggered short
+trains of ``backpressure`` and the check of the failed control word after a core
+reset in mid-traffic (see *Verification*). The whole target took 2 hours 9 minutes
+and ends with SIGNOFF PASS:
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  size         2 of 2 items passed, 109 s
+   PASS  placement    4 of 4 items passed, 109 s
+   PASS  design       14 of 14 items passed, 128 s
+   PASS  structure    7 of 7 items passed, 141 s
+   PASS  grid         7 of 7 items passed, 146 s
+   PASS  crossings    12 of 12 items passed, 1527 s
+   PASS  lvs          7 of 7 items passed, 1800 s
+   PASS  rtl          7 of 7 items passed, 2853 s
+   PASS  equiv        6 of 6 items passed, 3046 s
+   PASS  coverage     11 of 11 items passed, 3462 s
+   PASS  bench        18 of 18 items passed, 3466 s
+   PASS  power        7 of 7 items passed, 3615 s
+   PASS  parasitics   3 of 3 items passed, 3762 s
+   PASS  electrical   19 of 19 items passed, 3762 s
+   PASS  slack        54 of 54 items passed, 3772 s
+   PASS  corners      14 of 14 items passed, 3775 s
+   PASS  macros       15 of 15 items passed, 3956 s
+   PASS  ir           2 of 2 items passed, 3958 s
+   PASS  routing      5 of 5 items passed, 5346 s
+   PASS  gatesim      22 of 22 items passed, 5511 s
+   PASS  drc          3 of 3 items passed, 5874 s
+   PASS  mutants      2 of 2 items passed, 6073 s
+   PASS  exceptions   3 of 3 items passed, 6899 s
+   PASS  clocks       27 of 27 items passed, 6902 s
+   PASS  constrained  26 of 26 items passed, 6902 s
+   PASS  sdc          36 of 36 items passed, 6905 s
+   PASS  goals        2 of 2 items passed, 0 s
+   PASS  record       17 of 17 items passed, 0 s
+   N/A   rebuilt, frozen, antenna, levels, faults
+   SIGNOFF PASS ilkrx: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The goals and the record check, as the report gives them:
+
+.. code-block:: text
+
+   goals   bench_cells_per_kcycle  1011 (at least 1000)
+   goals   die_area_um2            50396 (at most 50400)
+   record  bench_backlog_cells_per_kcycle  1325, recorded as 1321 (within 26.4)
+   record  setup_slack_ns          0.014896, recorded as 0.014896 (within 0.0136)
+   record  hold_slack_ns           0.019334, recorded as 0.019334 (within 0.0136)
+   record  power_mw                199.95, recorded as 199.95 (within 4)
+
+Every other recorded figure (areas, cells, wire length, period, endpoints and
+exceptions) equals the recorded one. The backlog figure moved by 0.3% because the
+staggered trains run ahead of the backlog case in ``backpressure`` and shift its start.
+``signoff run signoff/ilkrx.toml --only lock,design,bench --record`` at the same
+commit then renewed the bench figures of ``runs/signoff.csv``.
+
+The worst slack of each mode and corner, from the slack check's items:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Corner
+     - Setup (ps)
+     - Hold (ps)
+     - Worst setup path
+     - Worst hold path
+   * - func_a, func_b
+     - SS
+     - +14.9
+     - +44.0
+     - ``u_dequeue.bundle[29]`` to ``u_enqueue.queue_select[12]``
+     - ``u_dequeue.read_bundle[26]`` to ``read_bundle[25]`` (scan path)
+   * - func_a, func_b
+     - TT
+     - +133.5
+     - +29.2
+     - bank 1 read data (``rd_out[188]``) to ``u_dequeue.slot[984]``
+     - as at SS
+   * - func_a, func_b
+     - FF
+     - +177.0
+     - +19.3
+     - bank 1 read data (``rd_out[110]``) to ``u_dequeue.slot[906]``
+     - ``u_burst_parser.entry_bound[400]`` to ``entry_bound[95]`` (scan path)
+   * - shift
+     - SS
+     - +206.1
+     - +44.0
+     - ``rx_rst_n`` into the reset logic
+     - as in func_a at SS
+   * - shift
+     - TT
+     - +306.8
+     - +29.2
+     - ``rx_rst_n`` into the reset logic
+     - as in func_a at TT
+   * - shift
+     - FF
+     - +364.8
+     - +19.3
+     - ``rx_rst_n`` into the reset logic
+     - as in func_a at FF
+
+Output ports have +64.5 ps of setup slack at SS (``qm_data[95]``) and +62.4 ps of hold
+slack at FF (``qm_data[373]``). Other figures: static IR drop 1.07% (7.5 mV) on VDD;
+power 199.9 mW on the bench workload at the typical corner (macros 135.5 mW); port
+register skew at SS 10.2 ps on the core clock (bound 33.9 ps) and 22.6 ps on rx_clk_a
+(bound 65.0 ps); coverage 99.9% of lines and 99.9% of branches; mutants 29 of 30 over
+all modules and 18 of 20 in control logic, the elastic buffer's ``head_valid`` mutant
+now caught. The layout and every layout figure are those of signoff-16i.
+
+Two more DRC draws, ``signoff run signoff/ilkrx.toml --only drc --seed 4`` and
+``--seed 5``, passed on the same GDS (the build of route-16i at commit ef53012), so
+with the draws of signoff-16i five draws of 105 windows have passed; windows that no
+draw took were not checked. A first run of ``make signoff`` at commit 1223c9d, on the
+bench before these cases, rebuilt the same DEF and passed the 15 checks that had finished before it
+was stopped to make room for this one.
+
 Run route-16i
 -------------
 

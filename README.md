@@ -18,33 +18,39 @@ before routing. Both are written by `make picture`.
 
 ## Status
 
-The design is **signed off**: the whole sign-off run on the routed layout of run
-route-16i ends with `SIGNOFF PASS` in all three modes (run signoff-16i, excerpts in
-*Whole sign-off*, `runs/signoff.rst`).
+The design is **signed off**: `make signoff`, run from a fresh clone with an empty
+build folder at commit ef53012, rebuilt the layout of route-16i exactly and ended with
+`SIGNOFF PASS` in all three modes, with the goals (throughput and outline) and the
+record check applied (run signoff-16i-clean, excerpts in *Whole sign-off*,
+`runs/signoff.rst`).
 
-The RTL is frozen at commit b548b95 (see *RTL freeze* in `doc/plan.rst`), with one
+The RTL is frozen at commit b548b95 (see *RTL freeze* in the specification), with one
 later change, at commit 3c9ffb8, whose reason is review case B4 after a core reset.
 One item of the project's own stays open in `signoff/pending`; it is not a sign-off
 item and is given below the table.
 
 Figures come from these runs:
 
-* signoff-16i: the whole sign-off run (`signoff run signoff/ilkrx.toml --record -j 8`)
-  at commit dd2cb9f on the layout of route-16i, built from that commit by
-  `make final THREADS=8`.
-* route-16i (commit 331ae7b, reproduced exactly at commit dd2cb9f): the flow's timing,
-  the hand-off views, the own checks and the equivalence check. CI runs this flow.
-* signoff-16e (commit dba0125, layout route-16e): the whole run before the parser
-  change and the clock tree and repair changes, also with `SIGNOFF PASS`. Its record
-  stays in *Whole sign-off*, `runs/signoff.rst`.
+* signoff-16i-clean: `make signoff THREADS=8 JOBS=8` at commit ef53012 from a fresh
+  clone, `build/` linked to an empty folder: the flow to GDS (the same DEF as
+  route-16i), the own checks, then `signoff run signoff/ilkrx.toml -j 8` without
+  `--record`, so that the record check compared it with `runs/signoff.csv`. It took
+  2 hours 9 minutes. The bench figures of `runs/signoff.csv` were then renewed by
+  `signoff run signoff/ilkrx.toml --only lock,design,bench --record` at the same
+  commit (the backlog figure moved from 1,321 to 1,325, see *Whole sign-off*).
+* route-16i (commit 331ae7b, reproduced exactly at commits dd2cb9f and ef53012): the
+  flow's timing, the hand-off views, the own checks and the equivalence check. CI runs
+  this flow.
+* signoff-16i (commit dd2cb9f) and signoff-16e (commit dba0125): the earlier whole
+  runs, both with `SIGNOFF PASS`. Their records stay in *Whole sign-off*.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Bench runs on the RTL (sign-off `bench`) | all pass | 11 of 11 | signoff-16i |
-| Mode A throughput | >= 1,000 cells per 1,000 core cycles | 1,011 | signoff-16i, bench run workload |
-| 72-byte packets after a stall, 16 channels | drain the backlog | 1,321 cells per 1,000 cycles against 1,253 offered | signoff-16i, bench run backpressure |
-| Coverage, lines / branches | 90% / 90% | 99.9% (2,049 of 2,051) / 99.9% (723 of 724), exclusions with reasons | signoff-16i |
-| Mutants caught, all modules / control logic | 85% / 70% | 96.7% (29 of 30) / 85% (17 of 20); the four survivors are listed in *Verification* | signoff-16i |
+| Bench runs on the RTL (sign-off `bench`) | all pass | 11 of 11 | signoff-16i-clean |
+| Mode A throughput (goal) | >= 1,000 cells per 1,000 core cycles | 1,011 | signoff-16i-clean, bench run workload |
+| 72-byte packets after a stall, 16 channels | drain the backlog | 1,325 cells per 1,000 cycles against 1,250 offered | signoff-16i-clean, bench run backpressure |
+| Coverage, lines / branches | 90% / 90% | 99.9% (2,049 of 2,051) / 99.9% (723 of 724), exclusions with reasons | signoff-16i-clean |
+| Mutants caught, all modules / control logic | 85% / 70% | 96.7% (29 of 30) / 90% (18 of 20); the three survivors are explained in *Verification* | signoff-16i-clean |
 | Core clock, placed WNS (slow corner) | >= -34 ps | 0.0 ps (setup repaired at placement) | route-16i |
 | Setup WNS, extracted, func_a and func_b / shift (slow) | >= 0 | +12.6 ps / +210.2 ps | route-16i |
 | Hold WNS, extracted, func_a and func_b / shift (fast) | >= 0 | +20.3 ps / +20.3 ps | route-16i |
@@ -52,31 +58,39 @@ Figures come from these runs:
 | rx tree insertion through the mux / skew (slow) | <= 450 ps / <= 60 ps | 348.4 ps / 44.0 ps (mode A), 349.6 / 44.0 (mode B) | route-16i, `make views` |
 | APB tree skew | <= 60 ps | 1.2 ps | route-16i, `make views` |
 | Gray pointer bus skew | <= 600 ps | 91.0 ps at most | route-16i, `make views` |
-| Cells after synthesis | about 80,000 | 100,318 at `NUM_CHAN` = 16 | route-16i |
+| Cells after synthesis | about 100,000 (planned size corrected from about 80,000; split by unit in the specification, *Data flow*, where the burst parser is a quarter) | 100,318 at `NUM_CHAN` = 16 (100,301 cells and 17 SRAMs) | route-16i, `make unit-cells` |
 | SLVT share of logic cells | <= 28% | 11.5% | route-16i, `make views` |
 | Utilization (cells, taps, macros over the core) | 62% at the floorplan | 69.0% routed | route-16i, `make views` |
-| Die | 1.2:1 | 245.92 x 204.93 um | route-16i |
+| Die (outline goal) | 1.2:1, at most 50,400 um2 | 245.92 x 204.93 um, 50,396 um2 | route-16i, signoff-16i-clean |
 | Scan chains | 16, by domain, balanced within one flop | 16 (rx 600, APB 76, core 14 of 1,303 to 1,304); shift simulation passes on the routed netlist | route-16i |
 | Global route overflow / router violations | 0 / 0 | 0 / 0 | route-16i |
 | Rate switch, rx clock pulses at the mux output | >= 650 ps, no beat lost | 650 ps, 96 of 96 packets, RTL and routed netlist | route-16i, `make rate-switch-pulse` |
 | Control outputs after each reset | never unknown | none unknown, RTL and routed netlist | route-16i, `make xcheck` |
 | Routed netlist equal to the RTL | proved | proved in 58 s | route-16i |
-| Sign-off slack, func_a and func_b: setup slow / hold fast | >= 0 | +14.9 ps / +19.3 ps | signoff-16i |
-| Sign-off slack, shift: setup slow / hold fast | >= 0 | +206.1 ps / +19.3 ps | signoff-16i |
-| Static IR drop (VDD) | <= 3% | 1.07% | signoff-16i |
-| LVS (metal and vias traced to cell pins), routing, grid, electrical | pass | pass | signoff-16i |
-| DRC on the windows that the check draws | pass | pass on 105 of 525 windows, and on two more draws (`--seed 2`, `--seed 3`) | signoff-16i |
-| Gate-level bench runs, synthesized and routed netlists | all pass | 22 of 22 | signoff-16i |
-| Port register skew, core / rx (mode A) at SS | within the clocks check's bounds (33.9 / 65.0 ps) | 10.2 / 22.6 ps | signoff-16i |
-| Power, bench workload, typical corner | reported | 199.9 mW (macros 135.5 mW) | signoff-16i |
-| Whole sign-off, three modes | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed, 6 not applicable | signoff-16i |
+| Sign-off slack, func_a and func_b: setup slow / hold fast | >= 0 | +14.9 ps / +19.3 ps | signoff-16i-clean |
+| Sign-off slack, shift: setup slow / hold fast | >= 0 | +206.1 ps / +19.3 ps | signoff-16i-clean |
+| Static IR drop (VDD) | <= 3% | 1.07% | signoff-16i-clean |
+| LVS (metal and vias traced to cell pins), routing, grid, electrical | pass | pass | signoff-16i-clean |
+| DRC on the windows that the check draws | pass | pass on 105 of 525 windows, and on four more draws of the same GDS (`--seed 2` to `--seed 5`) | signoff-16i-clean, seeds on route-16i |
+| Gate-level bench runs, synthesized and routed netlists | all pass | 22 of 22 | signoff-16i-clean |
+| Port register skew, core / rx (mode A) at SS | within the clocks check's bounds (33.9 / 65.0 ps) | 10.2 / 22.6 ps | signoff-16i-clean |
+| Power, bench workload, typical corner | reported | 199.9 mW (macros 135.5 mW) | signoff-16i-clean |
+| Whole sign-off, three modes | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed (goals and record included), 5 not applicable | signoff-16i-clean |
 
 Open items of the project's own, listed in `signoff/pending`: one channel alone with a
 backlog drains at only 185 cells per 1,000 core cycles. Known weaknesses of the checks
-are listed where they apply: the surviving mutants (among them the elastic buffer's
-`head_valid` mutant, which the bench caught before the parser change and no longer
-does) and the reference model's handling of a core reset in *Verification*, and the
-DRC windows that the sign-off command draws in *Whole sign-off*.
+are listed where they apply, in *Verification* and *Whole sign-off*:
+
+* Three mutants survive (two that no port can show, and one that needs a parser
+  backlog case). The elastic buffer's `head_valid` mutant is caught again, by trains
+  repeated at every start phase, since the ports cannot force one alignment.
+* After a core reset in mid-traffic, the bench pins which control word the parser
+  fails, but not that the burst it opens is discarded; that part is checked at
+  power-up and after a core reset with the link still. After an rx reset in
+  mid-traffic the model fails no word, and cases with the link quiet check the rule.
+* DRC is judged on the windows that the sign-off command draws (five draws of 105 of
+  525 windows passed on this GDS); windows that no draw took were not checked.
+* `make model` (both protocol models pass, 50,009 and 113,568 states) runs outside CI.
 
 ## Layout of the repository
 
@@ -110,7 +124,8 @@ Verilator, Python 3, and the sign-off command `signoff`. Only `SIGNOFF PASS` fro
 | `make scan-shift`, `make xcheck`, `make rate-switch-pulse` | the own simulation checks (`tools/checks.mk`); `NETLIST=` names a netlist |
 | `make sim` | the bench runs in the simulator of `tools/sim.mk` |
 | `make unit` | the unit benches |
-| `make model` | the two protocol models (outside CI) |
+| `make model` | the two protocol models (outside CI); installs the `rumur` package when the checker is missing |
+| `make unit-cells` | the cells, flops and macros of each unit in the synthesized netlist, adding up to the synthesis count (`make unit-cells-bad` shows it failing on a netlist without a unit and on a count one cell off) |
 | `make signoff` | the routed layout, the own checks, then the whole sign-off run (outside CI; over two hours on this machine) |
 | `make picture` | the layout pictures |
 
