@@ -1,5 +1,5 @@
 name,figure,value
-ilkrx,bench_backlog_cells_per_kcycle,1321
+ilkrx,bench_backlog_cells_per_kcycle,1325
 ilkrx,bench_cells_per_kcycle,1011
 ilkrx,cell_area_um2,18500.5
 ilkrx,core_area_um2,48466.6
