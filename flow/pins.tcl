@@ -62,7 +62,7 @@ proc spread_pins {block names layer_name side low high} {
 }
 
 # PCS rx bundle, west, word 0 at the north end
-# Each word lines up with its elastic buffer macro, and the clocks enter next to the channel between the two columns.
+# The words follow the beat over the whole core height, and the rx clocks enter at its middle.
 set rx_data [bus $block rx_data]
 set west [concat [lrange $rx_data 0 255] {rx_clk_a rx_clk_b rx_rst_n rx_valid} [lrange $rx_data 256 end] \
   [bus $block rx_ctrl] [bus $block rx_err]]
