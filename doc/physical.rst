@@ -92,8 +92,11 @@ South   core width, west first    scan_in[0], scan_out[0], scan_in[1], scan_out[
                                   to 15 (buses bit 0 first)
 ======= ========================= =====================================================================
 
-Word *i* of the rx bundle therefore enters opposite its own elastic-buffer macro, and the rx clocks enter where
-the buffer channel begins.
+The rx words follow the beat over the whole core height, and the rx clocks, rx_rst_n and rx_valid enter at its
+middle, between words 3 and 4. The elastic-buffer macros stand in two columns instead (words 0 to 4 west, words 5
+to 8 east), so only the pins of word 0 lie level with their macro. The other words reach their macros across 32 to
+82 um of the buffer region, which routed and met timing in this layout. The document *Pin order* gives each pin's
+position and each word's offset from its macro.
 
 Power grid
 ----------
@@ -114,7 +117,7 @@ The grid ends at M6. pdngen's default via arrays between M6 and M7 break the V6 
 above M6 must give ``add_pdn_connect`` a ``-cut_pitch``. Signal routing runs from M2 to M7.
 
 The M6 straps are also the block's supply pins. In the final DEF, VDD and VSS are pins with one M6 shape for each of
-their 37 straps, which span the die. The top joins its grid to these shapes, and sign-off's grid and drop checks feed
+their straps (37 for VDD, 38 for VSS), which span the core from x = 2.16 to 243.756 um. The top joins its grid to these shapes, and sign-off's grid and drop checks feed
 each supply there.
 
 The static drop limit is 3% of the supply on each rail, counting 6 mW for each bank, 2 mW for each
