@@ -21,6 +21,9 @@ TREE_CLOCKS = {
 # SRAM clock pins on each tree: the elastic buffer writes on rx and reads on core, the banks and links are core
 SRAM_PINS = {"core": 17, "rx": 9, "apb": 0}
 
+# Insertion cap of each clock port, in ps, in table order; the rx clocks reach their tree through the mux
+PORT_ORDER = {"core_clk": 380.0, "rx_clk_a": 450.0, "rx_clk_b": 450.0, "apb_clk": None, "scan_clk": None}
+
 
 def statistics(values):
     """Return (count, min, mean, max) of a list of latencies."""
@@ -68,6 +71,7 @@ def main():
     parser.add_argument("--rx-insertion", type=float, default=450.0)
     parser.add_argument("--skew", type=float, default=60.0)
     parser.add_argument("--rst", default=None, help="table file, by default clock_trees.rst in the output folder")
+    parser.add_argument("--source", default=None, help="commit of the routed database, for the table's first line")
     args = parser.parse_args()
 
     print(f"clock trees: {args.db}")
@@ -94,6 +98,7 @@ def main():
     insertion_limits = {("core", "func_a"): args.core_insertion, ("core", "func_b"): args.core_insertion,
                         ("rx", "func_a"): args.rx_insertion, ("rx", "func_b"): args.rx_insertion}
     rows = []
+    port_rows = []
     failures = []
     kinds = set()
     for (mode, corner), (parasitics, trees, faults) in results.items():
@@ -133,7 +138,7 @@ def main():
                          srams[0], *(f"{value:.1f}" if value is not None else "-" for value in srams[1:]),
                          f"{insertion:.1f}", f"{skew:.1f}", limits, verdict])
 
-        # Show the spread of scan_clk over all trees, which no limit holds
+        # Show the spread of scan_clk over all trees
         if mode == "shift" and trees:
             flops = [value for found in trees.values() for value in found["flop"]]
             srams = [value for found in trees.values() for value in found["sram"]]
@@ -144,6 +149,23 @@ def main():
                              *(f"{value:.1f}" if value is not None else "-" for value in statistics(srams)[1:]),
                              f"{max(everything):.1f}", f"{max(everything) - min(everything):.1f}", "-", "-"])
 
+        # Gather the sinks of each clock port that runs in the mode
+        for clock in sorted(set(TREE_CLOCKS[mode].values()), key=list(PORT_ORDER).index):
+            sinks = [value for tree, found in trees.items() if TREE_CLOCKS[mode].get(tree) == clock
+                     for value in found["flop"] + found["sram"]]
+            if not sinks:
+                failures.append(f"{mode} {corner} {clock}: no sinks")
+                continue
+            count, low, mean, high = statistics(sinks)
+            skew = high - low
+            cap = PORT_ORDER[clock]
+            verdict = "PASS" if (cap is None or high <= cap) and skew <= args.skew else "FAIL"
+            if verdict == "FAIL":
+                failures.append(f"{mode} {corner} {clock}: insertion {high:.1f} ps or skew {skew:.1f} ps over "
+                                f"its caps")
+            port_rows.append([mode, corner, clock, count, f"{low:.1f}", f"{mean:.1f}", f"{high:.1f}", f"{skew:.1f}",
+                              f"{cap:.0f}" if cap is not None else "-", f"{args.skew:.0f}", verdict])
+
     headers = ["mode", "corner", "tree", "clock", "flops", "min", "mean", "max", "srams", "min", "mean", "max",
                "insertion", "skew", "limits", "result"]
     print()
@@ -152,15 +174,28 @@ def main():
 
     # Write the hand-off table
     rst = Path(args.rst) if args.rst else Path(args.out_dir) / "clock_trees.rst"
+    source = f" of {args.source}" if args.source else ""
+    port_headers = ["Mode", "Corner", "Clock port", "Sinks", "Min", "Mean", "Max", "Skew", "Insertion cap",
+                    "Skew cap", "Result"]
+    port_lead = (f"Clock insertion of each clock port, in ps, from the routed database, with parasitics "
+                 f"{' and '.join(PARASITICS.get(kind, kind) for kind in sorted(kinds))}. The sinks are the "
+                 "register and SRAM clock pins that the port reaches in the mode, rx_clk_a and rx_clk_b through the "
+                 "rx clock mux, and scan_clk through the test muxes of all trees. Each latency is the late arrival at "
+                 "the clock pin, counted from the port, at the corner's libraries with the constraints' late "
+                 "derate. Skew is the spread of the sinks' latencies.")
     lead = (f"Clock latencies of ``{args.db}``, in ps, with parasitics "
             f"{' and '.join(PARASITICS.get(kind, kind) for kind in sorted(kinds))}. Each latency is the late arrival at "
             "the clock pin, at the corner's libraries with the constraints' late derates, counted from the clock port. Flops "
             "and SRAM clock pins are shown apart. Insertion is the latest arrival over both, and skew is the spread "
             "over both. The limits column gives the insertion limit over the skew limit. In shift mode, the row of "
-            "all trees has no limit.")
+            "all trees has no limit of its own, and the table above holds scan_clk to the skew cap.")
     rst_headers = ["Mode", "Corner", "Tree", "Clock", "Flops", "Min", "Mean", "Max", "SRAMs", "Min", "Mean", "Max",
                    "Insertion", "Skew", "Limits", "Result"]
-    write_rst(rst, "Clock trees", lead, [rst_table(rst_headers, rows)])
+    generated = (f".. Generated by scripts/check_clock_trees.py (make views) from {args.db}{source}. "
+                 "Renew it with make insertion-doc.\n\n")
+    write_rst(rst, "Clock insertion", port_lead, [rst_table(port_headers, port_rows), "Each tree\n---------\n\n"
+                                                  + lead + "\n\n" + rst_table(rst_headers, rows)])
+    rst.write_text(generated + rst.read_text())
     print(f"clock trees: table in {rst}")
 
     for failure in failures:

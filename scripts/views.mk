@@ -32,7 +32,8 @@ VIEWS_SPEF ?=
 VIEWS_SESSION = --pnr '$(pnr_command)' --lefs '$(VIEWS_LEFS)' --jobs $(VIEWS_JOBS)
 VIEWS_TIMING = $(VIEWS_SESSION) --slow-libs '$(VIEWS_SLOW_LIBS)' --fast-libs '$(VIEWS_FAST_LIBS)' \
   --set-rc $(VIEWS_SET_RC) --rcx-rules $(VIEWS_RCX_RULES)
-check_clock_trees = $(PYTHON) scripts/check_clock_trees.py $(VIEWS_TIMING) --db $(1) --spef '$(2)' --out-dir $(3)
+check_clock_trees = $(PYTHON) scripts/check_clock_trees.py $(VIEWS_TIMING) --db $(1) --spef '$(2)' --out-dir $(3) \
+  --source '$(HANDOFF_SOURCE)'
 check_cell_usage = $(PYTHON) scripts/check_cell_usage.py $(VIEWS_SESSION) --db $(1) --out-dir $(2) \
   --max-utilization $(VIEWS_MAX_UTILIZATION)
 check_gray_skew = $(PYTHON) scripts/check_gray_skew.py $(VIEWS_TIMING) --db $(1) --spef '$(2)' --out-dir $(3)
@@ -56,6 +57,22 @@ views-cells:
 
 views-gray:
 	@$(call check_gray_skew,$(VIEWS_DB),$(VIEWS_SPEF),$(VIEWS_DIR))
+
+# The insertion table of the integration notes
+.PHONY: insertion-doc insertion-doc-check
+insertion-doc: views-clocks
+	cp $(VIEWS_DIR)/clock_trees.rst doc/insertion.rst
+
+# Check the committed table against the last clock tree view
+insertion-doc-check:
+	@test -f $(VIEWS_DIR)/clock_trees.rst || { echo "insertion-doc-check: FAIL, run make views first"; exit 1; }
+	@# Compare all but the first line, which names the commit of the layout
+	@tail -n +2 doc/insertion.rst > $(VIEWS_DIR)/clock_trees.rst.committed; tail -n +2 $(VIEWS_DIR)/clock_trees.rst > $(VIEWS_DIR)/clock_trees.rst.built
+	@cmp -s $(VIEWS_DIR)/clock_trees.rst.committed $(VIEWS_DIR)/clock_trees.rst.built || { \
+	  diff doc/insertion.rst $(VIEWS_DIR)/clock_trees.rst | head -20; \
+	  echo "insertion-doc-check: FAIL, doc/insertion.rst differs from the routed database; renew it with make insertion-doc"; \
+	  exit 1; }
+	@echo "insertion-doc-check: PASS, doc/insertion.rst matches the routed database"
 
 # Run each view on a bad copy of the routed DEF, and expect it to fail for its own reason
 # The copies keep every net, so the SPEF beside the database still fits them.
