@@ -12,15 +12,19 @@ include tools/equiv.mk
 CHECK_ODB = $(BUILD)/final/ilkrx.odb
 include tools/checks.mk
 include scripts/views.mk
+include scripts/handoff.mk
+include scripts/pins.mk
 
-.PHONY: ci netlist-checks lint-sizes check-bench check-slack-place check-slack check-slack-bad signoff-early signoff picture unit model \
+.PHONY: ci netlist-checks lint-sizes check-bench check-slack-place check-slack check-slack-bad signoff-early signoff release picture \
+  unit model \
   unit-cells unit-cells-bad
 
-# Continuous integration: bench, mutants and coverage, the flow to GDS, slack, floorplan and hand-off checks,
-# early sign-off, equivalence of the routed netlist, the own simulation checks and the cells of each unit
+# Continuous integration: bench, mutants and coverage, the flow to GDS, slack, floorplan and clock checks, the hand-off
+# views with their read-back, early sign-off, equivalence of the routed netlist, the own simulation checks and the
+# cells of each unit
 ci: lint-sizes check-bench final check-slack-place check-slack check-slack-bad signoff-early equiv \
-  check-floorplan check-floorplan-bad views views-bad scan-shift scan-shift-bad xcheck-bad rate-switch-pulse-bad \
-  netlist-checks unit-cells unit-cells-bad
+  check-floorplan check-floorplan-bad views views-bad insertion-doc-check handoff handoff-bad pins-doc-check pins-doc-bad \
+  scan-shift scan-shift-bad xcheck-bad rate-switch-pulse-bad netlist-checks unit-cells unit-cells-bad
 
 # The reset and rate-switch checks on the RTL and on the routed netlist
 netlist-checks: $(CHECK_PLACED)
@@ -67,10 +71,14 @@ check-slack-bad:
 signoff-early: $(BUILD)/3_place.def
 	$(SIGNOFF) run $(CONFIG) --early $< --out build/signoff/early -j $(JOBS)
 
-# Whole sign-off, outside CI: the routed layout, the project's own hand-off and simulation checks, then every check
-# of the sign-off command
-signoff: final check-slack views scan-shift netlist-checks
+# Whole sign-off, outside CI: the routed layout, the project's own clock and simulation checks, the hand-off views,
+# then every check of the sign-off command
+signoff: final check-slack views scan-shift netlist-checks handoff
 	$(SIGNOFF) run $(CONFIG) -j $(JOBS)
+
+# Release: the same, with the release bars
+release: final check-slack views scan-shift netlist-checks handoff
+	$(SIGNOFF) run $(CONFIG) --release -j $(JOBS)
 
 # Protocol models, outside CI
 model:

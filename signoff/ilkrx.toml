@@ -8,6 +8,15 @@ synth = "build/ilkrx/1_synth.v"
 def = "build/ilkrx/final/ilkrx.def"
 gds = "build/ilkrx/final/ilkrx.gds"
 
+# Hand-off views, committed and rebuilt by make handoff
+[[rebuilt]]
+committed = "views/ilkrx.lef"
+built = "build/handoff/lef/ilkrx.lef"
+
+[[rebuilt]]
+committed = "views/*.lib"
+built = "build/handoff/lib/*.lib"
+
 # Modes, main first
 [[mode]]
 name = "func_a"

@@ -1,0 +1,62 @@
+# Hand-off views of the routed block
+
+HANDOFF_DIR ?= build/handoff
+HANDOFF_GDS ?= $(BUILD)/final/ilkrx.gds
+# Name the last commit that changed the layout's inputs, so that views rebuilt later carry the same header
+HANDOFF_INPUTS = rtl constraints flow design.json tools/synth.tcl tools/flow.mk tools/route.mk
+HANDOFF_SOURCE = commit $(shell git log -1 --format=%h -- $(HANDOFF_INPUTS) 2>/dev/null || echo unknown)
+PINS_SOURCE = $(HANDOFF_SOURCE)
+handoff_command = $(PYTHON) scripts/handoff.py $(VIEWS_TIMING) --db $(VIEWS_DB) --gds $(HANDOFF_GDS) \
+  --out-dir $(HANDOFF_DIR) --source '$(HANDOFF_SOURCE)'
+
+.PHONY: handoff handoff-views handoff-bad handoff-bad-views handoff-commit
+
+# Run four sessions of two threads side by side
+# The thread count goes to a make of its own, since the stage keys hold the flow's.
+HANDOFF_THREADS ?= 2
+handoff: $(BUILD)/final/ilkrx.def
+	$(MAKE) --no-print-directory handoff-views THREADS=$(HANDOFF_THREADS)
+
+handoff-views:
+	$(handoff_command)
+
+# Copy the views that are committed
+handoff-commit:
+	@test -f $(HANDOFF_DIR)/manifest.json || { echo "handoff-commit: run make handoff first"; exit 1; }
+	mkdir -p views
+	cp $(HANDOFF_DIR)/lef/ilkrx.lef $(HANDOFF_DIR)/lib/ilkrx_*.lib views/
+
+# Read bad copies of each view back, and expect each to fail for its own reason
+HANDOFF_BAD = $(HANDOFF_DIR)/bad
+# $(call handoff_expect_failure,KIND=FILE,log,reason)
+define handoff_expect_failure
+	@$(handoff_command) --check $(1) > $(2) 2>&1; status=$$?; tail -4 $(2); \
+	if [ $$status -eq 0 ]; then echo "handoff-bad: the read-back passed $(1)"; exit 1; fi; \
+	grep -q '$(3)' $(2) || { echo "handoff-bad: no '$(3)' in $(2)"; exit 1; }
+endef
+
+handoff-bad:
+	$(MAKE) --no-print-directory handoff-bad-views THREADS=$(HANDOFF_THREADS)
+
+handoff-bad-views:
+	@test -f $(HANDOFF_DIR)/manifest.json || { echo "handoff-bad: run make handoff first"; exit 1; }
+	@mkdir -p $(HANDOFF_BAD)
+	head -c 1000000 $(HANDOFF_DIR)/gds/ilkrx.gds > $(HANDOFF_BAD)/cut.gds
+	$(call handoff_expect_failure,gds=$(HANDOFF_BAD)/cut.gds,$(HANDOFF_BAD)/gds.log,gds: .* cannot be read)
+	sed -f tests/cases/handoff_lef_narrow.sed $(HANDOFF_DIR)/lef/ilkrx.lef > $(HANDOFF_BAD)/narrow.lef
+	$(call handoff_expect_failure,lef=$(HANDOFF_BAD)/narrow.lef,$(HANDOFF_BAD)/lef.log,lef: size)
+	sed 's/pin("qm_ready")/pin("qm_ready_n")/' $(HANDOFF_DIR)/lib/ilkrx_func_a_slow.lib > $(HANDOFF_BAD)/renamed.lib
+	$(call handoff_expect_failure,lib_func_a_slow=$(HANDOFF_BAD)/renamed.lib,$(HANDOFF_BAD)/lib.log,renamed.lib: no path from qm_ready)
+	grep -v 'qm_ready' $(HANDOFF_DIR)/sdc/ilkrx_func_a_top.sdc > $(HANDOFF_BAD)/top_no_qm_ready.sdc
+	$(call handoff_expect_failure,top_func_a=$(HANDOFF_BAD)/top_no_qm_ready.sdc,$(HANDOFF_BAD)/top.log,no path from qm_ready)
+	sed '0,/^ *[A-Za-z0-9_]*_ASAP7_75t_[RLS]* /s//  MISSING_CELL /' $(HANDOFF_DIR)/netlist/ilkrx.v > $(HANDOFF_BAD)/unknown_cell.v
+	$(call handoff_expect_failure,netlist=$(HANDOFF_BAD)/unknown_cell.v,$(HANDOFF_BAD)/netlist.log,sessions failed)
+	sed 's/\.VDD(VDD)/.VDD(VDD_open)/' $(HANDOFF_DIR)/netlist/ilkrx_pg.v > $(HANDOFF_BAD)/no_vdd.v
+	$(call handoff_expect_failure,pg_netlist=$(HANDOFF_BAD)/no_vdd.v,$(HANDOFF_BAD)/pg_netlist.log,pg_netlist: supply pins)
+	sed 's/-period 677.9600/-period 600.0000/' $(HANDOFF_DIR)/sdc/ilkrx_func_a_slow.sdc > $(HANDOFF_BAD)/fast_core.sdc
+	$(call handoff_expect_failure,sdc_func_a_slow=$(HANDOFF_BAD)/fast_core.sdc,$(HANDOFF_BAD)/sdc.log,setup slack)
+	awk '/^\*D_NET/ { count++ } count < 2000' $(HANDOFF_DIR)/spef/ilkrx_slow.spef > $(HANDOFF_BAD)/cut.spef
+	$(call handoff_expect_failure,spef_slow=$(HANDOFF_BAD)/cut.spef,$(HANDOFF_BAD)/spef.log,drivers without parasitics)
+	head -c 1000000 $(HANDOFF_DIR)/db/ilkrx.odb > $(HANDOFF_BAD)/cut.odb
+	$(call handoff_expect_failure,db=$(HANDOFF_BAD)/cut.odb,$(HANDOFF_BAD)/db.log,sessions failed)
+	@echo "handoff-bad: every read-back failed as expected"
