@@ -674,7 +674,8 @@ chain is shifted at once, and each is judged alone:
    and compare each bit that leaves it with the bit that entered its length earlier,
    inverted where the chain inverts.
 
-The placed netlist has these chains, and the simulated lengths equal the list.
+The netlist written from the routed database has these chains, and the simulated
+lengths equal the list (18,931 flops).
 
 .. list-table::
    :header-rows: 1
@@ -691,13 +692,13 @@ The placed netlist has these chains, and the simulated lengths equal the list.
      - APB
      - 76
      - no
-   * - 2 to 6
+   * - 2 to 14
      - core
-     - 1,246
+     - 1,304
      - no
-   * - 7 to 15
+   * - 15
      - core
-     - 1,245
+     - 1,303
      - yes
 
 In ``scan-shift-bad`` the script ties the scan input of flop 500 of chain 9 low in a
@@ -727,12 +728,13 @@ Rate-switch pulse monitor
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
 This bench stands apart from the eleven bench runs. It sends 24 packets of 64 to 508
-bytes over channels 0 to 3 in mode A, switches to B, sends 24 more, and switches back
-to A. Each switch follows *Ports and registers*: the link is halted, ``STATUS[6]``
+bytes over channels 0 to 3 in mode A, switches to B, sends 24 more, switches back to A
+and sends 24 more. Each switch follows *Ports and registers*: the link is halted, ``STATUS[6]``
 must show the store empty, ``RATE_SWITCH`` is written, and ``STATUS`` is polled until
 its active source names the new one with bit 3 low. ``IRQ_STATUS[5]`` must then be
-set. Eight more switches to B and back follow with the link idle, because their
-requests meet the two sources at other phases, and a last 24 packets go in mode A.
+set. Eight more pairs of switches to B and back (16 switches) follow with the link idle,
+because their requests meet the two sources at other phases, and a last 24 packets go
+in mode A, 96 packets in all.
 Every packet must reach the queue-manager port whole, with ``qm_err`` low, and
 ``RX_DROPS`` must read 0.
 
@@ -751,36 +753,122 @@ on the select, which must cut at least one pulse short.
 Results
 ~~~~~~~
 
-The placed netlist was written from ``build/ilkrx/3_place.odb``. Times are wall times
-with four threads and include the build.
+The netlist is written from the routed database ``build/ilkrx/final/ilkrx.odb`` with
+the cells that have no logic pins left out. The figures below come from the whole
+sign-off run release-1.0 (``make release`` from a clean clone, *Whole sign-off*),
+which ran every check on the RTL and on that netlist.
 
 .. list-table::
    :header-rows: 1
 
    * - Target
      - RTL
-     - Placed netlist
-     - Time
+     - Routed netlist
    * - ``scan-shift``
      -
-     - pass, 18,111 flops on 16 chains
-     - 26 s
+     - pass, 18,931 flops on 16 chains
    * - ``xcheck``
      - pass
-     - fail, ``scan_out[13]`` to ``[15]``
-     - 1 s, 7 s
+     - pass
    * - ``rate-switch-pulse``
-     - pass, shortest pulse 650 ps
-     - pass, shortest pulse 650 ps
-     - 1 s, 5 s
+     - pass, shortest pulse 650 ps, 96 of 96 packets whole
+     - pass, shortest pulse 650 ps, 96 of 96 packets whole
    * - every ``-bad`` target
      - fails as required
      - fails as required (``scan-shift-bad``)
-     - 1 to 7 s
 
-On the placed netlist ``scan_out[13]``, ``[14]`` and ``[15]`` stay unknown after every
-reset. Those chains end on data flops of dequeue (``ring`` and ``slot``) that have no
-reset, and the stitched chain drives each port straight from the last flop's QN. After
-power-up ``scan_out[1]``, ``[3]``, ``[6]`` and ``[7]`` are also unknown until the first
-APB access, for the same reason. Every other control output is known in every case.
-The RTL ties ``scan_out`` low, so only a netlist shows this.
+Each chain ends on a gate with ``scan_mode``, so every control output, ``scan_out``
+included, is known after every reset on the routed netlist as on the RTL.
+
+Results beyond sign-off
+-----------------------
+
+Two results are asked for beyond sign-off: the rate switch through the select
+handshake with traffic halted, and the insertion and skew of each clock in each mode
+against its caps.
+
+The rate switch was run by ``make rate-switch-pulse`` on the RTL and on the routed
+netlist in run release-1.0. The faster source is ``rx_clk_a``, with a half period of
+649.685 ps, which the bench's 1 ps resolution makes 650 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - RTL
+     - Routed netlist
+     - Limit
+   * - Switches, A to B and B to A
+     - 18
+     - 18
+     -
+   * - Shortest high time at the rx mux output
+     - 650 ps
+     - 650 ps
+     - at least 650 ps
+   * - Shortest low time at the rx mux output
+     - 650 ps
+     - 650 ps
+     - at least 650 ps
+   * - Packets delivered whole
+     - 96 of 96
+     - 96 of 96
+     - all
+   * - Beats lost (``RX_DROPS``, packets with ``qm_err``)
+     - 0, 0
+     - 0, 0
+     - none
+
+The netlist runs with the kit's cell models without delays, so it shows the order in
+which the gates switch, not pulse widths with the layout's cell delays.
+
+The insertion and skew come from the routed database with extracted parasitics, by
+``make insertion-doc``, which also holds each figure to its cap (run release-1.0). The
+document *Clock insertion* gives every tree. Each figure is the late arrival at a
+register or SRAM clock pin, counted from the clock port, in ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Clock
+     - Slow, max / skew
+     - Fast, max / skew
+     - Caps, insertion / skew
+   * - ``func_a``
+     - ``core_clk``
+     - 365.3 / 44.6
+     - 223.9 / 33.1
+     - 380 / 60
+   * - ``func_a``
+     - ``rx_clk_a`` through the mux
+     - 348.4 / 44.0
+     - 198.7 / 27.0
+     - 450 / 60
+   * - ``func_a``
+     - ``apb_clk``
+     - 113.6 / 1.2
+     - 65.9 / 1.2
+     - none / 60
+   * - ``func_b``
+     - ``core_clk``
+     - 365.3 / 44.6
+     - 223.9 / 33.1
+     - 380 / 60
+   * - ``func_b``
+     - ``rx_clk_b`` through the mux
+     - 349.6 / 44.0
+     - 198.2 / 27.0
+     - 450 / 60
+   * - ``func_b``
+     - ``apb_clk``
+     - 113.6 / 1.2
+     - 65.9 / 1.2
+     - none / 60
+   * - ``shift``
+     - ``scan_clk``, all trees
+     - 367.6 / 53.2
+     - 224.5 / 37.3
+     - none / 60
+
+Every clock meets its caps in every mode at both corners.
