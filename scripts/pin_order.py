@@ -7,14 +7,12 @@ import re
 import sys
 from collections import Counter
 
+from check_floorplan import PIN_SIDES
+
 EDGES = ["west", "east", "north", "south"]
 EDGE_LAYERS = {"west": "M4", "east": "M4", "north": "M5", "south": "M5"}
-EDGE_GROUPS = [
-    (r"rx_", "west"),
-    (r"qm_", "east"),
-    (r"cal_", "north"),
-    (r"apb_|core_clk$|core_rst_n$|scan_", "south"),
-]
+# The edge of each port group is the one that the floorplan check holds the placed design to
+EDGE_GROUPS = PIN_SIDES
 EDGE_TITLES = {
     "west": "West edge, PCS rx bundle",
     "east": "East edge, queue manager",
