@@ -13,12 +13,13 @@ clocks, all asynchronous to each other (``core_clk``, ``rx_clk_a``, ``rx_clk_b``
 rx side on ``rx_clk_b`` (12.5 Gb/s lanes), and ``shift`` for scan shift on
 ``scan_clk``. The delivered design has ``NUM_CHAN`` = 16 channels.
 
-Each figure in this guide names the run it comes from. signoff-16i-clean is the whole
-sign-off run, ``make signoff`` from a clean clone at commit ef53012, which ended with
-SIGNOFF PASS in all three modes (*Whole sign-off*, run signoff-16i-clean). It rebuilt
-the routed layout of run route-16i to the same DEF, so the layout figures of route-16i
-hold for the delivered block. The clock figures were read from that routed database
-by ``make views``.
+This guide goes with release 1.0 (*Release 1.0*). Each figure names the run it comes
+from. release-1.0 is the release run, ``make release`` from a clean clone at commit
+1b9a54a, which built the hand-off views and ended with SIGNOFF PASS at the release bars
+in all three modes. signoff-16i-clean is the earlier whole sign-off run at commit
+ef53012, with the same figures. Both rebuilt the routed layout of run route-16i to the
+same DEF, so the layout figures of route-16i hold for the delivered block. The clock
+figures were read from that routed database by ``make views``.
 
 Outline
 -------
@@ -96,7 +97,7 @@ above M7. The wire length below is read from the routed DEF of route-16i.
      - no
    * - M6
      - signals, clocks, supply straps that are also the supply pins
-     - no (the supply pins are reached from M7 through V6)
+     - no (the supply pins lie under the block's M7 wiring, see below)
    * - M7
      - signals and clocks (90,678 um of wire, all vertical)
      - no

@@ -13,7 +13,10 @@ This document is the specification. The ports, registers and every rule seen at 
 are in the chapter *Ports and registers*. The chapters *Receive side*, *Burst parser
 and cell cutter*, *Cell store* and *Flow control and registers* describe each unit,
 *Model checking* the two protocol models, *Physical design* the floorplan, grid and
-pin order, and *Verification* the testbench.
+pin order, and *Verification* the testbench. For the chip integrator, *Integration
+notes* describes the hand-off views and how to place, supply, clock and constrain the
+block, *Pin order* and *Clock insertion* give the routed block's pins and clock
+latencies, and *Release 1.0* names the signed-off release.
 
 Data flow
 ---------

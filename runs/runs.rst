@@ -4,7 +4,7 @@ Runs
 One row per run that reached a stage. Figures come from the flow's reports in the run's
 build folder at the commit named. Slack is at the slow corner with 5% OCV and the
 specification's uncertainty. For placed runs it is taken with ideal clocks, so hold is
-not judged there. For routed runs (route-*) the core WNS is given at placement and on
+not judged there. For routed runs (``route-*``) the core WNS is given at placement and on
 the extracted layout (the worst of the three modes), TNS on the extracted layout, and
 hold is the worst of every mode at the fast corner. Area is the standard-cell area
 after the stage; the macros add 14,683 um2.
@@ -158,6 +158,17 @@ after the stage; the macros add 14,683 um2.
      - 0
      - 18,501 routed
      - 100,318
+   * - route-16i, release
+     - 1b9a54a
+     - 16
+     - GDS from an empty build folder (same DEF), hand-off views, ``make release`` (PASS at the release bars, run release-1.0)
+     - 0.0 placed, +12.6 routed
+     - 0
+     - +20.3 (every mode, fast)
+     - none
+     - 0
+     - 18,501 routed
+     - 100,318
 
 Records
 -------
@@ -173,7 +184,8 @@ Records
   sized, shift-mode hold is repaired again after routing (route-16h), and the scan
   enable tree is repaired for slew (route-16i).
 * *Whole sign-off* (``signoff.rst``) gives the excerpts of the whole sign-off runs:
-  SIGNOFF PASS on route-16i from a clean build by ``make signoff`` (signoff-16i-clean),
+  SIGNOFF PASS at the release bars on route-16i from a clean build by ``make release``
+  (release-1.0), SIGNOFF PASS by ``make signoff`` (signoff-16i-clean),
   on route-16i (signoff-16i) and on route-16e, the run on route-16h stopped after its
   electrical miss, and the first run on route-16d, which had no verdict.
 * ``signoff.csv`` holds the figures that the sign-off command compares in its record

@@ -1,6 +1,96 @@
 Whole sign-off
 ==============
 
+Run release-1.0
+---------------
+
+``make release THREADS=8 JOBS=8`` ran from a fresh clone at commit 1b9a54a, with
+``build/`` linked to an empty folder. It built the flow from synthesis to GDS (the DEF
+is the same as route-16i's, sha256 4698645d..., and the GDS has sha256
+040287880900ed9e...), ran the own checks (slack, clock views, scan shift, reset and
+rate switch on the RTL and the routed netlist), built the hand-off views and read each
+back (``handoff: PASS``), and then ran ``signoff run signoff/ilkrx.toml --release -j 8``
+at the release bars. The configuration now lists the committed abstract and timing
+models under ``[[rebuilt]]``. The whole target took 2 hours 21 minutes, of which the
+sign-off command took 2 hours 7 minutes, and ends with SIGNOFF PASS:
+
+.. code-block:: text
+
+   N/A   frozen       the configuration freezes nothing
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  rebuilt      7 of 7 items passed, 10 s
+   N/A   antenna      the kit has no antenna rules
+   PASS  placement    4 of 4 items passed, 91 s
+   PASS  size         2 of 2 items passed, 91 s
+   PASS  grid         7 of 7 items passed, 119 s
+   PASS  structure    7 of 7 items passed, 131 s
+   PASS  design       14 of 14 items passed, 136 s
+   PASS  equiv        6 of 6 items passed, 1084 s
+   PASS  lvs          7 of 7 items passed, 1773 s
+   PASS  coverage     11 of 11 items passed, 3817 s
+   PASS  bench        18 of 18 items passed, 3846 s
+   PASS  macros       15 of 15 items passed, 3959 s
+   PASS  power        7 of 7 items passed, 4066 s
+   PASS  crossings    12 of 12 items passed, 4146 s
+   PASS  electrical   19 of 19 items passed, 4234 s
+   PASS  parasitics   3 of 3 items passed, 4240 s
+   PASS  slack        54 of 54 items passed, 4248 s
+   PASS  corners      14 of 14 items passed, 4251 s
+   PASS  gatesim      22 of 22 items passed, 4372 s
+   PASS  ir           2 of 2 items passed, 4749 s
+   PASS  rtl          7 of 7 items passed, 4760 s
+   PASS  routing      5 of 5 items passed, 4964 s
+   PASS  drc          3 of 3 items passed, 5144 s
+   PASS  mutants      2 of 2 items passed, 5432 s
+   PASS  exceptions   3 of 3 items passed, 7598 s
+   PASS  constrained  26 of 26 items passed, 7599 s
+   PASS  clocks       27 of 27 items passed, 7599 s
+   PASS  sdc          36 of 36 items passed, 7601 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        2 of 2 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS ilkrx: 30 passed; not applicable: frozen, antenna, levels, faults
+
+The report marks the run as a release run (``"release": true``) with nothing left out
+(``not_run`` empty). The release bars refused nothing. ``signoff/pending`` still holds
+the project's own row ``single_channel_rate``, which names no check of the command, so
+the row stays as it is and is still open (see the README).
+
+The rebuilt check compared each committed view with the one that ``make handoff`` had
+just built from the routed database:
+
+.. code-block:: text
+
+   rebuilt  views/ilkrx.lef             equals build/handoff/lef/ilkrx.lef
+   rebuilt  views/ilkrx_func_a_fast.lib 0 entries differ from build/handoff/lib/ilkrx_func_a_fast.lib
+   rebuilt  views/ilkrx_func_a_slow.lib 0 entries differ from build/handoff/lib/ilkrx_func_a_slow.lib
+   (and the same for func_b and shift at both corners)
+
+The goals and the record check:
+
+.. code-block:: text
+
+   goals   bench_cells_per_kcycle  1011 (at least 1000)
+   goals   die_area_um2            50396 (at most 50400)
+   record  bench_backlog_cells_per_kcycle  1325, recorded as 1325 (within 26.5)
+   record  hold_slack_ns           0.019334, recorded as 0.019334 (within 0.0136)
+
+Every figure equals that of signoff-16i-clean: setup +14.9 ps in func_a and func_b and
++206.1 ps in shift at SS, hold +19.3 ps at FF, IR drop 1.07% (7.5 mV), power 199.9 mW,
+coverage 99.9% of lines and branches, mutants 29 of 30 and 18 of 20 in control logic
+with the same three survivors. The worst paths are those of the table below. Notes
+that the run printed and that bound what it shows:
+
+* ``rtl``: 64 of 59,921 compare points (``u_burst_parser.word_term`` bits) rest on
+  20,000 random cycles, not on a proof.
+* ``drc``: the deck ran on 105 of the die's 525 windows, and 45,183 markers in 13
+  rules that stock blocks also break are not judged.
+* ``lvs``: the kit has no LVS deck, so metal and vias were traced to the cells' pins
+  and no device was extracted. The SRAMs are black boxes in LVS, DRC and power.
+* ``corners``: one set of RC rules serves the slow and the fast corner.
+* ``ir``: static, fed at the 37 VDD and 38 VSS pin shapes on M6.
+
 Run signoff-16i-clean
 ---------------------
 
