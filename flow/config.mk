@@ -26,6 +26,10 @@ export ILKRX_ASPECT = 1.2
 export ILKRX_CORE_MARGIN = 2.16
 export PRE_FLOORPLAN_TCL = $(ILKRX_FLOW)/floorplan.tcl
 export FOOTPRINT_TCL = $(ILKRX_FLOW)/pins.tcl
+# Each rx word enters level with its elastic-buffer macro (macro), or the words follow the beat (beat). Pins of one
+# group stand this many M4 tracks apart.
+export ILKRX_RX_PIN_ORDER ?= macro
+export ILKRX_RX_PIN_TRACKS = 4
 export POST_FLOORPLAN_TCL = $(ILKRX_FLOW)/scan_swap.tcl
 export MACRO_PLACEMENT_TCL = $(ILKRX_FLOW)/macros.tcl
 export ILKRX_MACRO_HALO = 2.16
@@ -37,6 +41,17 @@ export MACRO_ROWS_HALO_X = $(ILKRX_MACRO_HALO)
 export MACRO_ROWS_HALO_Y = $(ILKRX_MACRO_HALO)
 export TAPCELL_TCL = $(ILKRX_FLOW)/tapcell.tcl
 export PDN_TCL = $(ILKRX_FLOW)/pdn.tcl
+export POST_PDN_TCL = $(ILKRX_FLOW)/supply_pins.tcl
+# M7 strap pairs (um): the offset of the first strap's centre from the core's west edge puts the pairs where route-16i
+# used M7 least. V6 cuts stand 0.078 um apart (0.046 um spacing).
+export ILKRX_M7_PITCH = 10.8
+export ILKRX_M7_OFFSET = 1.036
+export ILKRX_V6_CUT_PITCH = 0.078 0.078
+# Landing sites of the chip's M8 straps (um from the die's south edge): VDD at the offset and every pitch after it,
+# VSS half a pitch above. Each pin shape is this tall.
+export ILKRX_LANDING_PITCH ?= 16.2
+export ILKRX_LANDING_OFFSET ?= 5.4
+export ILKRX_LANDING_HEIGHT = 1.0
 
 # Placement
 export PLACE_DENSITY = 0.62
@@ -83,6 +98,9 @@ export PRE_GLOBAL_ROUTE_TCL = $(ILKRX_FLOW)/pre_global_route.tcl
 # The shift-mode hold repair on the routed database buffers every end under this margin (ps). Sign-off's extraction
 # read the worst shift-mode hold path 10 to 13 ps below the flow's.
 export ILKRX_SHIFT_ECO_HOLD_MARGIN = 20
+# The functional setup repair on the routed database mends ends under this margin (ps). Sign-off's extraction read
+# setup 2.3 ps better than the flow's on route-16i.
+export ILKRX_SETUP_ECO_MARGIN = 5
 export ILKRX_ECO_HOLD_ARGS
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 100 -congestion_report_iter_step 10 -verbose
 

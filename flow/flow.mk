@@ -24,7 +24,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   ILKRX_FLOW=$(abspath flow) ILKRX_NETLIST=$(abspath $(BUILD)/1_synth.v) ILKRX_SDC=$(abspath $(FLOW_SDC)) \
   DONT_USE_CELLS='$(DONT_USE)' ILKRX_CTS_ARGS='$(ILKRX_CTS_ARGS)' ILKRX_ECO_HOLD_ARGS='$(ILKRX_ECO_HOLD_ARGS)'
 
-.PHONY: synth floorplan place cts route final check-floorplan check-floorplan-bad FORCE
+.PHONY: synth floorplan place cts route final check-floorplan check-floorplan-bad gds-time-bad FORCE
 synth: $(BUILD)/1_synth.v
 floorplan: $(BUILD)/2_floorplan.def
 place: $(BUILD)/3_place.def
@@ -37,15 +37,16 @@ final: $(BUILD)/final/ilkrx.def
 # again when an input's content changes, never for its date alone.
 SYNTH_INPUTS = $(RTL_FILES) tools/synth.tcl tools/flow.mk $(wildcard constraints/*.sdc)
 FLOORPLAN_INPUTS = $(BUILD)/1_synth.v flow/config.mk flow/floorplan.tcl flow/pins.tcl flow/scan_cells.tcl \
-  flow/scan_swap.tcl flow/macros.tcl flow/tapcell.tcl flow/pdn.tcl $(FLOW_SDC) constraints/ilkrx.sdc
+  flow/scan_swap.tcl flow/macros.tcl flow/columns.tcl flow/tapcell.tcl flow/pdn.tcl flow/supply_pins.tcl $(FLOW_SDC) constraints/ilkrx.sdc
 PLACE_INPUTS = $(BUILD)/2_floorplan.def flow/config.mk flow/scan_cells.tcl flow/scan_stitch.tcl flow/place_repair.tcl flow/report_timing.tcl \
   $(FLOW_SDC) constraints/ilkrx.sdc
 CTS_INPUTS = $(BUILD)/3_place.def flow/config.mk tools/route.mk flow/pre_cts.tcl flow/post_cts.tcl flow/clock_tree.tcl \
   flow/mode_report.tcl flow/timing_summary.tcl $(FLOW_SDC) constraints/func_b.sdc constraints/shift.sdc \
   constraints/ilkrx.sdc
-ROUTE_INPUTS = $(BUILD)/4_cts.def flow/config.mk tools/route.mk flow/pre_global_route.tcl flow/shift_hold_eco.tcl \
+ROUTE_INPUTS = $(BUILD)/4_cts.def flow/config.mk tools/route.mk flow/pre_global_route.tcl flow/shift_hold_eco.tcl flow/setup_eco.tcl \
   $(FLOW_SDC) constraints/shift.sdc constraints/ilkrx.sdc
 FINAL_INPUTS = $(BUILD)/5_route.def flow/config.mk flow/final_report.tcl flow/mode_report.tcl flow/timing_summary.tcl \
+  scripts/gds_fixed_time.py \
   $(FLOW_SDC) constraints/func_b.sdc constraints/shift.sdc constraints/ilkrx.sdc
 
 define write_key
@@ -120,16 +121,20 @@ $(BUILD)/5_route.def: $(BUILD)/route.key
 	$(ORFS) run RUN_SCRIPT=$(abspath flow/shift_hold_eco.tcl) RUN_LOG_NAME_STEM=5_2_shift_hold_eco > /dev/null \
 	  || { tail -20 $(ORFS_LOGS)/5_2_shift_hold_eco.log; exit 1; }
 	@grep -h '^shift eco:' $(ORFS_LOGS)/5_2_shift_hold_eco.log
+	$(ORFS) run RUN_SCRIPT=$(abspath flow/setup_eco.tcl) RUN_LOG_NAME_STEM=5_2_setup_eco > /dev/null \
+	  || { tail -20 $(ORFS_LOGS)/5_2_setup_eco.log; exit 1; }
+	@grep -h '^setup eco:' $(ORFS_LOGS)/5_2_setup_eco.log
 	cp $(ORFS_RESULTS)/5_2_route.odb $(BUILD)/5_route.odb
 	@grep -h -A12 'Final congestion report' $(ORFS_LOGS)/5_1_grt.log | tee $(BUILD)/reports/5_congestion_summary.rpt
 	@for report in $(ORFS_REPORTS)/congestion*.rpt; do \
 	  [ -e $$report ] && cp $$report $(BUILD)/reports/5_$$(basename $$report); done; true
 	cp $(ORFS_REPORTS)/5_route_drc.rpt $(BUILD)/reports/5_route_drc.rpt
 	cp $(ORFS_REPORTS)/5_2_shift_hold_eco_drc.rpt $(BUILD)/reports/5_shift_hold_eco_drc.rpt
+	cp $(ORFS_REPORTS)/5_2_setup_eco_drc.rpt $(BUILD)/reports/5_setup_eco_drc.rpt
 	cp $(ORFS_REPORTS)/drt_antennas.log $(BUILD)/reports/5_antennas.rpt
 	@grep -h 'Number of violations' $(ORFS_LOGS)/5_2_route.log | tail -1
 	@grep -h 'ANT-000[12]' $(ORFS_LOGS)/5_2_route.log | tail -2
-	@for report in 5_route_drc 5_shift_hold_eco_drc; do \
+	@for report in 5_route_drc 5_shift_hold_eco_drc 5_setup_eco_drc; do \
 	  test ! -s $(BUILD)/reports/$$report.rpt || { echo "route: router violations in $(BUILD)/reports/$$report.rpt"; exit 1; }; done
 	ILKRX_ODB=$(BUILD)/5_route.odb ILKRX_DEF=$@ $(pnr_command) flow/write_def.tcl > $(BUILD)/reports/5_write_def.log 2>&1
 
@@ -140,6 +145,7 @@ $(BUILD)/final/ilkrx.def: $(BUILD)/final.key
 	cp $(ORFS_RESULTS)/6_final.odb $(BUILD)/final/ilkrx.odb
 	cp $(ORFS_RESULTS)/6_final.v $(BUILD)/final/ilkrx.v
 	cp $(ORFS_RESULTS)/6_final.gds $(BUILD)/final/ilkrx.gds
+	$(PYTHON) scripts/gds_fixed_time.py $(BUILD)/final/ilkrx.gds
 	cp $(ORFS_RESULTS)/6_final.spef $(BUILD)/final/ilkrx.spef
 	cp $(ORFS_REPORTS)/6_timing_summary.rpt $(BUILD)/reports/6_timing_summary.rpt
 	$(call mode_reports,6_final.odb,6_final,$(ORFS_RESULTS)/6_final.spef)
@@ -152,3 +158,9 @@ check-floorplan: $(BUILD)/3_place.def
 # Show that the check fails on a floorplan that breaks the targets
 check-floorplan-bad:
 	! $(PYTHON) scripts/check_floorplan.py --def tests/cases/floorplan_bad.def --config flow/config.mk
+
+# Show that the time stamp rewrite fails on a cut GDS
+gds-time-bad: $(BUILD)/final/ilkrx.def
+	@mkdir -p build/gds_time
+	head -c 100000 $(BUILD)/final/ilkrx.gds > build/gds_time/cut.gds
+	! $(PYTHON) scripts/gds_fixed_time.py build/gds_time/cut.gds

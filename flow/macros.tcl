@@ -1,7 +1,7 @@
 # Macro placement
 
 # The flow sources this file inside a procedure, so the values that the procedures below share are declared global.
-global dbu core_y0 core_y1 gap halo
+global dbu core_y0 core_y1 halo
 
 set block [ord::get_db_block]
 set dbu [$block getDefUnits]
@@ -11,7 +11,6 @@ set core_y0 [expr {double([$core yMin]) / $dbu}]
 set core_x1 [expr {double([$core xMax]) / $dbu}]
 set core_y1 [expr {double([$core yMax]) / $dbu}]
 set halo $::env(ILKRX_MACRO_HALO)
-set gap [expr {2.0 * $halo}]
 
 # Find macros by master, in index order
 # The index is the last number in the instance name (word i of the elastic buffer, bank i).
@@ -42,31 +41,16 @@ proc height_of {inst} {
 }
 
 # Stack macros from north to south, centered on the core's height, one orientation each
-# All signal pins of these macros lie on the west edge, so MY turns them east. Where a column is too tall for the
-# core, the gaps between its macros shrink, down to abutment, since their pins face sideways.
+# All signal pins of these macros lie on the west edge, so MY turns them east.
+source [file join $::env(ILKRX_FLOW) columns.tcl]
 proc place_column {insts x orients} {
-  global core_y0 core_y1 gap halo dbu
-  set heights 0.0
-  foreach inst $insts {
-    set heights [expr {$heights + [height_of $inst]}]
-  }
-  set room [expr {$core_y1 - $core_y0 - 2.0 * $halo}]
-  set spacing $gap
-  if {[llength $insts] > 1 && $heights + $gap * ([llength $insts] - 1) > $room} {
-    set spacing [expr {max(0.0, ($room - $heights) / ([llength $insts] - 1))}]
-  }
-  set total [expr {$heights + $spacing * ([llength $insts] - 1)}]
-  if {$total > $room} {
-    utl::error FLW 912 "macros: a column of [llength $insts] macros ($total um) does not fit the core height"
-  }
-  set top [expr {($core_y0 + $core_y1 + $total) / 2.0}]
+  global core_y0 core_y1 halo dbu
+  set rows [column_rows [lmap inst $insts {height_of $inst}] $core_y0 $core_y1 $halo]
   set halo_dbu [expr {round($halo * $dbu)}]
-  foreach inst $insts orient $orients {
-    set y [expr {$top - [height_of $inst]}]
+  foreach inst $insts orient $orients y $rows {
     place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient
     $inst setPlacementStatus LOCKED
     odb::dbBox_create $inst $halo_dbu $halo_dbu $halo_dbu $halo_dbu
-    set top [expr {$y - $spacing}]
   }
 }
 

@@ -61,12 +61,63 @@ proc spread_pins {block names layer_name side low high} {
   puts "pins: [llength $names] on the $side edge"
 }
 
-# PCS rx bundle, west, word 0 at the north end
-# The words follow the beat over the whole core height, and the rx clocks enter at its middle.
+# Stack pins on a west-edge track pitch, north to south, centred at a height
+proc stack_pins {block names layer_name centre tracks} {
+  set dbu [$block getDefUnits]
+  set layer [[ord::get_db_tech] findLayer $layer_name]
+  lassign [[$block findTrackGrid $layer] getGridPatternY 0] origin count step
+  set width [expr {double([$layer getWidth]) / $dbu}]
+  set first [expr {round(($centre * $dbu - $origin) / $step + $tracks * ([llength $names] - 1) / 2.0)}]
+  set index 0
+  foreach name $names {
+    set y [expr {double($origin + ($first - $tracks * $index) * $step) / $dbu}]
+    place_pin -pin_name $name -layer $layer_name -location [list 0 $y] -pin_size [list [expr {8.0 * $width}] $width] \
+      -force_to_die_boundary
+    incr index
+  }
+  return [list [expr {double($origin + $first * $step) / $dbu}] $y]
+}
+
+# PCS rx bundle, west
 set rx_data [bus $block rx_data]
-set west [concat [lrange $rx_data 0 255] {rx_clk_a rx_clk_b rx_rst_n rx_valid} [lrange $rx_data 256 end] \
-  [bus $block rx_ctrl] [bus $block rx_err]]
-spread_pins $block $west M4 west $core_y0 $core_y1
+set rx_flags [concat [bus $block rx_ctrl] [bus $block rx_err]]
+set rx_control {rx_clk_a rx_clk_b rx_rst_n rx_valid}
+if {$::env(ILKRX_RX_PIN_ORDER) eq "beat"} {
+  # Words in beat order over the core height, word 0 at the north end, the rx clocks at the middle
+  set west [concat [lrange $rx_data 0 255] $rx_control [lrange $rx_data 256 end] $rx_flags]
+  spread_pins $block $west M4 west $core_y0 $core_y1
+} else {
+  # Each word level with the elastic-buffer macro that stores it
+  # Words 0 to 4 lie in the west column and 5 to 8 in the east column, whose rows are offset by half a row, so the
+  # words interleave down the edge. Word 8 holds the control and error flags. The rx clocks enter between words 6
+  # and 2, next to the core's middle.
+  source [file join $::env(ILKRX_FLOW) columns.tcl]
+  set regfile_height [expr {double([[[ord::get_db] findMaster fakeregfile_64x64] getHeight]) / $dbu}]
+  set halo $::env(ILKRX_MACRO_HALO)
+  set centres {}
+  foreach count {5 4} {
+    foreach y [column_rows [lrepeat $count $regfile_height] $core_y0 $core_y1 $halo] {
+      lappend centres [expr {$y + $regfile_height / 2.0}]
+    }
+  }
+  set groups {}
+  for {set word 0} {$word < 8} {incr word} {
+    lappend groups [list [lindex $centres $word] [lrange $rx_data [expr {64 * $word}] [expr {64 * $word + 63}]]]
+  }
+  lappend groups [list [lindex $centres 8] $rx_flags]
+  lappend groups [list [expr {([lindex $centres 6] + [lindex $centres 2]) / 2.0}] $rx_control]
+  set tracks $::env(ILKRX_RX_PIN_TRACKS)
+  set floor $core_y1
+  foreach group [lsort -real -decreasing -index 0 $groups] {
+    lassign $group centre names
+    lassign [stack_pins $block $names M4 $centre $tracks] top bottom
+    if {$top >= $floor || $bottom < $core_y0} {
+      utl::error FLW 922 "pins: rx group [lindex $names 0] at $top to $bottom overlaps its neighbour or leaves the core"
+    }
+    set floor $bottom
+  }
+  puts "pins: [llength [concat $rx_data $rx_flags $rx_control]] on the west edge, level with their macros"
+}
 
 # Queue manager, east, second cell at the north end
 set qm_data [bus $block qm_data]
