@@ -3,10 +3,21 @@ include = "signoff/ilkrx.limits.toml"
 design = "design.json"
 patience = 6
 
+# The flow's build folder; a trial layout is judged with -D build=FOLDER
+[vars]
+build = "build/ilkrx"
+
 [files]
-synth = "build/ilkrx/1_synth.v"
-def = "build/ilkrx/final/ilkrx.def"
-gds = "build/ilkrx/final/ilkrx.gds"
+synth = "$build/1_synth.v"
+def = "$build/final/ilkrx.def"
+gds = "$build/final/ilkrx.gds"
+
+# The block keeps half of the 3% drop budget of each rail, and the chip grid above it the other half. The locked
+# limit holds the whole budget, so the share is a goal on the same figure. The block is fed only at the landing
+# sites of the chip's M8 straps (its M7 pin shapes), so the M7 run between landings counts in it.
+[[goal]]
+figure = "ir_drop_pct"
+max = 1.5
 
 # Hand-off views, committed and rebuilt by make handoff
 [[rebuilt]]
