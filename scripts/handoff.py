@@ -31,13 +31,16 @@ PROBES = {
 PHYSICAL_FIELDS = {"die": 2, "ports": 2, "cells": 2, "nets": 1}
 TIMING_FIELDS = {"latency": 2, "slack": 2, "port": 3}
 READ_FIELDS = {
-    "lef": {"size": 2, "pin": 3, "obs": 1},
+    "lef": {"size": 2, "pin": 3, "obs": 1, "covered": 1},
     "lib": {"path": 3, "slack": 2},
     "netlist": {"cells": 1, "ports": 1, "supply": 2},
     "pg_netlist": {"cells": 1, "ports": 1, "supply": 2},
     "sdc": {"unannotated": 1, "slack": 2},
     "db": {"design": 1, "cells": 1},
 }
+
+# Spacing of a wide M7 wire to its neighbours (um), kept clear around each supply pin in the abstract
+M7_WIDE_SPACING = 0.072
 
 # Slack that a written file may move, in ps
 SLACK_TOLERANCE = 0.5
@@ -90,6 +93,48 @@ def replace_first_line(path, header, comment):
     if "generated-by" in lines[0]:
         lines = lines[1:]
     Path(path).write_text(comment.format(header) + "\n" + "".join(lines))
+
+
+def open_supply_pins(path, layer, spacing):
+    """Cut the supply pin shapes, with their spacing, out of the abstract's obstruction on their layer.
+
+    The writer covers each used layer with one rectangle, pins included, and a chip router may then refuse to land on
+    the pins. The obstruction is split into vertical slabs at the edges of the spaced pins, and each slab is cut
+    around the pins that it crosses.
+    """
+    text = Path(path).read_text()
+    pins = []
+    for name in ("VDD", "VSS"):
+        found = re.search(rf"^  PIN {name}\n(.*?)^  END {name}\n", text, re.S | re.M)
+        if not found:
+            raise ViewError(f"{path} has no pin {name}")
+        current = None
+        for line in found.group(1).splitlines():
+            words = line.split()
+            if words[:1] == ["LAYER"]:
+                current = words[1]
+            elif words[:1] == ["RECT"] and current == layer:
+                pins.append(tuple(float(word) for word in words[1:5]))
+    obstruction = re.search(rf"^(    LAYER {layer} ;\n)     RECT  (\S+) (\S+) (\S+) (\S+) ;\n", text, re.M)
+    if not pins or not obstruction:
+        raise ViewError(f"{path} has no {layer} supply pins or no single {layer} obstruction")
+    x0, y0, x1, y1 = (float(value) for value in obstruction.group(2, 3, 4, 5))
+    holes = [(left - spacing, bottom - spacing, right + spacing, top + spacing) for left, bottom, right, top in pins]
+    edges = sorted({x0, x1} | {round(value, 4) for hole in holes for value in (hole[0], hole[2]) if x0 < value < x1})
+    rects = []
+    for left, right in zip(edges, edges[1:]):
+        spans = sorted((hole[1], hole[3]) for hole in holes if hole[0] < right and hole[2] > left)
+        floor = y0
+        for bottom, top in spans:
+            if bottom > floor:
+                rects.append((left, floor, right, bottom))
+            floor = max(floor, top)
+        if floor < y1:
+            rects.append((left, floor, right, y1))
+    body = "".join(f"     RECT  {a:.4f} {b:.4f} {c:.4f} {d:.4f} ;\n".replace(".0000", "")
+                   for a, b, c, d in rects if c - a > 1e-4 and d - b > 1e-4)
+    Path(path).write_text(text[:obstruction.start()] + obstruction.group(1) + body + text[obstruction.end():])
+    return len(pins)
 
 
 def single(records, kind, where):
@@ -262,15 +307,21 @@ def check_lef(output, manifest):
         if layers not in ("M4", "M5"):
             failures.append(f"lef: pin {name} on {layers}, not on M4 or M5 alone")
     supplies = {name: (kind, layers) for name, kind, layers in pins if kind in ("POWER", "GROUND")}
-    if supplies != {"VDD": ("POWER", "M6"), "VSS": ("GROUND", "M6")}:
-        failures.append(f"lef: supply pins {supplies}, not VDD and VSS on the M6 straps")
+    if supplies != {"VDD": ("POWER", "M7"), "VSS": ("GROUND", "M7")}:
+        failures.append(f"lef: supply pins {supplies}, not VDD and VSS on M7 alone")
     blocked = set(single(records, "obs", "lef")[0].split(","))
     missing = [f"M{level}" for level in range(1, 8) if f"M{level}" not in blocked]
     if missing:
         failures.append(f"lef: no obstruction on {', '.join(missing)}")
+    covered = int(single(records, "covered", "lef")[0])
+    if covered:
+        failures.append(f"lef: {covered} supply pin shapes lie under an obstruction of their layer")
+    closed = sorted(blocked & {"M8", "M9"})
+    if closed:
+        failures.append(f"lef: obstruction on {', '.join(closed)}, which the chip grid needs")
     if not failures:
-        print(f"handoff: lef {width} x {height} um, {len(signals)} signal pins, VDD and VSS on M6, "
-              f"obstructions on M1 to M7")
+        print(f"handoff: lef {width} x {height} um, {len(signals)} signal pins, VDD and VSS on M7, "
+              f"obstructions on M1 to M7 but over the supply pins, M8 and M9 open")
     return failures
 
 
@@ -430,6 +481,8 @@ def build(args, views):
         "nets": int(single(records, "nets", "physical")[0]),
     }
     replace_first_line(views["lef"], f"Fafnir-ILKRX block abstract, {header}", "# {}")
+    opened = open_supply_pins(views["lef"], "M7", M7_WIDE_SPACING)
+    print(f"handoff: {opened} supply pin shapes cut out of the M7 obstruction")
 
     # Write the timing models and the constraints, one session a corner
     sessions = {}

@@ -33,6 +33,27 @@ if {$step eq "lef"} {
     lappend layers [[$shape getTechLayer] getName]
   }
   puts $out "obs [expr {[llength $layers] ? [join [lsort -unique $layers] ,] : "-"}]"
+
+  # Count the supply pin shapes that an obstruction of their own layer overlaps
+  set covered 0
+  foreach mterm [$master getMTerms] {
+    if {[$mterm getSigType] ni {POWER GROUND}} {
+      continue
+    }
+    foreach mpin [$mterm getMPins] {
+      foreach shape [$mpin getGeometry] {
+        foreach blockage [$master getObstructions] {
+          if {[$blockage getTechLayer] eq [$shape getTechLayer]
+              && [$blockage xMin] < [$shape xMax] && [$blockage xMax] > [$shape xMin]
+              && [$blockage yMin] < [$shape yMax] && [$blockage yMax] > [$shape yMin]} {
+            incr covered
+            break
+          }
+        }
+      }
+    }
+  }
+  puts $out "covered $covered"
 }
 
 # Timing model: link it under a top of ports only, and time a path through each probe port
