@@ -210,7 +210,17 @@ def bus_bits(ports, name):
     return sorted(bits, key=lambda port: int(port.split("[")[1][:-1]))
 
 
-def planned_order(ports):
+def buffer_centres(boxes):
+    """Middle height of each elastic-buffer macro, by the word that it stores."""
+    centres = {}
+    for name, box in boxes.items():
+        found = BUFFER_MACRO.match(name)
+        if found:
+            centres[int(found.group(1))] = (box[1] + box[3]) / 2
+    return centres
+
+
+def planned_order(ports, boxes):
     """Order of every edge as the flow's pin placement writes it, west and east north first."""
     bus = lambda name: bus_bits(ports, name)
     rx_data = bus("rx_data")
@@ -222,13 +232,13 @@ def planned_order(ports):
     apb = ["apb_clk", "apb_rst_n", "apb_psel", "apb_penable", "apb_pwrite"] + bus("apb_paddr") \
         + bus("apb_pwdata") + bus("apb_pstrb") + bus("apb_prdata") + ["apb_pready", "apb_pslverr", "apb_irq"]
     core = ["core_clk", "core_rst_n", "scan_clk", "scan_mode", "scan_en"]
+    # Each rx word is level with its elastic-buffer macro, and the rx clocks lie between words 6 and 2
+    centres = buffer_centres(boxes)
+    west = [(centres[word], f"rx_data, word {word}", rx_data[64 * word:64 * word + 64]) for word in range(8)]
+    west.append((centres[8], "rx_ctrl and rx_err", bus("rx_ctrl") + bus("rx_err")))
+    west.append(((centres[6] + centres[2]) / 2, "rx clocks, reset and valid", rx_clocks))
     groups = {
-        "west": [
-            ("rx_data, words 0 to 3", rx_data[:256]),
-            ("rx clocks, reset and valid", rx_clocks),
-            ("rx_data, words 4 to 7", rx_data[256:]),
-            ("rx_ctrl and rx_err", bus("rx_ctrl") + bus("rx_err")),
-        ],
+        "west": [(label, names) for _, label, names in sorted(west, key=lambda group: -group[0])],
         "east": [
             ("qm_data, second cell", qm_data[256:][::-1]),
             ("qm controls", qm_controls),
@@ -335,8 +345,11 @@ def sort_edges(placed):
     return edges
 
 
-def check_spacing(design, edges, checker):
-    """Overlap and pitch of each edge, with a tolerance of one track of its layer."""
+def check_spacing(design, edges, groups, checker):
+    """Overlap and pitch of each edge, with a tolerance of one track of its layer.
+
+    The rx groups on the west edge each have a pitch of their own, so the gaps between groups are not held to it.
+    """
     units = design["units"]
     pitches = {}
     for edge, pins in edges.items():
@@ -359,14 +372,26 @@ def check_spacing(design, edges, checker):
         if track is None:
             checker.fail(f"FAIL pitch: no {direction} tracks of {layer} in the DEF")
             continue
-        gaps = [b - a for a, b in zip(along, along[1:])]
-        pitch = (along[-1] - along[0]) / (len(along) - 1)
-        for index, gap in enumerate(gaps):
-            if abs(gap - pitch) > track:
-                checker.fail(f"FAIL pitch: the {edge} edge has a gap of {um(gap, units)} um between "
-                             f"{pins[index]['name']} and {pins[index + 1]['name']}, its mean pitch is "
-                             f"{um(pitch, units)} um and one track is {um(track, units)} um")
-        pitches[edge] = {"pitch": pitch, "low": min(gaps), "high": max(gaps), "track": track,
+        group_of = {name: label for label, names in groups[edge] for name in names}
+        runs = {}
+        for index, (before, after) in enumerate(zip(pins, pins[1:])):
+            if edge == "west" and group_of.get(before["name"]) != group_of.get(after["name"]):
+                continue
+            runs.setdefault(group_of.get(before["name"]) if edge == "west" else edge, []).append(
+                (along[index + 1] - along[index], before["name"], after["name"]))
+        gaps = []
+        for run_gaps in runs.values():
+            pitch = sum(gap for gap, _, _ in run_gaps) / len(run_gaps)
+            for gap, first, second in run_gaps:
+                if abs(gap - pitch) > track:
+                    checker.fail(f"FAIL pitch: the {edge} edge has a gap of {um(gap, units)} um between {first} "
+                                 f"and {second}, its mean pitch is {um(pitch, units)} um and one track is "
+                                 f"{um(track, units)} um")
+            gaps += [gap for gap, _, _ in run_gaps]
+        if not gaps:
+            checker.fail(f"FAIL pitch: no two pins of one group on the {edge} edge")
+            continue
+        pitches[edge] = {"pitch": sum(gaps) / len(gaps), "low": min(gaps), "high": max(gaps), "track": track,
                          "span": along[-1] - along[0]}
     return pitches
 
@@ -436,12 +461,12 @@ def overlap(low_a, high_a, low_b, high_b):
 def describe_west(design, edges, groups, boxes, core):
     units = design["units"]
     centre = {pin["name"]: pin["centre"][1] for pin in edges["west"]}
-    lines = []
-    lines += [
-        "The west edge carries the PCS rx bundle on M4, from north to south in the order of the beat. The bits of "
-        "rx_data run from bit 0 at the north end, so word 0 (``rx_data[63:0]``) comes first, then the other words "
-        "in turn. The rx clocks, the rx reset and rx_valid sit between word 3 and word 4, and the control and "
-        "error flags of the eight words close the edge at the south end.",
+    lines = [
+        "The west edge carries the PCS rx bundle on M4. Each 64-bit word of rx_data enters level with the "
+        "elastic-buffer macro that stores it, and the control and error flags enter level with macro 8. The "
+        "macros stand in two columns whose rows are offset by half a row, so the words interleave from north to "
+        "south. Within a word, bit 0 is at the north end. The rx clocks, the rx reset and rx_valid enter between "
+        "word 6 and word 2.",
         "",
     ]
     lines += table(["Group", "Positions", "First pin", "Last pin", "First y (um)", "Last y (um)"],
@@ -454,9 +479,8 @@ def describe_west(design, edges, groups, boxes, core):
         if found:
             macros[int(found.group(1))] = box
     split = (min(box[0] for box in macros.values()) + max(box[0] for box in macros.values())) / 2
-    columns = {"west": [], "east": []}
     rows = []
-    facing = []
+    apart = []
     for word in range(9):
         if word < 8:
             names = [f"rx_data[{64 * word + bit}]" for bit in range(64)]
@@ -467,27 +491,20 @@ def describe_west(design, edges, groups, boxes, core):
         low = min(centre[name] for name in names)
         high = max(centre[name] for name in names)
         box = macros[word]
-        column = "west" if box[0] < split else "east"
-        columns[column].append(word)
         shared = overlap(low, high, box[1], box[3])
-        if shared > 0:
-            facing.append(word)
+        if shared < high - low:
+            apart.append(word)
         offset = (low + high) / 2 - (box[1] + box[3]) / 2
-        rows.append((label, f"{um(high, units)} to {um(low, units)}", column,
+        rows.append((label, f"{um(high, units)} to {um(low, units)}", "west" if box[0] < split else "east",
                      f"{um(box[3], units)} to {um(box[1], units)}", um(max(shared, 0), units),
                      um(offset, units)))
-    span = lambda words: f"{words[0]} to {words[-1]}" if len(words) > 1 else str(words[0])
-    in_order = all(macros[a][1] > macros[b][1] for words in columns.values() for a, b in zip(words, words[1:]))
     lines += [
-        f"Macro i of the elastic buffer holds word i of the beat, and macro 8 holds the flags. The macros of "
-        f"words {span(columns['west'])} stand in the west column and those of words {span(columns['east'])} in "
-        f"the east column, " + ("each column in word order from north to south. " if in_order else
-                                  "not in word order from north to south. ") + f"The pins instead follow the word order over the "
-        f"whole core height (y = {um(core[1], units)} to {um(core[3], units)} um). The flow's pin placement is "
-        f"meant to line each word up with its macro, but in this layout only the pins of "
-        + (f"word{'s' if len(facing) > 1 else ''} {', '.join(map(str, facing))}" if facing else "no word")
-        + " overlap their macro in y. The offset in the table is the middle of the pins less the middle of "
-        "the macro, positive to the north.",
+        "The table compares each group with its macro. The overlap is the part of the group's span that lies "
+        "within the macro's height, and the offset is the middle of the pins less the middle of the macro, "
+        "positive to the north. "
+        + ("Every group lies wholly within the height of its macro." if not apart else
+           f"The pins of group{'s' if len(apart) > 1 else ''} {', '.join(map(str, apart))} reach beyond the "
+           f"height of {'their macros' if len(apart) > 1 else 'its macro'}."),
         "",
     ]
     lines += table(["Word", "Pins y (um)", "Column", "Macro y (um)", "Overlap (um)", "Offset (um)"], rows)
@@ -603,8 +620,8 @@ def write_page(args, design, edges, pitches, groups, boxes):
         "",
         "Every signal pin lies on the die boundary, on M4 on the west and east edges and on M5 on "
         "the north and south edges. Coordinates are the pin centres in um. Along each edge the pins stand on "
-        "the routing tracks of their layer at an even pitch. Because each pin is moved to its nearest track, a "
-        "gap can differ from the pitch by one track.",
+        "the routing tracks of their layer at an even pitch, which on the west edge holds within each rx group. "
+        "Because each pin is moved to its nearest track, a gap can differ from the pitch by one track.",
         "",
     ]
     lines += heading("Summary", "-")
@@ -621,7 +638,8 @@ def write_page(args, design, edges, pitches, groups, boxes):
     lines += [
         "",
         "The first pin is the northernmost on the west and east edges and the westernmost on the north and south "
-        "edges. The pitch is the mean distance between neighbouring pin centres, and the span runs from the "
+        "edges. The pitch is the mean distance between neighbouring pin centres (of one group on the west edge), "
+        "and the span runs from the "
         "centre of the first pin to that of the last. One track is "
         + (f"{um(tracks.pop(), units)} um on both layers." if len(tracks) == 1 else
            " and ".join(f"{um(pitches[edge]['track'], units)} um on {EDGE_LAYERS[edge]}"
@@ -640,19 +658,25 @@ def write_page(args, design, edges, pitches, groups, boxes):
                     corners = [transform(orient, ax, ay), transform(orient, bx, by)]
                     boxes_of_pin.append((layer, px + min(c[0] for c in corners), py + min(c[1] for c in corners),
                                          px + max(c[0] for c in corners), py + max(c[1] for c in corners)))
-            horizontal = all(box[3] - box[1] > box[4] - box[2] for box in boxes_of_pin)
+            if not boxes_of_pin:
+                fail_now(f"FAIL supply: pin {pin['name']} has no shape")
+            straps = sorted({(box[1], box[3]) for box in boxes_of_pin})
+            heights = sorted({(box[2] + box[4]) / 2 for box in boxes_of_pin})
+            steps = sorted({round(b - a) for a, b in zip(heights, heights[1:])})
             rows.append((pin["name"], pin["use"].lower(), ", ".join(sorted({box[0] for box in boxes_of_pin})),
-                         len(boxes_of_pin), "horizontal" if horizontal else "mixed",
-                         f"{um(min(box[1] for box in boxes_of_pin), units)} to "
-                         f"{um(max(box[3] for box in boxes_of_pin), units)}",
-                         f"{um(min(box[2] for box in boxes_of_pin), units)} to "
-                         f"{um(max(box[4] for box in boxes_of_pin), units)}"))
+                         len(straps), len(boxes_of_pin),
+                         f"{um(straps[0][0], units)} to {um(straps[-1][1], units)}",
+                         f"{um(heights[0], units)} to {um(heights[-1], units)}",
+                         ", ".join(um(step, units) for step in steps) or "none"))
         lines += [
-            "The supply pins are straps over the core rather than edge pins, and they are left out of the edge "
-            "tables.",
+            "The supply pins are shapes on the block's vertical M7 straps, one at each landing site where a "
+            "horizontal M8 strap of the chip grid crosses a strap of its net. They lie inside the core rather "
+            "than on an edge, and they are left out of the edge tables. The landing heights are the middle of each "
+            "shape.",
             "",
         ]
-        lines += table(["Pin", "Use", "Layer", "Straps", "Direction", "x (um)", "y (um)"], rows)
+        lines += table(["Pin", "Use", "Layer", "Straps", "Shapes", "x (um)", "Landing y (um)", "Pitch (um)"],
+                       rows)
         lines.append("")
 
     describe = {
@@ -701,14 +725,14 @@ def run(args):
     edges = sort_edges(placed)
     for edge in EDGES:
         print(f"pin_order: {edge} edge, {len(edges[edge])} pins")
-    pitches = check_spacing(design, edges, checker)
-    # Compare the order with the flow's pin placement
-    groups = planned_order(expected)
-    check_order(edges, groups, checker)
-    # Find the macros that the page compares the pins with
+    # Find the macros that the rx pins line up with
     boxes = macro_boxes(design, read_lef_sizes(args.lef), checker)
     if sum(1 for name in boxes if BUFFER_MACRO.match(name)) != 9 or not any(BANK_MACRO.match(n) for n in boxes):
-        checker.fail("FAIL macro: the elastic buffer and bank macros are not all in the DEF")
+        fail_now("FAIL macro: the elastic buffer and bank macros are not all in the DEF")
+    # Compare the order and spacing with the flow's pin placement
+    groups = planned_order(expected, boxes)
+    pitches = check_spacing(design, edges, groups, checker)
+    check_order(edges, groups, checker)
     if checker.failures:
         print(f"pin_order: FAIL, {len(checker.failures)} findings")
         return 1
