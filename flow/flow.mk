@@ -24,7 +24,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   ILKRX_FLOW=$(abspath flow) ILKRX_NETLIST=$(abspath $(BUILD)/1_synth.v) ILKRX_SDC=$(abspath $(FLOW_SDC)) \
   DONT_USE_CELLS='$(DONT_USE)' ILKRX_CTS_ARGS='$(ILKRX_CTS_ARGS)' ILKRX_ECO_HOLD_ARGS='$(ILKRX_ECO_HOLD_ARGS)'
 
-.PHONY: synth floorplan place cts route final check-floorplan check-floorplan-bad gds-time-bad FORCE
+.PHONY: synth floorplan place cts route final check-floorplan check-floorplan-bad gds-time-bad rx-pin-compare FORCE
 synth: $(BUILD)/1_synth.v
 floorplan: $(BUILD)/2_floorplan.def
 place: $(BUILD)/3_place.def
@@ -51,7 +51,7 @@ FINAL_INPUTS = $(BUILD)/5_route.def flow/config.mk flow/final_report.tcl flow/mo
 
 define write_key
 	@mkdir -p $(dir $@)
-	@{ sha256sum $(1); echo '$(THREADS) $(DONT_USE) $(tool_versions)'; } > $@.new
+	@{ sha256sum $(1); echo '$(THREADS) $(DONT_USE) $(tool_versions)$(if $(ILKRX_RX_PIN_ORDER), rx-order=$(ILKRX_RX_PIN_ORDER))'; } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "key: $(notdir $@) changed"; fi
 endef
 
@@ -164,3 +164,11 @@ gds-time-bad: $(BUILD)/final/ilkrx.def
 	@mkdir -p build/gds_time
 	head -c 100000 $(BUILD)/final/ilkrx.gds > build/gds_time/cut.gds
 	! $(PYTHON) scripts/gds_fixed_time.py build/gds_time/cut.gds
+
+# Placement figures of the rx pin order: run it in a build of each order, for example
+# make rx-pin-compare BUILD=build/rx_beat ILKRX_RX_PIN_ORDER=beat
+rx-pin-compare: $(BUILD)/3_place.def
+	$(ORFS) run RUN_SCRIPT=$(abspath flow/rx_pin_compare.tcl) RUN_LOG_NAME_STEM=3_rx_pin_compare \
+	  ILKRX_REPORT=$(abspath $(BUILD)/reports/3_rx_pin_compare.rpt) > /dev/null \
+	  || { tail -20 $(ORFS_LOGS)/3_rx_pin_compare.log; exit 1; }
+	cat $(BUILD)/reports/3_rx_pin_compare.rpt
