@@ -42,14 +42,16 @@ export MACRO_ROWS_HALO_Y = $(ILKRX_MACRO_HALO)
 export TAPCELL_TCL = $(ILKRX_FLOW)/tapcell.tcl
 export PDN_TCL = $(ILKRX_FLOW)/pdn.tcl
 export POST_PDN_TCL = $(ILKRX_FLOW)/supply_pins.tcl
-# M7 strap pairs (um): the offset of the first strap's centre from the core's west edge puts the pairs where route-16i
-# used M7 least. V6 cuts stand 0.078 um apart (0.046 um spacing).
-export ILKRX_M7_PITCH = 10.8
+# M7 strap pairs (um), VDD and VSS 0.072 apart. One pair every 5.4 um keeps the drop within the block's share when
+# fed only at the landing sites; one every 10.8 um gave 2.33%. The first strap's centre lies this far from the
+# core's west edge. V6 cuts stand 0.078 um apart (0.046 um spacing).
+export ILKRX_M7_WIDTH ?= 0.288
+export ILKRX_M7_PITCH ?= 5.4
 export ILKRX_M7_OFFSET = 1.036
 export ILKRX_V6_CUT_PITCH = 0.078 0.078
 # Landing sites of the chip's M8 straps (um from the die's south edge): VDD at the offset and every pitch after it,
 # VSS half a pitch above. Each pin shape is this tall.
-export ILKRX_LANDING_PITCH ?= 16.2
+export ILKRX_LANDING_PITCH ?= 10.8
 export ILKRX_LANDING_OFFSET ?= 5.4
 export ILKRX_LANDING_HEIGHT = 1.0
 

@@ -15,7 +15,7 @@ add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.5
-add_pdn_stripe -grid core -layer M7 -width 0.288 -spacing 0.072 -pitch $::env(ILKRX_M7_PITCH) \
+add_pdn_stripe -grid core -layer M7 -width $::env(ILKRX_M7_WIDTH) -spacing 0.072 -pitch $::env(ILKRX_M7_PITCH) \
   -offset $::env(ILKRX_M7_OFFSET)
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
