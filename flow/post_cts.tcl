@@ -101,6 +101,23 @@ set ::clock_tree_built 1
 read_sdc $::env(ILKRX_SDC)
 set_propagated_clock [all_clocks]
 
+# Keep the input port buffers
+# Setup repair removes a buffer that it finds useless, and a port whose buffer goes meets logic straight from the
+# pin (rx_rst_n lost its buffer so in one run). Only buffers that a port drives alone are kept.
+set kept 0
+foreach port [[ord::get_db_block] getBTerms] {
+  set net [$port getNet]
+  if {[$port getIoType] ne "INPUT" || $net eq "NULL" || [llength [$net getITerms]] != 1} {
+    continue
+  }
+  set inst [[lindex [$net getITerms] 0] getInst]
+  if {[string match BUF* [[$inst getMaster] getName]]} {
+    set_dont_touch [get_cells [$inst getName]]
+    incr kept
+  }
+}
+puts "port buffers: $kept input buffers kept"
+
 # Repair setup and hold at both corners
 estimate_parasitics -placement
 repair_timing_helper
