@@ -15,16 +15,29 @@ include scripts/views.mk
 include scripts/handoff.mk
 include scripts/pins.mk
 
-.PHONY: ci netlist-checks lint-sizes check-bench check-slack-place check-slack check-slack-bad signoff-early signoff release picture \
-  unit model \
-  unit-cells unit-cells-bad
+.PHONY: ci ci-bench ci-flow netlist-checks lint-sizes check-bench check-slack-place check-slack check-slack-bad \
+  signoff-early signoff release picture unit model unit-cells unit-cells-bad
 
-# Continuous integration: bench, mutants and coverage, the flow to GDS, slack, floorplan and clock checks, the hand-off
-# views with their read-back, early sign-off, equivalence of the routed netlist, the own simulation checks and the
-# cells of each unit
-ci: lint-sizes check-bench final check-slack-place check-slack check-slack-bad signoff-early equiv \
-  check-floorplan check-floorplan-bad views views-bad insertion-doc-check handoff handoff-bad pins-doc-check pins-doc-bad \
-  scan-shift scan-shift-bad xcheck-bad rate-switch-pulse-bad netlist-checks unit-cells unit-cells-bad
+# Continuous integration in two branches side by side
+# The bench branch holds lint, the bench, its coverage and its mutants. The flow branch runs the flow to GDS at the
+# flow's thread count, the slack, floorplan and scan checks, the early sign-off, the equivalence check of the routed
+# netlist, the hand-off views, and every own check's bad-input case.
+CI_BENCH_JOBS ?= 6
+ci:
+	@mkdir -p build/ci
+	@echo "ci: bench branch in build/ci/bench.log, beside the flow branch"
+	@{ $(MAKE) --no-print-directory ci-bench JOBS=$(CI_BENCH_JOBS) > build/ci/bench.log 2>&1; echo $$? > build/ci/bench.rc; } & \
+	start=$$(date +%s); $(MAKE) --no-print-directory ci-flow; flow=$$?; \
+	echo "ci: flow branch exit $$flow after $$(( $$(date +%s) - start )) s"; wait; bench=$$(cat build/ci/bench.rc); \
+	echo "ci: bench branch exit $$bench after $$(( $$(date +%s) - start )) s"; tail -20 build/ci/bench.log; \
+	if [ "$$flow" != 0 ] || [ "$$bench" != 0 ]; then echo "ci: FAIL (flow $$flow, bench $$bench)"; exit 1; fi; \
+	echo "ci: PASS"
+
+ci-bench: lint-sizes check-bench
+
+ci-flow: final check-slack-place check-slack check-slack-bad signoff-early equiv check-floorplan check-floorplan-bad \
+  scan-shift scan-shift-bad views-bad handoff handoff-bad top-trial-bad pins-doc-bad xcheck-bad rate-switch-pulse-bad \
+  unit-cells-bad gds-time-bad
 
 # The reset and rate-switch checks on the RTL and on the routed netlist
 netlist-checks: $(CHECK_PLACED)
@@ -73,11 +86,11 @@ signoff-early: $(BUILD)/3_place.def
 
 # Whole sign-off, outside CI: the routed layout, the project's own clock and simulation checks, the hand-off views,
 # then every check of the sign-off command
-signoff: final check-slack views scan-shift netlist-checks handoff
+signoff: final check-slack views insertion-doc-check scan-shift netlist-checks handoff pins-doc-check unit-cells
 	$(SIGNOFF) run $(CONFIG) -j $(JOBS)
 
 # Release: the same, with the release bars
-release: final check-slack views scan-shift netlist-checks handoff
+release: final check-slack views insertion-doc-check scan-shift netlist-checks handoff pins-doc-check unit-cells
 	$(SIGNOFF) run $(CONFIG) --release -j $(JOBS)
 
 # Protocol models, outside CI
