@@ -4,7 +4,8 @@ Design review
 The plan was reviewed before design work by working concrete cases through it. The
 table keeps each fault that was shown, the fix that the plan took, and the test or run
 that covers it. Bench runs are named by their ``+test=`` plusarg (see *Verification*).
-A second set of cases, found later by reading the plan, follows the first.
+A second set of cases, found later by reading the plan, follows the first, and a third set
+covers the change of release 1.1, which moves the supply pins to M7.
 
 .. list-table::
    :header-rows: 1
@@ -159,3 +160,49 @@ Second set of cases
      - Bench run ``backpressure``: 72-byte packets on every channel after a 200-cycle
        stall move 1,333 cells per 1,000 cycles against 1,253 offered
        (``FIGURE backlog_cells_per_kcycle``)
+
+Release 1.1 cases
+-----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 35 30 22
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - P1
+     - critical
+     - The chip's M8 straps land on the M7 pins only where they cross them. With the
+       block fed along the whole pin, its analysis sees no drop on M7, and the chip's
+       analysis stops at the V7 cuts, so the M7 run between landings is counted by
+       neither. Both shares can then pass while the sum breaks the 3% limit.
+     - The block's supply pins are M7 shapes at the landing sites alone, at the widest
+       landing pitch and the offset that the integration notes allow (10.8 um, VDD at
+       5.4 um, VSS 5.4 um above). The block's drop is held to 1.5% per rail by a goal
+       of the sign-off configuration. The first grid (a pair every 10.8 um, landings
+       every 16.2 um) dropped 2.33% on VDD, so the pairs now stand every 5.4 um.
+     - Sign-off ir check fed at the landing sites, with the goal; the top-level grid
+       trial of ``make handoff`` at that pitch and offset, which fails on release 1.0's
+       abstract (``make top-trial-bad``)
+   * - P2
+     - minor
+     - Setup was closed at SS and hold at FF only. The SRAM views are typical only, so
+       an SRAM read into a register keeps its clock-to-output at SS while the capture
+       clock grows, and such a path can be worst for hold at SS.
+     - Hold is closed at SS and FF in all three modes, and the SS hold figure is
+       recorded.
+     - Routed timing report of each mode at both corners; sign-off slack check (hold
+       at SS and FF in every mode)
+   * - P3
+     - minor
+     - A 0.288 um M7 strap blocks every track centre within 0.232 um of its own, 7 or 8
+       tracks, so two separate straps take about 14.5 of the 168.75 tracks in 10.8 um.
+     - VDD and VSS of a pair lie 0.072 um apart, so a pair blocks 12 or 13 tracks.
+     - Global route of the new grid. It ends with 9 gcell edges at or over capacity on
+       M2 and M4, in the 4.3 um gaps between the link memories, and the detailed
+       router ends with none. This is not the clean global route that the review
+       asked for, see *Route-17 runs*
+

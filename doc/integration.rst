@@ -13,13 +13,15 @@ clocks, all asynchronous to each other (``core_clk``, ``rx_clk_a``, ``rx_clk_b``
 rx side on ``rx_clk_b`` (12.5 Gb/s lanes), and ``shift`` for scan shift on
 ``scan_clk``. The delivered design has ``NUM_CHAN`` = 16 channels.
 
-This guide goes with release 1.0 (*Release 1.0*). Each figure names the run it comes
-from. release-1.0 is the release run, ``make release`` from a clean clone at commit
-1b9a54a, which built the hand-off views and ended with SIGNOFF PASS at the release bars
-in all three modes. signoff-16i-clean is the earlier whole sign-off run at commit
-ef53012, with the same figures. Both rebuilt the routed layout of run route-16i to the
-same DEF, so the layout figures of route-16i hold for the delivered block. The clock
-figures were read from that routed database by ``make views``.
+This guide goes with release 1.1 (*Release 1.1* in the release notes). Each figure
+names the run it comes from. Run route-17c is the routed layout of release 1.1, and
+release-1.1 is the release run, ``make release`` from a clean clone, which rebuilt that
+layout, built the hand-off views and ran the whole sign-off at the release bars.
+Release 1.1 changes the supply pins, the power grid above M6 and the rx pin order, and
+keeps the RTL, the outline, the macro placement and the clock structure of release 1.0.
+Figures of the RTL, the bench and the own simulation checks that name route-16i or
+signoff-16i-clean are release 1.0's; the same checks ran again on route-17c in
+release-1.1.
 
 Outline
 -------
@@ -72,7 +74,7 @@ for them.
      - links 0 and 1 R0, links 2 and 3 MY
 
 Signals are routed on M2 to M7 and clocks on M4 to M7. Nothing in the block is routed
-above M7. The wire length below is read from the routed DEF of route-16i.
+above M7. The wire length below is from the sign-off run on route-17c.
 
 .. list-table::
    :header-rows: 1
@@ -96,17 +98,18 @@ above M7. The wire length below is read from the routed DEF of route-16i.
      - signals, clocks, north and south pins, supply straps
      - no
    * - M6
-     - signals, clocks, supply straps that are also the supply pins
-     - no (the supply pins lie under the block's M7 wiring, see below)
-   * - M7
-     - signals and clocks (90,678 um of wire, all vertical)
+     - signals, clocks, supply straps
      - no
+   * - M7
+     - signals and clocks (@M7WIRE@ um of wire, all vertical), supply straps whose
+       shapes at the landing sites are the supply pins
+     - only the supply pins, from above
    * - M8, M9
      - none
      - yes
 
-The block's LEF obstructs M1 to M7 over the whole outline, so your router can cross
-the block on M8 and M9 only. The block's pin escapes and wires run up to the outline,
+The block's LEF obstructs M1 to M7 over the whole outline but for the supply pins and
+0.072 um around them, so your router can cross the block on M8 and M9 only. The block's pin escapes and wires run up to the outline,
 but its cells stop 2.16 um inside it.
 
 You should keep a placement keep-out of 2.16 um around the outline. This is the core
@@ -120,16 +123,17 @@ the east edge and the queue-manager port on the west edge, and it would reverse 
 west-to-east order of the north and south pins. MX would put the calendar on the south
 edge and the APB, clock, reset and scan pins on the north edge, and it would reverse
 the north-to-south order of the west and east pins. R180 does both. A
-rotation by 90 degrees would turn the M4 and M5 pins and the M6 supply straps across
+rotation by 90 degrees would turn the M4 and M5 pins and the M7 supply straps across
 their preferred directions, so it is not usable. No orientation other than R0 was run
 through timing, drop, DRC or LVS.
 
 Pins
 ----
 
-The pins stand at the die edge on routing tracks of their layer, spread evenly over
-their span. Each shape is 0.024 um wide and 0.192 um deep. The figures below are read
-from the routed DEF of route-16i. The coordinates of each pin are in the document *Pin
+The pins stand at the die edge on routing tracks of their layer. The east, north and
+south pins are spread evenly over their span, and the west pins stand in one group for
+each rx word. Each shape is 0.024 um wide and 0.192 um deep. The figures below are read
+from the routed DEF of route-17c. The coordinates of each pin are in the document *Pin
 order*.
 
 .. list-table::
@@ -145,8 +149,8 @@ order*.
      - rx bundle, rx clocks and ``rx_rst_n``
      - M4
      - 532
-     - y 2.364 to 202.572
-     - 0.336 to 0.384
+     - y 31.788 to 173.148, in ten groups
+     - 0.192 within a group
    * - East
      - queue manager
      - M4
@@ -175,14 +179,29 @@ west to east. Buses run bit 0 first unless the table says otherwise.
    * - Group
      - Pins
    * - 1
-     - ``rx_data[0]`` to ``rx_data[255]``
+     - ``rx_data[0]`` to ``rx_data[63]`` (word 0)
    * - 2
-     - ``rx_clk_a``, ``rx_clk_b``, ``rx_rst_n``, ``rx_valid`` (near y = 105 um, opposite
-       the elastic buffer's channel)
+     - ``rx_data[320]`` to ``rx_data[383]`` (word 5)
    * - 3
-     - ``rx_data[256]`` to ``rx_data[511]``
+     - ``rx_data[64]`` to ``rx_data[127]`` (word 1)
    * - 4
+     - ``rx_data[384]`` to ``rx_data[447]`` (word 6)
+   * - 5
+     - ``rx_clk_a``, ``rx_clk_b``, ``rx_rst_n``, ``rx_valid`` (near y = 110.5 um)
+   * - 6
+     - ``rx_data[128]`` to ``rx_data[191]`` (word 2)
+   * - 7
+     - ``rx_data[448]`` to ``rx_data[511]`` (word 7)
+   * - 8
+     - ``rx_data[192]`` to ``rx_data[255]`` (word 3)
+   * - 9
      - ``rx_ctrl[0]`` to ``rx_ctrl[7]``, then ``rx_err[0]`` to ``rx_err[7]``
+   * - 10
+     - ``rx_data[256]`` to ``rx_data[319]`` (word 4)
+
+Each rx word lies level with the elastic-buffer macro that stores it, with its pins
+0.192 um apart (four M4 tracks). The PCS must therefore bring the words to the block's
+west edge in this interleaved order.
 
 .. list-table:: East edge, north to south
    :header-rows: 1
@@ -225,42 +244,52 @@ Supplies and IR drop
 --------------------
 
 The block has one supply pair, VDD and VSS. Its grid has rails on M1 and M2, vertical
-M5 straps 0.12 um wide at a 5.4 um pitch (2.16 um over the macros), and horizontal M6
-straps 0.288 um wide at a 5.4 um pitch. The grid stops at M6, and the M6 straps are
-the block's supply pins. The LEF carries them as pins VDD and VSS on M6.
+M5 straps 0.12 um wide at a 5.4 um pitch (2.16 um over the macros), horizontal M6
+straps 0.288 um wide at a 5.4 um pitch, and vertical M7 straps 0.288 um wide in VDD and
+VSS pairs, one pair every 5.4 um over the core height. The M7 straps carry the block's
+supply pins. The block routes no signal over a pin, and the abstract leaves the pins
+and 0.072 um around them free of its M7 obstruction.
+
+Your grid must reach the pins with horizontal M8 straps that cross the M7 straps at
+the landing sites. Each pin is a 1.0 um tall shape on an M7 strap, centred on a landing
+height, and the block's drop was computed with the supply fed at these shapes alone.
 
 .. list-table::
    :header-rows: 1
 
-   * - Pin
-     - Layer
+   * - Rail
+     - Landing heights, from the block's south edge
+     - Pitch
+     - M7 straps
      - Shapes
-     - Width (um)
-     - Pitch (um)
-     - Extent (um)
+     - Strap centres, x from the block's west edge
    * - VDD
-     - M6
-     - 37
-     - 0.288
-     - 5.4
-     - x 2.16 to 243.756, centres at y 3.044 to 197.444
+     - 5.4 um, then every 10.8 um up to 189.0 um
+     - 10.8 um
+     - 45
+     - 810
+     - 3.556 um, then every 5.4 um up to 241.156 um
    * - VSS
-     - M6
-     - 38
-     - 0.288
-     - 5.4
-     - x 2.16 to 243.756, centres at y 2.660 to 202.460
+     - 10.8 um, then every 10.8 um up to 194.4 um
+     - 10.8 um
+     - 45
+     - 810
+     - 3.196 um, then every 5.4 um up to 240.796 um
 
-The supply pins lie under the block's own M7 signal wiring. The block routes signals on
-M7 across its whole width (2,408 of its 3,842 vertical M7 tracks carry wire in the routed
-DEF), and the abstract obstructs all of M7, so a top-level grid cannot drop V6 vias onto
-the M6 pins through the abstract. This is the main limit of this release for
-integration, and it is listed under `Known weaknesses`_. A top grid can reach the pins
-only on M7 tracks that the block leaves free, which the abstract does not show, so such
-a connection must be drawn from the block's DEF and checked on the merged GDS. Where
-an M7 strap does cross an M6 pin, the default via arrays between M6 and M7 break the V6
-spacing rule, so ``add_pdn_connect`` needs an explicit ``-cut_pitch``. No top-level grid
-was built over the block, so neither connection has been tried.
+The pitch is the widest that you may use, and the offsets are fixed. You may put
+more M8 straps over the block, but an M8 strap of a rail must cross the block at every
+landing height of that rail, and it must be at least 0.8 um wide so that it covers the
+landing shape's V7 cuts. The top-level trial of ``make handoff`` (``scripts/top_trial.tcl``)
+places the abstract in a die 10.8 um larger on each side, builds M8 straps 0.8 um wide
+at these heights and M9 straps above them with the layout tool's grid commands, and
+joins M8 to the block's M7 pins by a macro grid. It passed with a V7 via on each of the
+810 landing sites of each rail, and the tool found each grid connected. The same trial
+fails on the abstract of release 1.0, whose supply pins lie on M6 under the block's M7
+obstruction (``make top-trial-bad``).
+
+The limit is 3% of the supply on each rail. The block keeps 1.5% of it and your grid
+the other 1.5%, measured from your bumps to the landing sites. The block's share is a
+goal of the sign-off configuration.
 
 .. list-table::
    :header-rows: 1
@@ -268,9 +297,15 @@ was built over the block, so neither connection has been tried.
    * - Figure
      - Value
      - Source
-   * - Static IR drop of the block on VDD, fed at its M6 pins
-     - 1.07% (7.5 mV)
-     - signoff-16i-clean
+   * - Static IR drop of the block on VDD, fed at the landing sites
+     - @DROP_VDD@
+     - @RUN@
+   * - Static IR drop of the block on VSS
+     - @DROP_VSS@
+     - @RUN@
+   * - Block's share, per rail
+     - 1.5% of the supply
+     - sign-off configuration
    * - Limit per rail
      - 3% of the supply
      - sign-off limits
@@ -278,11 +313,6 @@ was built over the block, so neither connection has been tried.
      - 6 mW for each bank, 2 mW for each elastic-buffer macro, 1 mW for each link
        memory (46 mW), besides the logic
      - sign-off limits
-
-The run record gives the VDD figure only. The drop of your grid at the M6 pins and the
-block's own drop add at the block's cells. Your grid may therefore drop at most the
-limit less the block's figure, 3% less 1.07%, which is 1.93% of the supply at the pins
-of each instance.
 
 Clocks
 ------
@@ -714,8 +744,8 @@ times.
 
 ``make handoff`` reads every view back before it passes. The GDS is read and its top
 cell held to the die. The abstract is read with the technology LEF and held to the die
-size, the 1,201 signal pins on M4 or M5, VDD and VSS on M6, and obstructions on M1 to
-M7. Each netlist is linked against the kit's abstracts and held to the database's cell
+size, the 1,201 signal pins on M4 or M5, VDD and VSS on M7 alone, obstructions on M1 to
+M7 that leave the supply pins free, and M8 and M9 open. Each netlist is linked against the kit's abstracts and held to the database's cell
 and port counts. The written constraints and each SPEF retime the routed database to
 the slacks of the session that wrote them. Each timing model is linked under a top that
 holds only the block, with the short top file of its mode and propagated clocks, and a
@@ -761,12 +791,9 @@ sign-off*:
 * Scan shift is not exercised by the testbench. It is covered by the scan shift
   check.
 * Only ``NUM_CHAN`` = 16 is simulated.
-* The supply pins are M6 straps under the block's M7 signal wiring, and the abstract
-  obstructs M7, so the top cannot join its grid to the block through the abstract
-  (see `Supplies and IR drop`_). The block's drop of 1.07% was computed with the
-  supply fed at every M6 strap, which a top connection on a few free M7 tracks would
-  not give.
-* The rx words enter the west edge in beat order over the core height, so only word 0
-  lies level with its elastic-buffer macro, and the others reach their macros over 32
-  to 82 um (see *Pin order*). The layout meets timing with it.
+* Global routing of route-17c ended with 8 gcell edges at or over capacity on M2 and
+  M4, in the 4.3 um gaps between the link memories. The detailed router resolved them
+  with no violation.
+* No placed and routed top level was built. The top-level trial checks only that the
+  chip grid lands on every supply pin of the abstract.
 * The protocol models run outside CI.

@@ -92,11 +92,30 @@ South   core width, west first    scan_in[0], scan_out[0], scan_in[1], scan_out[
                                   to 15 (buses bit 0 first)
 ======= ========================= =====================================================================
 
-The rx words follow the beat over the whole core height, and the rx clocks, rx_rst_n and rx_valid enter at its
-middle, between words 3 and 4. The elastic-buffer macros stand in two columns instead (words 0 to 4 west, words 5
-to 8 east), so only the pins of word 0 lie level with their macro. The other words reach their macros across 32 to
-82 um of the buffer region, which routed and met timing in this layout. The document *Pin order* gives each pin's
-position and each word's offset from its macro.
+In the table above, the west edge is given in beat order for brevity. The flow instead places each 64-bit rx
+word level with the elastic-buffer macro that stores it (``ILKRX_RX_PIN_ORDER = macro``), with its pins 4 M4 tracks
+(0.192 um) apart and bit 0 at the north end. The two macro columns are offset by half a row, so from north to south
+the words run 0, 5, 1, 6, 2, 7, 3, then the control and error flags (level with macro 8) and word 4. The rx clocks,
+rx_rst_n and rx_valid enter between words 6 and 2, about 8 um north of the core's middle. The document *Pin order*
+gives each pin's position and each group's offset from its macro.
+
+Both orders were run to placement from the same netlist (runs place-17a and place-17b, recorded in *Route-17
+runs*). Placing each word at its macro halves the rx wirelength and costs the rx side some slack, which it has to
+spare:
+
+============================================ ============= =============
+Figure, after placement                      Macro order   Beat order
+============================================ ============= =============
+rx port nets, half-perimeter wirelength      9,284 um      18,022 um
+Elastic-buffer macro input nets, wirelength  9,861 um      19,000 um
+rx_clk_a worst setup slack                   +382.5 ps     +427.2 ps
+rx inputs, worst setup slack                 +520.9 ps     +534.9 ps
+Standard-cell area                           15,880.8 um2  15,886.8 um2
+Trial global route, gcell edges at capacity  10            7
+============================================ ============= =============
+
+The macro order is kept. ``make rx-pin-compare`` writes these figures for a build, and ``ILKRX_RX_PIN_ORDER =
+beat`` restores the older order.
 
 Power grid
 ----------
@@ -110,18 +129,45 @@ M1, M2    horiz.  0.018        0.54       rows      Cell rails, joined by V1
 M5        vert.   0.12         5.4        0.072     Straps over the whole core
 M5        vert.   0.12         2.16       0.072     Extra straps over each macro, joined to its M4
                                                     supply bars
-M6        horiz.  0.288        5.4        0.096     Top straps, which are also the block's supply pins
+M6        horiz.  0.288        5.4        0.096     Straps over the whole core
+M7        vert.   0.288        5.4        0.072     VDD and VSS in pairs over the core height, joined
+                                                    to every M6 strap, and the block's supply pins
 ========= ======= ============ ========== ========= =============================================
 
-The grid ends at M6. pdngen's default via arrays between M6 and M7 break the V6 spacing rule, so any later grid
-above M6 must give ``add_pdn_connect`` a ``-cut_pitch``. Signal routing runs from M2 to M7.
+Supply pins
+~~~~~~~~~~~
 
-The M6 straps are also the block's supply pins. In the final DEF, VDD and VSS are pins with one M6 shape for each of
-their straps (37 for VDD, 38 for VSS), which span the core from x = 2.16 to 243.756 um. The top joins its grid to these shapes, and sign-off's grid and drop checks feed
-each supply there.
+The chip's grid reaches the block from M8 and M9, so the block's pins must lie on M7 where no signal covers them.
+The M7 straps are these pins. A chip M8 strap lands on an M7 strap of its net only where it crosses it, so the
+current runs along M7 between landings. To count that run in the block's drop, the pins are not the whole straps.
+Each is a shape 1.0 um tall at a landing site only (``flow/supply_pins.tcl``), and sign-off feeds each net there.
+The sites follow the chip grid that *Integration notes* allows: horizontal M8 straps at most 10.8 um apart for each
+rail, VDD at y = 5.4 um from the die's south edge and every 10.8 um after it, VSS 5.4 um above each VDD strap. That
+gives 810 sites for each net on 45 straps.
+
+The sizes come from these rules:
+
+* The width is 0.288 um, one of the widths of the kit's M7 width table. A wide M7 shape needs 0.072 um to any
+  wire, so it blocks every track centre within 0.232 um of its own (0.144 + 0.072 + 0.016 um), 7 or 8 of the
+  0.064 um tracks. VDD and VSS of a pair lie 0.072 um apart, so a pair blocks 12 or 13 tracks, about 585 of the
+  3,775 M7 tracks over the core.
+* The pitch is the M6 pitch, so each pair crosses every M6 strap at the same place. A pair every 10.8 um was tried
+  first (run route-17a, with landings every 16.2 um). It blocked half as many tracks, but sign-off read 2.33% of
+  drop on VDD against the block's share of 1.5%. The drop trial (``scripts/drop_trial.tcl``) of that layout showed
+  why: fed along the whole of every M7 strap, the drop was still 1.87% in its own model, so the landing pitch
+  could not cure it. Most of the drop lies between M7 and the elastic-buffer macros (8.2 mW each, 2 mW of it the
+  specification's allowance), whose M4 bars reach M7 only through M5 and M6. With a pair every 5.4 um, the trial
+  estimated 1.37% on VDD at 10.8 um landings, against 2.33% for the first grid.
+* The first strap's centre lies 1.036 um from the core's west edge, where a 10.8 um pitch displaced the least M7
+  wire of route-16i (``scripts/m7_columns.py``: 6,222 um, against 7,422 um at the worst offset). Global route
+  was judged at two other offsets as well, with the same result (see *Routing*).
+* The V6 arrays between M6 and M7 take a cut pitch of 0.078 um in both directions (``ILKRX_V6_CUT_PITCH``). The
+  arrays that pdngen generates put the cuts 0.034 um apart, and the deck wants 0.045 um.
 
 The static drop limit is 3% of the supply on each rail, counting 6 mW for each bank, 2 mW for each
-elastic-buffer macro and 1 mW for each link memory. The drop has not been analysed yet.
+elastic-buffer macro and 1 mW for each link memory. The chip's grid takes half of it, so the sign-off configuration
+holds the block to 1.5% per rail by a goal on the drop figure. The figures are in *Integration notes* under
+*Supplies and IR drop*.
 
 Clocks
 ------
@@ -172,28 +218,12 @@ The tree builder makes one tree below each root, and the hooks around it (``flow
    the functional mode only. The functional constraints are read last.
 
 The tree and final stages write a summary for every mode (``reports/4_cts_timing_MODE.rpt`` and
-``reports/6_final_timing_MODE.rpt``). Insertion is the late arrival at the slow corner, derates included, at the rising-edge registers (clock gates left out) and at the SRAM
-clock pins. The rx interlock flops are clocked straight from their ports and are no sinks of the tree. The
-figures below are from the extracted routed database.
-
-======== =========== ======= ===================== ============ ==================
-Mode     Clock       Sinks   Registers (ps)        Spread (ps)  SRAM clocks (ps)
-======== =========== ======= ===================== ============ ==================
-func_a   core_clk    18,255  330 / 336 / 352       47           337 to 376
-func_a   rx_clk_a    600     339 / 346 / 393       55           366 to 386
-func_a   apb_clk     76      107 / 108 / 109       2            none
-func_b   rx_clk_b    600     338 / 345 / 392       54           365 to 384
-shift    scan_clk    18,931  331 / 339 / 418       87           339 to 411
-======== =========== ======= ===================== ============ ==================
-
-The figures are from run route-16e, read by ``make views`` (``scripts/check_clock_trees.py``), whose spread
-counts flops and SRAM clock pins together. The register figures give the earliest, mean and latest insertion.
-The core and APB trees of func_b are those of func_a. In shift mode, scan_clk reaches every domain, so the spread
-over all of them holds the difference between the trees; within each tree it is at most 55 ps. The elastic
-buffer's write clocks are fed one buffer above their nearest rx leaf (``ILKRX_SRAM_CLOCK_LIFT``), because the
-northern macros stand about 100 um from the rx registers. Fed at leaf depth they came up to 30 ps after the rx
-registers, and the rx spread was 61 ps (run route-16d). The core SRAMs stay at leaf depth: lifted, they came
-30 ps ahead of the core registers.
+``reports/6_final_timing_MODE.rpt``). Insertion and skew of every clock port, per mode and corner, are read from
+the extracted routed database by ``make views`` and kept in *Clock insertion*, which ``make insertion-doc``
+renews and ``make signoff`` holds to the layout. The elastic buffer's write clocks are fed one buffer above their
+nearest rx leaf (``ILKRX_SRAM_CLOCK_LIFT``), because the northern macros stand about 100 um from the rx registers.
+Fed at leaf depth they came up to 30 ps after the rx registers, and the rx spread was 61 ps (run route-16d). The
+core SRAMs stay at leaf depth: lifted, they came 30 ps ahead of the core registers.
 
 Constraints
 -----------

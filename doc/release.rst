@@ -1,40 +1,93 @@
-Release 1.0
-===========
+Releases
+========
 
-Release 1.0 of Fafnir-ILKRX is the routed layout of run route-16i at ``NUM_CHAN`` =
-16, with the hand-off views built from it. It is tagged ``v1.0``.
+Every release is named by its commit. A fresh clone holds no tags, so nothing depends
+on one. To rebuild a release, check out its commit and run the release target with an
+empty build folder:
+
+::
+
+   git checkout <commit>
+   make release THREADS=8 JOBS=8
+
+The layout repeats exactly at 8 threads. The GDS is written with fixed time stamps
+from release 1.1 on, so a rebuild of 1.1 gives the same GDS bytes. Release 1.0 wrote
+its write time into the GDS, so only its DEF and views repeat.
+
+Release 1.1
+-----------
+
+Release 1.1 is the routed layout of run route-17c at ``NUM_CHAN`` = 16, with the hand-off
+views built from it. It changes the supply pins to M7 shapes at the chip grid's landing
+sites, adds the M7 grid, and places each rx word level with its elastic-buffer macro.
+The RTL is release 1.0's.
 
 .. list-table::
    :header-rows: 1
 
    * - Item
      - Value
-   * - Tag
-     - ``v1.0``
    * - Commit of the layout's inputs
-     - 90b438a (RTL, constraints, flow scripts and settings). The routed DEF is the
-       same as at 331ae7b, sha256 4698645d...
+     - c729d4b (RTL, constraints, flow scripts and settings)
    * - Commit of the release run
-     - 1b9a54a
+     - @RELCOMMIT@
    * - Release run
-     - release-1.0: ``make release THREADS=8 JOBS=8`` from a fresh clone at 1b9a54a,
-       ``build/`` linked to an empty folder (record in *Whole sign-off*)
+     - release-1.1: ``make release THREADS=8 JOBS=8`` from a fresh clone at @RELCOMMIT@,
+       ``build/`` empty (record in *Whole sign-off*)
    * - Verdict of ``signoff run signoff/ilkrx.toml --release``
-     - SIGNOFF PASS, 30 checks passed (rebuilt, goals and record included), 4 not
-       applicable, nothing refused
-   * - Verdict of the whole sign-off at the same layout
-     - SIGNOFF PASS (run signoff-16i-clean, commit ef53012)
+     - @VERDICT@
+   * - Routed DEF
+     - sha256 @DEFSHA@
    * - GDS
-     - ``build/handoff/gds/ilkrx.gds``, sha256 040287880900ed9e... in release-1.0
+     - ``build/ilkrx/final/ilkrx.gds``, sha256 @GDSSHA@
 
-Between 1b9a54a and the tag only documents, run records and the pin order script
-changed. The script now takes the edge of each port group from the floorplan check,
-and its page is unchanged.
+The abstract and the timing models are committed under ``views/``. The release run
+rebuilt each one from the routed database and compared it with the committed file
+(check ``rebuilt``). The other views are rebuilt by ``make handoff`` into
+``build/handoff/``.
 
-Views
------
+.. list-table::
+   :header-rows: 1
 
-The views below belong to the release. The abstract and the timing models are
+   * - View
+     - File
+     - sha256 (first 16 digits)
+@VIEWROWS@
+   * - Pin order
+     - *Pin order* (``doc/pins.rst``)
+     - checked against the routed DEF by ``make pins-doc-check``
+   * - Clock insertion
+     - *Clock insertion* (``doc/insertion.rst``)
+     - checked against the routed database by ``make insertion-doc-check``
+
+Open at release 1.1
+~~~~~~~~~~~~~~~~~~~
+
+``signoff/pending`` keeps one row of the project's own, ``single_channel_rate``: one
+channel alone with a backlog drains at 185 cells per 1,000 core cycles, against about
+1,044 for the mode A line rate. The row names no check of the sign-off command. Global
+routing of route-17c ends with 8 gcell edges at or over capacity on M2 and M4 between
+the link memories, which the detailed router resolves. The other known weaknesses are
+listed in *Integration notes*, section *Known weaknesses*.
+
+Release 1.0
+-----------
+
+Release 1.0 is the routed layout of run route-16i. Its layout's inputs are those of
+commit 90b438a, and its release run (release-1.0) was ``make release`` at commit
+1b9a54a, which ended with SIGNOFF PASS, 30 checks passed and 4 not applicable. To
+rebuild it, check out 1b9a54a (or bcdf4d4, which adds only documents) and run ``make
+release``. A rebuild from bcdf4d4 gave the same DEF (sha256 4698645d...) and the same
+views. Its GDS differs in its time stamps only.
+
+Its supply pins are the M6 straps under the block's own M7 wiring, which a chip grid
+cannot reach through its abstract, and its rx words enter in beat order. Release 1.1
+replaces it for integration.
+
+Views of release 1.0
+~~~~~~~~~~~~~~~~~~~~
+
+The views below belong to release 1.0, at its commit. The abstract and the timing models are
 committed under ``views/``, and the release run rebuilt each one from the routed
 database and found it equal to the committed file (check ``rebuilt``, 7 of 7). The
 other views are rebuilt by ``make handoff`` into ``build/handoff/`` and are not
@@ -77,16 +130,3 @@ committed. *Integration notes* says how to use each.
      - *Clock insertion* (``doc/insertion.rst``)
      - checked against the routed database by ``make insertion-doc-check``
 
-Open at this release
---------------------
-
-The release bars refused nothing. ``signoff/pending`` keeps one row of the project's
-own, ``single_channel_rate``: one channel alone with a backlog drains at 185 cells per
-1,000 core cycles, against about 1,044 for the mode A line rate, because each two-cell
-transfer waits for up to two dependent link reads. The row names no check of the
-sign-off command, so the release run neither judged nor refused it, and it stays open.
-
-The known weaknesses of this release are listed in *Integration notes*, section *Known
-weaknesses*. The two that matter most for integration are the supply pins, which lie
-under the block's own M7 wiring and cannot be reached through the abstract, and the rx
-words, of which only word 0 enters level with its elastic-buffer macro.

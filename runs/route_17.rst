@@ -1,0 +1,98 @@
+Route-17 runs
+=============
+
+Release 1.1 moves the supply pins from the M6 straps to vertical M7 straps, with shapes only at the landing sites
+of the chip's M8 straps, and places each rx word level with its elastic-buffer macro. The RTL, the outline and the
+macro placement are those of route-16i. Each run below started from an empty build folder at 8 threads, except the
+trials, which ran at 4. Sign-off runs used ``signoff run --only`` on the run's build folder.
+
+Rx pin order
+------------
+
+Runs place-17a and place-17b placed the same netlist with the two pin orders (commit c2fb3e7, ``make
+rx-pin-compare``, the beat order with ``ILKRX_RX_PIN_ORDER=beat``). The trial global route of each found its
+crowded gcells in the same place, the gaps between the link memories, so the order does not cause them.
+
+============================================ ============= =============
+Figure                                       place-17a     place-17b
+                                             (macro order) (beat order)
+============================================ ============= =============
+rx port nets, wirelength                     9,284 um      18,022 um
+Elastic-buffer macro inputs, wirelength      9,861 um      19,000 um
+rx_clk_a / rx_clk_b worst setup slack        +382.5 /      +427.2 /
+                                             +494.0 ps     +500.2 ps
+rx inputs, worst setup slack                 +520.9 ps     +534.9 ps
+Standard-cell area                           15,880.8 um2  15,886.8 um2
+Trial global route, crowded gcell edges      10            7
+============================================ ============= =============
+
+The macro order halves the rx wirelength. Its rx slack is 14 to 45 ps lower, with more than 380 ps left, so it is
+kept.
+
+Grid
+----
+
+Route-17a (commit 51e432e) had one M7 pair every 10.8 um, VDD and VSS 0.072 um apart, with the first strap's
+centre 1.036 um from the core's west edge, and landing sites every 16.2 um. Timing closed in the flow after the
+setup ECO stage (-9.6 ps before it on two ends, +7.5 ps after) and the router finished clean, but sign-off read
+2.33% of drop on VDD (16.3 mV) and 1.63% on VSS against the block's share of 1.5%:
+
+::
+
+   Worstcase IR drop: 1.63e-02 V
+   Percentage drop  : 2.33 %
+
+The worst nodes were the elastic-buffer macros (8.2 mW each). ``scripts/drop_trial.tcl`` moves the landing sites of
+a database and solves both rails with sign-off's instance power of route-17a. Its own model reads VDD higher than
+sign-off at the macros (3.00% for 2.33%) and alike for VSS (1.61% for 1.63%), so it served to compare grids only.
+
+======================================= ========= ========= =========
+Grid (trial on the placed database)     VDD       VSS       Landing
+======================================= ========= ========= =========
+Pair every 10.8 um                      2.98%     1.59%     16.2 um
+Pair every 10.8 um                      2.41%     1.46%     10.8 um
+Pair every 10.8 um, 0.544 um straps     2.48%     1.37%     16.2 um
+Pair every 10.8 um, 0.544 um straps     2.14%     1.25%     10.8 um
+Pair every 5.4 um                       2.20%     1.11%     16.2 um
+Pair every 5.4 um                       1.75%     0.98%     10.8 um
+======================================= ========= ========= =========
+
+On the routed route-17a, feeding every M7 strap along its whole length still gave 1.87% on VDD, so the drop lies
+mostly between M7 and the macros' M4 bars, and the landing pitch alone could not cure it. The grid therefore has a
+pair every 5.4 um, and the integration notes allow the chip's M8 straps at most 10.8 um apart for each rail. The
+pairs then block about 585 of the 3,775 M7 tracks instead of 293.
+
+Global route
+------------
+
+Every run of the new grid ended global routing with a few gcell edges at or over capacity on M2 and M4, where
+route-16i had none. All of them lie in the 4.3 um gaps between the link memories, at x = 176 to 185 um. Route-17a
+was repeated to global route with the pairs 1.35 and 2.7 um further east, and ended with 10 and 11 edges, so the
+pairs' offset does not cause them either. The detailed router resolved them in every run.
+
+Closing
+-------
+
+Route-17b (commit c9f83d5) had the final grid. Sign-off failed its port-buffer item: the setup repair after the
+tree had removed the input buffer of rx_rst_n, so the port met a NOR gate directly. Route-17c (commit c729d4b) keeps
+every input buffer that a port drives alone through that repair.
+
+================================ ============ ============ ============
+Figure                           route-17a    route-17b    route-17c
+================================ ============ ============ ============
+M7 pair pitch / landing pitch    10.8 / 16.2  5.4 / 10.8   5.4 / 10.8
+Global route, crowded edges      9            9            8
+Router violations                0            0            0
+Flow setup WNS, slow             +7.5 ps      +19.3 ps     +6.4 ps
+Flow hold WNS, slow / fast       +42.7 /      +44.0 /      +47.4 /
+                                 +20.3 ps     +20.3 ps     +20.4 ps
+Flow shift setup, slow           +228.6 ps    +216.7 ps    +215.8 ps
+Sign-off setup / hold            +19.1 /      not run      @SLACK@
+                                 +19.8 ps
+Sign-off drop, VDD / VSS         2.33 /       not run      @DROP@
+                                 1.63%
+Sign-off power                   200.8 mW     not run      @POWER@
+================================ ============ ============ ============
+
+Sign-off of route-17c ran the layout checks (grid, routing, power, ir, drc, slack, clocks, electrical) before the
+release run, which ran every check.
