@@ -298,10 +298,13 @@ fifth of M2 to M4 for the detailed router, and hands all of M5 to M7 to global r
 (``flow/pre_global_route.tcl``). Over the link memories and the banks only M5 to M7 are free, M6 is the only
 horizontal layer there, and the extra M5 straps over each macro take part of the vertical tracks. The buses of the
 datapath channel cross the link column on these layers. With the platform's reserve of a quarter on every layer,
-global routing ended with 312 gcell edges over capacity, 262 of them on M6, all near x = 175 um. With the settings
-above, and up to 100 congestion iterations, it ends with none, also after the repairs at global route. Read
-``reports/5_congestion_summary.rpt`` for the usage of each layer. The router writes the
-``reports/5_congestion*.rpt`` files only where edges stay over capacity.
+global routing of route-16 ended with 312 gcell edges over capacity, 262 of them on M6, all near x = 175 um. With the
+settings above, and up to 100 congestion iterations, route-16i ended with none. The M7 grid of release 1.1 takes
+about 585 of the 3,775 M7 tracks, and global routing of route-17c ends with 8 edges at or over capacity on M2 and
+M4, all in the 4.3 um gaps between the link memories. Two other offsets of the M7 pairs gave 10 and 11 such edges,
+and both rx pin orders crowd the same gaps, so neither causes them. The detailed router resolves them. Read
+``reports/5_congestion_summary.rpt`` for the usage of each layer and ``reports/5_congestion*.rpt`` for the crowded
+edges.
 
 Before global routing, the same hook puts a buffer on every output port that logic drives directly, and marks it
 dont_touch. Stitching ties the last flop of a chain straight to its scan_out port, and setup repair can turn a
@@ -316,29 +319,30 @@ the fast corner's hold a few ps off. The stage writes the DEF, the netlist witho
 the GDS, streamed with the platform's layer map. The SRAMs have no layout in the kit, so the GDS holds their
 outlines only (``GDS_ALLOW_EMPTY``).
 
+The route stage ends with two scripted ECO passes on the routed database. The first repairs hold in shift mode
+(``flow/shift_hold_eco.tcl``, margin ``ILKRX_SHIFT_ECO_HOLD_MARGIN``). The second (``flow/setup_eco.tcl``) repairs
+functional setup on the extracted wires at a margin of 5 ps (``ILKRX_SETUP_ECO_MARGIN``), checks hold at both
+corners again, and routes only the nets whose cells moved or changed. Each pass must leave the router clean.
+
 The flow runs on the func_a constraints, so each stage also writes a summary for every mode. The slack at each
-stage is as follows (setup WNS at the slow corner, hold WNS at both corners, and no failing endpoint unless
-noted):
+stage of route-17c is as follows (setup WNS at the slow corner, hold WNS at both corners, no failing endpoint):
 
 ===================== ====== ========== ========== =============== ====================
 Stage                 Mode   Setup slow Hold slow  Hold fast       Routing
                              (ps)       (ps)       (ps)
 ===================== ====== ========== ========== =============== ====================
-Placement, repaired   func_a 0.0        not timed  not timed
-Tree, placed wires    func_a -39.0 (54) 56.8       26.5
-Tree, placed wires    shift  177.9      56.8       29.9
-Extracted, final      func_a 21.0       38.4       16.1            2 gcell edges over
-                                                                   at global route, no
+Extracted, final      func_a +6.4       +47.4      +20.4           8 gcell edges at or
+                                                                   over capacity at
+                                                                   global route, no
                                                                    router violation
-Extracted, final      func_b 21.0       38.4       16.1
-Extracted, final      shift  203.9      38.4       13.5
+Extracted, final      func_b +6.4       +47.4      +20.4
+Extracted, final      shift  +215.8     +47.4      +20.4
 ===================== ====== ========== ========== =============== ====================
 
-The figures are from run route-16e. The setup misses after the tree (54 endpoints) appeared when the margin of the
-shift-mode hold pass was raised from 15 to 30 ps, and the repair at global route closes them. Slack on paths into and out of the SRAMs rests
-on their typical-only views and is an estimate. Global routing ended with one horizontal and one vertical gcell
-edge over capacity, which the detailed router resolved. Run route-16d, with the same RTL, ended global routing with
-none.
+Sign-off read the same layout at +22.1 ps of setup at SS, and +19.1 ps (FF) and +46.7 ps (SS) of hold, in the
+worst mode (*Route-17 runs*). Slack on paths into and out of the SRAMs rests on their typical-only views and is an
+estimate. Hold is closed at SS as well as FF because an SRAM read into a register keeps its typical
+clock-to-output while the capture clock grows at SS.
 
 Running the flow
 ----------------

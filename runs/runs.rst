@@ -169,6 +169,39 @@ after the stage; the macros add 14,683 um2.
      - 0
      - 18,501 routed
      - 100,318
+   * - route-17a
+     - 51e432e
+     - 16
+     - GDS, sign-off of the layout checks (drop 2.33% on VDD, over the 1.5% share)
+     - 0.0 placed, +7.5 routed
+     - 0
+     - +20.3 (every mode, fast)
+     - 9 edges
+     - 0
+     - routed
+     - 100,318
+   * - route-17b
+     - c9f83d5
+     - 16
+     - GDS, sign-off of the layout checks (stopped on a port without buffer)
+     - 0.0 placed, +19.3 routed
+     - 0
+     - +20.3 (every mode, fast)
+     - 9 edges
+     - 0
+     - routed
+     - 100,318
+   * - route-17c
+     - c729d4b
+     - 16
+     - GDS, sign-off of the layout checks, then ``make release`` (run release-1.1)
+     - 0.0 placed, +6.4 routed
+     - 0
+     - +20.4 (every mode, fast)
+     - 8 edges
+     - 0
+     - 18,550 routed
+     - 100,318
 
 Records
 -------
@@ -183,6 +216,11 @@ Records
   routed runs, why placement now repairs setup, and why the SRAM clock buffers are
   sized, shift-mode hold is repaired again after routing (route-16h), and the scan
   enable tree is repaired for slew (route-16i).
+* *Route-17 runs* (``route_17.rst``) records the rx pin order comparison, the M7 grid
+  that release 1.1 needed for the drop share, and the port buffer kept through the
+  repair after the tree.
+* *Area growth from synthesis to routing* (``area_growth.rst``) splits route-17c's
+  cell area by class.
 * *Whole sign-off* (``signoff.rst``) gives the excerpts of the whole sign-off runs:
   SIGNOFF PASS at the release bars on route-16i from a clean build by ``make release``
   (release-1.0), SIGNOFF PASS by ``make signoff`` (signoff-16i-clean),
@@ -191,4 +229,4 @@ Records
 * ``signoff.csv`` holds the figures that the sign-off command compares in its record
   check. It is written by ``signoff run signoff/ilkrx.toml --record``; its rows come
   from the whole run on the layout of route-16i, with the bench figures renewed at
-  commit ef53012.
+  commit ef53012 and the wire length renewed from route-17c at commit dff0bc2.
