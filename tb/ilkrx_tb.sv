@@ -7,6 +7,22 @@
 /* verilator lint_off ZERODLY */
 /* verilator lint_off INITIALDLY */
 
+// Counts of the store probes, which only the project's own runs bind
+package ilkrx_probe_pkg;
+  bit flow_bound;
+  bit enqueue_bound;
+  bit table_bound;
+  longint errors;
+  longint xoff_checked;
+  longint xoff_unjudged;
+  longint xoff_late;
+  int xoff_worst;
+  longint assertion_crossings;
+  longint link_waits;
+  longint table_meets;
+  longint table_meets_emptied;
+endpackage
+
 module ilkrx_tb;
   import ilkrx_ref_pkg::*;
 
@@ -150,7 +166,7 @@ module ilkrx_tb;
   endfunction
 
   function automatic void stop_if_flooded();
-    if (errors + model.errors >= 40) begin
+    if (errors + model.errors + int'(ilkrx_probe_pkg::errors) >= 40) begin
       $display("too many errors, stopping");
       $display("BENCH FAIL");
       $finish;
@@ -197,7 +213,7 @@ module ilkrx_tb;
   longint cycle;
   always @(posedge core_clk) begin
     cycle <= cycle + 1;
-    if (model != null && model.errors > 0)
+    if (model != null && model.errors + ilkrx_probe_pkg::errors > 0)
       stop_if_flooded();
   end
 
@@ -910,6 +926,55 @@ module ilkrx_tb;
     model.reset_end(cycle, 200);
   endtask
 
+  // Store probes
+
+  // Runs whose stimulus must reach each probed case
+  function automatic bit expects(string what);
+    case (what)
+      "crossings": return test_name inside {"flow_control", "admission", "backpressure"};
+      "link_waits": return test_name inside {"workload", "backpressure"};
+      "table_meets": return test_name inside {"workload", "backpressure"};
+      "emptied": return test_name inside {"backpressure"};
+      default: return 1'b0;
+    endcase
+  endfunction
+
+  function automatic void expect_reached(longint hits, string what, string case_name);
+    if (hits == 0 && expects(what))
+      fail($sformatf("%s never reached in run %s", case_name, test_name));
+  endfunction
+
+  // Print the probe counts and fail a run that misses a case it is meant to reach.
+  // With +probes the probes must be bound, so that a build without them fails.
+  function automatic void report_probes();
+    bit bound;
+    bound = ilkrx_probe_pkg::flow_bound && ilkrx_probe_pkg::enqueue_bound && ilkrx_probe_pkg::table_bound;
+    if (!bound) begin
+      if ($test$plusargs("probes"))
+        fail("+probes given, but the store probes are not bound");
+      else
+        note("store probes not bound: XOFF latency from the enqueue and hazards R3 and R4 not checked");
+      return;
+    end
+    $display("xoff latency: %0d crossings checked, worst %s, %0d over 8, %0d not judged",
+             ilkrx_probe_pkg::xoff_checked,
+             ilkrx_probe_pkg::xoff_late > 0 ? "over 8 cycles"
+             : ilkrx_probe_pkg::xoff_checked == 0 ? "none" : $sformatf("%0d cycles", ilkrx_probe_pkg::xoff_worst),
+             ilkrx_probe_pkg::xoff_late, ilkrx_probe_pkg::xoff_unjudged);
+    $display("xoff latency: flow control detected %0d crossings for its own assertion",
+             ilkrx_probe_pkg::assertion_crossings);
+    $display("cover R3: %0d second cells waited for a link memory that the first cell's tail shares",
+             ilkrx_probe_pkg::link_waits);
+    $display("cover R4: %0d cycles with enqueue and dequeue on one channel, %0d of them emptying it",
+             ilkrx_probe_pkg::table_meets, ilkrx_probe_pkg::table_meets_emptied);
+    expect_reached(ilkrx_probe_pkg::xoff_checked, "crossings", "a watermark crossing");
+    expect_reached(ilkrx_probe_pkg::link_waits, "link_waits", "hazard R3 (second cell waiting for a link memory)");
+    expect_reached(ilkrx_probe_pkg::table_meets, "table_meets", "hazard R4 (enqueue and dequeue on one channel)");
+    expect_reached(ilkrx_probe_pkg::table_meets_emptied, "emptied",
+                   "hazard R4 with dequeue emptying the channel");
+    errors += int'(ilkrx_probe_pkg::errors);
+  endfunction
+
   // Watchdog
 
   initial begin
@@ -1032,6 +1097,7 @@ module ilkrx_tb;
         fail($sformatf("channel %0d: packet left open at the port", c));
     note($sformatf("sent %0d beats; delivered %0d packets (%0d with err), %0d cells, %0d missing as allowed",
                    beats_sent, model.delivered, model.delivered_err, cells_out, model.missing));
+    report_probes();
     errors += model.errors;
     if (errors == 0)
       $display("BENCH PASS");
