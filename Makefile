@@ -138,3 +138,9 @@ unit:
 	$(MAKE) -f tools/unit_parser.mk unit-parser
 	$(MAKE) -f tools/unit_llist.mk unit-llist
 	$(MAKE) -f tools/unit_regs.mk unit-regs
+
+# Bench probes, outside CI: every run in both simulators with the probes bound, then the
+# latency and cover checks on their bad inputs
+.PHONY: bench-probes
+
+bench-probes: sim sim-four-state xoff-latency-bad cover-bad
