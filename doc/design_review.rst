@@ -43,19 +43,26 @@ covers the change of release 1.1, which moves the supply pins to M7.
      - A new cell never goes to its channel's tail bank, two cells of a cycle never
        share a bank, and when two channels' tails share a link memory the second
        cell waits one cycle.
-     - Pipeline model (case P1); bench run ``backpressure`` (case P1, two
-       channels' cells in one beat); cell store unit bench cases ``link_meet`` and
-       ``fill_and_empty`` (few free banks); link-write assertion in ``enqueue``.
-       The top-level bench does not force a reduced set of free banks.
+     - Pipeline model (case P1); bench runs ``backpressure`` (case P1, two
+       channels' cells in one beat) and ``workload``, whose R3 probe counts the
+       second cells held for a shared link memory and fails either run at none (89
+       and 29 in ``make bench-probes`` at eb6af6b, *Verification*, Store probes);
+       cell store unit bench cases ``link_meet`` and ``fill_and_empty`` (few free
+       banks); link-write assertion in ``enqueue``. The top-level bench does not
+       force a reduced set of free banks, and sign-off's bench runs without the
+       probes.
    * - R4
      - critical
      - Enqueue and dequeue update one channel in one cycle, and a packet is orphaned
        or a cell is sent and freed twice.
      - The table merges both updates, forwards a same-cycle link write to the read,
        and masks a picked channel until its update lands.
-     - Pipeline model (case P2); bench run ``backpressure`` (case P2, back-to-back
-       short packets on one channel, queue manager always ready); cell store unit
-       bench case ``meet_empty``
+     - Pipeline model (case P2); bench runs ``backpressure`` (case P2, back-to-back
+       short packets on one channel, queue manager always ready) and ``workload``,
+       whose R4 probe counts the meets and fails either run at none, and
+       ``backpressure`` also when no meet empties the channel (655 meets with 11
+       emptying in ``backpressure`` and 1,530 in ``workload``, ``make bench-probes``
+       at eb6af6b); cell store unit bench case ``meet_empty``
    * - R5
      - critical
      - The 2 x 2 bank array is 176 um tall in a 200 um die, which leaves bands too
@@ -84,7 +91,12 @@ covers the change of release 1.1, which moves the supply pins to M7.
      - The skid left out the XOFF path, so a channel and the reserve end 10 cells
        short.
      - The round trip is timed from the crossing cell's enqueue.
-     - Bench run ``flow_control``; calendar-latency assertion in ``flow_control``
+     - Bench run ``flow_control``; XOFF latency probe, at most 8 cycles from the
+       crossing cell's enqueue to XOFF at ``cal_xon``, with crossings required in
+       ``flow_control``, ``admission`` and ``backpressure`` (20, 33 and 22 checked,
+       worst 2 cycles, ``make bench-probes`` at eb6af6b) and seen to fail by
+       ``xoff-latency-bad``; calendar-latency assertion in ``flow_control``, which
+       a count path slower than ``COUNT_DELAY`` leaves blind
    * - R9
      - major
      - A tail's flags lived in its predecessor's link entry, so a missing EOP, a drop

@@ -62,6 +62,14 @@ meaningful. The runs and their seeds are read from the ``bench`` entry of
 ``design.json``, which sign-off also runs, and ``SIM_RUNS=errors:7`` limits either
 target to one run. Logs go to ``SIM_DIR`` (``build/tb`` unless you set it).
 
+Both targets also compile ``tb/ilkrx_probes.sv``, which binds the probes of *Store
+probes* into the design, and give ``+probes``, with which a run fails when the probes
+are not bound. Sign-off builds the bench from ``design.json`` without this file,
+because it also runs the bench on netlists, where the probed names are gone. Its runs
+print that the probes are not bound, and check neither the XOFF latency from the
+enqueue nor the hazard counts. ``make bench-probes`` runs both targets and the two
+bad-input targets of the probes.
+
 You select a run with ``+test=NAME`` and seed it with ``+seed=N``. The bench uses its
 own random generator, so a run repeats exactly in any simulator. Each run prints its
 phases, packets delivered and counter comparisons as it goes, and ends with
@@ -382,6 +390,213 @@ the control outputs must not be unknown.
 At the end of a run the link is halted at a packet boundary and the port must go
 quiet. Every packet that the model expects must then have been delivered.
 
+Store probes
+------------
+
+Three probes watch the design from inside, in the project's own runs only. Each
+counts in every run, and the bench prints the counts after the final drain, ahead
+of its verdict:
+
+.. code-block:: text
+
+   xoff latency: 20 crossings checked, worst 2 cycles, 0 over 8, 0 not judged
+   xoff latency: flow control detected 20 crossings for its own assertion
+   cover R3: 30 second cells waited for a link memory that the first cell's tail shares
+   cover R4: 40 cycles with enqueue and dequeue on one channel, 0 of them emptying it
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 16 38 30
+
+   * - Probe
+     - Bound into
+     - Counts
+     - Fails the run when
+   * - XOFF latency
+     - ``flow_control``
+     - watermark crossings, and the latency of each from the crossing cell's
+       enqueue to XOFF at ``cal_xon``
+     - no XOFF is shown within 8 cycles, or ``flow_control``, ``admission`` or
+       ``backpressure`` checked no crossing
+   * - R3
+     - ``enqueue``
+     - cycles in which ``link_conflict`` and ``second_wait`` are both high, so the
+       second cell waits because the tails of the two cells' channels lie in one
+       link memory
+     - none in ``workload`` or ``backpressure``
+   * - R4
+     - ``vfifo_manager``
+     - cycles in which the dequeue commit and an enqueue store select one channel,
+       and those among them in which the commit takes the channel's last cells
+     - none in ``workload`` or ``backpressure``, or none emptying the channel in
+       ``backpressure``
+
+A crossing is the cycle in which a channel's count (``chan_count``) reaches its
+watermark from below. The probe computes the watermark from the thresholds rule of
+*Flow control and registers*, with the active ``CHAN_SHARE`` and ``BORROW_MAX``, the
+channel's round trip and the mode. The crossing cell is the channel's last cell taken
+by the table (``enq_evt_valid``) before the count shows it, in cycle T. The latency is
+the number of cycles from T to the first cycle in which ``cal_slot`` names the
+channel's slot and its ``cal_xon`` bit is 0. A crossing is not judged when its
+watermark changed less than ``ceil(NUM_CHAN/16) + 8`` cycles before it, and it is
+dropped unjudged when the count falls below the watermark or the watermark changes
+before XOFF is shown.
+
+The runs that must reach each case were chosen from their stimulus. ``flow_control``,
+``admission`` and ``backpressure`` stall the port or follow the calendar until channels
+reach their watermarks. ``workload`` and case P1 of ``backpressure`` bring two
+channels' cells in one beat, and ``workload`` and case P2 send a channel's cells while
+dequeue takes the cells before them. Case P2 aims at a dequeue that empties the
+channel as the next packet's first cell arrives, and ``backpressure`` is the only run
+that reaches it. The other runs print their counts without a requirement.
+
+Flow control's own assertion (*Flow control and registers*, XOFF latency) starts
+from a crossing that flow control finds on its own count inputs four cycles after the
+event. A count path that is slower than ``COUNT_DELAY`` moves that start with it, so
+the assertion misses such a fault. On the copy of ``xoff-latency-bad`` with seven
+more stages it detected no crossing and never fired, and the link bound of the
+calendar monitor passed as well, while the probe failed all 19 crossings.
+
+The figures below come from ``make bench-probes`` at commit eb6af6b. The four-state
+simulator gives the same counts except in ``rx_reset`` (30 link waits and 627
+meets).
+
+.. list-table:: Probe counts, Verilator
+   :header-rows: 1
+
+   * - Run
+     - Crossings checked
+     - Worst latency (cycles)
+     - Not judged
+     - Crossings seen by the assertion
+     - R3 waits
+     - R4 meets
+     - R4 meets that empty the channel
+   * - ``workload``
+     - 0
+     -
+     - 0
+     - 0
+     - 29
+     - 1,530
+     - 0
+   * - ``mode_b``
+     - 0
+     -
+     - 0
+     - 0
+     - 67
+     - 147
+     - 0
+   * - ``rate_switch``
+     - 0
+     -
+     - 0
+     - 0
+     - 42
+     - 426
+     - 0
+   * - ``rx_reset``
+     - 0
+     -
+     - 0
+     - 0
+     - 28
+     - 623
+     - 0
+   * - ``core_reset``
+     - 0
+     -
+     - 0
+     - 0
+     - 8
+     - 695
+     - 0
+   * - ``apb_reset``
+     - 0
+     -
+     - 0
+     - 0
+     - 40
+     - 105
+     - 0
+   * - ``errors``
+     - 20
+     - 2
+     - 1
+     - 21
+     - 2
+     - 96
+     - 0
+   * - ``admission``
+     - 33
+     - 2
+     - 0
+     - 33
+     - 16
+     - 305
+     - 0
+   * - ``flow_control``
+     - 20
+     - 2
+     - 0
+     - 20
+     - 30
+     - 40
+     - 0
+   * - ``backpressure``
+     - 22
+     - 2
+     - 2
+     - 24
+     - 89
+     - 655
+     - 11
+   * - ``registers``
+     - 0
+     -
+     - 0
+     - 0
+     - 0
+     - 212
+     - 0
+
+At 16 channels the calendar has one slot, so XOFF reaches the port 2 cycles after the
+crossing cell's enqueue, as the path table of *Flow control and registers* gives. That
+leaves 6 cycles of the requirement unused, so one more register in the path (3 cycles)
+passes the check, as it should. The bad inputs therefore delay the counts by as many
+stages as it takes to reach the limit and to pass it:
+
+.. list-table:: Bad inputs
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - Target
+     - Input
+     - Result at commit eb6af6b
+   * - ``xoff-latency-bad``
+     - ``flow_control`` on a copy of flow control whose counts reach the compare
+       seven stages late (``tests/cases/flow_control_late_count.sed``)
+     - fails in both simulators, 19 crossings over 8 cycles, first on channel 7 at
+       4,505.860 ns
+   * - ``xoff-latency-bad``
+     - the same with six stages
+     - latency check passes with 19 crossings at worst 8 cycles. The run fails on
+       the round trip and on drops, because the late counts also misalign the
+       round-trip measurement.
+   * - ``cover-bad``
+     - ``workload`` and ``backpressure`` on a copy of enqueue in which the second cell
+       waits whenever both channels have a tail
+       (``tests/cases/enqueue_wait_any_tails.sed``)
+     - both fail with hazard R3 never reached. Every packet is still delivered whole,
+       so the ports alone would not show it.
+   * - ``cover-bad``
+     - ``flow_control`` built without the probes, with ``+probes``
+     - fails with the probes not bound
+
+The R4 checks share the failing path of the R3 check and have no bad input of their
+own.
+
 Reference model
 ---------------
 
@@ -483,17 +698,20 @@ Not checked
   seen at the ports.
 * Round-robin fairness between ready channels, and a reduced set of free banks (R3),
   cannot be set up from the ports.
-* Cases P1 and P2 cannot force their meeting from the ports. Whether two tails
-  shared a link memory, whether the second cell waited a cycle, and whether an
-  enqueue met a dequeue on one channel are not seen, only that every list stayed
-  whole.
+* Cases P1 and P2 cannot force their meeting from the ports. Sign-off's runs see
+  only that every list stayed whole. The probes count the meetings in the project's
+  runs (*Store probes*), but CI does not run them.
 * The drain rate after a stall is compared with the offered rate only. The store's
   peak of one transfer a cycle with about ten channels in backlog is not required.
 * An XOFF that comes early is seen only when the count then stays below the
   watermark. With one channel alone the count still passes the watermark by about
   40 cells, so an XOFF up to that many cells early passes.
-* The calendar latency is bounded from the link, not from the enqueue, so a latency
-  a little above 8 cycles would pass.
+* In sign-off's runs the calendar latency is bounded from the link only, so a
+  latency a little above 8 cycles passes there (the copy with seven more stages
+  passed that bound). The XOFF latency probe holds it to 8 cycles from the enqueue
+  in the project's runs.
+* Crossings of the pool rule alone are not timed, only those of a channel's
+  watermark.
 * Scan shift and ``scan_out`` are not exercised. ``scan_en`` stays low, and
   ``scan_mode`` is high only in the scan-mode part of ``rate_switch``.
 * Counter saturation at all ones and the wrap of ``RX_DROPS`` take too long to reach.

@@ -125,6 +125,7 @@ Verilator, Python 3, and the sign-off command `signoff`. Only `SIGNOFF PASS` fro
 | `make views` | clock insertion and skew per mode and corner, SLVT share and utilization, and Gray bus skew of the routed database (`scripts/views.mk`) |
 | `make scan-shift`, `make xcheck`, `make rate-switch-pulse` | the own simulation checks (`tools/checks.mk`); `NETLIST=` names a netlist |
 | `make sim` | the bench runs in the simulator of `tools/sim.mk` |
+| `make bench-probes` | the bench runs in both simulators with the store probes bound (XOFF latency from the enqueue, hazards R3 and R4), then `make xoff-latency-bad` and `make cover-bad`, which must fail on their bad inputs (outside CI) |
 | `make unit` | the unit benches |
 | `make model` | the two protocol models (outside CI); installs the `rumur` package when the checker is missing |
 | `make unit-cells` | the cells, flops and macros of each unit in the synthesized netlist, adding up to the synthesis count (`make unit-cells-bad` shows it failing on a netlist without a unit and on a count one cell off) |
