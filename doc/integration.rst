@@ -74,7 +74,7 @@ for them.
      - links 0 and 1 R0, links 2 and 3 MY
 
 Signals are routed on M2 to M7 and clocks on M4 to M7. Nothing in the block is routed
-above M7. The wire length below is from the sign-off run on route-17c.
+above M7. The wire length below is from the release run on route-17c (release-1.1).
 
 .. list-table::
    :header-rows: 1
@@ -101,7 +101,7 @@ above M7. The wire length below is from the sign-off run on route-17c.
      - signals, clocks, supply straps
      - no
    * - M7
-     - signals and clocks (@M7WIRE@ um of wire, all vertical), supply straps whose
+     - signals and clocks (97,951 um of wire, all vertical), supply straps whose
        shapes at the landing sites are the supply pins
      - only the supply pins, from above
    * - M8, M9
@@ -298,11 +298,11 @@ goal of the sign-off configuration.
      - Value
      - Source
    * - Static IR drop of the block on VDD, fed at the landing sites
-     - @DROP_VDD@
-     - @RUN@
+     - 1.32% (9.2 mV)
+     - sign-off of route-17c
    * - Static IR drop of the block on VSS
-     - @DROP_VSS@
-     - @RUN@
+     - 1.17% (8.2 mV)
+     - sign-off of route-17c
    * - Block's share, per rail
      - 1.5% of the supply
      - sign-off configuration

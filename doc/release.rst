@@ -30,16 +30,18 @@ The RTL is release 1.0's.
    * - Commit of the layout's inputs
      - c729d4b (RTL, constraints, flow scripts and settings)
    * - Commit of the release run
-     - @RELCOMMIT@
+     - dff0bc2
    * - Release run
-     - release-1.1: ``make release THREADS=8 JOBS=8`` from a fresh clone at @RELCOMMIT@,
+     - release-1.1: ``make release THREADS=8 JOBS=8`` from a fresh clone at dff0bc2,
        ``build/`` empty (record in *Whole sign-off*)
    * - Verdict of ``signoff run signoff/ilkrx.toml --release``
-     - @VERDICT@
+     - SIGNOFF PASS, 29 checks passed (rebuilt, goals and record included), 5 not
+       applicable (lock, since no locked files lie beside the clone, frozen, antenna,
+       levels and faults)
    * - Routed DEF
-     - sha256 @DEFSHA@
+     - sha256 e542eda3f43e3a79..., equal to the flow's own build of route-17c
    * - GDS
-     - ``build/ilkrx/final/ilkrx.gds``, sha256 @GDSSHA@
+     - ``build/ilkrx/final/ilkrx.gds``, sha256 806ac0327c4fc057..., equal to the flow's own build of route-17c
 
 The abstract and the timing models are committed under ``views/``. The release run
 rebuilt each one from the routed database and compared it with the committed file
@@ -52,7 +54,27 @@ rebuilt each one from the routed database and compared it with the committed fil
    * - View
      - File
      - sha256 (first 16 digits)
-@VIEWROWS@
+   * - Abstract
+     - ``views/ilkrx.lef``
+     - 9ebf7da2ff54729c
+   * - Timing model, func_a, slow
+     - ``views/ilkrx_func_a_slow.lib``
+     - 5c8c95c50302e7b9
+   * - Timing model, func_a, fast
+     - ``views/ilkrx_func_a_fast.lib``
+     - ccab5cf4b2b2831c
+   * - Timing model, func_b, slow
+     - ``views/ilkrx_func_b_slow.lib``
+     - a0938bb0d2f21952
+   * - Timing model, func_b, fast
+     - ``views/ilkrx_func_b_fast.lib``
+     - 56795f85e8d2c387
+   * - Timing model, shift, slow
+     - ``views/ilkrx_shift_slow.lib``
+     - 3261d4e811dd2e32
+   * - Timing model, shift, fast
+     - ``views/ilkrx_shift_fast.lib``
+     - 81883a18c5eb65f8
    * - Pin order
      - *Pin order* (``doc/pins.rst``)
      - checked against the routed DEF by ``make pins-doc-check``

@@ -87,12 +87,14 @@ Flow setup WNS, slow             +7.5 ps      +19.3 ps     +6.4 ps
 Flow hold WNS, slow / fast       +42.7 /      +44.0 /      +47.4 /
                                  +20.3 ps     +20.3 ps     +20.4 ps
 Flow shift setup, slow           +228.6 ps    +216.7 ps    +215.8 ps
-Sign-off setup / hold            +19.1 /      not run      @SLACK@
-                                 +19.8 ps
-Sign-off drop, VDD / VSS         2.33 /       not run      @DROP@
-                                 1.63%
-Sign-off power                   200.8 mW     not run      @POWER@
+Sign-off setup / hold            +19.1 /      passed,      +22.1 /
+                                 +19.8 ps     not kept     +19.1 ps
+Sign-off drop, VDD / VSS         2.33 /       stopped      1.32 /
+                                 1.63%                     1.17%
+Sign-off power                   200.8 mW     stopped      200.4 mW
 ================================ ============ ============ ============
 
 Sign-off of route-17c ran the layout checks (grid, routing, power, ir, drc, slack, clocks, electrical) before the
-release run, which ran every check.
+release run (release-1.1), which ran every check and ended with SIGNOFF PASS at the release
+bars. The power of route-17c is that run's.
+

@@ -498,3 +498,52 @@ run of route-16e above passes gatesim with 22 of 22 runs.
            fail final/test=core_reset,seed=5: fails from seed1, seed2, seed3, ones:
            BENCH FAIL (1 errors), after: [1192.474 ns] ERROR core in reset but
            qm_valid 1 cal_xon ffff cal_slot 0
+
+Release 1.1 (release-1.1)
+-------------------------
+
+``make release THREADS=8 JOBS=8`` from a fresh clone at commit dff0bc2 with an empty build folder, beside a CI
+trial of the same commit. It rebuilt route-17c (the same DEF and GDS bytes as the flow's own build), ran the own
+checks and the hand-off views with the top-level grid trial, then the whole sign-off at the release bars, in 80
+minutes. Excerpt of its log:
+
+::
+
+   N/A   lock         there is no ../shared/lock, so nothing was compared
+   N/A   frozen       the configuration freezes nothing
+   PASS  rebuilt      7 of 7 items passed, 7 s
+   N/A   antenna      the kit has no antenna rules
+   PASS  placement    4 of 4 items passed, 62 s
+   PASS  size         2 of 2 items passed, 71 s
+   PASS  design       14 of 14 items passed, 80 s
+   PASS  grid         7 of 7 items passed, 90 s
+   PASS  structure    7 of 7 items passed, 92 s
+   PASS  equiv        6 of 6 items passed, 886 s
+   PASS  lvs          7 of 7 items passed, 1076 s
+   PASS  crossings    12 of 12 items passed, 1085 s
+   PASS  coverage     11 of 11 items passed, 1370 s
+   PASS  electrical   19 of 19 items passed, 1592 s
+   PASS  parasitics   3 of 3 items passed, 1592 s
+   PASS  slack        54 of 54 items passed, 1597 s
+   PASS  corners      14 of 14 items passed, 1598 s
+   PASS  rtl          7 of 7 items passed, 1947 s
+   PASS  power        7 of 7 items passed, 2459 s
+   PASS  bench        18 of 18 items passed, 2527 s
+   PASS  ir           2 of 2 items passed, 2588 s
+   PASS  routing      5 of 5 items passed, 2785 s
+   PASS  macros       15 of 15 items passed, 2785 s
+   PASS  gatesim      22 of 22 items passed, 2866 s
+   PASS  drc          3 of 3 items passed, 3110 s
+   PASS  mutants      2 of 2 items passed, 3325 s
+   PASS  exceptions   3 of 3 items passed, 3960 s
+   PASS  constrained  26 of 26 items passed, 3962 s
+   PASS  clocks       27 of 27 items passed, 3962 s
+   PASS  sdc          36 of 36 items passed, 3964 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        3 of 3 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS ilkrx: 29 passed; not applicable: lock, frozen, antenna, levels, faults
+   top trial: VDD, 810 of 810 M7 landing sites joined to M8 by 810 V7 vias
+   top trial: VSS, 810 of 810 M7 landing sites joined to M8 by 810 V7 vias
+   top trial: PASS

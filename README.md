@@ -27,12 +27,12 @@ with its elastic-buffer macro. The RTL, the outline and the macro placement are
 release 1.0's. *Releases* (`doc/release.rst`) names each release by its commit and says
 how to rebuild it; nothing depends on a tag.
 
-Status: @STATUS@
+Status: **signed off.** `make release THREADS=8 JOBS=8`, run from a fresh clone at commit dff0bc2 with an empty build folder, rebuilt route-17c's layout exactly (DEF sha256 e542eda3..., GDS sha256 806ac032..., both equal to the flow's own build), built and read back the hand-off views, passed the top-level grid trial, and ended with `SIGNOFF PASS` at the release bars: 29 checks passed, among them rebuilt, goals (the 1.5% drop share included) and record, and 5 did not apply. The lock check did not apply in that clone because no locked files lie beside it; `signoff lock` passes in the project's own checkout. The run took 80 minutes beside a CI trial. Later commits change only documents and the bench's probes.
 
 The figures below come from these runs:
 
 * release-1.1: `make release THREADS=8 JOBS=8` from a fresh clone at commit
-  @RELCOMMIT@, `build/` empty: the flow to GDS, the own checks, the hand-off views with
+  dff0bc2, `build/` empty: the flow to GDS, the own checks, the hand-off views with
   their read-back and the top-level grid trial, then
   `signoff run signoff/ilkrx.toml --release -j 8`.
 * route-17c (commit c729d4b): the flow's timing and congestion, and the layout checks of
@@ -42,7 +42,39 @@ The figures below come from these runs:
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-@TABLE@
+| Bench runs on the RTL (sign-off `bench`) | all pass | 11 of 11 | release-1.1 |
+| Mode A throughput (goal) | >= 1,000 cells per 1,000 core cycles | 1,011 | release-1.1, bench run workload |
+| 72-byte packets after a stall, 16 channels | drain the backlog | 1,325 cells per 1,000 cycles against 1,250 offered | release-1.1, bench run backpressure |
+| Coverage, lines / branches | 90% / 90% | 99.9% / 99.9%, exclusions with reasons | release-1.1 |
+| Mutants caught, all modules / control logic | 85% / 70% | 96.7% (29 of 30) / 90% (18 of 20); the three survivors are explained in *Verification* | release-1.1 |
+| XOFF latency from the crossing cell's enqueue to XOFF at `cal_xon` | <= 8 core cycles | 2 cycles at worst over 95 crossings (flow_control 20, admission 33, backpressure 22, errors 20); fails on a copy with the counts seven stages late | `make bench-probes` |
+| Hazards R3 and R4 reached | in workload and backpressure | R3 29 and 89 waits, R4 1,530 and 655 meets | `make bench-probes` |
+| Core clock, placed WNS (slow corner) | >= -34 ps | 0.0 ps (setup repaired at placement) | route-17c |
+| Setup WNS, extracted, func_a and func_b / shift (slow) | >= 0 | +6.4 ps / +215.8 ps | route-17c |
+| Hold WNS, extracted, every mode, slow / fast | >= 0 | +47.4 ps / +20.4 ps | route-17c |
+| Core clock insertion / skew, func_a and func_b (slow / fast) | <= 380 ps / <= 60 ps | 356.9 / 43.5 ps, 218.6 / 29.5 ps | route-17c, *Clock insertion* |
+| rx clock insertion through the mux / skew (slow / fast) | <= 450 ps / <= 60 ps | rx_clk_a 345.2 / 35.1 ps, 204.8 / 25.7 ps; rx_clk_b 347.8 / 35.1 ps, 204.9 / 25.7 ps | route-17c, *Clock insertion* |
+| apb_clk skew / scan_clk skew in shift (slow) | <= 60 ps | 2.1 ps / 59.9 ps | route-17c, *Clock insertion* |
+| Gray pointer bus skew | <= 600 ps | 136.6 ps at most | release-1.1, `make views` |
+| Cells after synthesis | about 100,000 (planned size corrected from about 80,000) | 100,318 at `NUM_CHAN` = 16 (100,301 cells and 17 SRAMs) | release-1.1 |
+| SLVT share of logic cells | <= 28% | 11.1% | release-1.1, `make views` |
+| Utilization (cells, taps, macros over the core) | 62% at the floorplan | 69.1% routed | release-1.1, `make views` |
+| Die (outline goal) | 1.2:1, at most 50,400 um2 | 245.92 x 204.93 um, 50,396 um2 | release-1.1 |
+| Scan chains | 16, by domain, balanced within one flop | 16 (rx 600, APB 76, core 14 of 1,303 to 1,304); shift simulation passes on the routed netlist | release-1.1 |
+| Global route overflow / router violations | 0 / 0 | 8 gcell edges at or over capacity / 0 | route-17c |
+| Rate switch with traffic halted, rx clock at the mux output | no pulse shorter than the faster source's half period (650 ps at 1 ps), no beat lost | 650 ps high and low, 96 of 96 packets whole, `RX_DROPS` 0, on the RTL and the routed netlist | release-1.1, `make rate-switch-pulse` |
+| Control outputs after each reset | never unknown | none unknown, RTL and routed netlist | release-1.1, `make xcheck` |
+| Routed netlist equal to the RTL | proved | equivalent | route-17c (CI trial) |
+| Sign-off slack, every mode: setup slow / hold fast / hold slow | >= 0 | +22.1 ps / +19.1 ps / +46.7 ps | release-1.1 and route-17c |
+| Sign-off slack, shift: setup slow | >= 0 | +205.1 ps | route-17c |
+| Static IR drop, fed at the landing sites, VDD / VSS | <= 1.5% (block's share of 3%) | 1.32% / 1.17% | release-1.1 (VDD), route-17c (both) |
+| Top-level grid trial on the abstract | a via on every landing site, grids connected | 810 of 810 sites for each rail; fails on release 1.0's abstract | release-1.1, `make handoff`, `make top-trial-bad` |
+| LVS (metal and vias traced to cell pins), routing, grid, electrical | pass | pass | release-1.1 |
+| DRC on the windows that the check draws | pass | pass on 105 of 525 windows | release-1.1 |
+| Gate-level bench runs, synthesized and routed netlists | all pass | 22 of 22 | release-1.1 |
+| Hand-off views equal to the committed ones (`rebuilt`) | LEF equal, Liberty within 1% | 7 of 7 | release-1.1 |
+| Power, bench workload, typical corner | reported | 200.4 mW (macros 135.5 mW) | release-1.1 |
+| Whole sign-off at the release bars, three modes | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed (rebuilt, goals and record included), 5 not applicable | release-1.1 |
 
 Open items and known weaknesses:
 
@@ -54,10 +86,14 @@ Open items and known weaknesses:
 * The M7 grid is twice as dense as planned (a pair every 5.4 um, not 10.8 um), because
   the planned grid dropped 2.33% against the block's 1.5% share.
 * The layout pictures are release 1.0's, and show neither the units nor the new grid.
-* The standard-cell area growth from synthesis to routing is not broken down by class
-  yet.
-* The XOFF latency check is not yet shown failing on a copy with one more register
-  stage, and hazards R3 and R4 have no cover points yet.
+* Standard-cell area grows from 15,366 um2 at the floorplan to 18,550 um2 routed (62% to
+  69.1%), five sixths of it hold buffers, most from the shift-mode hold pass at a 50 ps
+  margin. *Area growth from synthesis to routing* (`runs/area_growth.rst`) says what
+  could be recovered; nothing was tried.
+* The XOFF latency and hazard R3 and R4 probes are bound into the design's internals,
+  which the sign-off bench may not reference, so they run in `make bench-probes`
+  rather than in sign-off or CI (several simulator builds of about 12 minutes). One more register stage still meets 8 cycles (XOFF shows
+  after 2), so the bad copy delays the counts by seven stages.
 * Three mutants survive (two that no port can show, and one that needs a parser
   backlog case).
 * After a core reset in mid-traffic, the bench pins which control word the parser
@@ -134,6 +170,9 @@ Verilator, Python 3, and the sign-off command `signoff`. Only `SIGNOFF PASS` fro
 | `make signoff` | outside CI: the routed layout, the clock views and the committed insertion table, the reset and rate-switch simulations on the routed netlist, the hand-off views, the committed pin order and the cells of each unit, then the whole sign-off run |
 | `make release` | the same, with the release bars (`signoff run --release`) |
 | `make picture` | the layout pictures |
+
+CI on a fresh clone of commit 533fbfb took 28 minutes beside a release run: the flow
+branch 22 minutes and the bench branch 28.
 
 `build/` is not committed. Stages are redone only when the content of their inputs
 changes.
