@@ -46,7 +46,7 @@ covers the change of release 1.1, which moves the supply pins to M7.
      - Pipeline model (case P1); bench runs ``backpressure`` (case P1, two
        channels' cells in one beat) and ``workload``, whose R3 probe counts the
        second cells held for a shared link memory and fails either run at none (89
-       and 29 in ``make bench-probes`` at eb6af6b, *Verification*, Store probes);
+       and 29 in ``make bench-probes`` at cd9d358, *Verification*, Store probes);
        cell store unit bench cases ``link_meet`` and ``fill_and_empty`` (few free
        banks); link-write assertion in ``enqueue``. The top-level bench does not
        force a reduced set of free banks, and sign-off's bench runs without the
@@ -62,7 +62,7 @@ covers the change of release 1.1, which moves the supply pins to M7.
        whose R4 probe counts the meets and fails either run at none, and
        ``backpressure`` also when no meet empties the channel (655 meets with 11
        emptying in ``backpressure`` and 1,530 in ``workload``, ``make bench-probes``
-       at eb6af6b); cell store unit bench case ``meet_empty``
+       at cd9d358); cell store unit bench case ``meet_empty``
    * - R5
      - critical
      - The 2 x 2 bank array is 176 um tall in a 200 um die, which leaves bands too
@@ -94,7 +94,7 @@ covers the change of release 1.1, which moves the supply pins to M7.
      - Bench run ``flow_control``; XOFF latency probe, at most 8 cycles from the
        crossing cell's enqueue to XOFF at ``cal_xon``, with crossings required in
        ``flow_control``, ``admission`` and ``backpressure`` (20, 33 and 22 checked,
-       worst 2 cycles, ``make bench-probes`` at eb6af6b) and seen to fail by
+       worst 2 cycles, ``make bench-probes`` at cd9d358) and seen to fail by
        ``xoff-latency-bad``; calendar-latency assertion in ``flow_control``, which
        a count path slower than ``COUNT_DELAY`` leaves blind
    * - R9

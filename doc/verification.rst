@@ -457,7 +457,7 @@ the assertion misses such a fault. On the copy of ``xoff-latency-bad`` with seve
 more stages it detected no crossing and never fired, and the link bound of the
 calendar monitor passed as well, while the probe failed all 19 crossings.
 
-The figures below come from ``make bench-probes`` at commit eb6af6b. The four-state
+The figures below come from ``make bench-probes`` at commit cd9d358. The four-state
 simulator gives the same counts except in ``rx_reset`` (30 link waits and 627
 meets).
 
@@ -573,7 +573,7 @@ stages as it takes to reach the limit and to pass it:
 
    * - Target
      - Input
-     - Result at commit eb6af6b
+     - Result at commit cd9d358
    * - ``xoff-latency-bad``
      - ``flow_control`` on a copy of flow control whose counts reach the compare
        seven stages late (``tests/cases/flow_control_late_count.sed``)

@@ -509,7 +509,7 @@ minutes. Excerpt of its log:
 
 ::
 
-   N/A   lock         there is no ../shared/lock, so nothing was compared
+   N/A   lock         (no locked files beside the clone, so nothing was compared)
    N/A   frozen       the configuration freezes nothing
    PASS  rebuilt      7 of 7 items passed, 7 s
    N/A   antenna      the kit has no antenna rules
