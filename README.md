@@ -86,6 +86,10 @@ Open items and known weaknesses:
 * The M7 grid is twice as dense as planned (a pair every 5.4 um, not 10.8 um), because
   the planned grid dropped 2.33% against the block's 1.5% share.
 * The layout pictures are release 1.0's, and show neither the units nor the new grid.
+  Four fifths of the placed cells carry flat names from synthesis, so colouring them by
+  unit needs an assignment by connectivity, which was not written.
+* The setup ECO stage repeats the net clean-up of the shift-mode hold ECO (27 lines)
+  rather than sharing it.
 * Standard-cell area grows from 15,366 um2 at the floorplan to 18,550 um2 routed (62% to
   69.1%), five sixths of it hold buffers, most from the shift-mode hold pass at a 50 ps
   margin. *Area growth from synthesis to routing* (`runs/area_growth.rst`) says what
