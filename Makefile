@@ -97,10 +97,14 @@ release: final check-slack views insertion-doc-check scan-shift netlist-checks h
 model:
 	$(MAKE) -f model/model.mk model
 
-# Layout pictures of the placed and the routed design
-picture: $(BUILD)/3_place.def $(BUILD)/final/ilkrx.def
-	LAYOUT_DEF=$(BUILD)/3_place.def LAYOUT_PNG=doc/images/ilkrx_placed.png QT_QPA_PLATFORM=offscreen openroad -no_init -exit scripts/layout_picture.tcl
-	LAYOUT_DEF=$(BUILD)/final/ilkrx.def LAYOUT_PNG=doc/images/ilkrx_routed.png QT_QPA_PLATFORM=offscreen openroad -no_init -exit scripts/layout_picture.tcl
+# Layout pictures: placed cells by unit, and the routed wires of M5 to M7
+PICTURE_MACROS = $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["macros"]))')
+layout_picture = $(PYTHON) scripts/layout_picture.py --lefs $(VIEWS_LEFS) --macros $(PICTURE_MACROS)
+
+picture: $(BUILD)/1_synth.v $(BUILD)/3_place.def $(BUILD)/final/ilkrx.def
+	$(layout_picture) --view placed --def $(BUILD)/3_place.def --netlist $(BUILD)/1_synth.v \
+	  --liberty $(UNIT_CELLS_LIBS) --output doc/images/ilkrx_placed.png
+	$(layout_picture) --view routed --def $(BUILD)/final/ilkrx.def --output doc/images/ilkrx_routed.png
 
 # Cells, flops and macros of each unit in the synthesized netlist
 UNIT_CELLS_DIR = build/unit_cells

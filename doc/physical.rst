@@ -344,6 +344,24 @@ worst mode (*Route-17 runs*). Slack on paths into and out of the SRAMs rests on 
 estimate. Hold is closed at SS as well as FF because an SRAM read into a register keeps its typical
 clock-to-output while the capture clock grows at SS.
 
+Layout pictures
+---------------
+
+``make picture`` draws two pictures from the DEFs of the build folder into ``doc/images/``, with KLayout's DEF
+reader (``scripts/layout_picture.py``). Each takes 10 to 15 s.
+
+The placed picture (``ilkrx_placed.png``) shows ``3_place.def``. Each standard cell has the colour of its unit, which
+the script takes from the synthesized netlist by the same rules as ``make unit-cells``. Cells that synthesis did not
+write, such as taps, tie cells and the buffers of placement, are grey. The SRAMs are framed and named, and each signal
+pin is a tick outside its edge, coloured by its group. The legend stands east of the die.
+
+The routed picture (``ilkrx_routed.png``) shows ``final/ilkrx.def`` with only the wires of M5, M6 and M7 and the M7
+supply straps, since the lower layers cover the whole core. The SRAMs are framed and named as before.
+
+The committed pictures are of run route-17c (commit c729d4b), the layout of release 1.1. The script fails when the DEF holds no signal pin or no
+wire on one of the three layers, when no cell of the DEF has a unit, and when the DEF and the netlist hold different
+numbers of SRAMs.
+
 Running the flow
 ----------------
 

@@ -9,12 +9,15 @@ returns per-channel XON and XOFF on the in-band calendar, and hands the packets 
 the queue manager on a 512-bit valid/ready port. It is hardened flat on ASAP7 with
 17 SRAMs and signed off in three modes (func_a, func_b, shift) on one layout.
 
-![Routed layout](doc/images/ilkrx_routed.png)
+![Placed layout, cells coloured by unit](doc/images/ilkrx_placed.png)
 
-The picture is the routed design of release 1.0, run route-16i (west: the elastic
-buffer's two columns; middle: the core logic column; east: the 2 x 2 bank array with
-the link memories in its channel). Release 1.1 keeps that floorplan. Both pictures are
-written by `make picture`; they have not been redrawn for release 1.1.
+The picture is the placed design of release 1.1, run route-17c (commit c729d4b). Each
+standard cell has the colour of its unit in the synthesized netlist, and the ticks
+outside the edges are the signal pins by group. From west to east you see the elastic
+buffer's two columns of macros, the core logic column, and the 2 x 2 bank array with
+the link memories in its channel. `doc/images/ilkrx_routed.png` shows the wires on M5
+to M7 and the M7 supply straps of the same run. Both pictures are drawn by
+`make picture` (`scripts/layout_picture.py`).
 
 ## Release 1.1
 
@@ -85,9 +88,6 @@ Open items and known weaknesses:
   with no violation. The review asked for none, so this stays listed (*Route-17 runs*).
 * The M7 grid is twice as dense as planned (a pair every 5.4 um, not 10.8 um), because
   the planned grid dropped 2.33% against the block's 1.5% share.
-* The layout pictures are release 1.0's, and show neither the units nor the new grid.
-  Four fifths of the placed cells carry flat names from synthesis, so colouring them by
-  unit needs an assignment by connectivity, which was not written.
 * The setup ECO stage repeats the net clean-up of the shift-mode hold ECO (27 lines)
   rather than sharing it.
 * Standard-cell area grows from 15,366 um2 at the floorplan to 18,550 um2 routed (62% to
@@ -173,7 +173,7 @@ Verilator, Python 3, and the sign-off command `signoff`. Only `SIGNOFF PASS` fro
 | `make pins-doc`, `make insertion-doc` | the pin order and the clock insertion table in `doc/` |
 | `make signoff` | outside CI: the routed layout, the clock views and the committed insertion table, the reset and rate-switch simulations on the routed netlist, the hand-off views, the committed pin order and the cells of each unit, then the whole sign-off run |
 | `make release` | the same, with the release bars (`signoff run --release`) |
-| `make picture` | the layout pictures |
+| `make picture` | the placed picture by unit and the routed picture of M5 to M7 in `doc/images/`, from the DEFs of the build folder |
 
 CI on a fresh clone of commit 533fbfb took 28 minutes beside a release run: the flow
 branch 22 minutes and the bench branch 28.
