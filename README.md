@@ -88,6 +88,9 @@ Open items and known weaknesses:
   with no violation. The review asked for none, so this stays listed (*Route-17 runs*).
 * The M7 grid is twice as dense as planned (a pair every 5.4 um, not 10.8 um), because
   the planned grid dropped 2.33% against the block's 1.5% share.
+* The routed database holds cells whose names match the flow's `*xp*` don't-use pattern
+  (they appear from the floorplan stage on); this was found by reading the stage databases
+  and not investigated.
 * The setup ECO stage repeats the net clean-up of the shift-mode hold ECO (27 lines)
   rather than sharing it.
 * Standard-cell area grows from 15,366 um2 at the floorplan to 18,550 um2 routed (62% to
