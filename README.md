@@ -81,8 +81,12 @@ The figures below come from these runs:
 
 Open items and known weaknesses:
 
-* `signoff/pending` keeps one row of the project's own: one channel alone with a
-  backlog drains at only 185 cells per 1,000 core cycles.
+* `signoff/pending` keeps two rows of the project's own: one channel alone with a
+  backlog drains at only 185 cells per 1,000 core cycles; and a `tool:` row, since the
+  sign-off command refuses a `[limits]` entry that tightens the drop limit to the block's
+  1.5% share ("already set, to another value, by an included file"), though its help
+  says that a configuration may tighten a bar. The share stands in as a `[[goal]]` on the
+  same figure, which the goals check judges at every whole run.
 * Global routing ends with 8 gcell edges at or over capacity on M2 and M4 in the gaps
   between the link memories (route-16i had none). The detailed router resolves them
   with no violation. The review asked for none, so this stays listed (*Route-17 runs*).
