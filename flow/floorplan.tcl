@@ -2,6 +2,9 @@
 
 source $::env(ILKRX_FLOW)/scan_cells.tcl
 
+# Load the don't-use list before the floorplan step's own sizing, which would otherwise pick any cell
+set_dont_use $::env(DONT_USE_CELLS)
+
 set db [ord::get_db]
 set block [ord::get_db_block]
 set dbu [$block getDefUnits]

@@ -3,6 +3,7 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(RESULTS_DIR)/5_2_route.odb
+set_dont_use $::env(DONT_USE_CELLS)
 set block [ord::get_db_block]
 
 # Time shift mode alone against the built tree
