@@ -2,12 +2,13 @@
 
 # Return the lower edge of each macro in a column stacked from north to south and centred on the core height
 # The gaps shrink, down to abutment, where the column is too tall for the core, since the pins face sideways.
-proc column_rows {heights core_y0 core_y1 halo} {
+# A spread column runs from the core's south edge to its north edge, and its gaps take all the height that is left.
+proc column_rows {heights core_y0 core_y1 halo {spread 0}} {
   set gap [expr {2.0 * $halo}]
   set total_height [tcl::mathop::+ 0.0 {*}$heights]
-  set room [expr {$core_y1 - $core_y0 - 2.0 * $halo}]
+  set room [expr {$core_y1 - $core_y0 - ($spread ? 0.0 : 2.0 * $halo)}]
   set spacing $gap
-  if {[llength $heights] > 1 && $total_height + $gap * ([llength $heights] - 1) > $room} {
+  if {[llength $heights] > 1 && ($spread || $total_height + $gap * ([llength $heights] - 1) > $room)} {
     set spacing [expr {max(0.0, ($room - $total_height) / ([llength $heights] - 1))}]
   }
   set total [expr {$total_height + $spacing * ([llength $heights] - 1)}]

@@ -43,9 +43,9 @@ proc height_of {inst} {
 # Stack macros from north to south, centered on the core's height, one orientation each
 # All signal pins of these macros lie on the west edge, so MY turns them east.
 source [file join $::env(ILKRX_FLOW) columns.tcl]
-proc place_column {insts x orients} {
+proc place_column {insts x orients {spread 0}} {
   global core_y0 core_y1 halo dbu
-  set rows [column_rows [lmap inst $insts {height_of $inst}] $core_y0 $core_y1 $halo]
+  set rows [column_rows [lmap inst $insts {height_of $inst}] $core_y0 $core_y1 $halo $spread]
   set halo_dbu [expr {round($halo * $dbu)}]
   foreach inst $insts orient $orients y $rows {
     place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient
@@ -73,11 +73,13 @@ place_column [list [lindex $banks 1] [lindex $banks 0]] $bank_west_x {MY MY}
 place_column [list [lindex $banks 3] [lindex $banks 2]] $bank_east_x {R0 R0}
 
 # Link memories down the middle of the datapath channel
-# Each sits level with its bank and faces the bank column that it serves.
+# Each sits level with its bank and faces the bank column that it serves. The column runs from the core's south
+# edge to its north edge: the nets between the two halves of the channel cross it in the gaps on M2 and M4, and
+# with the gaps of the other columns (4.3 um) global routing filled their mouths beyond its reserve.
 set link_width [width_of [lindex $links 0]]
 set link_x [expr {$bank_west_x + $bank_width + ($channel - $link_width) / 2.0}]
 set link_order [lmap index {3 1 2 0} {lindex $links $index}]
-place_column $link_order $link_x {MY R0 MY R0}
+place_column $link_order $link_x {MY R0 MY R0} 1
 
 # Report the logic column between the elastic buffer and the banks
 set column [expr {$bank_west_x - $halo - ($east_x + $regfile_width + $halo)}]
