@@ -50,6 +50,8 @@ handoff-bad-views:
 	$(call handoff_expect_failure,lef=$(HANDOFF_BAD)/pins_covered.lef,$(HANDOFF_BAD)/lef_covered.log,supply pin shapes lie under)
 	sed 's/pin("qm_ready")/pin("qm_ready_n")/' $(HANDOFF_DIR)/lib/ilkrx_func_a_slow.lib > $(HANDOFF_BAD)/renamed.lib
 	$(call handoff_expect_failure,lib_func_a_slow=$(HANDOFF_BAD)/renamed.lib,$(HANDOFF_BAD)/lib.log,renamed.lib: no path from qm_ready)
+	awk -v add=183 -f tests/cases/handoff_lib_latency_twice.awk $(HANDOFF_DIR)/lib/ilkrx_shift_slow.lib > $(HANDOFF_BAD)/latency_twice.lib
+	$(call handoff_expect_failure,lib_shift_slow=$(HANDOFF_BAD)/latency_twice.lib,$(HANDOFF_BAD)/lib_latency.log,path to scan_out.0. has)
 	grep -v 'qm_ready' $(HANDOFF_DIR)/sdc/ilkrx_func_a_top.sdc > $(HANDOFF_BAD)/top_no_qm_ready.sdc
 	$(call handoff_expect_failure,top_func_a=$(HANDOFF_BAD)/top_no_qm_ready.sdc,$(HANDOFF_BAD)/top.log,no path from qm_ready)
 	sed '0,/^ *[A-Za-z0-9_]*_ASAP7_75t_[RLS]* /s//  MISSING_CELL /' $(HANDOFF_DIR)/netlist/ilkrx.v > $(HANDOFF_BAD)/unknown_cell.v

@@ -46,9 +46,12 @@ M7_WIDE_SPACING = 0.072
 SLACK_TOLERANCE = 0.5
 # Slack that a port path may move from the block to the model, in ps. The read-back times the model with
 # propagated clocks, from the block's clock pin, so an input gains the block's late latency and an output loses its
-# early one. Both follow from the mean arrival and the constraints' derates, which only estimate the reference
-# register's own arrival. The check is therefore coarse: it catches a lost arc or a latency counted twice, not a few ps.
-MODEL_TOLERANCE = 50.0
+# early one. Both follow from the mean arrival and the constraints' derates, which only estimate the registers' own
+# arrivals: the block times a port against its reference register, the model from the register at the port, and
+# the two differ by up to the tree's skew (60 ps at most) and the derates on it (5% of about 350 ps at SS). The
+# check is therefore coarse: it catches a lost arc or a latency counted twice or not at all, which moves a path by
+# the whole latency (183 ps at least, scan_clk at FF), not a few ps.
+MODEL_TOLERANCE = 100.0
 LATE_DERATE = 1.05
 EARLY_DERATE = 0.95
 
