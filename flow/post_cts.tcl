@@ -101,6 +101,51 @@ set ::clock_tree_built 1
 read_sdc $::env(ILKRX_SDC)
 set_propagated_clock [all_clocks]
 
+# Buffer every data input that meets logic gates straight from its pin
+# The port buffering after global placement does not reach every input: in route-17e rx_rst_n met its NOR gate
+# with no buffer between, which sign-off's electrical check fails. The clock ports (the constraints of every mode
+# create all five clocks) are left to the trees. An input that meets only buffers, inverters, flops or macros
+# needs none.
+set block [ord::get_db_block]
+set clock_ports {}
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    lappend clock_ports [get_full_name $source]
+  }
+}
+set input_buffer_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_R]
+set added 0
+foreach port [$block getBTerms] {
+  set net [$port getNet]
+  if {[$port getIoType] ne "INPUT" || $net eq "NULL" || [$net getSigType] ne "SIGNAL"
+      || [$port getName] in $clock_ports} {
+    continue
+  }
+  set logic 0
+  foreach iterm [$net getITerms] {
+    set master [[$iterm getInst] getMaster]
+    if {![$master isBlock] && ![$master isSequential] && ![regexp {^(BUF|INV)} [$master getName]]} {
+      set logic 1
+    }
+  }
+  if {!$logic} {
+    continue
+  }
+  set inner [odb::dbNet_create $block "input_port_net_$added"]
+  foreach iterm [$net getITerms] {
+    $iterm connect $inner
+  }
+  set buffer [odb::dbInst_create $block $input_buffer_master "input_port_buffer_$added"]
+  lassign [$port getFirstPinLocation] found x y
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $inner
+  puts "port buffer: [$port getName] ahead of input_port_buffer_$added"
+  incr added
+}
+puts "port buffers: $added input buffers added"
+
 # Keep the input port buffers
 # Setup repair removes a buffer that it finds useless, and a port whose buffer goes meets logic straight from the
 # pin (rx_rst_n lost its buffer so in one run). Only buffers that a port drives alone are kept.
