@@ -51,8 +51,11 @@ Skid                        12.0         Output skid buffer, next to the queue-m
 
 Each column of macros is centered on the core height. Macros in a column are 4.32 um apart (two halos), and the
 gap shrinks towards abutment only where a column would not fit the core height. The link memories stand in one
-column in the middle of the datapath channel, each level with its bank: from north to south the links of banks 3,
-1, 2 and 0. The link of a west bank faces west (R0), that of an east bank faces east (MY).
+column in the middle of the datapath channel, each near the level of its bank: from north to south the links of
+banks 3, 1, 2 and 0. The link of a west bank faces west (R0), that of an east bank faces east (MY). The link column
+alone runs from the core's south edge to its north edge, so its three gaps are 5.76 um: the nets between the two
+halves of the channel cross the column there on M2 and M4, and gaps of 4.32 um crowded global routing at their
+mouths (*Route-17 runs*).
 
 Macro orientation
 ~~~~~~~~~~~~~~~~~
@@ -300,14 +303,24 @@ horizontal layer there, and the extra M5 straps over each macro take part of the
 datapath channel cross the link column on these layers. With the platform's reserve of a quarter on every layer,
 global routing of route-16 ended with 312 gcell edges over capacity, 262 of them on M6, all near x = 175 um. With the
 settings above, and up to 100 congestion iterations, route-16i ended with none. The M7 grid of release 1.1 takes
-about 585 of the 3,775 M7 tracks, and global routing of route-17c ends with 8 edges at or over capacity on M2 and
-M4, all in the 4.3 um gaps between the link memories. Two other offsets of the M7 pairs gave 10 and 11 such edges,
-and both rx pin orders crowd the same gaps, so neither causes them. The detailed router resolves them. Read
+about 585 of the 3,775 M7 tracks. With the link memories 4.32 um apart, global routing of route-17c ended with 8
+edges over the reserve on M2 and M4, all at the mouths of the gaps between the link memories, and two other
+offsets of the M7 pairs and both rx pin orders crowded the same gaps. With the gaps at 5.76 um, route-17e's first
+global route had no edge over the reserve, and route-17g, the layout of release 1.1, has one edge one track over
+it at the south end of link memory 1's pin edge, with free tracks left; no M7 edge is crowded. The detailed
+router finishes clean. Read
 ``reports/5_congestion_summary.rpt`` for the usage of each layer and ``reports/5_congestion*.rpt`` for the crowded
 edges.
 
-Before global routing, the same hook puts a buffer on every output port that logic drives directly, and marks it
-dont_touch. Stitching ties the last flop of a chain straight to its scan_out port, and setup repair can turn a
+Every session that sizes or buffers cells loads the flow's don't-use list (``DONT_USE`` in ``flow/flow.mk``)
+first, the floorplan step's own sizing, the repair after detailed placement and both routed ECO stages included,
+since the stock steps load it only in some sessions (route-17c held 23,312 cells of the barred xp sizes). The clock
+tree stage buffers every data input that meets a logic gate straight from its pin (rx_rst_n and scan_mode in
+route-17g), since the port buffering after global placement does not reach every input, and keeps every input
+buffer dont_touch.
+
+Before global routing, ``flow/pre_global_route.tcl`` puts a buffer on every output port that logic drives
+directly, and marks it dont_touch. Stitching ties the last flop of a chain straight to its scan_out port, and setup repair can turn a
 port buffer into an inverter. The global route stage repairs design rules, with 20% of margin on slew and
 capacitance for the gap between estimate and extraction, and timing once more on the routed estimate, in the
 func_a mode. The detailed router must finish with no violation, or the stage stops. The kit has no antenna rules, but the route stage still runs the

@@ -98,3 +98,47 @@ Sign-off of route-17c ran the layout checks (grid, routing, power, ir, drc, slac
 release run (release-1.1), which ran every check and ended with SIGNOFF PASS at the release
 bars. The power of route-17c is that run's.
 
+
+Don't-use list, link column and input buffers
+---------------------------------------------
+
+Route-17c holds 23,312 cells of the platform's xp sizes (``INVxp33``, ``NOR2xp33``, the ``HB1xp67`` delay cells and
+others), which the flow's don't-use list bars. The floorplan step sizes cells before any hook loads the list, and
+the repair after detailed placement and both routed ECO stages run in sessions that load none. Every session that
+sizes or buffers now loads it first.
+
+The crowded gcell edges of the route-17 runs sit at the mouths of the 4.3 um gaps between the link memories, where
+the nets between the two halves of the datapath channel (logic at x = 168 to 175 um and 187 to 194 um) cross the
+link column on M2 and M4 beside the macros' pin edges. The column now runs from the core's south edge to its north
+edge, and its three gaps grow to 5.8 um. A wider halo east and west of each link memory was tried as well.
+
+=================================== ============ ============ ============ ============
+Figure                              route-17d    route-17e    route-17f    route-17g
+=================================== ============ ============ ============ ============
+Don't-use list in every session     yes          yes          yes          yes
+Link column gaps                    4.3 um       5.8 um       5.8 um,      5.8 um
+                                                              halo 3.24
+Global route, edges over the        19 / 13      0 / 1        6 / 3        1 / 1
+reserve, first route / after the
+stage's repair
+Router violations                   0            0            not routed   0
+Flow setup WNS, slow                +5.7 ps      +21.4 ps     -            +14.9 ps
+Flow hold WNS, slow / fast          +46.7 /      +46.7 /      -            +42.7 /
+                                    +20.1 ps     +20.4 ps                  +20.2 ps
+Flow shift setup, slow              +206.7 ps    +217.9 ps    -            +180.8 ps
+Cells of the xp sizes               0            0            -            0
+=================================== ============ ============ ============ ============
+
+Route-17d (commit 2720fbb) loaded the list everywhere and still crowded the link gaps. Route-17e (commit dd48ca7)
+spread the link column; its first global route had no edge over the reserve, and the stage's repair (1,065
+buffers, 17,011 cells resized) left one edge one track over it. A complete second global route of that repaired
+netlist, tried by hand, gave the same edge, at the south end of link memory 1's pin edge (x = 176.1 to 176.7 um,
+y = 107.2 um). Route-17f widened the link halo east and west to 3.24 um, took that room from the channel's logic,
+and crowded the bank pin edges instead; it was stopped after global routing and taken back.
+
+Sign-off of route-17e failed its port-buffer item again, on rx_rst_n: this time the port buffering after global
+placement had left the port out, so no buffer was there to keep. Route-17g (commit a6e41ed) buffers every data
+input that meets a logic gate straight from its pin in the clock tree stage, which added the buffers of rx_rst_n and
+scan_mode. Its first global route ends with one edge one track over the 20% reserve, vertical, at the same corner
+of link memory 1, and every such edge of every run still has free tracks (``GRT-9010``). The detailed router
+finishes clean.

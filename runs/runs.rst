@@ -194,13 +194,57 @@ after the stage; the macros add 14,683 um2.
    * - route-17c
      - c729d4b
      - 16
-     - GDS, sign-off of the layout checks, then ``make release`` (run release-1.1)
+     - GDS, sign-off of the layout checks, then ``make release`` at dff0bc2 (run release-1.1a, PASS; superseded by route-17e)
      - 0.0 placed, +6.4 routed
      - 0
      - +20.4 (every mode, fast)
      - 8 edges
      - 0
      - 18,550 routed
+     - 100,318
+   * - route-17d
+     - 2720fbb
+     - 16
+     - GDS (trial: the don't-use list in every session)
+     - 0.0 placed, +5.7 routed
+     - 0
+     - +20.1 (every mode, fast)
+     - 19 edges
+     - 0
+     - routed
+     - 100,318
+   * - route-17e
+     - dd48ca7
+     - 16
+     - GDS, sign-off of the layout checks (stopped on a port without buffer)
+     - 0.0 placed, +21.4 routed
+     - 0
+     - +20.4 (every mode, fast)
+     - none (1 edge after the global route stage's repair)
+     - 0
+     - 18,797 routed
+     - 100,318
+   * - route-17f
+     - dd48ca7 and a wider link halo (taken back)
+     - 16
+     - global route
+     - 0.0 placed
+     - not routed
+     - not judged
+     - 6 edges
+     - not routed
+     - placed
+     - 100,318
+   * - route-17g
+     - a6e41ed
+     - 16
+     - GDS, sign-off of the layout checks, then ``make release`` (run release-1.1)
+     - 0.0 placed, +14.9 routed
+     - 0
+     - +20.2 (every mode, fast)
+     - 1 edge, one track over the reserve
+     - 0
+     - 18,838 routed
      - 100,318
 
 Records
@@ -217,8 +261,9 @@ Records
   sized, shift-mode hold is repaired again after routing (route-16h), and the scan
   enable tree is repaired for slew (route-16i).
 * *Route-17 runs* (``route_17.rst``) records the rx pin order comparison, the M7 grid
-  that release 1.1 needed for the drop share, and the port buffer kept through the
-  repair after the tree.
+  that release 1.1 needed for the drop share, the port buffer kept through the
+  repair after the tree, the don't-use list loaded in every session, and the link
+  memory column that ended global routing with no overflow.
 * *Area growth from synthesis to routing* (``area_growth.rst``) splits route-17c's
   cell area by class.
 * *Whole sign-off* (``signoff.rst``) gives the excerpts of the whole sign-off runs:
