@@ -213,8 +213,11 @@ Release 1.1 cases
      - A 0.288 um M7 strap blocks every track centre within 0.232 um of its own, 7 or 8
        tracks, so two separate straps take about 14.5 of the 168.75 tracks in 10.8 um.
      - VDD and VSS of a pair lie 0.072 um apart, so a pair blocks 12 or 13 tracks.
-     - Global route of the new grid. It ends with 9 gcell edges at or over capacity on
-       M2 and M4, in the 4.3 um gaps between the link memories, and the detailed
-       router ends with none. This is not the clean global route that the review
-       asked for, see *Route-17 runs*
+     - Global route of the new grid, no M7 edge crowded in any run. With the link
+       memories 4.3 um apart, 8 or 9 gcell edges on M2 and M4 at the mouths of their
+       gaps went over the router's reserve. With the gaps at 5.8 um, route-17e's first
+       global route had none, and route-17g, the layout of release 1.1, has one edge
+       one track over the reserve, with free tracks left. The detailed router ends
+       with no violation. The review asked for none, so this stays listed (*Route-17
+       runs*)
 

@@ -791,9 +791,9 @@ sign-off*:
 * Scan shift is not exercised by the testbench. It is covered by the scan shift
   check.
 * Only ``NUM_CHAN`` = 16 is simulated.
-* Global routing of route-17c ended with 8 gcell edges at or over capacity on M2 and
-  M4, in the 4.3 um gaps between the link memories. The detailed router resolved them
-  with no violation.
+* Global routing of route-17g ends with one gcell edge one track over the router's
+  reserve, beside link memory 1's pin edge, with free tracks left. The detailed router
+  finishes with no violation.
 * No placed and routed top level was built. The top-level trial checks only that the
   chip grid lands on every supply pin of the abstract.
 * The protocol models run outside CI.
