@@ -2,6 +2,7 @@
 
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
+source $::env(ILKRX_FLOW)/eco_common.tcl
 read_db $::env(RESULTS_DIR)/5_2_route.odb
 set_dont_use $::env(DONT_USE_CELLS)
 set block [ord::get_db_block]
@@ -15,19 +16,10 @@ set_propagated_clock [all_clocks]
 source $::env(PLATFORM_DIR)/setRC.tcl
 
 # Extract the routed wires for both corners
-extract_parasitics -ext_model_file $::env(RCX_RULES)
 set spef $::env(RESULTS_DIR)/5_2_shift_hold_eco.spef
-write_spef $spef
-foreach corner $::env(CORNERS) {
-  read_spef -corner $corner $spef
-}
+eco_read_parasitics $spef
 report_worst_slack -min -digits 1
-
-# Note every cell, where it stands and what it is
-set before {}
-foreach inst [$block getInsts] {
-  dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
-}
+set before [eco_note_cells $block]
 
 # Repair slew and load on the scan enable and test mode trees
 # Every mode holds scan_en and scan_mode by case analysis, and timing gives a held net no slew, so no repair saw
@@ -44,25 +36,7 @@ repair_timing -hold -hold_margin $::env(ILKRX_SHIFT_ECO_HOLD_MARGIN) {*}$::env(I
 detailed_placement
 
 # Take the wires off every net whose cells were added, moved or resized, so that the router draws them again
-set touched {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $before $name] && [dict get $before $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]} {
-    continue
-  }
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ni {POWER GROUND}} {
-      dict set touched [$net getName] $net
-    }
-  }
-}
-dict for {name net} $touched {
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
-}
-puts "shift eco: [expr {[llength [$block getInsts]] - [dict size $before]}] cells added, [dict size $touched] nets to route again"
+eco_open_touched_nets $block $before "shift eco"
 global_route -end_incremental
 
 # Route the new and opened nets
@@ -70,10 +44,6 @@ detailed_route -output_drc $::env(REPORTS_DIR)/5_2_shift_hold_eco_drc.rpt -verbo
 check_antennas -report_file $::env(REPORTS_DIR)/5_2_shift_hold_eco_antennas.log
 
 # Read the routed result again
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $spef
-foreach corner $::env(CORNERS) {
-  read_spef -corner $corner $spef
-}
+eco_read_parasitics $spef
 report_worst_slack -min -digits 1
 write_db $::env(RESULTS_DIR)/5_2_route.odb
