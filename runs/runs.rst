@@ -274,4 +274,6 @@ Records
 * ``signoff.csv`` holds the figures that the sign-off command compares in its record
   check. It is written by ``signoff run signoff/ilkrx.toml --record``; its rows come
   from the whole run on the layout of route-16i, with the bench figures renewed at
-  commit ef53012 and the wire length renewed from route-17c at commit dff0bc2.
+  commit ef53012 and the wire length renewed from route-17g at commit 2db4706 (980,989 um,
+  2.7% below route-17c's, since the wider gaps of the link column shorten the nets that
+  cross it).

@@ -13,4 +13,4 @@ ilkrx,power_mw,199.95
 ilkrx,setup_slack_ns,0.014896
 ilkrx,synth_cells,100301
 ilkrx,timed_endpoints,120788
-ilkrx,wire_length_um,1.00823e+06
+ilkrx,wire_length_um,980989
