@@ -14,13 +14,14 @@ rx side on ``rx_clk_b`` (12.5 Gb/s lanes), and ``shift`` for scan shift on
 ``scan_clk``. The delivered design has ``NUM_CHAN`` = 16 channels.
 
 This guide goes with release 1.1 (*Release 1.1* in the release notes). Each figure
-names the run it comes from. Run route-17c is the routed layout of release 1.1, and
+names the run it comes from. Run route-17g is the routed layout of release 1.1, and
 release-1.1 is the release run, ``make release`` from a clean clone, which rebuilt that
 layout, built the hand-off views and ran the whole sign-off at the release bars.
-Release 1.1 changes the supply pins, the power grid above M6 and the rx pin order, and
-keeps the RTL, the outline, the macro placement and the clock structure of release 1.0.
-Figures of the RTL, the bench and the own simulation checks that name route-16i or
-signoff-16i-clean are release 1.0's; the same checks ran again on route-17c in
+Release 1.1 changes the supply pins, the power grid above M6, the rx pin order and the
+link memory column, which now runs the core's full height, and keeps the RTL, the
+outline, the other macros' places and the clock structure of release 1.0. Figures of
+the RTL, the bench and the own simulation checks that name route-16i or
+signoff-16i-clean are release 1.0's; the same checks ran again on route-17g in
 release-1.1.
 
 Outline
@@ -34,16 +35,16 @@ Outline
      - Source
    * - Die (DEF ``DIEAREA``, 1,000 units per um)
      - 245.916 x 204.930 um, 50,396 um2
-     - routed DEF, route-16i
+     - routed DEF, route-17g
    * - Core
      - 241.596 x 200.610 um (48,466.6 um2), from (2.160, 2.160) to (243.756, 202.770) um
-     - routed DEF, route-16i
+     - routed DEF, route-17g
    * - Core margin (``ILKRX_CORE_MARGIN``)
      - 2.16 um on each side, eight rows of 0.27 um
      - flow settings
    * - Utilization (cells, taps and macros over the core)
-     - 69.0%
-     - route-16i, ``make views``
+     - 69.7%
+     - route-17g, ``make views``
    * - Power on the bench workload, typical corner
      - 199.9 mW, of which the macros 135.5 mW (an estimate, see below)
      - signoff-16i-clean
@@ -74,7 +75,7 @@ for them.
      - links 0 and 1 R0, links 2 and 3 MY
 
 Signals are routed on M2 to M7 and clocks on M4 to M7. Nothing in the block is routed
-above M7. The wire length below is from the release run on route-17c (release-1.1).
+above M7. The wire length below is from the sign-off of route-17g.
 
 .. list-table::
    :header-rows: 1
@@ -101,7 +102,7 @@ above M7. The wire length below is from the release run on route-17c (release-1.
      - signals, clocks, supply straps
      - no
    * - M7
-     - signals and clocks (97,951 um of wire, all vertical), supply straps whose
+     - signals and clocks (76,619 um of wire, all vertical), supply straps whose
        shapes at the landing sites are the supply pins
      - only the supply pins, from above
    * - M8, M9
@@ -133,7 +134,7 @@ Pins
 The pins stand at the die edge on routing tracks of their layer. The east, north and
 south pins are spread evenly over their span, and the west pins stand in one group for
 each rx word. Each shape is 0.024 um wide and 0.192 um deep. The figures below are read
-from the routed DEF of route-17c. The coordinates of each pin are in the document *Pin
+from the routed DEF of route-17g. The coordinates of each pin are in the document *Pin
 order*.
 
 .. list-table::
@@ -298,11 +299,11 @@ goal of the sign-off configuration.
      - Value
      - Source
    * - Static IR drop of the block on VDD, fed at the landing sites
-     - 1.32% (9.2 mV)
-     - sign-off of route-17c
+     - 1.34% (9.4 mV)
+     - sign-off of route-17g
    * - Static IR drop of the block on VSS
-     - 1.17% (8.2 mV)
-     - sign-off of route-17c
+     - 1.18% (8.2 mV)
+     - sign-off of route-17g
    * - Block's share, per rail
      - 1.5% of the supply
      - sign-off configuration
@@ -356,7 +357,7 @@ glitch-free mux and nothing else. Both rx sources must toggle while a rate switc
 progress. The core tree reaches 18,255 flops and the clock pins of 17 SRAMs, the rx
 tree 600 flops and the nine elastic-buffer write clocks, and the APB tree 76 flops.
 
-The table gives the insertion of each tree from route-16i, read by ``make views`` from
+The table gives the insertion of each tree from route-17g, read by ``make views`` from
 the extracted routed database. A figure is the late arrival at a clock pin, counted
 from the clock port, with the late derate of the constraints. The flop columns give
 the earliest, mean and latest arrival at the flops. Insertion is the latest arrival
@@ -379,66 +380,66 @@ of ``func_a``.
    * - ``func_a``
      - ``core_clk``
      - core
-     - 320.7 / 330.8 / 365.3
-     - 365.3 / 44.6
-     - 190.9 / 199.7 / 223.9
-     - 223.9 / 33.1
+     - 325.8 / 336.5 / 358.6
+     - 360.2 / 34.5
+     - 193.4 / 202.1 / 213.9
+     - 213.9 / 20.5
      - 380 / 60
    * - ``func_a``
      - ``rx_clk_a``
      - rx
-     - 323.4 / 328.3 / 348.4
-     - 348.4 / 44.0
-     - 181.5 / 186.3 / 197.2
-     - 198.7 / 27.0
+     - 319.7 / 328.2 / 345.8
+     - 345.8 / 42.9
+     - 186.8 / 194.7 / 204.8
+     - 204.8 / 26.7
      - 450 / 60
    * - ``func_a``
      - ``apb_clk``
      - APB
-     - 112.4 / 113.0 / 113.6
-     - 113.6 / 1.2
-     - 64.7 / 65.4 / 65.9
-     - 65.9 / 1.2
+     - 111.8 / 112.6 / 113.0
+     - 113.0 / 1.2
+     - 65.0 / 65.7 / 66.4
+     - 66.4 / 1.4
      - none / 60
    * - ``func_b``
      - ``rx_clk_b``
      - rx
-     - 324.6 / 329.5 / 349.6
-     - 349.6 / 44.0
-     - 181.0 / 185.8 / 196.7
-     - 198.2 / 27.0
+     - 317.5 / 326.0 / 343.6
+     - 343.6 / 42.9
+     - 179.5 / 187.3 / 197.5
+     - 197.5 / 26.7
      - 450 / 60
    * - ``shift``
      - ``scan_clk``
      - core
-     - 322.9 / 333.1 / 367.6
-     - 367.6 / 44.6
-     - 191.4 / 200.2 / 224.5
-     - 224.5 / 33.1
+     - 330.9 / 341.6 / 363.7
+     - 365.3 / 34.4
+     - 195.0 / 203.7 / 215.6
+     - 215.6 / 20.5
      - none / 60
    * - ``shift``
      - ``scan_clk``
      - rx
-     - 333.5 / 338.3 / 358.4
-     - 358.4 / 44.0
-     - 196.9 / 201.8 / 212.7
-     - 214.1 / 26.9
+     - 356.6 / 365.1 / 382.8
+     - 382.8 / 42.9
+     - 210.1 / 217.9 / 228.1
+     - 228.1 / 26.7
      - none / 60
    * - ``shift``
      - ``scan_clk``
      - APB
-     - 347.2 / 347.8 / 348.3
-     - 348.3 / 1.2
-     - 208.9 / 209.6 / 210.1
-     - 210.1 / 1.2
+     - 354.9 / 355.6 / 356.1
+     - 356.1 / 1.2
+     - 211.9 / 212.6 / 213.3
+     - 213.3 / 1.4
      - none / 60
    * - ``shift``
      - ``scan_clk``
      - all three
-     - 322.9 / 333.3 / 367.6
-     - 367.6 / 53.2
-     - 191.4 / 200.3 / 224.5
-     - 224.5 / 37.3
+     - 330.9 / 342.4 / 382.8
+     - 382.8 / 51.9
+     - 195.0 / 204.2 / 228.1
+     - 228.1 / 33.1
      - none
 
 The full table, with the SRAM clock pins and one row for each clock port, is in the
@@ -750,9 +751,12 @@ and port counts. The written constraints and each SPEF retime the routed databas
 the slacks of the session that wrote them. Each timing model is linked under a top that
 holds only the block, with the short top file of its mode and propagated clocks, and a
 path is timed through six of its ports. Through the model these paths agree with the
-block's own slack, shifted by the block's latency, to within 50 ps, which catches a lost
-arc or a latency counted twice but is no accurate comparison. ``make handoff-bad``
-shows each read-back failing on a damaged copy. The committed abstract and models
+block's own slack, shifted by the block's latency, to within 100 ps. The block times a
+port against its reference register and the model from the register at the port, so the
+two differ by up to the skew and its derates (51.4 ps at ``scan_out[0]`` in shift at the
+slow corner). The check catches a lost arc or a latency counted twice (183 ps or more)
+but is no accurate comparison. ``make handoff-bad`` shows each read-back failing on a
+damaged copy, a model whose arcs to ``scan_out[0]`` count the latency twice among them. The committed abstract and models
 under ``views/`` must equal the rebuilt ones in sign-off's rebuilt check, the models
 within 1%.
 

@@ -39,3 +39,22 @@ What could be recovered:
 
 This record is an analysis only. No run tried these changes, and the split of the resized cells by step was not
 measured.
+
+Route-17g, the layout of release 1.1 since the don't-use list is loaded in every session, has 18,837.8 um2 of
+standard cells (69.7%), 288 um2 more than route-17c. The same script splits it so (the resized synthesized cells,
+which the script's classes name apart by the repair that renamed them, are summed here):
+
+=============================================== ======= ========== ================
+Class                                            Cells   Area (um2) Change from 17c
+=============================================== ======= ========== ================
+Synthesized cells, scan flops included           100,532 15,455.8   +466.3
+Setup and design repair buffers                  9,599   720.9      +20.7
+Port buffers                                     1,158   85.9       +9.2
+Clock tree buffers and SRAM clock buffers        855     160.1      +9.4
+Hold buffers                                     27,706  2,415.1    -217.5
+Total                                            139,850 18,837.8   +288.1
+=============================================== ======= ========== ================
+
+The synthesized cells grow because the floorplan and placement repairs no longer pick the barred xp sizes
+(route-17c held 23,312 of them), and take x1 sizes instead. The hold buffers shrink a little with the new
+placement; they remain the largest class, and the recoveries listed above still apply.
