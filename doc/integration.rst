@@ -46,8 +46,8 @@ Outline
      - 69.7%
      - route-17g, ``make views``
    * - Power on the bench workload, typical corner
-     - 199.9 mW, of which the macros 135.5 mW (an estimate, see below)
-     - signoff-16i-clean
+     - 202.5 mW, of which the macros 135.4 mW (an estimate, see below)
+     - release-1.1
 
 The block contains 17 SRAMs, each with a halo of 2.16 um. The kit's views of these
 macros have typical timing only, so the timing, power and drop figures that rest on
@@ -445,7 +445,7 @@ of ``func_a``.
 The full table, with the SRAM clock pins and one row for each clock port, is in the
 document *Clock insertion*, which ``make insertion-doc`` generates from the routed
 database. At the port registers the skew at the slow corner is
-10.2 ps on ``core_clk`` and 22.6 ps on ``rx_clk_a`` (signoff-16i-clean).
+20.3 ps on ``core_clk`` and 17.6 ps on ``rx_clk_a`` (release-1.1).
 
 Port budgets
 ------------
@@ -518,11 +518,11 @@ again at the block's clock pins. The short top SDC of each mode
 (``build/handoff/sdc/ilkrx_<mode>_top.sdc``) gives the clocks, the block's latencies
 and these budgets for timing the neighbours against the block.
 
-At signoff-16i-clean the outputs have +64.5 ps of setup slack at the slow corner
-(``qm_data[95]``) and +62.4 ps of hold slack at the fast corner (``qm_data[373]``).
-The worst slack inside the block is +14.9 ps for setup at the slow corner and +19.3 ps
-for hold at the fast corner in ``func_a`` and ``func_b``, and +206.1 ps for setup in
-``shift``. No flat timing run of the chip with both instances has been made.
+At release-1.1 the outputs have +70.0 ps of setup slack at the slow corner
+(``qm_data[344]``) and +61.8 ps of hold slack at the fast corner (``cal_slot[0]``).
+The worst slack inside the block is +21.6 ps for setup at the slow corner and +17.0 ps
+for hold at the fast corner in every mode, +35.4 ps for hold at the slow corner, and
++182.8 ps for setup in ``shift``. No flat timing run of the chip with both instances has been made.
 
 Resets
 ------
@@ -582,7 +582,7 @@ The path from each raw reset pin to its synchronizer is bounded by a maximum del
 600 ps, counted without clock latency, and its hold is not checked. The reset nets of
 your chip therefore need no timing relation to the block's clocks. After each reset
 alone and all three together, no control output of the RTL or the routed netlist was
-unknown (route-16i, ``make xcheck``).
+unknown (release-1.1 on route-17g, ``make xcheck``).
 
 Rate switch
 -----------
@@ -626,7 +626,7 @@ damage beats.
 
 The rate-switch check watches the output of the rx test clock mux while it sends
 packets in mode A, switches to B, sends packets, switches back, runs 16 more switches
-with the link idle and sends a last set of packets (route-16i,
+with the link idle and sends a last set of packets (release-1.1 on route-17g,
 ``make rate-switch-pulse``).
 
 .. list-table::
@@ -658,7 +658,7 @@ Scan
 The block has 16 scan chains, ``scan_in[k]`` to ``scan_out[k]``, none of which mixes
 clock domains. All flops are scan flops except the four interlock flops of the rx
 clock mux. The lengths below were measured by ``make scan-shift`` on the netlist
-written from the routed database of route-16i, and they equal the chain list traced
+written from the routed database of route-17g, and they equal the chain list traced
 from that netlist. The scan flops have only an inverting output, so a chain of odd
 length inverts.
 
@@ -691,7 +691,7 @@ The 16 chains hold 18,931 flops, and the longest takes 1,304 shift cycles. With
 pins are ignored. ``scan_en`` high shifts the chains and also holds the clock gates
 open. Shift runs at 200 MHz on ``scan_clk``, with 2000 ps for your paths on each side
 of the block (see `Port budgets`_). The scan shift check passed through all 16 chains
-on the routed netlist (route-16i).
+on the routed netlist (route-17g).
 
 Connect ``scan_in[k]`` and ``scan_out[k]`` of each instance to your test controller,
 and drive ``scan_mode``, ``scan_en`` and ``scan_clk`` from it. Hold ``scan_mode`` and
@@ -780,9 +780,9 @@ cycles against 1,250 offered (signoff-16i-clean).
 The checks have these known limits, described in *Verification* and *Whole
 sign-off*:
 
-* DRC is judged on the windows that the sign-off command draws. Five draws of 105 of
-  the 525 windows passed on this GDS (signoff-16i-clean and seeds on route-16i), and
-  windows that no draw took were not checked.
+* DRC is judged on the windows that the sign-off command draws. The release run's draw
+  of 105 of the 525 windows passed on this GDS (release-1.1); five draws passed on
+  release 1.0's. Windows that no draw took were not checked.
 * LVS traces metal and vias to the cell pins and extracts no device. The SRAMs are
   read as black boxes in LVS, DRC and power.
 * The kit has no antenna rules, so the antenna check did not apply.

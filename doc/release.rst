@@ -17,10 +17,11 @@ its write time into the GDS, so only its DEF and views repeat.
 Release 1.1
 -----------
 
-Release 1.1 is the routed layout of run route-17c at ``NUM_CHAN`` = 16, with the hand-off
+Release 1.1 is the routed layout of run route-17g at ``NUM_CHAN`` = 16, with the hand-off
 views built from it. It changes the supply pins to M7 shapes at the chip grid's landing
-sites, adds the M7 grid, and places each rx word level with its elastic-buffer macro.
-The RTL is release 1.0's.
+sites, adds the M7 grid, places each rx word level with its elastic-buffer macro,
+spreads the link memory column over the core's full height, and keeps every sizing step
+to the flow's don't-use list. The RTL and the outline are release 1.0's.
 
 .. list-table::
    :header-rows: 1
@@ -28,20 +29,21 @@ The RTL is release 1.0's.
    * - Item
      - Value
    * - Commit of the layout's inputs
-     - c729d4b (RTL, constraints, flow scripts and settings)
+     - 2db4706 (RTL, constraints, flow scripts and settings); route-17g was made at
+       a6e41ed, and 2db4706 only gathers the ECO stages' shared steps into procedures,
+       with a byte-equal layout
    * - Commit of the release run
-     - dff0bc2
+     - 8d02077
    * - Release run
-     - release-1.1: ``make release THREADS=8 JOBS=8`` from a fresh clone at dff0bc2,
+     - release-1.1: ``make release THREADS=8 JOBS=8`` from a fresh clone at 8d02077,
        ``build/`` empty (record in *Whole sign-off*)
    * - Verdict of ``signoff run signoff/ilkrx.toml --release``
-     - SIGNOFF PASS, 29 checks passed (rebuilt, goals and record included), 5 not
-       applicable (lock, since no locked files lie beside the clone, frozen, antenna,
-       levels and faults)
+     - SIGNOFF PASS, 30 checks passed (lock, rebuilt, goals and record included), 4 not
+       applicable (frozen, antenna, levels and faults)
    * - Routed DEF
-     - sha256 e542eda3f43e3a79..., equal to the flow's own build of route-17c
+     - sha256 a27fab7abd378a43..., equal to the flow's own build of route-17g
    * - GDS
-     - ``build/ilkrx/final/ilkrx.gds``, sha256 806ac0327c4fc057..., equal to the flow's own build of route-17c
+     - ``build/ilkrx/final/ilkrx.gds``, sha256 c67fa247b9cb4ce9..., equal to the flow's own build of route-17g
 
 The abstract and the timing models are committed under ``views/``. The release run
 rebuilt each one from the routed database and compared it with the committed file
@@ -56,25 +58,25 @@ rebuilt each one from the routed database and compared it with the committed fil
      - sha256 (first 16 digits)
    * - Abstract
      - ``views/ilkrx.lef``
-     - 9ebf7da2ff54729c
+     - 6607098f89be06fd
    * - Timing model, func_a, slow
      - ``views/ilkrx_func_a_slow.lib``
-     - 5c8c95c50302e7b9
+     - 487f28d0b4fd7819
    * - Timing model, func_a, fast
      - ``views/ilkrx_func_a_fast.lib``
-     - ccab5cf4b2b2831c
+     - 71a8b4d31ded92bd
    * - Timing model, func_b, slow
      - ``views/ilkrx_func_b_slow.lib``
-     - a0938bb0d2f21952
+     - f1c66ff32758e735
    * - Timing model, func_b, fast
      - ``views/ilkrx_func_b_fast.lib``
-     - 56795f85e8d2c387
+     - 301337e07a9fd8f2
    * - Timing model, shift, slow
      - ``views/ilkrx_shift_slow.lib``
-     - 3261d4e811dd2e32
+     - ebe00afb74900b42
    * - Timing model, shift, fast
      - ``views/ilkrx_shift_fast.lib``
-     - 81883a18c5eb65f8
+     - 6692089345bf78dc
    * - Pin order
      - *Pin order* (``doc/pins.rst``)
      - checked against the routed DEF by ``make pins-doc-check``
@@ -85,12 +87,24 @@ rebuilt each one from the routed database and compared it with the committed fil
 Open at release 1.1
 ~~~~~~~~~~~~~~~~~~~
 
-``signoff/pending`` keeps one row of the project's own, ``single_channel_rate``: one
+``signoff/pending`` keeps two rows of the project's own. ``single_channel_rate``: one
 channel alone with a backlog drains at 185 cells per 1,000 core cycles, against about
-1,044 for the mode A line rate. The row names no check of the sign-off command. Global
-routing of route-17c ends with 8 gcell edges at or over capacity on M2 and M4 between
-the link memories, which the detailed router resolves. The other known weaknesses are
-listed in *Integration notes*, section *Known weaknesses*.
+1,044 for the mode A line rate. ``ir_drop_share``: the sign-off command refuses a
+tightened drop limit in the project's configuration, so the block's 1.5% share stands as
+a goal. Neither row names a check of the sign-off command. Global routing of route-17g
+ends with one gcell edge one track over the router's reserve, with free tracks left,
+and the detailed router finishes clean. The other known weaknesses are listed in
+*Integration notes*, section *Known weaknesses*.
+
+An earlier run of release 1.1
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Run release-1.1a, ``make release`` from a fresh clone at dff0bc2, signed off the layout
+of route-17c (inputs at c729d4b) with SIGNOFF PASS, 29 checks passed and 5 not
+applicable (DEF sha256 e542eda3f43e3a79..., GDS 806ac0327c4fc057...). That layout
+crowded global routing at the link memories (8 edges over the reserve) and held 23,312
+cells of the sizes that the don't-use list bars, so release 1.1 was made again on
+route-17g. Its views are in the history at dff0bc2; nothing should use them.
 
 Release 1.0
 -----------

@@ -502,6 +502,60 @@ run of route-16e above passes gatesim with 22 of 22 runs.
 Release 1.1 (release-1.1)
 -------------------------
 
+``make release THREADS=8 JOBS=8`` from a fresh clone at commit 8d02077 with an empty build folder, made beside the
+project's checkout so that the locked files lie beside it. It rebuilt route-17g (DEF sha256 a27fab7a..., GDS
+c67fa247..., the same bytes as the flow's own build), ran the own checks and the hand-off views with the
+top-level grid trial, then the whole sign-off at the release bars, in 69 minutes. Excerpt of its log:
+
+::
+
+   top trial: VDD, 810 of 810 M7 landing sites joined to M8 by 810 V7 vias
+   top trial: VSS, 810 of 810 M7 landing sites joined to M8 by 810 V7 vias
+   top trial: PASS
+   N/A   frozen       the configuration freezes nothing
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  rebuilt      7 of 7 items passed, 5 s
+   N/A   antenna      the kit has no antenna rules
+   PASS  size         2 of 2 items passed, 43 s
+   PASS  placement    4 of 4 items passed, 43 s
+   PASS  grid         7 of 7 items passed, 66 s
+   PASS  structure    7 of 7 items passed, 75 s
+   PASS  design       14 of 14 items passed, 98 s
+   PASS  equiv        6 of 6 items passed, 1578 s
+   PASS  bench        18 of 18 items passed, 1654 s
+   PASS  lvs          7 of 7 items passed, 1689 s
+   PASS  crossings    12 of 12 items passed, 1934 s
+   PASS  parasitics   3 of 3 items passed, 2010 s
+   PASS  electrical   19 of 19 items passed, 2010 s
+   PASS  slack        54 of 54 items passed, 2015 s
+   PASS  corners      14 of 14 items passed, 2017 s
+   PASS  rtl          7 of 7 items passed, 2025 s
+   PASS  coverage     11 of 11 items passed, 2440 s
+   PASS  power        7 of 7 items passed, 2730 s
+   PASS  routing      5 of 5 items passed, 2765 s
+   PASS  macros       15 of 15 items passed, 2963 s
+   PASS  gatesim      22 of 22 items passed, 3002 s
+   PASS  ir           2 of 2 items passed, 3039 s
+   PASS  drc          3 of 3 items passed, 3106 s
+   PASS  mutants      2 of 2 items passed, 3282 s
+   PASS  exceptions   3 of 3 items passed, 3742 s
+   PASS  constrained  26 of 26 items passed, 3743 s
+   PASS  clocks       27 of 27 items passed, 3743 s
+   PASS  sdc          36 of 36 items passed, 3744 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        3 of 3 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS ilkrx: 30 passed; not applicable: frozen, antenna, levels, faults
+
+Figures of the run: setup +21.6 ps (SS, func_a and func_b), hold +17.0 ps (FF, every mode) and +35.4 ps (SS,
+shift), shift setup +182.8 ps, drop 1.34% on VDD (9.36 mV at elastic-buffer macro 6) and 1.18% on VSS, power
+202.5 mW, cell area 18,838 um2, wire 980,989 um. The record check compared 17 figures with ``runs/signoff.csv``
+after the wire length was renewed from route-17g (*Runs*).
+
+An earlier run of release 1.1 (release-1.1a)
+--------------------------------------------
+
 ``make release THREADS=8 JOBS=8`` from a fresh clone at commit dff0bc2 with an empty build folder, beside a CI
 trial of the same commit. It rebuilt route-17c (the same DEF and GDS bytes as the flow's own build), ran the own
 checks and the hand-off views with the top-level grid trial, then the whole sign-off at the release bars, in 80
