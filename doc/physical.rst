@@ -169,7 +169,8 @@ The sizes come from these rules:
 
 The static drop limit is 3% of the supply on each rail, counting 6 mW for each bank, 2 mW for each
 elastic-buffer macro and 1 mW for each link memory. The chip's grid takes half of it, so the sign-off configuration
-holds the block to 1.5% per rail by a goal on the drop figure. The figures are in *Integration notes* under
+holds the block to 1.5% per rail by a goal on the drop figure; the sign-off command refuses the same bound as a
+tightened limit, which ``signoff/pending`` records as a tool row. The figures are in *Integration notes* under
 *Supplies and IR drop*.
 
 Clocks
@@ -338,22 +339,23 @@ functional setup on the extracted wires at a margin of 5 ps (``ILKRX_SETUP_ECO_M
 corners again, and routes only the nets whose cells moved or changed. Each pass must leave the router clean.
 
 The flow runs on the func_a constraints, so each stage also writes a summary for every mode. The slack at each
-stage of route-17c is as follows (setup WNS at the slow corner, hold WNS at both corners, no failing endpoint):
+stage of route-17g is as follows (setup WNS at the slow corner, hold WNS at both corners, no failing endpoint):
 
 ===================== ====== ========== ========== =============== ====================
 Stage                 Mode   Setup slow Hold slow  Hold fast       Routing
                              (ps)       (ps)       (ps)
 ===================== ====== ========== ========== =============== ====================
-Extracted, final      func_a +6.4       +47.4      +20.4           8 gcell edges at or
-                                                                   over capacity at
-                                                                   global route, no
-                                                                   router violation
-Extracted, final      func_b +6.4       +47.4      +20.4
-Extracted, final      shift  +215.8     +47.4      +20.4
+Extracted, final      func_a +14.9      +42.7      +20.2           1 gcell edge one
+                                                                   track over the
+                                                                   reserve at global
+                                                                   route, no router
+                                                                   violation
+Extracted, final      func_b +14.9      +42.7      +20.2
+Extracted, final      shift  +180.8     +42.7      +20.2
 ===================== ====== ========== ========== =============== ====================
 
-Sign-off read the same layout at +22.1 ps of setup at SS, and +19.1 ps (FF) and +46.7 ps (SS) of hold, in the
-worst mode (*Route-17 runs*). Slack on paths into and out of the SRAMs rests on their typical-only views and is an
+Sign-off read the same layout at +21.6 ps of setup at SS, and +17.0 ps (FF) and +35.4 ps (SS) of hold, in the
+worst mode (run release-1.1, *Whole sign-off*). Slack on paths into and out of the SRAMs rests on their typical-only views and is an
 estimate. Hold is closed at SS as well as FF because an SRAM read into a register keeps its typical
 clock-to-output while the capture clock grows at SS.
 
@@ -371,7 +373,7 @@ pin is a tick outside its edge, coloured by its group. The legend stands east of
 The routed picture (``ilkrx_routed.png``) shows ``final/ilkrx.def`` with only the wires of M5, M6 and M7 and the M7
 supply straps, since the lower layers cover the whole core. The SRAMs are framed and named as before.
 
-The committed pictures are of run route-17c (commit c729d4b), the layout of release 1.1. The script fails when the DEF holds no signal pin or no
+The committed pictures are of run route-17g (commit a6e41ed), the layout of release 1.1. The script fails when the DEF holds no signal pin or no
 wire on one of the three layers, when no cell of the DEF has a unit, and when the DEF and the netlist hold different
 numbers of SRAMs.
 
