@@ -95,8 +95,8 @@ Sign-off power                   200.8 mW     stopped      200.4 mW
 ================================ ============ ============ ============
 
 Sign-off of route-17c ran the layout checks (grid, routing, power, ir, drc, slack, clocks, electrical) before the
-release run (release-1.1), which ran every check and ended with SIGNOFF PASS at the release
-bars. The power of route-17c is that run's.
+release run (release-1.1a), which ran every check and ended with SIGNOFF PASS at the release
+bars. The power of route-17c is that run's. Release 1.1 was later made again on route-17g (below).
 
 
 Don't-use list, link column and input buffers
@@ -142,3 +142,9 @@ input that meets a logic gate straight from its pin in the clock tree stage, whi
 scan_mode. Its first global route ends with one edge one track over the 20% reserve, vertical, at the same corner
 of link memory 1, and every such edge of every run still has free tracks (``GRT-9010``). The detailed router
 finishes clean.
+
+Sign-off of route-17g ran the layout checks (grid, electrical, slack, routing, power, ir, clocks) before the release:
+all passed, with setup +21.6 ps (SS), hold +17.0 ps (FF) and +35.4 ps (SS), shift setup +182.8 ps, drop 1.34% on
+VDD and 1.18% on VSS, 202.5 mW, and 980,989 um of wire, 2.7% less than route-17c's, so the record's wire length was
+renewed. The release run (release-1.1) then rebuilt the same layout and ended with SIGNOFF PASS at the release
+bars with the same figures.
