@@ -223,7 +223,10 @@ A beat is taken on every rising rx clock edge with ``rx_valid`` high. There is n
 backpressure towards the PCS. The elastic buffer holds 64 beats; a beat that finds it
 full, or arrives while either domain is in reset or the core drains the buffer, is
 discarded and counted in ``RX_DROPS``. In steady operation the buffer never fills,
-because the core reads faster than the rx side writes.
+because the core reads faster than the rx side writes. The block is rated for a
+BurstShort of 64 bytes: burst control words must be at least eight words apart, and a
+shorter burst that ends a packet is followed by idle control words up to that spacing.
+Sustained traffic with closer burst control words may fill the buffer.
 
 The words follow the Interlaken Protocol Definition (Revision 1.2, section 5). A
 control word has the fields below. Fields not listed are ignored.
@@ -289,7 +292,8 @@ Errors and their handling:
      - ``PROTO_ERRORS``
    * - Burst without SOP on a channel with no open packet
      - The burst is discarded
-     - ``PROTO_ERRORS``
+     - ``PROTO_ERRORS``, unless the channel waits for its SOP after a CRC24 error or
+       a reset
    * - Burst without EOP whose length is not a multiple of 8 words, a burst of no
        words, or a reserved EOP_Format
      - The packet ends with eop and err at this burst
@@ -306,9 +310,10 @@ Errors and their handling:
        one with a CRC24 mismatch, so the burst that it opens is discarded
      - ``CRC_ERRORS`` for that word
    * - Core reset, power-up included
-     - Every channel discards data until its next burst with SOP. The first control
-       word after the reset is handled as one with a CRC24 mismatch, so the burst
-       that it opens is discarded
+     - Data words before the first control word are discarded without a count. Every
+       channel discards data until its next burst with SOP. The first control word
+       after the reset is handled as one with a CRC24 mismatch, so the burst that it
+       opens is discarded
      - ``CRC_ERRORS`` for that word
 
 Storage and admission
@@ -324,6 +329,12 @@ admitted is dropped and counted in ``CELLS_DROPPED``, every later cell of its pa
 is dropped (and counted) until the channel's next SOP, and the packet's stored last
 cell, if any, ends with eop and err. A packet whose first cell is dropped leaves
 nothing at the queue-manager port.
+
+The cells that a channel holds are its stored cells that have not yet been read out of
+the store for a transfer. This leaves out the cells that wait in the output queue
+towards the queue-manager port, at most 8 (four transfers). A channel whose port is
+stalled can therefore have up to ``CHAN_SHARE + BORROW_MAX`` cells in the store and 8
+more in the output queue.
 
 Queue-manager port
 ------------------
@@ -367,6 +378,9 @@ its watermark ``CHAN_SHARE + BORROW_MAX - skid``. The pool reserve is the skid a
 largest round trip of any channel. A channel is XOFF when its cell count has reached
 its watermark, or when the free pool has fallen to the reserve or below and its count
 has reached ``CHAN_SHARE - skid`` (zero if that is negative). Otherwise it is XON.
+A channel's cell count is the number of its stored cells that no transfer has taken
+yet. It leaves out the cells of transfers already formed, at most 14 (three transfers
+that wait for their bank reads and four in the output queue).
 
 The round trip is measured per channel. A window opens at the enqueue of the cell
 that makes the channel's count reach its watermark. It closes at the channel's next
@@ -383,7 +397,9 @@ within 8 core cycles of the enqueue of the cell that crosses its watermark.
 Registers
 ---------
 
-The APB target is APB4 (``apb_pstrb`` is used for writes to read-write registers).
+The APB target is APB4. ``apb_pstrb`` selects the bytes of a write to a read-write
+register. A write to ``CONFIG_APPLY``, ``RTT_CTRL`` or ``RATE_SWITCH`` acts, and a
+write-one-to-clear of ``IRQ_STATUS`` clears, only with ``pstrb[0]`` set.
 Every access takes at least three ``apb_clk`` cycles because it crosses into the core
 clock. An access to an address that no register uses ends with PSLVERR and reads 0.
 A write to a read-only register is ignored and ends without error. Bits of a write
@@ -423,6 +439,7 @@ clear is counted after it. Reset values are for ``NUM_CHAN`` = 16.
      - RW
      - 32
      - [9:0] cells guaranteed to each channel (staged), reset ``512 / NUM_CHAN``
+       rounded down
    * - 0x014
      - ``BORROW_MAX``
      - RW
@@ -452,7 +469,8 @@ clear is counted after it. Reset values are for ``NUM_CHAN`` = 16.
      - ``RTT_SELECT``
      - RW
      - 0
-     - [CW-1:0] channel shown in ``RTT_VALUE``
+     - [CW-1:0] channel shown in ``RTT_VALUE``. A channel at or above ``NUM_CHAN`` is
+       kept, and ``RTT_VALUE`` then reads 0
    * - 0x02C
      - ``RTT_VALUE``
      - RO
@@ -533,8 +551,10 @@ clear is counted after it. Reset values are for ``NUM_CHAN`` = 16.
      - [5:0] enables of the ``IRQ_STATUS`` bits
 
 ``apb_irq`` is high while any enabled ``IRQ_STATUS`` bit is set. It follows a change
-within a few ``apb_clk`` cycles. An interrupt event in the same cycle as a
-write-one-to-clear of its bit leaves the bit set.
+of ``IRQ_STATUS`` or ``IRQ_ENABLE`` within five ``apb_clk`` cycles (one ``core_clk``
+cycle, then a two-stage synchronizer and an output register in the APB domain). An
+interrupt event in the same cycle as a write-one-to-clear of its bit leaves the bit
+set.
 
 Configuration
 ~~~~~~~~~~~~~

@@ -46,7 +46,7 @@ Properties
 Size and what is left out
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Two channels are needed for a burst to be filed under the wrong channel, and three words for a packet to lose its middle. The model leaves out burst lengths (BurstMax, BurstShort), byte counts, the CRC24 polynomial, channel numbers at or above NUM_CHAN, the flow-control and calendar fields, the cell cutter and its holdback, the error counters and a core reset. The start state is a link whose first word is the transmitter's first, so rule 4 is not applied to it. The RTL applies rule 4 after a core reset as well, and the bench run ``core_reset`` checks it.
+Two channels are needed for a burst to be filed under the wrong channel, and three words for a packet to lose its middle. The model leaves out burst lengths (BurstMax, BurstShort), byte counts, the CRC24 polynomial, channel numbers at or above NUM_CHAN, the flow-control and calendar fields, the cell cutter and its holdback, the error counters and a core reset. The start state is a link whose first word is the transmitter's first, so rule 4 is not applied to it. The model's link flags data words as well as control words, and the parser treats both as rule 2 treats a control word. This is stricter than the RTL, whose handling of a flagged data word only the bench checks. The RTL applies rule 4 after a core reset as well, and the bench run ``core_reset`` checks it.
 
 Counterexamples
 ~~~~~~~~~~~~~~~
@@ -92,14 +92,14 @@ Parser rules
 These rules are part of the specification.
 
 #. When the CRC24 of a control word is bad, the parser discards the burst that the word opens, ends every open packet with eop and err, and discards each channel's data until that channel's next SOP.
-#. A word flagged by the PCS is handled as a control word with a bad CRC24 (rule 1), and the CRC24 span that contains it counts as bad.
+#. A control word flagged by the PCS is handled as one with a bad CRC24 (rule 1). A flagged data word is stored, and its packet ends with err.
 #. When an rx reset is reported, the parser discards the burst in progress, ends every open packet with eop and err, and discards each channel's data until that channel's next SOP.
 #. The first control word after a drain is handled as one with a bad CRC24 (rule 1), even when it carries SOP, because its CRC24 covers words that were lost. The RTL applies this after an rx reset and after a core reset, power-up included.
 #. A burst control word with SOP on a channel with an open packet ends that packet with eop and err and opens the new packet.
-#. A burst without SOP on a channel with no open packet is discarded. It is counted as a protocol error unless the channel waits for SOP after rule 1 or rule 3.
-#. A packet that is ended before any of its cells was stored leaves nothing to mark. It is dropped and counted.
+#. A burst without SOP on a channel with no open packet is discarded. It is counted as a protocol error unless the channel waits for SOP after rule 1, rule 3 or rule 8.
+#. A packet that is ended before any of its cells was stored leaves nothing to mark. It is dropped, and only the error that ended it is counted.
 #. After a core reset every channel waits for its SOP.
-#. The RTL discards a data word outside a burst and ignores an EOP_Format that closes no burst, and counts a protocol error for each. The model shows that under rules 1 to 4 neither reaches the parser with a good CRC24.
+#. The RTL discards a data word outside a burst and counts a protocol error for it. It ignores an EOP_Format that closes no burst, without a count. The model shows that under rules 1 to 4 neither reaches the parser with a good CRC24.
 
 Pipeline model
 --------------
