@@ -40,10 +40,10 @@ FLOORPLAN_INPUTS = $(BUILD)/1_synth.v flow/config.mk flow/floorplan.tcl flow/pin
   flow/scan_swap.tcl flow/macros.tcl flow/columns.tcl flow/tapcell.tcl flow/pdn.tcl flow/supply_pins.tcl $(FLOW_SDC) constraints/ilkrx.sdc
 PLACE_INPUTS = $(BUILD)/2_floorplan.def flow/config.mk flow/scan_cells.tcl flow/scan_stitch.tcl flow/place_repair.tcl flow/report_timing.tcl \
   $(FLOW_SDC) constraints/ilkrx.sdc
-CTS_INPUTS = $(BUILD)/3_place.def flow/config.mk tools/route.mk flow/pre_cts.tcl flow/post_cts.tcl flow/clock_tree.tcl \
+CTS_INPUTS = $(BUILD)/3_place.def flow/config.mk tools/route.mk flow/pre_cts.tcl flow/post_cts.tcl flow/clock_tree.tcl flow/port_buffer.tcl \
   flow/mode_report.tcl flow/timing_summary.tcl $(FLOW_SDC) constraints/func_b.sdc constraints/shift.sdc \
   constraints/ilkrx.sdc
-ROUTE_INPUTS = $(BUILD)/4_cts.def flow/config.mk tools/route.mk flow/pre_global_route.tcl flow/eco_common.tcl flow/shift_hold_eco.tcl flow/setup_eco.tcl \
+ROUTE_INPUTS = $(BUILD)/4_cts.def flow/config.mk tools/route.mk flow/pre_global_route.tcl flow/port_buffer.tcl flow/eco_common.tcl flow/shift_hold_eco.tcl flow/setup_eco.tcl \
   $(FLOW_SDC) constraints/shift.sdc constraints/ilkrx.sdc
 FINAL_INPUTS = $(BUILD)/5_route.def flow/config.mk flow/final_report.tcl flow/mode_report.tcl flow/timing_summary.tcl \
   scripts/gds_fixed_time.py \

@@ -1,6 +1,7 @@
 # Clock tree completion and timing repair
 
 source $::env(ILKRX_FLOW)/clock_tree.tcl
+source $::env(ILKRX_FLOW)/port_buffer.tcl
 
 # Hang the SRAM clock pins on the register tree
 # Each pin gets a buffer of its own at the pin, driven from the tree above the nearest leaf buffer. The macro then
@@ -131,16 +132,8 @@ foreach port [$block getBTerms] {
   if {!$logic} {
     continue
   }
-  set inner [odb::dbNet_create $block "input_port_net_$added"]
-  foreach iterm [$net getITerms] {
-    $iterm connect $inner
-  }
-  set buffer [odb::dbInst_create $block $input_buffer_master "input_port_buffer_$added"]
   lassign [$port getFirstPinLocation] found x y
-  $buffer setLocation $x $y
-  $buffer setPlacementStatus PLACED
-  [$buffer findITerm A] connect $net
-  [$buffer findITerm Y] connect $inner
+  port_buffer_insert $block $input_buffer_master $net INPUT "input_port_buffer_$added" "input_port_net_$added" $x $y
   puts "port buffer: [$port getName] ahead of input_port_buffer_$added"
   incr added
 }

@@ -7,6 +7,8 @@
 set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-M4 0.20
 set_global_routing_layer_adjustment M5-$::env(MAX_ROUTING_LAYER) 0.0
 
+source $::env(ILKRX_FLOW)/port_buffer.tcl
+
 # Buffer every output port that logic drives directly
 # Stitching ties the last flop of a chain straight to its scan_out port, and setup repair can replace a port
 # buffer by an inverter. A buffer at the edge keeps the port's timing and load apart from the logic, and dont_touch
@@ -28,16 +30,8 @@ foreach port [$block getBTerms] {
   if {$driver eq "" || [get_property [get_lib_cells -of_objects [get_cells [[$driver getInst] getName]]] is_buffer]} {
     continue
   }
-  set inner [odb::dbNet_create $block "port_net_$buffered"]
-  foreach iterm [$net getITerms] {
-    $iterm connect $inner
-  }
-  set buffer [odb::dbInst_create $block $buffer_master "port_buffer_$buffered"]
   lassign [$driver getAvgXY] found x y
-  $buffer setLocation $x $y
-  $buffer setPlacementStatus PLACED
-  [$buffer findITerm A] connect $inner
-  [$buffer findITerm Y] connect $net
+  port_buffer_insert $block $buffer_master $net OUTPUT "port_buffer_$buffered" "port_net_$buffered" $x $y
   set_dont_touch [get_cells "port_buffer_$buffered"]
   puts "port buffer: [$port getName] behind port_buffer_$buffered"
   incr buffered

@@ -97,10 +97,6 @@ Open items and known weaknesses:
   runs*).
 * The M7 grid is twice as dense as planned (a pair every 5.4 um, not 10.8 um), because
   the planned grid dropped 2.33% against the block's 1.5% share.
-* The input buffers that the clock tree stage adds (`flow/post_cts.tcl`) and the output
-  buffers that the global route hook adds (`flow/pre_global_route.tcl`) are inserted by
-  12 lines of the same shape in two places; they were not merged into one procedure,
-  since that would have changed the layout's inputs after the release run.
 * Standard-cell area grows from 15,366 um2 at the floorplan to 18,838 um2 routed (62% to
   69.7%, against the flow's ceiling of 70%), most of it hold buffers from the shift-mode
   hold pass at a 50 ps margin. *Area growth from synthesis to routing*
