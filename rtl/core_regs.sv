@@ -36,6 +36,7 @@ module core_regs #(
   output logic [10:0]   cfg_borrow,
   output logic [9:0]    cfg_rtt_default,
   output logic [9:0]    cfg_rtt_window,
+  output logic          config_hold,
   output logic          mode_b,
   output logic          rtt_reload,
   output logic          rtt_clear,
@@ -56,6 +57,10 @@ module core_regs #(
   localparam logic [10:0] BORROW_RESET = 11'd120;
   localparam logic [9:0] RTT_DEFAULT_RESET = 10'd64;
   localparam logic [9:0] RTT_WINDOW_RESET = 10'd96;
+
+  // Cycles that the input stays held after an accepted apply; flow control takes
+  // seven to reload its pool rule
+  localparam logic [3:0] APPLY_SETTLE = 4'd8;
 
   localparam logic [11:0] ADDR_ID = 12'h000;
   localparam logic [11:0] ADDR_STATUS = 12'h004;
@@ -133,7 +138,10 @@ module core_regs #(
   logic [10:0]                  check_skid;
   logic                         config_ok;
 
+  logic                         apply_request;
+  logic [2:0]                   apply_delay;
   logic                         apply_pending;
+  logic [3:0]                   settle_count;
   logic                         config_refused;
   logic                         rtt_ctrl_write;
   logic                         apply_accepted;
@@ -396,6 +404,33 @@ module core_regs #(
       && (check_pool_pipe[1] >= check_skid);
   end
 
+  // Hold the store's input around an apply. Enqueue takes nothing from the cutter from
+  // the second cycle after the write, and the verdict waits until store_empty_q covers
+  // that cycle, so a cell either is in the store before the verdict or arrives after
+  // every copy of the configuration has been reloaded.
+  assign apply_request = write_cycle && cmd_addr == ADDR_CONFIG_APPLY && cmd_strb[0] && cmd_wdata[0];
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      apply_delay <= '0;
+      config_hold <= 1'b0;
+      settle_count <= '0;
+    end else begin
+      apply_delay <= {apply_delay[1:0], apply_request};
+      if (apply_request) begin
+        config_hold <= 1'b1;
+        settle_count <= '0;
+      end else if (apply_pending && config_ok && store_empty_q) begin
+        settle_count <= APPLY_SETTLE;
+      end else if (apply_pending || settle_count == 4'd1) begin
+        config_hold <= 1'b0;
+        settle_count <= '0;
+      end else if (settle_count != '0) begin
+        settle_count <= settle_count - 4'd1;
+      end
+    end
+  end
+
   // Apply or refuse the staged configuration
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -407,7 +442,7 @@ module core_regs #(
       cfg_rtt_default <= RTT_DEFAULT_RESET;
       cfg_rtt_window <= RTT_WINDOW_RESET;
     end else begin
-      apply_pending <= write_cycle && cmd_addr == ADDR_CONFIG_APPLY && cmd_strb[0] && cmd_wdata[0];
+      apply_pending <= apply_delay[2];
       apply_accepted <= 1'b0;
       if (apply_pending) begin
         if (config_ok && store_empty_q) begin

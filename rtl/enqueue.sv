@@ -17,6 +17,7 @@ module enqueue #(
   input  logic [1:0][5:0]      cut_bytes,
   input  logic [1:0][255:0]    cut_data,
   output logic                 enq_ready,
+  input  logic                 config_hold,
 
   // channel table
   output logic [1:0][NUM_CHAN-1:0] enq_select,
@@ -130,9 +131,12 @@ module enqueue #(
       end
     end
     finished = 2'(done[0]) + 2'(done[1]);
+
+    // Take nothing from the cutter while a configuration is applied. The hold is
+    // applied ahead of the late pick by the finished entries.
     for (int pops = 0; pops < 3; pops++) begin
-      ready_after[pops] = occupancy + 3'(incoming_valid[0]) + 3'(incoming_valid[1])
-                        <= 3'(DEPTH - 2 + pops);
+      ready_after[pops] = !config_hold
+                       && occupancy + 3'(incoming_valid[0]) + 3'(incoming_valid[1]) <= 3'(DEPTH - 2 + pops);
     end
   end
 

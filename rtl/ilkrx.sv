@@ -128,6 +128,7 @@ module ilkrx #(
   logic [10:0]          cfg_borrow;
   logic [9:0]           cfg_rtt_default;
   logic [9:0]           cfg_rtt_window;
+  logic                 config_hold;
   logic                 mode_b;
   logic                 rtt_reload;
   logic                 rtt_clear;
@@ -307,6 +308,7 @@ module ilkrx #(
     .enq_ready       (enq_ready),
     .cfg_share       (cfg_share),
     .cfg_borrow      (cfg_borrow),
+    .config_hold     (config_hold),
     .qm_valid        (qm_valid),
     .qm_ready        (qm_ready),
     .qm_data         (qm_data),
@@ -406,6 +408,7 @@ module ilkrx #(
     .cfg_borrow      (cfg_borrow),
     .cfg_rtt_default (cfg_rtt_default),
     .cfg_rtt_window  (cfg_rtt_window),
+    .config_hold     (config_hold),
     .mode_b          (mode_b),
     .rtt_reload      (rtt_reload),
     .rtt_clear       (rtt_clear),

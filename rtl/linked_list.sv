@@ -21,6 +21,7 @@ module linked_list #(
   // configuration
   input  logic [9:0]                 cfg_share,
   input  logic [10:0]                cfg_borrow,
+  input  logic                       config_hold,
 
   // queue manager
   output logic                       qm_valid,
@@ -116,6 +117,7 @@ module linked_list #(
     .cut_bytes            (cut_bytes),
     .cut_data             (cut_data),
     .enq_ready            (enq_ready),
+    .config_hold          (config_hold),
     .enq_select           (enq_select),
     .update_chan          (update_chan),
     .update_select        (update_select),

@@ -61,6 +61,7 @@ module linked_list_tb;
     .enq_ready       (enq_ready),
     .cfg_share       (cfg_share),
     .cfg_borrow      (cfg_borrow),
+    .config_hold     (1'b0),
     .qm_valid        (qm_valid),
     .qm_ready        (qm_ready),
     .qm_data         (qm_data),

@@ -164,6 +164,7 @@ module regs_unit_tb #(
     .cfg_borrow      (cfg_borrow),
     .cfg_rtt_default (cfg_rtt_default),
     .cfg_rtt_window  (cfg_rtt_window),
+    .config_hold     (),
     .mode_b          (mode_b),
     .rtt_reload      (rtt_reload),
     .rtt_clear       (rtt_clear),
