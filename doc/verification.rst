@@ -76,7 +76,7 @@ phases, packets delivered and counter comparisons as it goes, and ends with
 ``BENCH PASS`` or ``BENCH FAIL``. A failed check prints a line with ``ERROR``. After
 40 errors the run stops. A watchdog ends every run at 400 us of simulated time. The
 eleven runs take about 6 s together in Verilator on a loaded machine, none longer than
-1 s, and about 20 s in the four-state simulator. The Verilator build of the whole
+1.5 s, and about 20 s in the four-state simulator. The Verilator build of the whole
 design takes about 22 minutes with four threads on a loaded machine, so you should
 build once and rerun the binary.
 
@@ -175,9 +175,10 @@ Runs
        ``NUM_CHAN`` times the borrow. With share ``1024 / NUM_CHAN``, borrow 0 and
        round trips of 0 there is no pool, and a CRC24 error ends a packet on every
        channel but one, which then gets whole packets straight behind the sweep.
-       This runs once for each channel, and no cell may be dropped. ``POOL_USED``,
-       ``IRQ_STATUS[1]``, no beat lost at the rx side, every packet delivered after
-       the port is released.
+       This runs once for each channel, and no cell may be dropped. Last,
+       ``CONFIG_APPLY`` is swept over a packet's first cell (*Apply against a
+       packet's first cell*). ``POOL_USED``, ``IRQ_STATUS[1]``, no beat lost at the
+       rx side, every packet delivered after the port is released.
      - R6, R9, S4
    * - ``flow_control``
      - Port stalled with a far end on the calendar: every channel at loop 40;
@@ -264,6 +265,20 @@ channel at limits of 19 and 20 cells, so that the filling cell is the first of a
 for one of the two parities. It then sends one more packet to every channel, after
 dequeue has taken all that it can hold with the port stalled, so that every channel
 holds exactly its limit and ``POOL_USED`` reads ``NUM_CHAN`` times ``BORROW_MAX``.
+
+Apply against a packet's first cell
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The last part of ``admission`` stages a share two cells above the active one (58 and
+60 at 16 channels, so the pool shrinks from 96 to 64 cells), with borrow 2,047 and
+round trips of 48, and stalls the port. A 194-cell packet on channel 2 is started 38
+to 61 core cycles after an APB edge, one offset a pass, and ``CONFIG_APPLY`` is
+written six APB cycles after that edge, so that the first cell reaches the store on
+either side of the apply. Whatever ``STATUS[4]`` shows, ``POOL_USED`` must then read
+exactly the active pool. Every other channel then gets a packet of one cell less than
+its share, which leaves the store 15 cells short of full. ``CELLS_DROPPED`` must not
+change, and each of these packets must be delivered whole. The sweep must see both
+verdicts, so that it spans the moment the first cell arrives.
 
 SOP after an idle close
 ~~~~~~~~~~~~~~~~~~~~~~~

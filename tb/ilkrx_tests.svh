@@ -1279,6 +1279,7 @@
     reg_expect(CELLS_DROPPED, dropped, "CELLS_DROPPED after the sweeps with no pool");
     halt_and_drain("sweeps with no pool");
 
+    apply_meets_first_cell();
     check_counters("admission");
     apply_config(DEFAULT_SHARE, 120, 64, 96);
     clear_rtt();
@@ -1882,4 +1883,110 @@
     expect_irq(1'b0, "IRQ_STATUS cleared");
     reg_write(IRQ_ENABLE, 0);
     reg_expect(ID, {24'h494B52, 8'(NUM_CHAN)}, "ID at the end");
+  endtask
+
+  // Configuration apply against a packet's first cell
+
+  // The staged share is two cells above the active one, so the pool shrinks by
+  // 2 x NUM_CHAN cells, and both pools fund the reserve at a round trip of 48. The
+  // packet carries 40 cells beyond the share and the pool, which covers the cells that
+  // dequeue takes out while the port is stalled.
+  localparam int APPLY_RACE_NEW_SHARE = (1024 - 64) / NUM_CHAN;
+  localparam int APPLY_RACE_OLD_SHARE = APPLY_RACE_NEW_SHARE - 2;
+  localparam int APPLY_RACE_CHAN = 2;
+  localparam int APPLY_RACE_CELLS = APPLY_RACE_OLD_SHARE + 1024 - NUM_CHAN * APPLY_RACE_OLD_SHARE + 40;
+  localparam int APPLY_RACE_LEAD = 6;
+  localparam int APPLY_RACE_FIRST = 38;
+  localparam int APPLY_RACE_OFFSETS = 24;
+
+  // Start one channel's packet offset core cycles after an APB edge and write
+  // CONFIG_APPLY a fixed number of APB cycles after that edge. Whatever the verdict,
+  // the packet must take exactly the active pool, and every other channel must then
+  // store one cell less than its share with no drop.
+  task automatic apply_meets_packet(int offset, ref int accepted, ref int refused);
+    logic [31:0] value;
+    logic [31:0] dropped;
+    tx_packet packet;
+    int ids[$];
+    int share;
+    int pool;
+    string verdict;
+
+    apply_config(APPLY_RACE_OLD_SHARE, 2047, 48, 48);
+    reg_write(CHAN_SHARE, APPLY_RACE_NEW_SHARE);
+    ready_percent = 0;
+    send_enable = 1'b1;
+    packet = make_packet(APPLY_RACE_CHAN, 32 * APPLY_RACE_CELLS, 256);
+
+    fork
+      begin
+        repeat (APPLY_RACE_LEAD) @(posedge apb_clk);
+        reg_write(CONFIG_APPLY, 32'h1);
+      end
+      begin
+        #(real'(offset) * core_period);
+        channel_packets[APPLY_RACE_CHAN].push_back(packet);
+      end
+    join
+
+    // Take the verdict into the model before the pool can run out
+    reg_read(STATUS, value);
+    if (value[4]) begin
+      verdict = "refused";
+      refused++;
+      reg_write(IRQ_STATUS, 32'h1);
+    end else begin
+      verdict = "accepted";
+      accepted++;
+      model.chan_share = APPLY_RACE_NEW_SHARE;
+    end
+    share = model.chan_share;
+    pool = model.pool_size();
+
+    // Fill the pool from the one channel
+    wait_all_sent();
+    wait_core(100);
+    reg_range(POOL_USED, pool, pool, $sformatf("offset %0d, apply %s: POOL_USED against a pool of %0d", offset,
+                                               verdict, pool));
+    model.set_count(APPLY_RACE_CHAN, share + pool);
+
+    // Fill every other channel to one cell under its share
+    reg_read(CELLS_DROPPED, dropped);
+    for (int c = 0; c < NUM_CHAN; c++)
+      if (c != APPLY_RACE_CHAN) begin
+        tx_packet other;
+        other = make_packet(c, 32 * (share - 1), 256);
+        channel_packets[c].push_back(other);
+        ids.push_back(other.id);
+      end
+    wait_all_sent();
+    wait_core(100);
+    reg_expect(CELLS_DROPPED, dropped, $sformatf("offset %0d: CELLS_DROPPED with every other channel under its share",
+                                                 offset));
+
+    // Drain the store and the port
+    send_enable = 1'b0;
+    ready_percent = 100;
+    wait_store_empty();
+    wait_port_quiet(20);
+    expect_all_good(ids, $sformatf("offset %0d: packets under the share", offset));
+  endtask
+
+  // The sweep must see both verdicts, or it missed the first cell
+  task automatic apply_meets_first_cell();
+    int accepted;
+    int refused;
+    note($sformatf("admission: CONFIG_APPLY from share %0d to %0d swept over a packet's first cell",
+                   APPLY_RACE_OLD_SHARE, APPLY_RACE_NEW_SHARE));
+    accepted = 0;
+    refused = 0;
+    ready_percent = 100;
+    wait_store_empty();
+    for (int k = 0; k < APPLY_RACE_OFFSETS; k++)
+      apply_meets_packet(APPLY_RACE_FIRST + k, accepted, refused);
+    note($sformatf("apply sweep: %0d accepted, %0d refused", accepted, refused));
+    if (accepted == 0 || refused == 0)
+      fail("the apply sweep did not reach both verdicts, so it missed the packet's first cell");
+    apply_config(DEFAULT_SHARE, 120, 64, 96);
+    clear_rtt();
   endtask
