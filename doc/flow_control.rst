@@ -250,15 +250,20 @@ Configuration check
 The check runs continuously on the staged values, in four registered stages: the
 longest round trip ``R = max(RTT_WINDOW, RTT_DEFAULT)``, the product
 ``NUM_CHAN x CHAN_SHARE`` and ``CHAN_SHARE + BORROW_MAX``; then the skid of ``R`` in
-two stages; then the verdict. A ``CONFIG_APPLY`` write uses the verdict together with
-``STATUS[6]``, so the constant multiply and the skid never sit in the APB write path.
-The staged values are written at least one access before the apply, which is many
-times the pipeline depth.
+two stages; then the verdict. A ``CONFIG_APPLY`` write raises ``config_hold`` in the
+next cycle, which stops enqueue from taking cells. Four cycles after the write the
+apply takes the check's result together with the registered store-empty flag, which by
+then counts the last cell taken. The constant multiply and the skid never sit in the
+APB write path. The staged values are written at least one access before the apply,
+which is many times the pipeline depth.
 
 An accepted configuration becomes active, clears ``STATUS[4]`` and reloads every round
 trip to the new ``RTT_DEFAULT``. The reload keeps every round trip within the longest
-one that the check allowed for. A refused configuration sets ``STATUS[4]`` and
-``IRQ_STATUS[0]`` and leaves the active one as it was.
+one that the check allowed for. ``config_hold`` then stays high for 8 more cycles,
+until the cell store and flow control hold every value derived from the new
+configuration. A refused configuration sets ``STATUS[4]`` and ``IRQ_STATUS[0]``,
+leaves the active one as it was and lowers ``config_hold`` at once. The cycles are
+listed in *Cell store* (Admission).
 
 Ports
 -----
@@ -382,6 +387,10 @@ Ports
      - out
      - 10, 11, 10, 10
      - active configuration
+   * - ``config_hold``
+     - out
+     - 1
+     - holds the input of the cell store around an apply, to ``enqueue``
    * - ``mode_b``, ``rtt_reload``, ``rtt_clear``, ``rtt_rd_chan``
      - out
      - 1, 1, 1, CW

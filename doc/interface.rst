@@ -555,6 +555,16 @@ configuration passes when all of these hold:
 
 The reset configuration passes this check in both modes.
 
+An apply may meet a packet that is just arriving, because words in the elastic buffer,
+the parser and the cutter are not yet in the store. The block therefore stops taking
+cells into the store from the second core cycle after the one that performs the write
+until the verdict, and when the configuration passes, until every unit holds it. The
+stop lasts 4 core cycles for a refused apply and 12 for an accepted one, and the words
+wait in the elastic buffer meanwhile, so none is lost. The check sees the store as it
+is when the stop begins. A cell that entered the store before that makes it non-empty,
+and the apply is refused. Otherwise every cell of the packet is admitted under the new
+configuration, so ``POOL_USED`` never exceeds the new pool.
+
 Rate switch
 ~~~~~~~~~~~
 
@@ -600,6 +610,9 @@ Requests that meet
      - The bit stays set
    * - ``CONFIG_APPLY`` while cells are stored
      - Refused
+   * - ``CONFIG_APPLY`` as a packet's first cell arrives
+     - Refused when the cell entered the store before the input stopped; otherwise
+       accepted, and the packet is admitted under the new configuration
    * - Rate switch request while beats arrive
      - Not allowed; beats may be lost or damaged, and packets in flight may end with
        err

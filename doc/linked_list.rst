@@ -113,9 +113,10 @@ Enqueue
 -------
 
 Operations from the cutter enter a four-entry input queue. ``enq_ready`` is a register
-that is high while at least two entries will be free, so the cutter can always hand over
-both slots in a cycle where it sees ``enq_ready``. The cell data waits in a ring beside the
-queue, so that only the narrow fields shift when the late decisions of the cycle are known.
+that is high while at least two entries will be free and ``config_hold`` is low, so the
+cutter can always hand over both slots in a cycle where it sees ``enq_ready``. The cell
+data waits in a ring beside the queue, so that only the narrow fields shift when the
+late decisions of the cycle are known.
 
 In each cycle the first two queue entries are the two slots. The first slot is handled
 alone. The second slot is handled only when the first did not wait, and it sees the first
@@ -152,7 +153,26 @@ cycle (-2 to +2) selects the flags, so that neither an adder nor a wide compare 
 that path.
 
 The held counts and the free pool are reloaded from the configuration in every cycle in
-which ``store_empty`` is set, because that is when the configuration may change.
+which ``store_empty`` is set, because that is when the configuration may change. The
+table registers the pool size, the bounds and their compares against small offsets a
+cycle after the configuration, and flow control takes several more cycles for its
+thresholds. A cell that reached the table in between would keep the old values until
+the store next empties, so the register block holds the input around an apply with
+``config_hold``:
+
+#. The write of ``CONFIG_APPLY`` is performed in cycle W, and ``config_hold`` is high
+   from W + 1. ``enq_ready`` is low from W + 2, so the cutter hands over its last
+   operation in W + 1.
+#. The verdict is taken in W + 4 from the state of the store in W + 2 (``store_empty``,
+   registered once more in the register block), which counts that operation. A
+   refused apply lowers ``config_hold`` in W + 5.
+#. An accepted configuration is active from W + 5. The table's copies hold it from
+   W + 6, and the gaps, room flags and free pool from W + 7. Flow control has every
+   threshold by W + 11. ``config_hold`` falls in W + 13, and the first new cell reaches
+   the table in W + 16.
+
+The operations that wait meanwhile stay in the cutter, the parser and the elastic
+buffer.
 
 Bank choice
 ~~~~~~~~~~~
