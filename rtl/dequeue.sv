@@ -372,7 +372,8 @@ module dequeue #(
   // Refill records: link reads that bring the next cells of a channel into the table
   logic [RECORDS-1:0]          record_pending;
   logic [RECORDS-1:0][CW-1:0]  record_chan;
-  logic [RECORDS-1:0][9:0]     record_addr;
+  logic [RECORDS-1:0][3:0]     record_memory;
+  logic [RECORDS-1:0][7:0]     record_index;
   logic [RECORDS-1:0]          record_position;
   logic [RECORDS-1:0]          record_follow;
   logic [RW-1:0]               record_free;
@@ -386,16 +387,56 @@ module dequeue #(
     end
   end
 
+  // Age of the records. Bit pair_index(r, s) of record_order, for r < s, is set while
+  // record r was taken before record s. A record keeps its age for its second read.
+  localparam int PAIRS = RECORDS * (RECORDS - 1) / 2;
+
+  function automatic int pair_index(input int low, input int high);
+    return low * (2 * RECORDS - low - 1) / 2 + high - low - 1;
+  endfunction
+
+  logic [PAIRS-1:0]                record_order;
+  logic [RECORDS-1:0][RECORDS-1:0] older;
+
+  always_comb begin
+    for (int s = 0; s < RECORDS; s++) begin
+      for (int r = 0; r < RECORDS; r++) begin
+        if (s < r) begin
+          older[s][r] = record_order[pair_index(s, r)];
+        end else if (s > r) begin
+          older[s][r] = !record_order[pair_index(r, s)];
+        end else begin
+          older[s][r] = 1'b0;
+        end
+      end
+    end
+  end
+
+  // Make the record taken now younger than every other
+  always_ff @(posedge clk) begin
+    if (commit_valid && commit_refill_valid) begin
+      for (int r = 0; r < RECORDS; r++) begin
+        for (int s = r + 1; s < RECORDS; s++) begin
+          if (record_free == RW'(s)) begin
+            record_order[pair_index(r, s)] <= 1'b1;
+          end else if (record_free == RW'(r)) begin
+            record_order[pair_index(r, s)] <= 1'b0;
+          end
+        end
+      end
+    end
+  end
+
   // Link read registers; a write to the same memory takes the cycle
   logic [3:0]          serviced;
   logic [3:0]          kept;
+  logic [RECORDS-1:0][3:0] older_waiting;
   logic [3:0]          wanted;
   logic [3:0][RECORDS-1:0] wanted_mask;
   logic [3:0][RW-1:0]  wanted_record;
   logic [3:0][7:0]     wanted_index;
-  logic [3:0]          free_memory;
-  logic [3:0]          first_start;
-  logic [3:0]          second_start;
+  logic [3:0][3:0]     wanted_behind;
+  logic [RECORDS-1:0]  launch;
   logic [3:0]          start;
   logic [3:0][RW-1:0]  read_record;
   logic [3:0]          service_valid;
@@ -408,35 +449,51 @@ module dequeue #(
     serviced = link_read_valid & ~link_write_busy;
     kept = link_read_valid & link_write_busy;
 
-    // Lowest pending record of each link memory, one-hot and as a number
-    for (int m = 0; m < 4; m++) begin
-      logic [RECORDS-1:0] pending_here;
-      for (int r = 0; r < RECORDS; r++) begin
-        pending_here[r] = record_valid[r] && record_pending[r] && record_addr[r][9:8] == 2'(m);
-      end
-      wanted_mask[m] = pending_here & (~pending_here + RECORDS'(1));
-      wanted[m] = pending_here != '0;
-      wanted_record[m] = '0;
-      wanted_index[m] = '0;
-      for (int r = 0; r < RECORDS; r++) begin
-        if (wanted_mask[m][r]) begin
-          wanted_record[m] = wanted_record[m] | RW'(r);
-          wanted_index[m] = wanted_index[m] | record_addr[r][7:0];
+    // Memories that hold a pending read of an older record, for each record
+    for (int r = 0; r < RECORDS; r++) begin
+      for (int m = 0; m < 4; m++) begin
+        older_waiting[r][m] = 1'b0;
+        for (int s = 0; s < RECORDS; s++) begin
+          older_waiting[r][m] = older_waiting[r][m]
+                             || (record_valid[s] && record_pending[s] && record_memory[s][m] && older[s][r]);
         end
       end
     end
 
-    // At most two reads in flight, so at most two entries return a cycle. The held reads
-    // are counted last, because the write enables that hold them arrive late.
-    free_memory = wanted & ~kept;
-    first_start = free_memory & (~free_memory + 4'd1);
-    second_start = (free_memory & ~first_start) & (~(free_memory & ~first_start) + 4'd1);
-    if (kept == 4'd0) begin
-      start = first_start | second_start;
-    end else if ((kept & (kept - 4'd1)) == 4'd0) begin
-      start = first_start;
-    end else begin
-      start = '0;
+    // Oldest record with a pending read in each link memory, one-hot and as a number, and
+    // the other memories that hold an older one
+    for (int m = 0; m < 4; m++) begin
+      wanted_record[m] = '0;
+      wanted_index[m] = '0;
+      wanted_behind[m] = '0;
+      for (int r = 0; r < RECORDS; r++) begin
+        wanted_mask[m][r] = record_valid[r] && record_pending[r] && record_memory[r][m] && !older_waiting[r][m];
+        if (wanted_mask[m][r]) begin
+          wanted_record[m] = wanted_record[m] | RW'(r);
+          wanted_index[m] = wanted_index[m] | record_index[r];
+          wanted_behind[m] = wanted_behind[m] | older_waiting[r];
+        end
+      end
+      wanted[m] = wanted_mask[m] != '0;
+    end
+
+    // At most two reads in flight, so at most two entries return a cycle. A memory starts
+    // the read of its oldest record when, of the other memories, at most one holds an older
+    // record's read or a held read. The two oldest records in memories without a held read
+    // thus go first. The held reads arrive late, so they only join that count.
+    for (int m = 0; m < 4; m++) begin
+      logic [3:0] ahead;
+      ahead = wanted_behind[m] | kept;
+      start[m] = wanted[m] && !kept[m] && (ahead & (ahead - 4'd1)) == 4'd0;
+    end
+
+    // Decide the same for each record, so that clearing its request does not wait for the
+    // memory's start
+    for (int r = 0; r < RECORDS; r++) begin
+      logic [3:0] ahead;
+      ahead = older_waiting[r] | kept;
+      launch[r] = record_valid[r] && record_pending[r] && (record_memory[r] & ahead) == 4'd0
+               && (ahead & (ahead - 4'd1)) == 4'd0;
     end
   end
 
@@ -452,9 +509,11 @@ module dequeue #(
     end
   end
 
+  // Load the oldest record of every memory whose read is not held. The registers count only
+  // when the read starts, so the late start stays off their enables.
   always_ff @(posedge clk) begin
     for (int m = 0; m < 4; m++) begin
-      if (start[m]) begin
+      if (!kept[m]) begin
         link_read_index[m] <= wanted_index[m];
         read_record[m] <= wanted_record[m];
       end
@@ -509,11 +568,9 @@ module dequeue #(
       record_pending <= '0;
       in_flight <= '0;
     end else begin
-      for (int m = 0; m < 4; m++) begin
-        for (int r = 0; r < RECORDS; r++) begin
-          if (start[m] && wanted_mask[m][r]) begin
-            record_pending[r] <= 1'b0;
-          end
+      for (int r = 0; r < RECORDS; r++) begin
+        if (launch[r]) begin
+          record_pending[r] <= 1'b0;
         end
       end
 
@@ -524,7 +581,8 @@ module dequeue #(
             record_pending[refill_record[p]] <= 1'b1;
             record_follow[refill_record[p]] <= 1'b0;
             record_position[refill_record[p]] <= 1'b1;
-            record_addr[refill_record[p]] <= refill_next[p];
+            record_memory[refill_record[p]] <= 4'(1) << refill_next[p][9:8];
+            record_index[refill_record[p]] <= refill_next[p][7:0];
           end else begin
             record_valid[refill_record[p]] <= 1'b0;
             in_flight[refill_chan[p]] <= 1'b0;
@@ -536,7 +594,8 @@ module dequeue #(
         record_valid[record_free] <= 1'b1;
         record_pending[record_free] <= 1'b1;
         record_chan[record_free] <= commit_chan;
-        record_addr[record_free] <= commit_refill_addr;
+        record_memory[record_free] <= 4'(1) << commit_refill_addr[9:8];
+        record_index[record_free] <= commit_refill_addr[7:0];
         record_position[record_free] <= commit_refill_position;
         record_follow[record_free] <= commit_refill_follow;
       end
@@ -567,6 +626,14 @@ module dequeue #(
 
   two_entries_returned : assert property (@(posedge clk) disable iff (reset !== 1'b0)
     32'(entry_valid[0]) + 32'(entry_valid[1]) + 32'(entry_valid[2]) + 32'(entry_valid[3]) <= 2);
+
+  launch_matches_start : assert property (@(posedge clk) disable iff (reset !== 1'b0)
+    $countones(launch) == $countones(start));
+
+  for (genvar r = 0; r < RECORDS; r++) begin : record_checks
+    launch_in_started_memory : assert property (@(posedge clk) disable iff (reset !== 1'b0)
+      launch[r] |-> (start & record_memory[r]) != 4'd0);
+  end
 
   stable_while_stalled : assert property (@(posedge clk) disable iff (reset !== 1'b0)
     qm_valid && !qm_ready |=> qm_valid && $stable(qm_data) && $stable(qm_chan)
