@@ -14,6 +14,10 @@ package ilkrx_ref_pkg;
   // this many cells while the port is stalled.
   localparam int COUNT_SLACK = 16;
 
+  // Transfers that can be formed ahead of a channel's turn: three committed and
+  // waiting for their bank reads, and four between the bank reads and the port
+  localparam int FORMED_TRANSFERS = 7;
+
   // Pseudo-random numbers
 
   // The bench draws from its own generator, seeded from +seed, so that a run
@@ -796,6 +800,29 @@ package ilkrx_ref_pkg;
           fail($sformatf("channel %0d: packet %0d differs at byte %0d: %02x, %02x sent", chan, id, i, bytes[i], packet.bytes[i]));
           return;
         end
+    endfunction
+
+    // Round robin
+
+    // A channel surely holds a whole packet once a packet of it that is sure to be
+    // stored ended on the link margin cycles ago and has not been delivered.
+    // Packets close in link order, so the first closed one decides.
+    function bit holds_whole_packet(int chan, longint cycle, int margin);
+      foreach (expected[chan][i]) begin
+        if (!expected[chan][i].closed)
+          return 0;
+        if (expected[chan][i].may_miss || expected[chan][i].must_miss || expected[chan][i].uncertain)
+          continue;
+        return expected[chan][i].close_cycle + longint'(margin) <= cycle;
+      end
+      return 0;
+    endfunction
+
+    // Longest wait of such a channel, in transfers of other channels: those already
+    // formed, the turn in which it is passed over while its previous transfer is
+    // still being formed, and one more round
+    function int round_robin_wait();
+      return 2 * (num_chan - 1) + FORMED_TRANSFERS;
     endfunction
 
     // At the end every closed packet must have been delivered.

@@ -1699,6 +1699,7 @@
                      moved, window, offered));
     halt_and_drain("S5");
     far_end_obeys = 1'b0;
+    round_robin_load();
     check_counters("backpressure");
   endtask
 
@@ -1882,4 +1883,74 @@
     expect_irq(1'b0, "IRQ_STATUS cleared");
     reg_write(IRQ_ENABLE, 0);
     reg_expect(ID, {24'h494B52, 8'(NUM_CHAN)}, "ID at the end");
+  endtask
+
+  // Round robin
+
+  // Cycles from a packet's end on the link until its last cell is surely stored,
+  // with the elastic buffer full of beats that the parser takes one in four cycles
+  localparam int STORE_MARGIN = 300;
+
+  int passed_over[NUM_CHAN];
+  int longest_wait;
+  int longest_wait_chan;
+
+  // Count, for every channel that holds a whole packet, the transfers of other
+  // channels until it is served.
+  always @(posedge core_clk) begin
+    if (!core_rst_n || core_reset_cycles != 0) begin
+      for (int c = 0; c < NUM_CHAN; c++)
+        passed_over[c] = 0;
+    end else if (checks_on && qm_valid && qm_ready) begin
+      for (int c = 0; c < NUM_CHAN; c++) begin
+        if (c == int'(qm_chan) || !model.holds_whole_packet(c, cycle, STORE_MARGIN)) begin
+          passed_over[c] = 0;
+          continue;
+        end
+        passed_over[c]++;
+        if (passed_over[c] > longest_wait) begin
+          longest_wait = passed_over[c];
+          longest_wait_chan = c;
+        end
+        if (passed_over[c] == model.round_robin_wait() + 1)
+          fail($sformatf("channel %0d holds a whole packet and waits more than %0d transfers of other channels",
+                         c, model.round_robin_wait()));
+      end
+    end
+  end
+
+  // Packets of 1 to 2,048 bytes on every channel at the line rate, with the far
+  // end on the calendar, and qm_ready low and then high, first always and then in bursts.
+  task automatic round_robin_load();
+    longint phase_end;
+    string pattern;
+    note("round robin: packets of 1 to 2048 bytes on every channel, qm_ready low and high in turn");
+    far_end_obeys = 1'b1;
+    far_loop = 24;
+    longest_wait = 0;
+    for (int i = 0; i < 40 * NUM_CHAN; i++)
+      queue_packet(i % NUM_CHAN, random.range(1, 2048), 256);
+    send_enable = 1'b1;
+    for (int phase = 0; phase < 2; phase++) begin
+      ready_percent = 0;
+      wait_core(random.range(500, 3000));
+      ready_percent = 100;
+      phase_end = cycle + 2500;
+      while (phase == 1 && cycle < phase_end) begin
+        wait_core(random.range(16, 128));
+        ready_percent = 0;
+        wait_core(random.range(1, 16));
+        ready_percent = 100;
+      end
+      wait_core(int'(phase_end > cycle ? phase_end - cycle : 0));
+      pattern = phase == 0 ? "always" : "in bursts";
+      note($sformatf("round robin: qm_ready high %s, %0d packets delivered, longest wait %0d transfers (channel %0d)",
+                     pattern, model.delivered, longest_wait, longest_wait_chan));
+    end
+    if (packets_waiting() == 0)
+      fail("round robin: the far end ran dry");
+    halt_and_drain("round robin");
+    far_end_obeys = 1'b0;
+    note($sformatf("round robin: longest wait %0d transfers of other channels, at most %0d allowed", longest_wait,
+                   model.round_robin_wait()));
   endtask
