@@ -344,7 +344,15 @@ data arrived. Packets of different channels may interleave transfer by transfer.
 Channels are served in round-robin order among those that are ready. A channel is
 ready when it holds its packet's last cell among its first two cells, or holds at least
 three cells, so the last stored cell of an open packet is never sent and can still be
-marked.
+marked. A ready channel whose previous transfer is still being formed is passed over in
+that turn and served in the next round.
+
+A channel that holds a whole packet sees at most ``2 * (NUM_CHAN - 1) + 7`` transfers of
+other channels (37 at 16 channels) before its next transfer, counted from its previous
+transfer or from the storing of the packet's last cell, whichever is later. These are
+up to 7 transfers already formed, the rest of a turn in which the channel is passed
+over, and one round. The bound assumes that the link reads of the previous transfer end
+within that round (*Cell store*, Link reads).
 
 Every packet that is delivered is either exactly the packet that was sent on the link
 (``qm_err`` low on its last transfer) or is ended with ``qm_err`` high. A packet is

@@ -278,10 +278,11 @@ Round robin and commit
 ~~~~~~~~~~~~~~~~~~~~~~
 
 The round robin picks the first ready channel after the one picked last, among channels
-that are not in flight. A picked channel is in flight until its table update has landed.
-In the next cycle the commit reads the channel's row, forms the transfer and updates the
-row. The count drops by the cells sent, and the known cells move up (``head`` takes
-``second`` or ``third``).
+that are not in flight. A picked channel is in flight until its table update has landed,
+which after a transfer that needs link reads is when its last refill has been taken. A
+ready channel in flight is passed over in that turn. In the next cycle the commit reads
+the channel's row, forms the transfer and updates the row. The count drops by the cells
+sent, and the known cells move up (``head`` takes ``second`` or ``third``).
 
 The row needs link reads only when it held four cells or more. After a one-cell transfer
 one read, of the new second cell's entry, gives ``second_flags`` and ``third``. After a
@@ -289,17 +290,40 @@ two-cell transfer one read, of the new head's entry, gives ``head_flags`` and ``
 and when five cells or more were held a second read, of the new second cell's entry, gives
 ``second_flags`` and ``third``. Dequeue never reads the entry of a tail.
 
+The wait of a channel that holds a whole packet (*Ports and registers*, Queue-manager
+port) is made up as follows. Up to seven transfers can be formed ahead of its turn:
+three committed and waiting for their bank reads, and four covered by the output
+credits. When the round robin reaches the channel while its previous transfer still
+waits for a refill, the channel is passed over, and at most ``NUM_CHAN - 1`` other
+channels are picked before the round robin reaches it again. If the refill has landed
+by then, the channel is picked after at most ``NUM_CHAN - 1`` more.
+
 Link reads
 ~~~~~~~~~~
 
-Each commit that needs reads takes one of 12 refill records. A record asks for a read of
-its link memory, and the memory's read register holds the request until the memory is
-free. An enqueue link write always takes the cycle, and the read waits. At most two reads
-are in flight, so at most two entries return a cycle, and the table takes two refills a
-cycle. The entry is registered before it is written to the table. An entry is read at
-least two cycles after it was written, because the count that makes its cell a non-tail
-lands a cycle after the write, so a read never needs the data of a write in the same
-cycle.
+Each commit that needs reads takes one of 12 refill records, and the records are served
+oldest first. A register for each pair of records (66 in all, ``record_order``) tells
+which of the two was taken first. It is written when a record is taken, and a record
+keeps its age for its second read.
+
+Each link memory offers the read of its oldest record. The memory starts that read when,
+of the other three memories, at most one holds a read of an older record or a read that
+an enqueue write holds. At most two reads are thus in flight, and the two oldest records
+in memories without a held read go first. A started read waits in the memory's read
+register while enqueue writes that memory, because an enqueue link write always takes
+the cycle. The held reads are known late in the cycle, so they only join the count of
+memories ahead, and the order itself comes from registers. The read index registers are
+loaded whenever their memory holds no read, and count only when a read starts.
+
+A read therefore waits only for the reads of older records, at most two of them a cycle,
+and for the cycles in which enqueue writes its link memory. A long run of such writes
+holds that memory's reads, and a refill that takes longer than a round of the round
+robin lets a channel that holds a whole packet wait longer than its bound.
+
+At most two entries return a cycle, and the table takes two refills a cycle. The entry
+is registered before it is written to the table. An entry is read at least two cycles
+after it was written, because the count that makes its cell a non-tail lands a cycle
+after the write, so a read never needs the data of a write in the same cycle.
 
 Bank reads and output queue
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -453,6 +477,8 @@ four-state run does not fire it.
        entries return a cycle.
    * - ``dequeue``
      - A stalled transfer holds every field.
+   * - ``dequeue``
+     - A record's pending read is cleared exactly when its link memory starts that read.
    * - ``linked_list``
      - No bank is read and written in one cycle.
 

@@ -197,7 +197,7 @@ Runs
      - Back-to-back 72-byte packets on one channel, cases P1 and P2, stalls with one
        and two cells stored on a channel, 400 back-to-back 8-byte packets over every
        channel, 24 short trains of 8-byte packets at staggered start cycles, 72-byte packets on 16 channels with ``qm_ready`` high, mixed packets
-       with ``qm_ready`` high 60% of cycles, and the backlog case below. The far end follows the calendar in
+       with ``qm_ready`` high 60% of cycles, the backlog case and the round-robin load case below. The far end follows the calendar in
        every part but the 16-channel one, because one channel alone is not served at
        line rate. The run prints the cell rate of the single channel. Order and no
        loss.
@@ -227,6 +227,15 @@ One channel alone is limited to about two cells every ten cycles (*Cell store*,
 pipeline), so this case needs many channels with backlog. The far end follows the
 calendar here too, so that a store that falls behind shows a low figure and not a
 flood of admission drops.
+
+Round robin under load
+~~~~~~~~~~~~~~~~~~~~~~
+
+The last case of ``backpressure`` sends packets of 1 to 2,048 bytes on every channel at
+the mode A line rate, with the far end on the calendar. Twice, ``qm_ready`` is low for
+500 to 3,000 cycles and then high for 2,500 cycles, the first time always and the
+second time in bursts of 16 to 128 cycles with gaps of 1 to 16. The wait check of
+*Checks in every run* must hold, and the run prints the longest wait it saw.
 
 Sweep and loop cases
 ~~~~~~~~~~~~~~~~~~~~
@@ -386,6 +395,14 @@ assertion holds every field, ``qm_data`` included, while ``qm_valid`` is high an
 Three core edges into a core reset, ``qm_valid``, ``cal_xon`` and ``cal_slot`` must
 be 0, and three apb edges into an APB reset ``apb_irq`` must be low. Outside reset
 the control outputs must not be unknown.
+
+For every channel that holds a whole packet the sink counts the transfers of other
+channels until the channel's next transfer, and fails when the count exceeds the
+bound of *Ports and registers* (37 at 16 channels). A channel counts as holding a
+whole packet once a packet that must reach the port, whole or ended with err, closed on
+the link 300 cycles before, which covers a full elastic buffer drained at a beat every
+four cycles, and until that packet is delivered. Packets that may be missing are left
+out.
 
 At the end of a run the link is halted at a packet boundary and the port must go
 quiet. Every packet that the model expects must then have been delivered.
@@ -696,8 +713,9 @@ Not checked
 
 * The rx clock inside the block during a switch (no pulse shorter than 650 ps) is not
   seen at the ports.
-* Round-robin fairness between ready channels, and a reduced set of free banks (R3),
-  cannot be set up from the ports.
+* A reduced set of free banks (R3) cannot be set up from the ports. The round robin is
+  checked only through the longest wait of a channel that holds a whole packet, which
+  the sink counts from 300 cycles after the packet's end on the link.
 * Cases P1 and P2 cannot force their meeting from the ports. Sign-off's runs see
   only that every list stayed whole. The probes count the meetings in the project's
   runs (*Store probes*), but CI does not run them.
