@@ -62,6 +62,7 @@ module ilkrx #(
   logic rx_in_reset_c;
   logic apb_in_reset_c;
   logic all_in_reset_c;
+  logic interlock_clear_c;
   logic core_in_reset_r;
   logic core_in_reset_a;
 
@@ -168,6 +169,7 @@ module ilkrx #(
     .scan_mode       (scan_mode),
     .core_clk_g      (core_clk_g),
     .all_in_reset_c  (all_in_reset_c),
+    .interlock_clear_c (interlock_clear_c),
     .rate_switch_req (rate_switch_req),
     .rate_switch_sel (rate_switch_sel),
     .rx_clk_g        (rx_clk_g),
@@ -190,6 +192,7 @@ module ilkrx #(
     .rx_in_reset_c   (rx_in_reset_c),
     .apb_in_reset_c  (apb_in_reset_c),
     .all_in_reset_c  (all_in_reset_c),
+    .interlock_clear_c (interlock_clear_c),
     .core_in_reset_r (core_in_reset_r),
     .core_in_reset_a (core_in_reset_a)
   );

@@ -14,6 +14,7 @@ module reset_control (
   output logic rx_in_reset_c,
   output logic apb_in_reset_c,
   output logic all_in_reset_c,
+  output logic interlock_clear_c,
   output logic core_in_reset_r,
   output logic core_in_reset_a
 );
@@ -176,6 +177,13 @@ module reset_control (
   // Flag all three pins low together
   always_ff @(posedge core_clk) begin
     all_in_reset_c <= core_raw & rx_pin_c & apb_pin_c;
+  end
+
+  // Clear the rx mux interlock with the flag and one cycle beyond it. The clear
+  // rises a cycle before the rate select returns to A and falls a cycle after, so
+  // that it meets the interlock with the select settled at both ends.
+  always_ff @(posedge core_clk) begin
+    interlock_clear_c <= (core_raw & rx_pin_c & apb_pin_c) | all_in_reset_c;
   end
 
 endmodule

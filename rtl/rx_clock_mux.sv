@@ -7,6 +7,7 @@ module rx_clock_mux (
   input  logic       scan_mode,
   input  logic       core_clk_g,
   input  logic       all_in_reset_c,
+  input  logic       interlock_clear_c,
   input  logic       rate_switch_req,
   input  logic       rate_switch_sel,
   output logic       rx_clk_g,
@@ -33,6 +34,7 @@ module rx_clock_mux (
     .clk_a    (rx_clk_a),
     .clk_b    (rx_clk_b),
     .select_b (rate_sel_c),
+    .clear_b  (interlock_clear_c),
     .active_a (active_a),
     .active_b (active_b),
     .clk_out  (switched_clk)

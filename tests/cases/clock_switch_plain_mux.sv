@@ -4,6 +4,7 @@ module clock_switch_cell (
   input  logic clk_a,
   input  logic clk_b,
   input  logic select_b,
+  input  logic clear_b,
   output logic active_a,
   output logic active_b,
   output logic clk_out

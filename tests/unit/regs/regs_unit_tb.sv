@@ -108,6 +108,7 @@ module regs_unit_tb #(
     .rx_in_reset_c   (rx_in_reset_c),
     .apb_in_reset_c  (apb_in_reset_c),
     .all_in_reset_c  (all_in_reset_c),
+    .interlock_clear_c (),
     .core_in_reset_r (core_in_reset_r),
     .core_in_reset_a (core_in_reset_a)
   );

@@ -36,6 +36,31 @@ module DFFLQNx1_ASAP7_75t_R (
 
 endmodule
 
+module DFFASRHQNx1_ASAP7_75t_R (
+  input  logic CLK,
+  input  logic D,
+  input  logic RESETN,
+  input  logic SETN,
+  output logic QN
+);
+
+  logic state;
+
+  // Let SETN win over RESETN, as in the kit model
+  always_ff @(posedge CLK or negedge RESETN or negedge SETN) begin
+    if (!SETN) begin
+      state <= 1'b1;
+    end else if (!RESETN) begin
+      state <= 1'b0;
+    end else begin
+      state <= D;
+    end
+  end
+
+  assign QN = ~state;
+
+endmodule
+
 module INVx1_ASAP7_75t_R (
   input  logic A,
   output logic Y

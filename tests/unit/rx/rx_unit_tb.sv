@@ -32,6 +32,7 @@ module rx_unit_tb;
   logic         rx_in_reset_c;
   logic         apb_in_reset_c;
   logic         all_in_reset_c;
+  logic         interlock_clear_c;
   logic         core_in_reset_r;
   logic         core_in_reset_a;
   logic         rate_switch_req = 1'b0;
@@ -94,6 +95,7 @@ module rx_unit_tb;
     .rx_in_reset_c   (rx_in_reset_c),
     .apb_in_reset_c  (apb_in_reset_c),
     .all_in_reset_c  (all_in_reset_c),
+    .interlock_clear_c (interlock_clear_c),
     .core_in_reset_r (core_in_reset_r),
     .core_in_reset_a (core_in_reset_a)
   );
@@ -105,6 +107,7 @@ module rx_unit_tb;
     .scan_mode       (scan_mode),
     .core_clk_g      (core_clk_g),
     .all_in_reset_c  (all_in_reset_c),
+    .interlock_clear_c (interlock_clear_c),
     .rate_switch_req (rate_switch_req),
     .rate_switch_sel (rate_switch_sel),
     .rx_clk_g        (rx_clk_g),
@@ -484,7 +487,7 @@ module rx_unit_tb;
   // Check that every control output is known
   task automatic check_known(input string phase);
     if ($isunknown({core_reset, rx_reset, apb_reset, rx_in_reset_c, apb_in_reset_c,
-                    all_in_reset_c, core_in_reset_r, core_in_reset_a, rate_sel_c,
+                    all_in_reset_c, interlock_clear_c, core_in_reset_r, core_in_reset_a, rate_sel_c,
                     rate_active_c, rx_clk_g, eb_valid, rx_reset_seen, rx_drop_count})) begin
       fail({"control output unknown after ", phase});
     end
