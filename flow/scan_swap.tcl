@@ -22,14 +22,14 @@ foreach inst [$block getInsts] {
   if {![$master isSequential]} {
     continue
   }
+  if {[dict exists $plain [$inst getName]]} {
+    continue
+  }
   set twin [scan_twin_name [$master getName]]
   if {$twin eq ""} {
     if {![string match ICG* [$master getName]] && ![$master isBlock]} {
       lappend left "[$inst getName] ([$master getName])"
     }
-    continue
-  }
-  if {[dict exists $plain [$inst getName]]} {
     continue
   }
   set name [$inst getName]

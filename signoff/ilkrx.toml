@@ -106,9 +106,9 @@ reason = "read data and error are held stable from the core's acknowledge until 
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_rx_clock_mux.rate_sel_c", "u_rx_clock_mux.u_switch.sync_out_a", "u_rx_clock_mux.u_switch.sync_out_b"]
-gated_by = ["u_rx_clock_mux.rate_sel_c"]
-reason = "glitch-free clock switch: each source's enable is synchronized in its own clock on the falling edge and interlocked with the other source's enable, under the select register"
+from = ["u_rx_clock_mux.rate_sel_c", "u_rx_clock_mux.u_switch.sync_out_a", "u_rx_clock_mux.u_switch.sync_out_b", "u_reset_control.interlock_clear_c"]
+gated_by = ["u_rx_clock_mux.rate_sel_c", "u_reset_control.interlock_clear_c"]
+reason = "glitch-free clock switch: each source's enable is synchronized in its own clock on the falling edge and interlocked with the other source's enable, under the select register; source B's two flops are cleared asynchronously while all three domains are in reset, and the clear is released only while the select holds A, when their D inputs equal the cleared state"
 
 # Write data bits that no register reads
 [[allow]]
