@@ -691,6 +691,13 @@ package ilkrx_ref_pkg;
       end
     endfunction
 
+    // A reset of all three domains also returns the rate select to source A,
+    // whatever state the rx clock mux was left in.
+    function void full_reset(longint cycle);
+      core_reset(cycle);
+      mode_b = 0;
+    endfunction
+
     // An rx reset with the link quiet around it, so that the parser is told
     // of it between known words (rules 3 and 4 of the parser).
     function void rx_reset_seen(longint cycle);

@@ -191,10 +191,15 @@ module ilkrx_tb;
     forever #(rx_a_period / 2.0) rx_clk_a = ~rx_clk_a;
   end
 
+  // rx_clk_b stops low while rx_b_stopped is set and restarts on its own grid
+  bit rx_b_stopped;
   initial begin
     rx_clk_b = 1'b0;
     #1.029;
-    forever #(rx_b_period / 2.0) rx_clk_b = ~rx_clk_b;
+    forever begin
+      #(rx_b_period / 2.0);
+      rx_clk_b = rx_b_stopped ? 1'b0 : ~rx_clk_b;
+    end
   end
 
   initial begin
@@ -834,6 +839,7 @@ module ilkrx_tb;
     halt_and_drain(source_b ? "switch to B" : "switch to A");
     wait_store_empty();
     rx_valid <= 1'b0;
+    rx_b_stopped = 1'b0;
     reg_write(RATE_SWITCH, {31'h0, source_b});
     model.rate_switch();
     polls = 0;
@@ -1002,6 +1008,10 @@ module ilkrx_tb;
     void'($value$plusargs("period_ns=%f", core_period));
 
     random = new(longint'(seed));
+
+    // Power up with rx_clk_b stopped in one run, so that the rx mux interlock starts
+    // from whatever state the simulator gives it
+    rx_b_stopped = test_name == "core_reset";
     model = new(NUM_CHAN);
     errors = 0;
     checks_on = 1'b0;

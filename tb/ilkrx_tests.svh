@@ -762,6 +762,7 @@
     queue_mixed(60, 0, NUM_CHAN, 256);
     send_enable = 1'b1;
     wait_all_sent();
+    full_reset_with_b_stopped();
   endtask
 
   task automatic test_apb_reset();
@@ -1882,4 +1883,75 @@
     expect_irq(1'b0, "IRQ_STATUS cleared");
     reg_write(IRQ_ENABLE, 0);
     reg_expect(ID, {24'h494B52, 8'(NUM_CHAN)}, "ID at the end");
+  endtask
+
+  // Full reset with rx_clk_b stopped
+
+  // Stop rx_clk_b low in mode B, with source B still enabled, and reset all three
+  // domains, as at a power-up whose interlock holds B. The block must come back on
+  // rx_clk_a with rx_clk_b still stopped.
+  task automatic full_reset_with_b_stopped();
+    logic [31:0] value;
+    bit slverr;
+    int polls;
+    longint delivered_before;
+
+    halt_and_drain("before the full reset with rx_clk_b stopped");
+    wait_store_empty();
+    rx_on_b = 1'b0;
+    rx_b_stopped = 1'b1;
+    repeat (2) @(posedge rx_clk_a);
+    note("full reset with rx_clk_b stopped low in mode B");
+
+    // Reset all three domains between core edges
+    @(negedge core_clk);
+    model.reset_begin(cycle, 64);
+    model.full_reset(cycle);
+    rx_rst_n = 1'b0;
+    core_rst_n = 1'b0;
+    apb_rst_n = 1'b0;
+    #30;
+    rx_rst_n = 1'b1;
+    core_rst_n = 1'b1;
+    apb_rst_n = 1'b1;
+    model.reset_end(cycle, 0);
+    model.last_core_reset_release = cycle;
+    drop_open_assemblies();
+
+    // Return the model to the reset configuration
+    model.chan_share = DEFAULT_SHARE;
+    model.borrow_max = 120;
+    model.rtt_default = 64;
+    model.rtt_window = 96;
+    model.reset_rtt();
+
+    // Poll until the core answers and shows source A with the rx side out of reset
+    polls = 0;
+    do begin
+      apb_access(1'b0, STATUS, 32'h0, 4'h0, value, slverr);
+      polls++;
+    end while ((slverr || value[5] || value[3:0] !== 4'b0010) && polls < 100);
+    if (slverr) begin
+      fail($sformatf("full reset with rx_clk_b stopped: %0d STATUS reads all end with PSLVERR", polls));
+      return;
+    end
+    if (value[5] || value[3:0] !== 4'b0010) begin
+      fail($sformatf("full reset with rx_clk_b stopped: STATUS reads %08h after %0d polls", value, polls));
+      return;
+    end
+    note($sformatf("full reset with rx_clk_b stopped: STATUS %08h after %0d polls", value, polls));
+    reg_expect(RATE_SWITCH, 0, "RATE_SWITCH after the full reset");
+    reg_expect(RX_DROPS, 0, "RX_DROPS after the full reset");
+
+    // Beats must be taken on rx_clk_a
+    delivered_before = model.delivered;
+    send_idle();
+    queue_mixed(30, 0, NUM_CHAN, 256);
+    send_enable = 1'b1;
+    wait_all_sent();
+    halt_and_drain("after the full reset with rx_clk_b stopped");
+    if (model.delivered - delivered_before < 30)
+      fail($sformatf("full reset with rx_clk_b stopped: %0d of 30 packets delivered", model.delivered - delivered_before));
+    reg_expect(RX_DROPS, 0, "RX_DROPS after traffic on rx_clk_a");
+    reg_range(CRC_ERRORS, 1, 1, "CRC_ERRORS after the full reset");
   endtask
