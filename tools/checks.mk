@@ -73,7 +73,8 @@ check_bad_run = ( echo "$(1): running on the bad input, log in $(3)"; \
     echo "$(1): PASS, the check failed on the bad input as it should"; \
   else echo "$(1): FAIL, the check did not fail as expected (exit $$code, $${verdict:-no verdict})"; exit 1; fi )
 
-.PHONY: scan-shift scan-shift-bad xcheck xcheck-bad rate-switch-pulse rate-switch-pulse-bad
+.PHONY: scan-shift scan-shift-bad xcheck xcheck-bad rate-switch-pulse rate-switch-pulse-bad rx-clock-start \
+  rx-clock-start-bad
 
 # Scan shift on a netlist
 # The chain list from the netlist is compared with the lengths that the bench learns by simulation.
@@ -133,3 +134,25 @@ rate-switch-pulse-bad:
 	  --top rate_switch_tb $(check_rtl_args) \
 	  $(patsubst rtl/clock_switch_cell.sv,tests/cases/clock_switch_plain_mux.sv,$(CHECK_RTL)) \
 	  model/ilkrx_ref.sv tb/rate_switch_tb.sv)
+
+# Power-up with rx_clk_b held low from each start state of the rx mux interlock, on the RTL and on NETLIST if it is set
+rx-clock-start: $(if $(NETLIST),$(CHECK_VT_CELLS))
+	@$(if $(NETLIST),$(call check_netlist_found,$(NETLIST),rx-clock-start))
+	@mkdir -p $(CHECK_DIR)
+	@status=0; \
+	$(call check_run,rx-clock-start rtl,RX CLOCK START,$(CHECK_DIR)/rx_clock_start_rtl.log,--top rx_clock_start_tb \
+	  $(check_rtl_args) $(CHECK_RTL) model/ilkrx_ref.sv tb/rx_clock_start_tb.sv) || status=1; \
+	$(if $(NETLIST),$(call check_run,rx-clock-start netlist,RX CLOCK START,$(CHECK_DIR)/rx_clock_start_netlist.log,\
+	  --top rx_clock_start_tb $(check_netlist_args) $(NETLIST) model/ilkrx_ref.sv tb/rx_clock_start_tb.sv) || status=1;) \
+	if [ $$status = 0 ]; then echo "rx-clock-start: PASS"; else echo "rx-clock-start: FAIL"; exit 1; fi
+
+# The interlock with its clear tied off must fail
+rx-clock-start-bad:
+	@mkdir -p $(CHECK_DIR)/bad
+	@sed -f tests/cases/interlock_no_clear.sed rtl/rx_clock_mux.sv > $(CHECK_DIR)/bad/rx_clock_mux.sv
+	@! cmp -s rtl/rx_clock_mux.sv $(CHECK_DIR)/bad/rx_clock_mux.sv \
+	  || { echo "rx-clock-start-bad: FAIL, the bad input changed nothing in rtl/rx_clock_mux.sv"; exit 1; }
+	@$(call check_bad_run,rx-clock-start-bad,RX CLOCK START,$(CHECK_DIR)/rx_clock_start_bad.log,all end with PSLVERR,\
+	  --top rx_clock_start_tb $(check_rtl_args) \
+	  $(patsubst rtl/rx_clock_mux.sv,$(CHECK_DIR)/bad/rx_clock_mux.sv,$(CHECK_RTL)) \
+	  model/ilkrx_ref.sv tb/rx_clock_start_tb.sv)
