@@ -37,11 +37,11 @@ ci-bench: lint-sizes check-bench
 
 ci-flow: final check-slack-place check-slack check-slack-bad signoff-early equiv check-floorplan check-floorplan-bad \
   scan-shift scan-shift-bad views-bad handoff handoff-bad top-trial-bad pins-doc-bad xcheck-bad rate-switch-pulse-bad \
-  unit-cells-bad gds-time-bad
+  rx-clock-start-bad unit-cells-bad gds-time-bad
 
-# The reset and rate-switch checks on the RTL and on the routed netlist
+# The reset, rate-switch and rx clock start checks on the RTL and on the routed netlist
 netlist-checks: $(CHECK_PLACED)
-	$(MAKE) xcheck rate-switch-pulse NETLIST=$(CHECK_PLACED)
+	$(MAKE) xcheck rate-switch-pulse rx-clock-start NETLIST=$(CHECK_PLACED)
 
 # Lint the RTL at the smallest, planned and largest channel counts
 # The kit's cell models are read in place; only warnings in the project's RTL fail.

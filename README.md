@@ -177,7 +177,7 @@ Verilator, Python 3, and the sign-off command `signoff`. Only `SIGNOFF PASS` fro
 | `make ci` | the test command, run by CI (`.ci/run`) in two branches side by side. The bench branch (log `build/ci/bench.log`): lint at 16, 64 and 96 channels, and the bench, its coverage and its mutants by `signoff --only lock,design,bench,coverage,mutants`. The flow branch: the flow from synthesis to GDS at 8 threads; the placed and routed slack checks, which fail on any miss that `signoff/pending` does not list (the router stage itself stops on any router violation); the early sign-off on the placed DEF; the equivalence check of the routed netlist; the floorplan and scan check and the scan shift simulation; the hand-off views with their read-back and the top-level grid trial. Every check of the project's own is run on a bad input, on which it must fail (`*-bad` targets, `top-trial-bad` and `gds-time-bad` included) |
 | `make final` | the flow from synthesis to the routed, filled GDS in `build/ilkrx/` (`make place`, `make cts`, `make route` stop earlier) |
 | `make views` | clock insertion and skew per mode and corner, SLVT share and utilization, and Gray bus skew of the routed database (`scripts/views.mk`) |
-| `make scan-shift`, `make xcheck`, `make rate-switch-pulse` | the own simulation checks (`tools/checks.mk`); `NETLIST=` names a netlist |
+| `make scan-shift`, `make xcheck`, `make rate-switch-pulse`, `make rx-clock-start` | the own simulation checks (`tools/checks.mk`); `NETLIST=` names a netlist |
 | `make sim` | the bench runs in the simulator of `tools/sim.mk` |
 | `make bench-probes` | the bench runs in both simulators with the store probes bound (XOFF latency from the enqueue, hazards R3 and R4), then `make xoff-latency-bad` and `make cover-bad`, which must fail on their bad inputs (outside CI) |
 | `make unit` | the unit benches |
