@@ -276,8 +276,9 @@ Scan
 ----
 
 After the floorplan, ``flow/scan_swap.tcl`` replaces every flop by its scan twin under the same name, except the
-flops clocked straight from rx_clk_a or rx_clk_b, which are the interlock of the rx mux. Every scan enable and the
-test enable (SE) of every clock gate is tied to scan_en. The placement step buffers that net.
+flops clocked from rx_clk_a or rx_clk_b, straight or through one inverter, which are the interlock of the rx mux.
+Every scan enable and the test enable (SE) of every clock gate is tied to scan_en. The placement step buffers that
+net.
 
 After the first global placement, ``flow/scan_stitch.tcl`` stitches 16 chains by location:
 

@@ -407,7 +407,8 @@ Clock-domain crossings
    * - rate select and mux interlock
      - core, rx_a, rx_b
      - rx_a, rx_b, core
-     - synchronizers inside ``rx_clock_mux``
+     - synchronizers inside ``rx_clock_mux``, and an asynchronous clear of the B flops
+       that is released only while the select holds A
    * - rx drop count
      - rx
      - core
@@ -435,9 +436,10 @@ registers* gives the effect of each reset alone.
 
 The rate select is a register inside ``rx_clock_mux`` in the core domain. It changes
 only on a switch request and returns to source A only when all three domains are in
-reset together, so a reset of one domain alone never moves the rx clock. The mux's
-interlock flops are reset only with it, and they are the only flops that are not on a
-scan chain.
+reset together, so a reset of one domain alone never moves the rx clock. In that reset
+the interlock flops of source B are cleared without an edge of ``rx_clk_b``, which may
+be stopped, and those of source A settle from the select on ``rx_clk_a``. The four
+interlock flops are the only flops that are not on a scan chain.
 
 Floorplan
 ---------

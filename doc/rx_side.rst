@@ -29,7 +29,9 @@ Kit cells and macros are used only through the wrappers in the table below.
    * - ``clock_mux_cell``
      - test clock multiplexer, ``INVx1_ASAP7_75t_R`` and ``AO22x2_ASAP7_75t_R``
    * - ``clock_switch_cell``
-     - four ``DFFLQNx1_ASAP7_75t_R``, two ``ICGx2_ASAP7_75t_R`` and ``OR2x2_ASAP7_75t_R``
+     - two ``DFFLQNx1_ASAP7_75t_R`` for source A, two ``DFFASRHQNx1_ASAP7_75t_R`` and
+       an ``INVx1_ASAP7_75t_R`` on their clock for source B, two ``ICGx2_ASAP7_75t_R``
+       and ``OR2x2_ASAP7_75t_R``
    * - ``sram_2clk_64x64``
      - ``fakeregfile_64x64``, whole-word writes
    * - ``sram_bank_256x256``
@@ -71,6 +73,33 @@ never reads 11. Both sources must toggle from the write until ``STATUS[3]`` is l
 In the unit testbench a switch took 10 to 13 core cycles from the request to
 ``STATUS[3]`` low.
 
+The kit has no falling-edge flop with a clear, so the two flops of source B are
+rising-edge flops with an asynchronous clear (``DFFASRHQNx1``) on the inverted
+``rx_clk_b``. They still change on the falling edge of ``rx_clk_b``. The core-domain
+register ``interlock_clear_c`` in ``reset_control`` clears both to the disabled
+state, so source A can start without an edge of ``rx_clk_b``. The flops of source A
+have no clear, because ``rx_clk_a`` runs whenever a reset is released.
+
+Out of a reset of all three domains the mux comes up as follows:
+
+#. At the third core edge after the last of the three pins falls, ``all_in_reset_c``
+   and ``interlock_clear_c`` rise, and ``active_b`` falls at once. If ``rx_clk_b`` is
+   high at that moment, its ICG still passes the rest of that high phase, because
+   the ICG holds its enable while its clock is high.
+#. One core edge later ``rate_sel_c`` is 0, and the request for source A rises.
+#. After two falling edges of ``rx_clk_a``, ``active_a`` rises and ``rx_clk_g`` runs
+   on ``rx_clk_a``. From then on the rx domain can see its own reset pin.
+#. ``interlock_clear_c`` falls one core edge after ``all_in_reset_c``. At that time
+   ``rate_sel_c`` is 0, so the D inputs of both B flops already hold the disabled
+   state and the release needs no timing relation to ``rx_clk_b``.
+
+``rx_clk_b`` can therefore be stopped at power-up and through the reset, as long as
+it stays low. Stopped high with its enable set, a source keeps its ICG open and holds
+``rx_clk_g`` high.
+The first ``rx_clk_g`` edge comes at most about 6 ns after the last of the three pins
+falls (three core cycles, one more for the select, two falling edges and half a period
+of ``rx_clk_a``).
+
 Resets
 ------
 
@@ -106,6 +135,9 @@ share no logic.
    * - ``all_in_reset_c``
      - core
      - all three pins are low at the same core edge
+   * - ``interlock_clear_c``
+     - core
+     - as ``all_in_reset_c``, and one core cycle longer
 
 Note that a domain leaves reset only after every peer has acknowledged, so a peer
 whose clock is stopped holds it in reset. ``all_in_reset_c`` samples the rx and APB
@@ -210,11 +242,11 @@ Scan
 
 Every flop of the receive side is a scan flop except the four enable flops of
 ``clock_switch_cell`` (``sync_meta_a``, ``sync_out_a``, ``sync_meta_b`` and
-``sync_out_b``). They are kit instances without reset and settle from the rate
-select within two falling edges of each source, so they are reset only through the
-select register. In scan mode ``clock_mux_cell`` gives ``rx_clk_g``,
-``core_clk_g`` and ``apb_clk_g`` the scan clock, and every ``clock_gate`` is held
-open by ``scan_en``.
+``sync_out_b``). They are kit instances. The A flops settle from the rate select
+within two falling edges of ``rx_clk_a``, and the B flops are cleared by
+``interlock_clear_c``, as described under *Rx clock*. In scan mode
+``clock_mux_cell`` gives ``rx_clk_g``, ``core_clk_g`` and ``apb_clk_g`` the scan
+clock, and every ``clock_gate`` is held open by ``scan_en``.
 
 Ports
 -----
@@ -234,7 +266,8 @@ Ports
      - in
      - 1
      - static
-   * - ``all_in_reset_c``, ``rate_switch_req``, ``rate_switch_sel``
+   * - ``all_in_reset_c``, ``interlock_clear_c``, ``rate_switch_req``,
+       ``rate_switch_sel``
      - in
      - 1
      - core
@@ -270,7 +303,8 @@ Ports
      - in
      - 1
      - static
-   * - ``core_reset``, ``rx_in_reset_c``, ``apb_in_reset_c``, ``all_in_reset_c``
+   * - ``core_reset``, ``rx_in_reset_c``, ``apb_in_reset_c``, ``all_in_reset_c``,
+       ``interlock_clear_c``
      - out
      - 1
      - core

@@ -21,8 +21,9 @@ Structure
      - Function
    * - Clocks and resets
      - All five clocks at their specified periods, with fixed phase offsets. The
-       core period comes from ``+period_ns``. The three resets start low together
-       and are then pulsed one at a time by the reset runs.
+       core period comes from ``+period_ns``. ``rx_clk_b`` can be held low and
+       restarted on its own grid. The three resets start low together and are then
+       pulsed one at a time by the reset runs.
    * - Far end
      - Builds Interlaken words from packets: burst control words with SOP, channel,
        EOP_Format and CRC24, data words, and idle words to close a burst. Bursts of
@@ -133,7 +134,12 @@ Runs
        Those not delivered must all come before the first delivered one, none may
        end with ``qm_err``, at least one must be delivered, and ``CRC_ERRORS`` must
        read exactly 1. The run prints how many were missing. Case B4 follows in
-       mode A after a core reset with the link still.
+       mode A after a core reset with the link still. The run powers up with
+       ``rx_clk_b`` held low and starts it for the switch to B. Last, ``rx_clk_b``
+       is stopped low in mode B and all three resets are pulsed together for 30 ns.
+       ``STATUS`` must then read source A without PSLVERR, ``RATE_SWITCH`` and
+       ``RX_DROPS`` 0, and 30 packets sent on ``rx_clk_a`` must arrive whole, with
+       ``CRC_ERRORS`` at 1 for the first control word.
      - R1, R2
    * - ``apb_reset``
      - APB reset alone in mode B mid-traffic, while a read is in its access phase.
@@ -832,13 +838,13 @@ does not finish within its time limit, so they are counted as survivors.
 Own checks
 ----------
 
-Three checks cover what the bench cannot see at the ports: the scan chains of a
-netlist, unknown values on the control outputs after each reset, and the rx clock at
-the output of the rx clock mux during a rate switch. Each runs in the four-state
-simulator from its own make target in ``tools/checks.mk``, prints its progress, and
-ends with a PASS or FAIL line and a non-zero exit code on failure. A check that cannot
-run, for a missing netlist, chain list or verdict, fails. Logs go to
-``build/checks``.
+Four checks cover what the bench cannot see at the ports: the scan chains of a
+netlist, unknown values on the control outputs after each reset, the rx clock at the
+output of the rx clock mux during a rate switch, and the start of the rx clock from
+each state of the mux's interlock flops. Each runs in the four-state simulator from
+its own make target in ``tools/checks.mk``, prints its progress, and ends with a PASS
+or FAIL line and a non-zero exit code on failure. A check that cannot run, for a
+missing netlist, chain list or verdict, fails. Logs go to ``build/checks``.
 
 .. list-table::
    :header-rows: 1
@@ -860,6 +866,10 @@ run, for a missing netlist, chain list or verdict, fails. Logs go to
      - ``tb/rate_switch_tb.sv``
      - RTL, and ``NETLIST`` when it is set
      - ``tests/cases/clock_switch_plain_mux.sv`` (``rate-switch-pulse-bad``)
+   * - ``rx-clock-start``
+     - ``tb/rx_clock_start_tb.sv``
+     - RTL, and ``NETLIST`` when it is set
+     - ``tests/cases/interlock_no_clear.sed`` (``rx-clock-start-bad``)
 
 You name a netlist with ``NETLIST``, for example
 ``make scan-shift NETLIST=build/ilkrx/final/ilkrx.v`` once the routed netlist exists.
@@ -874,7 +884,7 @@ Scan shift
 
 The bench holds ``scan_mode`` and ``scan_en`` high from time zero and runs
 ``scan_clk`` at 200 MHz. The functional clocks keep running at their own rates, so the
-test muxes must block them. The resets stay released, since no flop has an
+test muxes must block them. The resets stay released, since no scan flop has an
 asynchronous reset and none takes its data input while shifting. ``scan_in`` changes
 on the falling edge of ``scan_clk`` and ``scan_out`` is read just before it. Every
 chain is shifted at once, and each is judged alone:
@@ -968,6 +978,27 @@ high and low times of each switch window and of the whole run.
 In ``rate-switch-pulse-bad`` the clock switch cell is replaced by a plain multiplexer
 on the select, which must cut at least one pulse short.
 
+Rx clock start
+~~~~~~~~~~~~~~
+
+This bench holds ``rx_clk_b`` low for the whole run while the other clocks run. It
+powers up with the three resets low for 30 ns from time zero, so the interlock flops
+start from the simulator's own state (unknown in the four-state simulator). Then it
+sets each of the 16 states of ``sync_meta_a``, ``sync_out_a``, ``sync_meta_b`` and
+``sync_out_b`` in turn, by forcing their D pins for one falling edge of each source,
+with ``rx_clk_b`` pulsed once for that edge. After each state it pulses all three
+resets together for 30 ns. ``STATUS`` is then read until it shows source A active and
+the rx domain out of reset. If 40 reads in a row end with PSLVERR or time out, the
+state fails. An idle control word and three packets on one channel follow on
+``rx_clk_a``, and all three must reach the queue-manager port whole with ``RX_DROPS``
+at 0. A probe like that of the rate-switch bench watches the rx test mux output from
+each reset's assertion (from its release at power-up, since the clock is unknown
+before) and fails on an unknown level or a phase under 650 ps.
+
+In ``rx-clock-start-bad`` the clear of the interlock is tied off in a copy of
+``rtl/rx_clock_mux.sv``. The eight states that hold source B enabled must then fail
+with every ``STATUS`` read ending with PSLVERR.
+
 Results
 ~~~~~~~
 
@@ -997,6 +1028,12 @@ which ran every check on the RTL and on that netlist.
 
 Each chain ends on a gate with ``scan_mode``, so every control output, ``scan_out``
 included, is known after every reset on the routed netlist as on the RTL.
+
+``rx-clock-start`` came after release 1.1 and has run on the RTL and on a synthesized
+netlist, not on a routed one. It passes at power-up and in all 16 states, with 51
+packets whole and no phase under 650 ps. On the
+RTL of release 1.1 it fails at power-up (the rx clock stays unknown) and in the eight
+states that hold source B enabled.
 
 Results beyond sign-off
 -----------------------
