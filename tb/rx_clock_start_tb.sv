@@ -2,17 +2,21 @@
 
 `timescale 1ns/1ps
 
-// Instance names of the interlock flops, in the RTL and in a flat netlist
+// Pins of the interlock flops, in the RTL and in a flat netlist, whose escaped names end with a space
 `ifdef NETLIST_CELLS
-`define SYNC_META_A dut.\u_rx_clock_mux.u_switch.sync_meta_a 
-`define SYNC_OUT_A dut.\u_rx_clock_mux.u_switch.sync_out_a 
-`define SYNC_META_B dut.\u_rx_clock_mux.u_switch.sync_meta_b 
-`define SYNC_OUT_B dut.\u_rx_clock_mux.u_switch.sync_out_b 
+`define META_A_D dut.\u_rx_clock_mux.u_switch.sync_meta_a .D
+`define OUT_A_D dut.\u_rx_clock_mux.u_switch.sync_out_a .D
+`define META_B_D dut.\u_rx_clock_mux.u_switch.sync_meta_b .D
+`define OUT_B_D dut.\u_rx_clock_mux.u_switch.sync_out_b .D
+`define META_B_QN dut.\u_rx_clock_mux.u_switch.sync_meta_b .QN
+`define OUT_B_QN dut.\u_rx_clock_mux.u_switch.sync_out_b .QN
 `else
-`define SYNC_META_A dut.u_rx_clock_mux.u_switch.sync_meta_a
-`define SYNC_OUT_A dut.u_rx_clock_mux.u_switch.sync_out_a
-`define SYNC_META_B dut.u_rx_clock_mux.u_switch.sync_meta_b
-`define SYNC_OUT_B dut.u_rx_clock_mux.u_switch.sync_out_b
+`define META_A_D dut.u_rx_clock_mux.u_switch.sync_meta_a.D
+`define OUT_A_D dut.u_rx_clock_mux.u_switch.sync_out_a.D
+`define META_B_D dut.u_rx_clock_mux.u_switch.sync_meta_b.D
+`define OUT_B_D dut.u_rx_clock_mux.u_switch.sync_out_b.D
+`define META_B_QN dut.u_rx_clock_mux.u_switch.sync_meta_b.QN
+`define OUT_B_QN dut.u_rx_clock_mux.u_switch.sync_out_b.QN
 `endif
 
 // Pulse probe on the rx test mux, found by its instance name as in the rate-switch bench
@@ -237,22 +241,22 @@ module rx_clock_start_tb;
     bit meta_b;
     bit out_b;
     {meta_a, out_a, meta_b, out_b} = 4'(state);
-    force `SYNC_META_A.D = meta_a;
-    force `SYNC_OUT_A.D = !out_a;
-    force `SYNC_META_B.D = meta_b;
-    force `SYNC_OUT_B.D = !out_b;
+    force `META_A_D = meta_a;
+    force `OUT_A_D = !out_a;
+    force `META_B_D = meta_b;
+    force `OUT_B_D = !out_b;
     @(negedge rx_clk_a);
     force rx_clk_b = 1'b1;
     #1.0;
     force rx_clk_b = 1'b0;
     #0.1;
-    release `SYNC_META_A.D;
-    release `SYNC_OUT_A.D;
-    release `SYNC_META_B.D;
-    release `SYNC_OUT_B.D;
-    if (`SYNC_META_B.QN !== !meta_b || `SYNC_OUT_B.QN !== out_b)
-      fail($sformatf("state %04b: the B flops hold QN %b %b after the deposit", 4'(state), `SYNC_META_B.QN,
-                     `SYNC_OUT_B.QN));
+    release `META_A_D;
+    release `OUT_A_D;
+    release `META_B_D;
+    release `OUT_B_D;
+    if (`META_B_QN !== !meta_b || `OUT_B_QN !== out_b)
+      fail($sformatf("state %04b: the B flops hold QN %b %b after the deposit", 4'(state), `META_B_QN,
+                     `OUT_B_QN));
   endtask
 
   // Reset all three domains from one start state and check that the block runs on rx_clk_a
