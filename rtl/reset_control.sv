@@ -37,6 +37,7 @@ module reset_control (
   logic core_hold;
   logic rx_hold;
   logic apb_hold;
+  logic [11:0] interlock_delay_c;
 
   // Ignore the reset pins in scan mode. The synchronizer flops are on the chains,
   // and test sets every reset from them instead.
@@ -179,11 +180,15 @@ module reset_control (
     all_in_reset_c <= core_raw & rx_pin_c & apb_pin_c;
   end
 
-  // Clear the rx mux interlock with the flag and one cycle beyond it. The clear
-  // rises a cycle before the rate select returns to A and falls a cycle after, so
-  // that it meets the interlock with the select settled at both ends.
+  // Clear the rx mux interlock 12 core cycles after the rate select returns to A,
+  // which is three periods of rx_clk_b. A running rx_clk_b has turned its enable off
+  // by then, so the clear changes nothing, and a stopped one is low, so its ICG
+  // takes the clear without a pulse. A shift times it and not a counter, so that a
+  // flag of one cycle still runs out in full and a netlist that starts from unknown
+  // flops knows the clear within the reset.
   always_ff @(posedge core_clk) begin
-    interlock_clear_c <= (core_raw & rx_pin_c & apb_pin_c) | all_in_reset_c;
+    interlock_delay_c <= {interlock_delay_c[10:0], all_in_reset_c};
+    interlock_clear_c <= interlock_delay_c[11];
   end
 
 endmodule
