@@ -152,8 +152,9 @@ set_false_path -hold -from $reset_inputs
 # Every clock is asynchronous to every other. Synchronizers and held data carry each crossing, so setup is
 # replaced by a 600 ps bound on the path and hold is not checked.
 # The same bound covers recovery at the clear pins of the rx mux's two B flops, which interlock_clear_c drives from
-# the core clock. The clear is released only while those flops' D inputs equal their cleared state, so removal
-# needs no check either.
+# the core clock. The clear rises 12 core cycles after the rate select returns to A, when a running rx_clk_b has
+# already turned those flops off and a stopped one is low, so it needs no timing relation to rx_clk_b. It is released
+# while the select still holds A and the flops' D inputs equal their cleared state, so removal needs no check either.
 foreach clock {core_clk rx_clk_a rx_clk_b apb_clk scan_clk} {
   set others [get_clocks [lsearch -all -inline -not -exact {core_clk rx_clk_a rx_clk_b apb_clk scan_clk} $clock]]
   # Bound every crossing that leaves this clock
