@@ -304,6 +304,38 @@ module rx_unit_tb;
     last_edge = $realtime;
   end
 
+  // Check the interlock clear against the flag
+  // The clear must follow all_in_reset_c 13 core edges late at both ends. rx_clk_b
+  // runs here, so source B may turn off only on its own falling edge and never by
+  // the clear.
+  localparam int CLEAR_DELAY = 13;
+  logic [CLEAR_DELAY-1:0] flag_history = '0;
+  int unsigned clears_seen = 0;
+  int unsigned clears_before;
+  realtime b_falling_edge = 0.0;
+
+  always @(posedge core_clk_g) begin
+    if (bench_ready && interlock_clear_c !== flag_history[CLEAR_DELAY-1]) begin
+      fail($sformatf("interlock_clear_c %b, all_in_reset_c was %b %0d core edges before",
+                     interlock_clear_c, flag_history[CLEAR_DELAY-1], CLEAR_DELAY));
+    end
+    flag_history <= {flag_history[CLEAR_DELAY-2:0], all_in_reset_c};
+  end
+
+  always @(posedge interlock_clear_c) begin
+    clears_seen++;
+  end
+
+  always @(negedge rx_clk_b) begin
+    b_falling_edge = $realtime;
+  end
+
+  always @(negedge u_rx_mux.u_switch.active_b) begin
+    if (bench_ready && $realtime != b_falling_edge) begin
+      fail("source B turned off between falling edges of the running rx_clk_b");
+    end
+  end
+
   // Wait for the core clock
   task automatic core_cycles(input int count);
     repeat (count) @(posedge core_clk_g);
@@ -615,6 +647,36 @@ module rx_unit_tb;
     delivered = 0;
     stream(50);
     check_accounts("after full reset");
+
+    $display("all three resets together for 4 ns in mode B");
+    rate_switch(1'b1);
+    check_period(RX_B_PERIOD);
+    clears_before = clears_seen;
+    @(negedge core_clk_g);
+    core_rst_n = 1'b0;
+    rx_rst_n = 1'b0;
+    apb_rst_n = 1'b0;
+    #(4_000.0);
+    core_rst_n = 1'b1;
+    rx_rst_n = 1'b1;
+    apb_rst_n = 1'b1;
+    wait (!rx_reset && !core_reset && !apb_reset && rate_active_c == 2'b01);
+    core_cycles(20);
+    check_known("short full reset");
+    if (clears_seen != clears_before + 1) begin
+      fail($sformatf("%0d interlock clears after the short full reset", clears_seen - clears_before));
+    end
+    if (rate_sel_c != 1'b0) begin
+      fail("rate select not cleared by the short full reset");
+    end
+    check_period(RX_A_PERIOD);
+    sent = 0;
+    accepted = 0;
+    dropped = 0;
+    drained = 0;
+    delivered = 0;
+    stream(50);
+    check_accounts("after short full reset");
 
     $display("shortest rx_clk_g pulse %0.3f ps", shortest_pulse);
     if (errors == 0) begin
