@@ -77,6 +77,7 @@ module rx_clock_start_tb;
   localparam int PACKETS_PER_STATE = 3;
   localparam longint SHORTEST_PULSE_PS = 650;
   localparam real RESET_NS = 30.0;
+  localparam real SHORT_RESET_NS = 3.0;
 
   localparam logic [11:0] STATUS = 12'h004;
   localparam logic [11:0] RX_DROPS = 12'h05C;
@@ -262,7 +263,7 @@ module rx_clock_start_tb;
   // Reset all three domains from one start state and check that the block runs on rx_clk_a
   // State -1 is the simulator's own start state at power-up, with the resets low from time 0. The rx clock is
   // checked from the assertion on, and at power-up from the release, since it is unknown before the reset.
-  task automatic start_case(int state);
+  task automatic start_case(int state, real reset_ns);
     logic [31:0] value;
     bit error;
     int polls;
@@ -270,7 +271,7 @@ module rx_clock_start_tb;
     int chan;
     string name;
 
-    name = state < 0 ? "power-up" : $sformatf("state %04b", 4'(state));
+    name = state < 0 ? "power-up" : $sformatf("state %04b, %.0f ns reset", 4'(state), reset_ns);
     case_name = name;
     unknown_seen = 1'b0;
     if (state >= 0) begin
@@ -281,7 +282,7 @@ module rx_clock_start_tb;
       core_rst_n = 1'b0;
       apb_rst_n = 1'b0;
     end
-    #(RESET_NS);
+    #(reset_ns);
     rx_rst_n = 1'b1;
     core_rst_n = 1'b1;
     apb_rst_n = 1'b1;
@@ -338,15 +339,19 @@ module rx_clock_start_tb;
     // Power up with the resets low and rx_clk_b held low for the whole run
     force rx_clk_b = 1'b0;
     idle_inputs(1'b0, 1'b0, 1'b1);
-    start_case(-1);
+    start_case(-1, RESET_NS);
     if (probes != 1)
       fail($sformatf("%0d rx test mux instances found, expected one", probes));
 
     // Then each start state of the four interlock flops
     for (int state = 0; state < 16; state++)
-      start_case(state);
+      start_case(state, RESET_NS);
 
-    $display("rx clock start: 16 start states, %0d packets delivered whole, %0d rx clock edges checked, shortest pulse %0d ps, limit %0d ps",
+    // Then each state that holds source B enabled, with a reset of a few core cycles, which the clear must outlast
+    for (int state = 1; state < 16; state += 2)
+      start_case(state, SHORT_RESET_NS);
+
+    $display("rx clock start: 16 start states and 8 short resets, %0d packets delivered whole, %0d rx clock edges checked, shortest pulse %0d ps, limit %0d ps",
              delivered, edges, shortest_ps, SHORTEST_PULSE_PS);
     if (errors == 0) begin
       $display("RX CLOCK START PASS");
