@@ -106,9 +106,14 @@ reason = "read data and error are held stable from the core's acknowledge until 
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_rx_clock_mux.rate_sel_c", "u_rx_clock_mux.u_switch.sync_out_a", "u_rx_clock_mux.u_switch.sync_out_b", "u_reset_control.interlock_clear_c"]
+from = ["u_rx_clock_mux.rate_sel_c", "u_rx_clock_mux.u_switch.sync_out_a", "u_rx_clock_mux.u_switch.sync_out_b"]
 gated_by = ["u_rx_clock_mux.rate_sel_c", "u_reset_control.interlock_clear_c"]
-reason = "glitch-free clock switch: each source's enable is synchronized in its own clock on the falling edge and interlocked with the other source's enable, under the select register; source B's two flops are cleared asynchronously while all three domains are in reset, and the clear is released only while the select holds A, when their D inputs equal the cleared state"
+reason = "glitch-free clock switch: each source's enable is synchronized in its own clock on the falling edge and interlocked with the other source's enable, under the select register; the interlock clear gates source B's two flops"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_reset_control.interlock_clear_c"]
+reason = "asynchronous clear of source B's two interlock flops, driven only from a core register; it rises 12 core cycles after the rate select returns to A, when a running rx_clk_b has already turned those flops off and a stopped one is low, and it is released while the select still holds A, when their D inputs equal the cleared state"
 
 # Write data bits that no register reads
 [[allow]]
