@@ -575,10 +575,12 @@ selected source is ``rx_clk_a``.
 At power-up the rate select and the interlock flops of the rx clock mux hold any
 value. A reset of all three domains clears the interlock of ``rx_clk_b`` without an
 edge of that clock, so the block comes up on ``rx_clk_a`` whether ``rx_clk_b`` runs or
-is held low. The rx domain gets no clock until the mux has enabled ``rx_clk_a``
-(*Receive side*, section *Rx clock*). At power-up you must therefore keep
-``core_clk``, ``apb_clk`` and ``rx_clk_a`` running and hold all three resets low
-together for at least 10 ns, so that the rx domain sees its own reset.
+is held low. The rx domain gets no clock until the mux has enabled ``rx_clk_a``, up
+to about 15 ns after the pins fall, because the clear waits long enough for a running
+``rx_clk_b`` to have turned its own enable off (*Receive side*, section *Rx clock*). At power-up
+you must therefore keep ``core_clk``, ``apb_clk`` and ``rx_clk_a`` running and hold
+all three resets low together for at least 20 ns, so that the rx domain sees its own
+reset.
 
 No port accepts a transfer while the logic behind it is in reset. Rx beats are
 discarded, ``qm_valid`` is low, and an APB access to a register while the core is in
@@ -786,13 +788,6 @@ cycles (bench run ``backpressure``, the figure of that list), because each two-c
 transfer waits for up to two dependent link reads, while the mode A line rate needs
 about 1,044. With many channels in backlog the port moved 1,325 cells per 1,000
 cycles against 1,250 offered (signoff-16i-clean).
-
-A reset of all three domains while ``rx_clk_b`` runs as the selected source drops the
-enable of ``rx_clk_b`` in the rx clock mux at a time unrelated to that clock. If the
-drop falls inside the setup window of the ICG's latch at a rising edge of
-``rx_clk_b``, ``rx_clk_g`` can show one short pulse. The rx domain is entering reset
-then, and every register that such a pulse could upset is reset after it. The
-simulations cannot show this window, because the cell models carry no timing.
 
 The checks have these known limits, described in *Verification* and *Whole
 sign-off*:

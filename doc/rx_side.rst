@@ -80,25 +80,36 @@ register ``interlock_clear_c`` in ``reset_control`` clears both to the disabled
 state, so source A can start without an edge of ``rx_clk_b``. The flops of source A
 have no clear, because ``rx_clk_a`` runs whenever a reset is released.
 
+The clear is ``all_in_reset_c`` delayed by a shift of 12 core flops and its own flop,
+so it follows the flag 13 core edges late at both ends, and a flag of one cycle
+still gives a whole clear. It rises 12 core cycles (8.1 ns) after the rate select
+returns to A. A running ``rx_clk_b`` turns its enable off within two of its falling
+edges (5.4 ns) of that, so the clear then finds ``active_b`` low and changes nothing.
+A stopped ``rx_clk_b`` is low, and its ICG takes the cleared enable while its latch is
+transparent, so ``rx_clk_g`` shows no pulse either way.
+
 Out of a reset of all three domains the mux comes up as follows:
 
 #. At the third core edge after the last of the three pins falls, ``all_in_reset_c``
-   and ``interlock_clear_c`` rise, and ``active_b`` falls at once. If ``rx_clk_b`` is
-   high at that moment, its ICG still passes the rest of that high phase, because
-   the ICG holds its enable while its clock is high.
-#. One core edge later ``rate_sel_c`` is 0, and the request for source A rises.
+   rises. One core edge later ``rate_sel_c`` is 0, and the request for source B
+   falls.
+#. If ``rx_clk_b`` runs, ``active_b`` falls within two of its falling edges, and the
+   request for source A rises.
+#. Twelve core edges after ``rate_sel_c``, ``interlock_clear_c`` rises. If
+   ``rx_clk_b`` is stopped, ``active_b`` falls now and the request for source A rises.
 #. After two falling edges of ``rx_clk_a``, ``active_a`` rises and ``rx_clk_g`` runs
    on ``rx_clk_a``. From then on the rx domain can see its own reset pin.
-#. ``interlock_clear_c`` falls one core edge after ``all_in_reset_c``. At that time
-   ``rate_sel_c`` is 0, so the D inputs of both B flops already hold the disabled
-   state and the release needs no timing relation to ``rx_clk_b``.
+#. ``interlock_clear_c`` falls 13 core edges after ``all_in_reset_c``. The core is
+   still in reset then or has only just left it, and a switch needs an APB write
+   after that release, so ``rate_sel_c`` is 0. The D inputs of both B flops
+   already hold the disabled state, and the release needs no timing relation to
+   ``rx_clk_b``.
 
 ``rx_clk_b`` can therefore be stopped at power-up and through the reset, as long as
 it stays low. Stopped high with its enable set, a source keeps its ICG open and holds
-``rx_clk_g`` high.
-The first ``rx_clk_g`` edge comes at most about 6 ns after the last of the three pins
-falls (three core cycles, one more for the select, two falling edges and half a period
-of ``rx_clk_a``).
+``rx_clk_g`` high. With ``rx_clk_b`` stopped, the first ``rx_clk_g`` edge comes at
+most about 15 ns after the last of the three pins falls (16 core cycles to the
+clear, two falling edges and half a period of ``rx_clk_a``).
 
 Resets
 ------
@@ -137,7 +148,7 @@ share no logic.
      - all three pins are low at the same core edge
    * - ``interlock_clear_c``
      - core
-     - as ``all_in_reset_c``, and one core cycle longer
+     - ``all_in_reset_c`` was high 13 core edges before
 
 Note that a domain leaves reset only after every peer has acknowledged, so a peer
 whose clock is stopped holds it in reset. ``all_in_reset_c`` samples the rx and APB
@@ -405,8 +416,14 @@ from all-ones register contents. The last line of each run is ``BENCH PASS`` or
        or repeated beat, first beat taken after the reset delivered
    * - APB reset alone, mode B
      - rate select and source B kept
-   * - all three resets together
+   * - all three resets together, 20 ns in mode B
      - rate select back to A, pointers and drop count zero
+   * - all three resets together, 4 ns in mode B
+     - one whole interlock clear after the flag has fallen, source A, 50 beats
+       delivered
+   * - every full reset
+     - ``interlock_clear_c`` equals ``all_in_reset_c`` of 13 core edges before, and
+       ``active_b`` falls only on a falling edge of ``rx_clk_b``
    * - every step
      - Gray pointers change one bit per cycle, sent beats equal delivered plus
        dropped plus drained, ``rx_drop_count`` equals the dropped beats

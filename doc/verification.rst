@@ -987,7 +987,9 @@ start from the simulator's own state (unknown in the four-state simulator). Then
 sets each of the 16 states of ``sync_meta_a``, ``sync_out_a``, ``sync_meta_b`` and
 ``sync_out_b`` in turn, by forcing their D pins for one falling edge of each source,
 with ``rx_clk_b`` pulsed once for that edge. After each state it pulses all three
-resets together for 30 ns. ``STATUS`` is then read until it shows source A active and
+resets together for 30 ns. Then it repeats the eight states that hold source B
+enabled with a reset of 3 ns, which ends long before the interlock clear rises.
+After each reset ``STATUS`` is read until it shows source A active and
 the rx domain out of reset. If 40 reads in a row end with PSLVERR or time out, the
 state fails. An idle control word and three packets on one channel follow on
 ``rx_clk_a``, and all three must reach the queue-manager port whole with ``RX_DROPS``
@@ -1029,11 +1031,11 @@ which ran every check on the RTL and on that netlist.
 Each chain ends on a gate with ``scan_mode``, so every control output, ``scan_out``
 included, is known after every reset on the routed netlist as on the RTL.
 
-``rx-clock-start`` came after release 1.1 and has run on the RTL and on a synthesized
-netlist, not on a routed one. It passes at power-up and in all 16 states, with 51
-packets whole and no phase under 650 ps. On the
-RTL of release 1.1 it fails at power-up (the rx clock stays unknown) and in the eight
-states that hold source B enabled.
+``rx-clock-start`` came after release 1.1 and has run on the RTL and on a routed
+netlist of a trial layout, not in a release run. It passes at power-up, in all 16
+states and in the eight short resets, with 75 packets whole and no phase under
+650 ps. On the RTL of release 1.1 it fails at power-up (the rx clock stays unknown)
+and in every case that holds source B enabled.
 
 Results beyond sign-off
 -----------------------
