@@ -354,8 +354,10 @@ Clocks
 
 The rx source that is not selected still clocks its two interlock flops in the
 glitch-free mux and nothing else. Both rx sources must toggle while a rate switch is in
-progress. The core tree reaches 18,255 flops and the clock pins of 17 SRAMs, the rx
-tree 600 flops and the nine elastic-buffer write clocks, and the APB tree 76 flops.
+progress. Outside a switch, ``rx_clk_b`` may be stopped while ``rx_clk_a`` is
+selected, power-up included, but it must then be held low. The core tree reaches
+18,255 flops and the clock pins of 17 SRAMs, the rx tree 600 flops and the nine
+elastic-buffer write clocks, and the APB tree 76 flops.
 
 The table gives the insertion of each tree from route-17g, read by ``make views`` from
 the extracted routed database. A figure is the late arrival at a clock pin, counted
@@ -569,6 +571,16 @@ is therefore still seen by that peer. Because a domain leaves reset only after i
 peers have acknowledged, you must keep ``core_clk``, ``apb_clk`` and the selected rx
 source running while any reset is released. After a reset of all three domains the
 selected source is ``rx_clk_a``.
+
+At power-up the rate select and the interlock flops of the rx clock mux hold any
+value. A reset of all three domains clears the interlock of ``rx_clk_b`` without an
+edge of that clock, so the block comes up on ``rx_clk_a`` whether ``rx_clk_b`` runs or
+is held low. The rx domain gets no clock until the mux has enabled ``rx_clk_a``, up
+to about 15 ns after the pins fall, because the clear waits long enough for a running
+``rx_clk_b`` to have turned its own enable off (*Receive side*, section *Rx clock*). At power-up
+you must therefore keep ``core_clk``, ``apb_clk`` and ``rx_clk_a`` running and hold
+all three resets low together for at least 20 ns, so that the rx domain sees its own
+reset.
 
 No port accepts a transfer while the logic behind it is in reset. Rx beats are
 discarded, ``qm_valid`` is low, and an APB access to a register while the core is in

@@ -29,7 +29,9 @@ Kit cells and macros are used only through the wrappers in the table below.
    * - ``clock_mux_cell``
      - test clock multiplexer, ``INVx1_ASAP7_75t_R`` and ``AO22x2_ASAP7_75t_R``
    * - ``clock_switch_cell``
-     - four ``DFFLQNx1_ASAP7_75t_R``, two ``ICGx2_ASAP7_75t_R`` and ``OR2x2_ASAP7_75t_R``
+     - two ``DFFLQNx1_ASAP7_75t_R`` for source A, two ``DFFASRHQNx1_ASAP7_75t_R`` and
+       an ``INVx1_ASAP7_75t_R`` on their clock for source B, two ``ICGx2_ASAP7_75t_R``
+       and ``OR2x2_ASAP7_75t_R``
    * - ``sram_2clk_64x64``
      - ``fakeregfile_64x64``, whole-word writes
    * - ``sram_bank_256x256``
@@ -71,6 +73,44 @@ never reads 11. Both sources must toggle from the write until ``STATUS[3]`` is l
 In the unit testbench a switch took 10 to 13 core cycles from the request to
 ``STATUS[3]`` low.
 
+The kit has no falling-edge flop with a clear, so the two flops of source B are
+rising-edge flops with an asynchronous clear (``DFFASRHQNx1``) on the inverted
+``rx_clk_b``. They still change on the falling edge of ``rx_clk_b``. The core-domain
+register ``interlock_clear_c`` in ``reset_control`` clears both to the disabled
+state, so source A can start without an edge of ``rx_clk_b``. The flops of source A
+have no clear, because ``rx_clk_a`` runs whenever a reset is released.
+
+The clear is ``all_in_reset_c`` delayed by a shift of 12 core flops and its own flop,
+so it follows the flag 13 core edges late at both ends, and a flag of one cycle
+still gives a whole clear. It rises 12 core cycles (8.1 ns) after the rate select
+returns to A. A running ``rx_clk_b`` turns its enable off within two of its falling
+edges (5.4 ns) of that, so the clear then finds ``active_b`` low and changes nothing.
+A stopped ``rx_clk_b`` is low, and its ICG takes the cleared enable while its latch is
+transparent, so ``rx_clk_g`` shows no pulse either way.
+
+Out of a reset of all three domains the mux comes up as follows:
+
+#. At the third core edge after the last of the three pins falls, ``all_in_reset_c``
+   rises. One core edge later ``rate_sel_c`` is 0, and the request for source B
+   falls.
+#. If ``rx_clk_b`` runs, ``active_b`` falls within two of its falling edges, and the
+   request for source A rises.
+#. Twelve core edges after ``rate_sel_c``, ``interlock_clear_c`` rises. If
+   ``rx_clk_b`` is stopped, ``active_b`` falls now and the request for source A rises.
+#. After two falling edges of ``rx_clk_a``, ``active_a`` rises and ``rx_clk_g`` runs
+   on ``rx_clk_a``. From then on the rx domain can see its own reset pin.
+#. ``interlock_clear_c`` falls 13 core edges after ``all_in_reset_c``. The core is
+   still in reset then or has only just left it, and a switch needs an APB write
+   after that release, so ``rate_sel_c`` is 0. The D inputs of both B flops
+   already hold the disabled state, and the release needs no timing relation to
+   ``rx_clk_b``.
+
+``rx_clk_b`` can therefore be stopped at power-up and through the reset, as long as
+it stays low. Stopped high with its enable set, a source keeps its ICG open and holds
+``rx_clk_g`` high. With ``rx_clk_b`` stopped, the first ``rx_clk_g`` edge comes at
+most about 15 ns after the last of the three pins falls (16 core cycles to the
+clear, two falling edges and half a period of ``rx_clk_a``).
+
 Resets
 ------
 
@@ -106,6 +146,9 @@ share no logic.
    * - ``all_in_reset_c``
      - core
      - all three pins are low at the same core edge
+   * - ``interlock_clear_c``
+     - core
+     - ``all_in_reset_c`` was high 13 core edges before
 
 Note that a domain leaves reset only after every peer has acknowledged, so a peer
 whose clock is stopped holds it in reset. ``all_in_reset_c`` samples the rx and APB
@@ -210,11 +253,11 @@ Scan
 
 Every flop of the receive side is a scan flop except the four enable flops of
 ``clock_switch_cell`` (``sync_meta_a``, ``sync_out_a``, ``sync_meta_b`` and
-``sync_out_b``). They are kit instances without reset and settle from the rate
-select within two falling edges of each source, so they are reset only through the
-select register. In scan mode ``clock_mux_cell`` gives ``rx_clk_g``,
-``core_clk_g`` and ``apb_clk_g`` the scan clock, and every ``clock_gate`` is held
-open by ``scan_en``.
+``sync_out_b``). They are kit instances. The A flops settle from the rate select
+within two falling edges of ``rx_clk_a``, and the B flops are cleared by
+``interlock_clear_c``, as described under *Rx clock*. In scan mode
+``clock_mux_cell`` gives ``rx_clk_g``, ``core_clk_g`` and ``apb_clk_g`` the scan
+clock, and every ``clock_gate`` is held open by ``scan_en``.
 
 Ports
 -----
@@ -234,7 +277,8 @@ Ports
      - in
      - 1
      - static
-   * - ``all_in_reset_c``, ``rate_switch_req``, ``rate_switch_sel``
+   * - ``all_in_reset_c``, ``interlock_clear_c``, ``rate_switch_req``,
+       ``rate_switch_sel``
      - in
      - 1
      - core
@@ -270,7 +314,8 @@ Ports
      - in
      - 1
      - static
-   * - ``core_reset``, ``rx_in_reset_c``, ``apb_in_reset_c``, ``all_in_reset_c``
+   * - ``core_reset``, ``rx_in_reset_c``, ``apb_in_reset_c``, ``all_in_reset_c``,
+       ``interlock_clear_c``
      - out
      - 1
      - core
@@ -371,8 +416,14 @@ from all-ones register contents. The last line of each run is ``BENCH PASS`` or
        or repeated beat, first beat taken after the reset delivered
    * - APB reset alone, mode B
      - rate select and source B kept
-   * - all three resets together
+   * - all three resets together, 20 ns in mode B
      - rate select back to A, pointers and drop count zero
+   * - all three resets together, 4 ns in mode B
+     - one whole interlock clear after the flag has fallen, source A, 50 beats
+       delivered
+   * - every full reset
+     - ``interlock_clear_c`` equals ``all_in_reset_c`` of 13 core edges before, and
+       ``active_b`` falls only on a falling edge of ``rx_clk_b``
    * - every step
      - Gray pointers change one bit per cycle, sent beats equal delivered plus
        dropped plus drained, ``rx_drop_count`` equals the dropped beats
