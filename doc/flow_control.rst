@@ -182,7 +182,8 @@ stored before the XON is always counted, and a cell stored up to
 show XOFF before an XON can close it, because each row is evaluated only once a
 rotation. If the count falls under the watermark before the channel's slot comes
 round, the window runs for the whole ``RTT_WINDOW``. An ``RTT_WINDOW`` of 0 acts as
-1024 cycles.
+1024 cycles. A cell in the closing cycle is then 1024 cycles after the stamp, which
+the 10-bit count reads as 0, so the longest measurement is 1023.
 
 ``RTT_MAX`` is found by the same scan: the largest round trip of each row is taken
 in two stages, each of which picks the largest of four values from all six compares at
@@ -248,12 +249,18 @@ Configuration check
 ~~~~~~~~~~~~~~~~~~~
 
 The check runs continuously on the staged values, in four registered stages: the
-longest round trip ``R = max(RTT_WINDOW, RTT_DEFAULT)``, the product
-``NUM_CHAN x CHAN_SHARE`` and ``CHAN_SHARE + BORROW_MAX``; then the skid of ``R`` in
-two stages; then the verdict. A ``CONFIG_APPLY`` write uses the verdict together with
-``STATUS[6]``, so the constant multiply and the skid never sit in the APB write path.
-The staged values are written at least one access before the apply, which is many
-times the pipeline depth.
+longest round trip ``R = max(RTT_WINDOW, RTT_DEFAULT)`` (1023 when ``RTT_WINDOW`` is
+0), the product ``NUM_CHAN x CHAN_SHARE`` and ``CHAN_SHARE + BORROW_MAX``; then the
+mode A skid of ``R`` in two stages, ``5 R`` and ``(5 R + 3) >> 2``; then the verdict.
+A ``CONFIG_APPLY`` write uses the verdict together with ``STATUS[6]``, so the constant
+multiply and the skid never sit in the APB write path. The staged values are written
+at least one access before the apply, which is many times the pipeline depth.
+
+The check takes the mode A skid in both modes, because a rate switch does not check
+the active configuration again and the mode A skid is never the smaller one. It
+demands a pool larger than that skid, because the pool rule
+(``POOL_USED >= pool - reserve``) holds with ``POOL_USED`` at 0 when the pool equals
+the reserve.
 
 An accepted configuration becomes active, clears ``STATUS[4]`` and reloads every round
 trip to the new ``RTT_DEFAULT``. The reload keeps every round trip within the longest
@@ -420,27 +427,29 @@ held at XON must trip the latency assertion, and a store that is slower than
      - Longest XOFF latency (cycles)
    * - 20
      - 1
-     - 245 of 245
+     - 251 of 251
      - 3
    * - 64
      - 1
-     - 275 of 275
+     - 281 of 281
      - 5
    * - 96
      - 1
-     - 288 of 288
+     - 294 of 294
      - 7
    * - 96
      - 2
-     - 288 of 288
+     - 294 of 294
      - 8
 
 The bench covers reads and writes of every register with their reset values,
 unmapped and unaligned addresses, byte strobes, writes to read-only registers, every
 counter with a clear that meets an event and saturation, ``IRQ_STATUS`` with a clear
-that meets an event and ``apb_irq``, four refused configurations (share under 2,
-watermark of 2, unfunded reserve, store not empty), a configuration that passes only
-in mode B, the pool reserve case with one idle channel, the calendar rotation, the
-XOFF latency for channels of every slot at every slot phase, round trips closed by
-XON and by the window limit, an empty window, ``RTT_CTRL``, the rate switch with its
-reload, and APB accesses during and across core and APB resets.
+that meets an event and ``apb_irq``, six refused configurations (share under 2,
+watermark of 2, unfunded reserve, a pool equal to the skid, an ``RTT_WINDOW`` of 0,
+store not empty), a pool one cell larger than the skid, a configuration that only the
+mode B skid would pass, refused in both modes, the pool reserve case with one idle
+channel, the calendar rotation, the XOFF latency for channels of every slot at every
+slot phase, round trips closed by XON and by the window limit, an empty window,
+``RTT_CTRL``, the rate switch with its reload, and APB accesses during and across core
+and APB resets.

@@ -370,12 +370,14 @@ has reached ``CHAN_SHARE - skid`` (zero if that is negative). Otherwise it is XO
 
 The round trip is measured per channel. A window opens at the enqueue of the cell
 that makes the channel's count reach its watermark. It closes at the channel's next
-XON or after ``RTT_WINDOW`` cycles, whichever is first. If a cell of that channel was
-stored after the crossing cell, the time from the crossing cell's enqueue to the last
-such cell's enqueue is a measurement, and the channel keeps the largest measurement
-since it was last cleared, never less than ``RTT_DEFAULT``. A window with no later
-cell is discarded. Software clearing (``RTT_CTRL``) and every rate switch set every
-channel's round trip to ``RTT_DEFAULT``.
+XON or after ``RTT_WINDOW`` cycles (1024 when ``RTT_WINDOW`` is 0), whichever is
+first. If a cell of that channel was stored after the crossing cell, the time from the
+crossing cell's enqueue to the last such cell's enqueue is a measurement, and the
+channel keeps the largest measurement since it was last cleared, never less than
+``RTT_DEFAULT``. A window with no later cell is discarded. A measurement is at most
+``RTT_WINDOW`` cycles, or 1023 when ``RTT_WINDOW`` is 0. Software clearing
+(``RTT_CTRL``) and every rate switch set every channel's round trip to
+``RTT_DEFAULT``.
 
 XOFF of a channel reaches the calendar port (the channel's bit is 0 in its slot)
 within 8 core cycles of the enqueue of the cell that crosses its watermark.
@@ -437,7 +439,7 @@ clear is counted after it. Reset values are for ``NUM_CHAN`` = 16.
      - ``RTT_WINDOW``
      - RW
      - 96
-     - [9:0] longest measurement window, in core cycles (staged)
+     - [9:0] longest measurement window, in core cycles, 0 for 1024 (staged)
    * - 0x020
      - ``CONFIG_APPLY``
      - WO
@@ -543,17 +545,61 @@ Configuration
 registers. A write of 1 to ``CONFIG_APPLY`` checks them and, if they pass, makes them
 the active configuration and clears ``STATUS[4]``. Otherwise the active
 configuration stays as it was, and ``STATUS[4]`` and ``IRQ_STATUS[0]`` are set. The
-check takes the longest round trip that can be measured,
-``R = max(RTT_WINDOW, RTT_DEFAULT)``, and its skid S in the current mode. A
-configuration passes when all of these hold:
+check takes the longest round trip that a channel can learn,
+``R = max(RTT_WINDOW, RTT_DEFAULT)`` with an ``RTT_WINDOW`` of 0 counted as 1023, and
+its mode A skid ``S = ceil(R * 5 / 4)`` in either mode. A configuration passes when
+all of these hold:
 
 * the store is empty (``STATUS[6]``),
 * ``CHAN_SHARE >= 2``,
 * ``NUM_CHAN * CHAN_SHARE <= 1024``,
 * ``CHAN_SHARE + BORROW_MAX - S >= 3`` (every watermark stays at three cells or more),
-* ``1024 - NUM_CHAN * CHAN_SHARE >= S`` (the pool funds the reserve).
+* ``1024 - NUM_CHAN * CHAN_SHARE > S`` (the pool holds the reserve and at least one
+  cell more).
 
-The reset configuration passes this check in both modes.
+The mode B skid is never larger than the mode A skid, so a configuration that passes
+holds in both modes. With the store empty it shows every channel XON. The reset
+configuration passes.
+
+.. list-table:: Examples at 16 channels
+   :header-rows: 1
+
+   * - ``CHAN_SHARE``
+     - ``BORROW_MAX``
+     - ``RTT_DEFAULT``
+     - ``RTT_WINDOW``
+     - S
+     - Result
+   * - 60
+     - 2047
+     - 51
+     - 51
+     - 64
+     - refused, the pool of 64 is not larger than S
+   * - 60
+     - 2047
+     - 50
+     - 50
+     - 63
+     - passes
+   * - 32
+     - 120
+     - 64
+     - 0
+     - 1279
+     - refused, the pool of 512 is not larger than S
+   * - 32
+     - 238
+     - 410
+     - 410
+     - 513
+     - refused in both modes, the pool of 512 is not larger than S
+   * - 32
+     - 40
+     - 64
+     - 64
+     - 80
+     - refused in both modes, a watermark would be under three cells
 
 Rate switch
 ~~~~~~~~~~~
@@ -571,8 +617,9 @@ The rx clock inside the block has no high or low phase shorter than half a perio
 the faster source (650 ps) at any time during a switch. A switch request for the
 source that is already selected changes nothing but still sets ``IRQ_STATUS[5]``
 once the active source matches. Every channel's round trip returns to
-``RTT_DEFAULT`` at each switch request. The rate select changes only on a switch
-request and returns to source A only when all three domains are reset together.
+``RTT_DEFAULT`` at each switch request, and the active configuration stays in force.
+The rate select changes only on a switch request and returns to source A only when
+all three domains are reset together.
 
 Requests that meet
 ------------------

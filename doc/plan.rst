@@ -261,11 +261,13 @@ At 16 channels the reset configuration gives these figures.
      - 32
      - 92
 
-The register block checks every configuration at the longest measurable round trip
-and refuses one that would leave a watermark under three cells, an unfunded reserve
-or a share under two cells. Three cells is the least that lets a channel with an open
-packet become ready for dequeue, so a learned round trip can never hold a channel in
-XOFF for ever.
+The register block checks every configuration at the longest measurable round trip,
+with the mode A skid in either mode, and refuses one that would leave a watermark
+under three cells, a pool no larger than the reserve or a share under two cells.
+Three cells is the least that lets a channel with an open packet become ready for
+dequeue, and a pool above the reserve clears the pool rule whenever no channel
+borrows, so a learned round trip can never hold a channel in XOFF for ever, in either
+mode or after a rate switch.
 
 Latencies
 ---------

@@ -172,9 +172,10 @@ Runs
        borrow 15, and again with
        borrow 16, every channel is filled past its limit with the port stalled and
        topped up once dequeue holds all it can, so ``POOL_USED`` must read exactly
-       ``NUM_CHAN`` times the borrow. With share ``1024 / NUM_CHAN``, borrow 0 and
-       round trips of 0 there is no pool, and a CRC24 error ends a packet on every
-       channel but one, which then gets whole packets straight behind the sweep.
+       ``NUM_CHAN`` times the borrow. With share ``1024 / NUM_CHAN - 1``, borrow 0
+       and round trips of 8 no cell may borrow, and a CRC24 error ends a packet on
+       every channel but one, which then gets whole packets straight behind the
+       sweep.
        This runs once for each channel, and no cell may be dropped. ``POOL_USED``,
        ``IRQ_STATUS[1]``, no beat lost at the rx side, every packet delivered after
        the port is released.
@@ -240,10 +241,10 @@ delivered whole, and every packet open at the bad word must end with ``qm_err``.
 
 After the sweep the parser takes a beat every cycle until the queue is empty, so the
 first packet behind it arrives at two cells a cycle for several cycles in a row. The
-``admission`` run repeats the sweep with no pool at all (share ``1024 / NUM_CHAN``,
-borrow 0), once with each channel first behind it. A cell below its channel's share
-must then be admitted on the share alone, because a cell taken for a pool cell has no
-pool to go to and is dropped.
+``admission`` run repeats the sweep with borrow 0 (share ``1024 / NUM_CHAN - 1``),
+once with each channel first behind it. A cell below its channel's share must then be
+admitted on the share alone, because a cell taken for a pool cell is over the
+channel's limit and is dropped.
 
 The channel 7 case of ``flow_control`` runs at share 32 and borrow 96, so its
 watermark is 48 cells, and the far end stops 8 cycles after XOFF. An XOFF that comes

@@ -344,15 +344,16 @@ package ilkrx_ref_pkg;
         rtt[c] = rtt_default;
     endfunction
 
-    // Configuration check of CONFIG_APPLY, with the store empty
+    // Configuration check of CONFIG_APPLY, with the store empty. A window of 0
+    // lasts 1024 cycles, and the skid is the mode A one in either mode.
     function bit config_passes(int share, int borrow, int default_rtt, int window, bit store_empty);
       int longest;
       int longest_skid;
-      longest = window > default_rtt ? window : default_rtt;
-      longest_skid = mode_b ? (longest * 5 + 7) / 8 : (longest * 5 + 3) / 4;
+      longest = window == 0 ? 1023 : window > default_rtt ? window : default_rtt;
+      longest_skid = (longest * 5 + 3) / 4;
       return store_empty && share >= 2 && num_chan * share <= STORE_CELLS
           && share + borrow - longest_skid >= 3
-          && STORE_CELLS - num_chan * share >= longest_skid;
+          && STORE_CELLS - num_chan * share > longest_skid;
     endfunction
 
     // Admission

@@ -130,6 +130,7 @@ module core_regs #(
   logic [1:0][10:0]             check_pool_pipe;
   logic [1:0][11:0]             check_limit_pipe;
   logic [1:0]                   check_share_ok_pipe;
+  logic [12:0]                  check_rtt_five;
   logic [10:0]                  check_skid;
   logic                         config_ok;
 
@@ -363,20 +364,27 @@ module core_regs #(
   assign rtt_rd_chan = rtt_select;
 
   // Check the staged configuration continuously. The product and the skid are
-  // registered here, so an apply only reads the finished verdict.
+  // registered here, so an apply only reads the finished verdict. A window of 0
+  // runs 1024 cycles, so it can learn any round trip up to 1023.
   always_ff @(posedge clk) begin
-    check_rtt <= (stage_rtt_window > stage_rtt_default) ? stage_rtt_window : stage_rtt_default;
+    if (stage_rtt_window == 10'd0) begin
+      check_rtt <= 10'd1023;
+    end else if (stage_rtt_window > stage_rtt_default) begin
+      check_rtt <= stage_rtt_window;
+    end else begin
+      check_rtt <= stage_rtt_default;
+    end
     check_product <= 17'(NUM_CHAN) * {7'd0, stage_share};
     check_limit <= {2'b00, stage_share} + {1'b0, stage_borrow};
     check_share_ok <= (stage_share >= 10'd2);
   end
 
-  skid_size u_check_skid (
-    .clk    (clk),
-    .rtt    (check_rtt),
-    .mode_b (mode_b),
-    .skid   (check_skid)
-  );
+  // Size the skid at the mode A rate in either mode. It is never below the mode B
+  // skid, so an accepted configuration still holds after a rate switch.
+  always_ff @(posedge clk) begin
+    check_rtt_five <= {1'b0, check_rtt, 2'b00} + {3'b000, check_rtt};
+    check_skid <= 11'((check_rtt_five + 13'd3) >> 2);
+  end
 
   always_ff @(posedge clk) begin
     check_product_ok_pipe[0] <= (check_product <= 17'd1024);
@@ -389,11 +397,13 @@ module core_regs #(
     check_share_ok_pipe[1] <= check_share_ok_pipe[0];
   end
 
+  // Demand a pool larger than the skid. The pool rule asserts XOFF while the free
+  // pool is at or below the reserve, so an equal pool would never release it.
   always_ff @(posedge clk) begin
     config_ok <= check_share_ok_pipe[1]
       && check_product_ok_pipe[1]
       && (check_limit_pipe[1] >= {1'b0, check_skid} + 12'd3)
-      && (check_pool_pipe[1] >= check_skid);
+      && (check_pool_pipe[1] > check_skid);
   end
 
   // Apply or refuse the staged configuration

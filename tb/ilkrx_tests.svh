@@ -1268,16 +1268,18 @@
     fill_to_limit(15);
     fill_to_limit(16);
 
-    // With the whole store shared out, a cell that is taken for a pool cell is
-    // dropped, so a guaranteed cell must be admitted on its share alone.
-    note("admission: CRC24 sweeps with no pool and whole packets behind them");
-    apply_config(1024 / NUM_CHAN, 0, 0, 0);
+    // With borrow 0 and nearly the whole store shared out, a cell that is taken
+    // for a pool cell is dropped, so a guaranteed cell must be admitted on its
+    // share alone. Each share is one cell short of 1024 / NUM_CHAN, so that the
+    // pool can fund the reserve of a round trip of 8.
+    note("admission: CRC24 sweeps with borrow 0 and whole packets behind them");
+    apply_config(1024 / NUM_CHAN - 1, 0, 8, 8);
     clear_rtt();
     reg_read(CELLS_DROPPED, dropped);
     for (int c = 0; c < NUM_CHAN; c++)
       sweep_backlog(c);
-    reg_expect(CELLS_DROPPED, dropped, "CELLS_DROPPED after the sweeps with no pool");
-    halt_and_drain("sweeps with no pool");
+    reg_expect(CELLS_DROPPED, dropped, "CELLS_DROPPED after the sweeps with borrow 0");
+    halt_and_drain("sweeps with borrow 0");
 
     check_counters("admission");
     apply_config(DEFAULT_SHARE, 120, 64, 96);

@@ -435,6 +435,23 @@ module regs_unit_tb #(
     enq_evt_valid = '0;
   endtask
 
+  // Refuse a pool equal to the skid and a window of 0, and accept a pool one cell larger
+  task automatic check_pool_and_window();
+    apb_write(12'h010, 32'(960 / NUM_CHAN));
+    apb_write(12'h014, 32'd2047);
+    apb_write(12'h018, 32'd51);
+    apb_write(12'h01C, 32'd51);
+    apb_write(12'h020, 32'd1);
+    expect_read(12'h004, 32'h52, "STATUS after a pool equal to the skid");
+    apb_write(12'h018, 32'd50);
+    apb_write(12'h01C, 32'd50);
+    apb_write(12'h020, 32'd1);
+    expect_read(12'h004, 32'h42, "STATUS after a pool one cell above the skid");
+    apb_write(12'h01C, 32'd0);
+    apb_write(12'h020, 32'd1);
+    expect_read(12'h004, 32'h52, "STATUS after an RTT_WINDOW of 0");
+  endtask
+
   task automatic read_rtt(input int chan, output int value);
     apb_write(12'h028, 32'(chan));
     apb_read(12'h02C);
@@ -940,13 +957,13 @@ module regs_unit_tb #(
     expect_read(12'h070, 32'h20, "IRQ_STATUS switch done for the source already selected");
     apb_write(12'h070, 32'h20);
 
-    // Check the mode in the configuration check
+    // Check that the mode A skid decides in mode B as well
     apb_write(12'h014, 32'd62);
     apb_write(12'h020, 32'd1);
-    expect_read(12'h004, 32'h45, "configuration with a watermark of 10 in mode B passes");
+    expect_read(12'h004, 32'h55, "configuration with a mode B watermark of 10 refused in mode B");
     apb_write(12'h008, 32'd0);
     core_cycles(100);
-    expect_read(12'h004, 32'h42, "STATUS back on source A");
+    expect_read(12'h004, 32'h52, "STATUS back on source A");
     apb_write(12'h020, 32'd1);
     expect_read(12'h004, 32'h52, "the same configuration is refused in mode A");
     apb_write(12'h014, 32'd120);
@@ -1030,6 +1047,10 @@ module regs_unit_tb #(
     join
     wait (!apb_reset);
     expect_read(12'h000, {24'h494B52, 8'(NUM_CHAN)}, "ID after an APB reset during an access");
+
+    // Refuse a pool equal to the skid and a window of 0
+    $display("regs: pool equal to the skid and a window of 0");
+    check_pool_and_window();
 
     $display("%0d passed, %0d failed", passed, failed);
     if (failed == 0) begin
