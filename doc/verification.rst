@@ -76,7 +76,7 @@ phases, packets delivered and counter comparisons as it goes, and ends with
 ``BENCH PASS`` or ``BENCH FAIL``. A failed check prints a line with ``ERROR``. After
 40 errors the run stops. A watchdog ends every run at 400 us of simulated time. The
 eleven runs take about 6 s together in Verilator on a loaded machine, none longer than
-1 s, and about 20 s in the four-state simulator. The Verilator build of the whole
+1.2 s (``flow_control``), and about 20 s in the four-state simulator. The Verilator build of the whole
 design takes about 22 minutes with four threads on a loaded machine, so you should
 build once and rerun the binary.
 
@@ -192,7 +192,8 @@ Runs
        That last case uses share 8 and borrow 150 at 64 channels, and share 2 and
        borrow 300 below, so that the pool and not the watermarks stops the other
        channels. The calendar is compared with the model and no cell may be
-       dropped.
+       dropped. Then the cases of *Configurations that must release every
+       channel*, in both modes.
      - R6, R7, R8, S1
    * - ``backpressure``
      - Back-to-back 72-byte packets on one channel, cases P1 and P2, stalls with one
@@ -254,6 +255,40 @@ model's count is clearly below 48 fails the calendar comparison. The two
 ``RTT_DEFAULT`` values together set each of the low seven bits once and clear it
 once, and both still pass the configuration check at share 32 and borrow 120. Each
 is read back through ``RTT_VALUE`` on every channel.
+
+Configurations that must release every channel
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The end of ``flow_control`` applies configurations at the edge of the configuration
+check (*Ports and registers*, Configuration), each with its verdict in ``STATUS[4]``
+from the model. After each case the bench waits for ``STATUS[6]`` and expects every
+channel XON at the calendar within 100 core cycles. It then sends one 256-byte packet
+on every channel through a far end that follows the calendar at loop 40, and all of
+them must leave the far end within 3,000 cycles.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 52 26
+
+   * - Case
+     - Stimulus
+     - Verdicts
+   * - Pool and skid
+     - Share ``960 / NUM_CHAN`` (pool 64), borrow 2,047, round trips 51 (skid 64),
+       then 50 (skid 63)
+     - refused, then accepted
+   * - ``RTT_WINDOW`` 0
+     - Share 32, borrow 120, round trip 64, window 0. Port stalled, channel 5 filled
+       past its watermark of 72, one more cell 512 cycles later, port released
+     - refused
+   * - Set in mode B, pool
+     - Switch to B. Borrow 500 and round trip 408 (skid 510 in mode A), then borrow
+       238 and round trip 410 (skid 513). Switch back to A
+     - accepted, then refused, every channel free in both modes
+   * - Set in mode B, watermark
+     - Switch to B. Borrow 40 and round trip 64 (limit 72, skid 80 in mode A).
+       Switch back to A
+     - refused, every channel free in both modes
 
 Filling a channel to its limit
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

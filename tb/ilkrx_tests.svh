@@ -1459,6 +1459,7 @@
     check_counters("flow control");
     note($sformatf("longest time from a watermark cell on the link to XOFF at the port: %0d cycles", xoff_latency_max));
     apply_config(DEFAULT_SHARE, 120, 64, 96);
+    configurations_never_hold_xoff();
   endtask
 
   // Check that every packet of a directed case came out whole.
@@ -1884,4 +1885,111 @@
     expect_irq(1'b0, "IRQ_STATUS cleared");
     reg_write(IRQ_ENABLE, 0);
     reg_expect(ID, {24'h494B52, 8'(NUM_CHAN)}, "ID at the end");
+  endtask
+
+  // Configurations that must release every channel
+
+  localparam int FREE_CYCLES = 100;
+  localparam int FREE_SEND_CYCLES = 3000;
+
+  // Once the store is empty, every channel must show XON within FREE_CYCLES, and a
+  // far end that follows the calendar must get one packet through on every channel.
+  task automatic expect_channels_free(string where);
+    int held;
+    int first_held;
+    int waited;
+    logic [31:0] reserve;
+    logic [31:0] largest;
+    int errors_before = errors;
+    wait_store_empty();
+    held = NUM_CHAN;
+    first_held = -1;
+    for (waited = 0; waited < FREE_CYCLES && held > 0; waited++) begin
+      @(posedge core_clk);
+      held = 0;
+      first_held = -1;
+      for (int c = 0; c < NUM_CHAN; c++)
+        if (!cal_view[c]) begin
+          held++;
+          if (first_held < 0)
+            first_held = c;
+        end
+    end
+    if (held > 0) begin
+      reg_read(RESERVE, reserve);
+      reg_read(RTT_MAX, largest);
+      fail($sformatf("%s: %0d channels (first %0d) still XOFF %0d cycles after the store emptied (RESERVE %0d, RTT_MAX %0d)",
+                     where, held, first_held, FREE_CYCLES, reserve, largest));
+    end
+
+    // Send one packet a channel through a far end that obeys the calendar
+    far_end_obeys = 1'b1;
+    far_loop = 40;
+    ready_percent = 100;
+    queue_even(1, 0, NUM_CHAN, 256, 256);
+    send_enable = 1'b1;
+    for (waited = 0; waited < FREE_SEND_CYCLES && !sender_idle(); waited++)
+      @(posedge core_clk);
+    if (!sender_idle())
+      fail($sformatf("%s: the far end still holds %0d packets after %0d cycles", where, packets_waiting(), waited));
+    halt_and_drain(where);
+    far_end_obeys = 1'b0;
+    if (errors == errors_before)
+      note($sformatf("%s: every channel free with the store empty", where));
+  endtask
+
+  // Each configuration below is refused. Were it accepted, it would hold every
+  // channel XOFF with the store empty: a pool equal to the skid, a window of 0
+  // that learns a round trip over 512, and two configurations set in mode B that
+  // fail in mode A. The accepted configurations next to them must stay free.
+  task automatic configurations_never_hold_xoff();
+    int chan = 5;
+    int watermark;
+    int share = 960 / NUM_CHAN;
+
+    note($sformatf("configuration check: share %0d, pool 64, skid 64 and 63", share));
+    wait_store_empty();
+    apply_config(share, 2047, 51, 51);
+    expect_channels_free("pool equal to the skid");
+    apply_config(share, 2047, 50, 50);
+    expect_channels_free("pool one cell above the skid");
+
+    // A cell 512 cycles after the crossing, as from a far end that sees XOFF late
+    note("configuration check: RTT_WINDOW 0 and a late cell");
+    apply_config(DEFAULT_SHARE, 120, 64, 96);
+    apply_config(DEFAULT_SHARE, 120, 64, 0);
+    clear_rtt();
+    watermark = model.watermark(chan);
+    ready_percent = 0;
+    for (int p = 0; p < (watermark + COUNT_SLACK) / 8 + 2; p++)
+      queue_packet(chan, 256, 256);
+    send_enable = 1'b1;
+    wait_channel_count(chan, watermark);
+    wait_sender_idle();
+    send_enable = 1'b0;
+    wait_core(512);
+    send_fresh(chan, 32);
+    wait_sender_idle();
+    wait_core(100);
+    ready_percent = 100;
+    expect_channels_free("RTT_WINDOW 0");
+
+    // Rate switches, each configuration set in mode B
+    note("configuration check: set in mode B, skid 510 and 513 in mode A");
+    apply_config(DEFAULT_SHARE, 120, 64, 96);
+    rate_switch(1'b1);
+    apply_config(DEFAULT_SHARE, 500, 408, 408);
+    apply_config(DEFAULT_SHARE, 238, 410, 410);
+    expect_channels_free("mode B, pool 512");
+    rate_switch(1'b0);
+    expect_channels_free("mode A after a switch, pool 512");
+
+    note("configuration check: set in mode B, limit 72 and skid 80 in mode A");
+    apply_config(DEFAULT_SHARE, 120, 64, 96);
+    rate_switch(1'b1);
+    apply_config(DEFAULT_SHARE, 40, 64, 64);
+    expect_channels_free("mode B, limit 72");
+    rate_switch(1'b0);
+    expect_channels_free("mode A after a switch, limit 72");
+    apply_config(DEFAULT_SHARE, 120, 64, 96);
   endtask
