@@ -1,2 +1,3 @@
 # Let the second cell write a link memory that the first cell writes
-s/second_if\[d\].store = second_if\[d\].want \&\& found \&\& !conflict;/second_if[d].store = second_if[d].want \&\& found;/
+s/(!found || conflict)/!found/
+s/second_if\[d\].store = want \&\& found \&\& !conflict;/second_if[d].store = want \&\& found;/
