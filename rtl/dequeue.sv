@@ -73,6 +73,7 @@ module dequeue #(
   typedef struct packed {
     logic [CW-1:0] chan;
     logic          pair;
+    logic          split;
     logic [9:0]    head;
     logic [9:0]    second;
     logic          sop;
@@ -156,6 +157,7 @@ module dequeue #(
   always_comb begin
     committed.chan = commit_chan;
     committed.pair = commit_pair;
+    committed.split = commit_pair && commit_head[9:8] == commit_second[9:8];
     committed.head = commit_head;
     committed.second = commit_second;
     committed.sop = commit_head_flags[SOP];
@@ -170,10 +172,13 @@ module dequeue #(
     end
   end
 
-  // Transfers waiting for their bank reads
+  // Transfers waiting for their bank reads. A pair in one bank is issued twice, the head
+  // read first and the second cell's read in the next cycle, and leaves on the second.
   bundle_t [BUNDLES-1:0] bundle;
   logic [2:0]            credits;
   logic                  issue;
+  logic                  split_phase;
+  logic                  advance;
   logic [1:0]            bundle_count;
   logic [1:0]            bundle_left;
   logic                  pop;
@@ -181,7 +186,8 @@ module dequeue #(
   always_comb begin
     bundle_count = 2'(bundle_valid[0]) + 2'(bundle_valid[1]) + 2'(bundle_valid[2]);
     issue = bundle_valid[0] && credits != 3'd0;
-    bundle_left = bundle_count - 2'(issue);
+    advance = issue && !(bundle[0].split && !split_phase);
+    bundle_left = bundle_count - 2'(advance);
     bank_read_next = '0;
     if (issue) begin
       bank_read_next[bundle[0].head[9:8]] = 1'b1;
@@ -204,30 +210,42 @@ module dequeue #(
   always_ff @(posedge clk) begin
     for (int i = 0; i < BUNDLES; i++) begin
       if (2'(i) < bundle_left) begin
-        bundle[i] <= bundle[i + 32'(issue)];
+        bundle[i] <= bundle[i + 32'(advance)];
       end else if (2'(i) == bundle_left) begin
         bundle[i] <= committed;
       end
     end
   end
 
-  // Bank read, then data capture a cycle after the macro samples
+  // Bank read, then data capture a cycle after the macro samples. A split pair's head
+  // is captured in the cycle that its bank reads the second cell (split_second).
   logic    read_valid;
+  logic    read_last;
+  logic    split_second;
   bundle_t read_bundle;
   logic    capture_valid;
+  logic    capture_direct;
   bundle_t capture_bundle;
 
   always_ff @(posedge clk) begin
     if (reset) begin
+      split_phase <= 1'b0;
       read_valid <= 1'b0;
+      read_last <= 1'b0;
+      split_second <= 1'b0;
       capture_valid <= 1'b0;
+      capture_direct <= 1'b0;
       release_one <= '0;
       release_two <= '0;
     end else begin
+      split_phase <= issue && !advance;
       read_valid <= issue;
-      capture_valid <= read_valid;
-      release_one <= (issue && !bundle[0].pair) ? NUM_CHAN'(1) << bundle[0].chan : '0;
-      release_two <= (issue && bundle[0].pair) ? NUM_CHAN'(1) << bundle[0].chan : '0;
+      read_last <= advance;
+      split_second <= split_phase;
+      capture_valid <= read_last;
+      capture_direct <= read_last && !read_bundle.split;
+      release_one <= (advance && !bundle[0].pair) ? NUM_CHAN'(1) << bundle[0].chan : '0;
+      release_two <= (advance && bundle[0].pair) ? NUM_CHAN'(1) << bundle[0].chan : '0;
     end
   end
 
@@ -245,18 +263,19 @@ module dequeue #(
       bank_read_valid[b] = read_valid
                         && (read_bundle.head[9:8] == 2'(b)
                             || (read_bundle.pair && read_bundle.second[9:8] == 2'(b)));
-      bank_read_index[b] = (read_bundle.head[9:8] == 2'(b)) ? read_bundle.head[7:0]
-                                                             : read_bundle.second[7:0];
+      bank_read_index[b] = (read_bundle.head[9:8] == 2'(b) && !split_second)
+                         ? read_bundle.head[7:0] : read_bundle.second[7:0];
     end
   end
 
-  // Return cells once the banks have sampled their reads
-  assign release_valid = {read_valid && read_bundle.pair, read_valid};
+  // Return cells once the banks have sampled their last reads
+  assign release_valid = {read_last && read_bundle.pair, read_last};
   assign release_addr = {read_bundle.second, read_bundle.head};
 
   // Output queue: two port slots that take turns on the port, then a ring of two behind
   // them. Slots are loaded only while their own valid bit is clear, so qm_ready drives the
-  // slot valid bits, the turn and the credits, and never the wide data enables.
+  // slot valid bits, the turn and the credits, and never the wide data enables. A split
+  // pair is assembled in the ring entry at the write pointer and never bypasses the ring.
   localparam int RING = OUTPUTS - 2;
 
   transfer_t [1:0]       slot;
@@ -287,15 +306,24 @@ module dequeue #(
     from_ring = ring_count != 2'd0;
     candidate = from_ring ? ring[ring_read] : captured;
     target = slot_valid[turn] ? !turn : turn;
-    load = !slot_valid[target] && (from_ring || capture_valid);
+    load = !slot_valid[target] && (from_ring || capture_direct);
     bypass = load && !from_ring;
     pop = slot_valid[turn] && qm_ready;
   end
 
   // Every capture is written to the ring; one that goes straight to a slot is not kept
   always_ff @(posedge clk) begin
+    if (split_second || (capture_valid && !capture_bundle.split)) begin
+      ring[ring_write].data[255:0] <= captured.data[255:0];
+    end
     if (capture_valid) begin
-      ring[ring_write] <= captured;
+      ring[ring_write].data[511:256] <= captured.data[511:256];
+      ring[ring_write].chan <= captured.chan;
+      ring[ring_write].pair <= captured.pair;
+      ring[ring_write].sop <= captured.sop;
+      ring[ring_write].eop <= captured.eop;
+      ring[ring_write].err <= captured.err;
+      ring[ring_write].bytes <= captured.bytes;
     end
     for (int i = 0; i < 2; i++) begin
       if (load && target == 1'(i)) begin
@@ -321,7 +349,7 @@ module dequeue #(
       ring_count <= '0;
       credits <= 3'(OUTPUTS);
     end else begin
-      credits <= credits - 3'(issue) + 3'(pop);
+      credits <= credits - 3'(advance) + 3'(pop);
       for (int i = 0; i < 2; i++) begin
         if (load && target == 1'(i)) begin
           slot_valid[i] <= 1'b1;
@@ -563,7 +591,13 @@ module dequeue #(
     commit_valid && commit_refill_valid |-> !record_valid[record_free]);
 
   pair_in_two_banks : assert property (@(posedge clk) disable iff (reset !== 1'b0)
-    issue && bundle[0].pair |-> bundle[0].head[9:8] != bundle[0].second[9:8]);
+    issue && bundle[0].pair && !bundle[0].split |-> bundle[0].head[9:8] != bundle[0].second[9:8]);
+
+  split_read_follows : assert property (@(posedge clk) disable iff (reset !== 1'b0)
+    split_phase |-> issue && advance && bundle[0].split);
+
+  split_head_room : assert property (@(posedge clk) disable iff (reset !== 1'b0)
+    split_second |-> ring_count < 2'(RING) || (load && from_ring));
 
   two_entries_returned : assert property (@(posedge clk) disable iff (reset !== 1'b0)
     32'(entry_valid[0]) + 32'(entry_valid[1]) + 32'(entry_valid[2]) + 32'(entry_valid[3]) <= 2);

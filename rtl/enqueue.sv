@@ -262,8 +262,14 @@ module enqueue #(
 
   logic [1:0] rotation;
   logic [3:0] available;
+  logic [3:0] tail_bank_barred;
 
   assign available = prefetch_valid & ~bank_read_next;
+
+  // Bar a tail's bank only while some other bank has a free cell, from registers alone
+  for (genvar b = 0; b < 4; b++) begin : g_barred
+    assign tail_bank_barred[b] = (bank_stocked & ~(4'(1) << b)) != 4'd0;
+  end
 
   // Pick by one-hot bank from the prefetch registers
   function automatic logic [9:0] bank_address(input logic [3:0] one_hot, input logic [3:0][7:0] index);
@@ -303,17 +309,18 @@ module enqueue #(
     first_guaranteed = look_share_room[0][0];
     first_admit = first_guaranteed || (look_limit_room[0][0] && pool_free_one);
 
-    // Drop a cell whose free cells all lie in its tail's bank. While the port is stalled
-    // no cell is freed elsewhere, and waiting would hold the input for good.
+    // A cell whose free cells all lie in its tail's bank takes that bank, because while
+    // the port is stalled no cell is freed elsewhere. Only a store with no free cell at
+    // all drops a cell here, and admission refuses such a cell anyway.
     first_forbid = first_has_tail ? 4'(1) << look_tail[0][9:8] : 4'd0;
-    first_no_bank = (bank_stocked & ~first_forbid) == 4'd0;
+    first_no_bank = bank_stocked == 4'd0;
     first_excused = (first_discarded && !first.sop) || first_no_bank;
     first_drop = first_cell && (first_excused || !first_admit);
     first_want = first_cell && !first_drop;
 
     // Leave the second cell a bank away from its own tail
     second_forbid_other = look_has_tail[1] ? 4'(1) << look_tail[1][9:8] : 4'd0;
-    first_candidates = available & ~first_forbid;
+    first_candidates = available & ~(first_forbid & tail_bank_barred);
     first_preferred = first_candidates & second_forbid_other;
     if (second_cell && !same_channel && first_preferred != 4'd0) begin
       first_bank = pick_bank(first_preferred, rotation);
@@ -632,7 +639,11 @@ module enqueue #(
     &data_valid |-> data_addr[0][9:8] != data_addr[1][9:8]);
 
   new_cell_off_tail_bank : assert property (@(posedge clk) disable iff (reset !== 1'b0)
-    link_valid[0] |-> link_addr[0][9:8] != data_addr[0][9:8]);
+    link_valid[0] && link_addr[0][9:8] == data_addr[0][9:8]
+      |-> ($past(bank_stocked) & ~(4'(1) << data_addr[0][9:8])) == 4'd0);
+
+  second_cell_off_tail_bank : assert property (@(posedge clk) disable iff (reset !== 1'b0)
+    link_valid[1] |-> link_addr[1][9:8] != data_addr[1][9:8]);
 
   link_conflict_waits : assert property (@(posedge clk) disable iff (reset !== 1'b0)
     link_conflict |-> !second_store);

@@ -123,6 +123,9 @@ module linked_list_tb;
   int hits_merge_one;
   int hits_link_wait;
   int hits_read_wait;
+  int hits_tail_bank;
+  int hits_tail_bank_second;
+  int hits_split_read;
 
   function automatic logic [63:0] word_of(input logic [31:0] tag, input int j);
     return {tag, tag ^ (32'(j + 1) * 32'h9E37_79B9)};
@@ -362,6 +365,7 @@ module linked_list_tb;
   logic                  held_valid;
   logic [511:0]          held_data;
   logic [CW+9:0]         held_fields;
+  logic [1:0]            second_held;
 
   always @(posedge clk) begin
     if (reset) begin
@@ -406,6 +410,21 @@ module linked_list_tb;
       end
       if (dut.u_dequeue.kept != 4'd0) begin
         hits_read_wait++;
+      end
+
+      // A cell written to its predecessor's bank, and whether it waited in the second slot
+      // two cycles before
+      if (dut.u_enqueue.link_valid[0]
+          && dut.u_enqueue.link_addr[0][9:8] == dut.u_enqueue.data_addr[0][9:8]) begin
+        hits_tail_bank++;
+        if (second_held[1]) begin
+          hits_tail_bank_second++;
+        end
+      end
+      second_held <= {second_held[0], dut.u_enqueue.queue_valid[1] && dut.u_enqueue.second_wait
+                                      && !dut.u_enqueue.first_wait};
+      if (dut.u_dequeue.split_phase) begin
+        hits_split_read++;
       end
     end
   end
@@ -665,24 +684,30 @@ module linked_list_tb;
     repeat (8) @(posedge clk);
   endtask
 
-  // A channel that can take one more cell now, below its share first, then from the pool.
-  // Admission counts the cells that dequeue holds, so the room flags decide, not the counts.
+  // Admission counts the cells that dequeue holds, so the room flags decide, not the counts
+  function automatic bit has_room(input int chan);
+    return dut.u_vfifo_manager.share_room[chan][0]
+        || (dut.u_vfifo_manager.limit_room[chan][0] && pool_used < dut.u_vfifo_manager.pool_size);
+  endfunction
+
+  // A channel that can take one more cell now, below its share first, then from the pool
   function automatic int top_up_channel();
+    if (free_cells() == 0) begin
+      return -1;
+    end
     for (int pass = 0; pass < 2; pass++) begin
       for (int c = 0; c < NUM_CHAN; c++) begin
-        if (pass == 0 ? dut.u_vfifo_manager.share_room[c][0]
-                      : dut.u_vfifo_manager.limit_room[c][0]
-                        && pool_used < dut.u_vfifo_manager.pool_size) begin
-          for (int b = 0; b < 4; b++) begin
-            if (free_in_bank(b) != 0
-                && (chan_count[c] == 11'd0 || int'(dut.u_vfifo_manager.tail[c][9:8]) != b)) begin
-              return c;
-            end
-          end
+        if (pass == 0 ? dut.u_vfifo_manager.share_room[c][0] : has_room(c)) begin
+          return c;
         end
       end
     end
     return -1;
+  endfunction
+
+  // Bank of a channel's last cell, or -1 while the table holds none
+  function automatic int tail_bank(input int chan);
+    return chan_count[chan] == 11'd0 ? -1 : int'(dut.u_vfifo_manager.tail[chan][9:8]);
   endfunction
 
   task automatic test_fill();
@@ -699,8 +724,14 @@ module linked_list_tb;
 
     // Top up the channels whose transfers already left the store
     while (free_cells() != 0 && top_up_channel() >= 0) begin
+      int dropped_before;
+      dropped_before = cells_dropped;
       begin_packet(top_up_channel(), 1);
       send_all();
+      if (cells_dropped != dropped_before) begin
+        fail($sformatf("cell with room dropped while %0d cells are free", free_cells()));
+        break;
+      end
     end
     total = 0;
     for (int c = 0; c < NUM_CHAN; c++) begin
@@ -713,6 +744,128 @@ module linked_list_tb;
     end
     drain(100);
     finish_test("fill_and_empty", errors_at_start);
+  endtask
+
+  // Store one cell on a channel and wait until the free list has settled
+  task automatic store_one(input int chan, input int cells);
+    begin_packet(chan, cells);
+    send_all();
+    repeat (4) @(posedge clk);
+  endtask
+
+  // Leave the last free cells in one bank with the port stalled, then send a cell to a
+  // channel whose tail lies in that bank, and two cells in one cycle to another channel.
+  // Every channel may borrow from the pool, so any channel can take the cells that empty
+  // the other banks: one whose tail lies in the kept bank places its cell elsewhere.
+  task automatic test_tail_bank();
+    int errors_at_start;
+    int kept;
+    int chan;
+    int stored_before;
+    int free_kept;
+    int tail_bank_before;
+    int tail_bank_second_before;
+    int split_read_before;
+    errors_at_start = errors;
+    tail_bank_before = hits_tail_bank;
+    tail_bank_second_before = hits_tail_bank_second;
+    split_read_before = hits_split_read;
+    start_test("tail_bank", 8, 1000);
+    loss_allowed = 1'b0;
+    set_traffic(0, 0, 14, 14, 0, 0, 0);
+    for (int c = 0; c < NUM_CHAN; c++) begin
+      begin_packet(c, 14);
+    end
+    send_all();
+
+    // Fill from any channel until a few cells are left
+    chan = 0;
+    while (free_cells() > 16) begin
+      if (has_room(chan)) begin
+        store_one(chan, 1);
+      end
+      chan = (chan + 1) % NUM_CHAN;
+    end
+
+    // Keep the bank with the most free cells and empty the others through channels whose
+    // tails lie in the kept bank
+    kept = 0;
+    for (int b = 1; b < 4; b++) begin
+      if (free_in_bank(b) > free_in_bank(kept)) begin
+        kept = b;
+      end
+    end
+    free_kept = free_in_bank(kept);
+    while (free_cells() != free_in_bank(kept)) begin
+      chan = -1;
+      for (int c = NUM_CHAN - 1; c >= 0; c--) begin
+        if (tail_bank(c) == kept && has_room(c)) begin
+          chan = c;
+        end
+      end
+      if (chan < 0) begin
+        fail("no channel with its tail in the kept bank is left to empty the other banks");
+        break;
+      end
+      store_one(chan, 1);
+      if (free_in_bank(kept) != free_kept) begin
+        fail($sformatf("a cell went to its tail's bank %0d while another bank had a free cell",
+                       kept));
+        break;
+      end
+    end
+    $display("  free cells left in bank %0d only: %0d", kept, free_in_bank(kept));
+    if (free_in_bank(kept) < 3) begin
+      fail($sformatf("only %0d free cells left in the kept bank", free_in_bank(kept)));
+    end
+
+    // One cell whose free cells all lie in its tail's bank
+    chan = -1;
+    for (int c = NUM_CHAN - 1; c >= 0; c--) begin
+      if (tail_bank(c) == kept && has_room(c)) begin
+        chan = c;
+      end
+    end
+    if (chan < 0) begin
+      fail("no channel with its tail in the kept bank is left");
+    end else begin
+      stored_before = cells_in;
+      store_one(chan, 1);
+      if (cells_in != stored_before + 1 || tail_bank(chan) != kept) begin
+        fail($sformatf("channel %0d: cell not stored in its tail's bank %0d", chan, kept));
+      end
+    end
+
+    // Two cells of one cycle for a channel whose tail lies elsewhere: the second cell can
+    // only follow the first into the kept bank
+    chan = -1;
+    for (int c = NUM_CHAN - 1; c >= 0; c--) begin
+      if (tail_bank(c) != kept && tail_bank(c) >= 0 && has_room(c)) begin
+        chan = c;
+      end
+    end
+    if (chan < 0) begin
+      fail("no channel with its tail outside the kept bank is left");
+    end else begin
+      stored_before = cells_in;
+      store_one(chan, 2);
+      if (cells_in != stored_before + 2 || tail_bank(chan) != kept) begin
+        fail($sformatf("channel %0d: two cells not stored in bank %0d", chan, kept));
+      end
+    end
+    $display("  cells in their tail's bank: %0d, after a wait in the second slot: %0d",
+             hits_tail_bank - tail_bank_before, hits_tail_bank_second - tail_bank_second_before);
+    if (hits_tail_bank - tail_bank_before < 2 || hits_tail_bank_second == tail_bank_second_before) begin
+      fail("the second slot never met free cells in its tail's bank alone");
+    end
+
+    // Release the port: the pairs in one bank are read in two cycles
+    drain(100);
+    $display("  pairs read from one bank: %0d", hits_split_read - split_read_before);
+    if (hits_split_read == split_read_before) begin
+      fail("no pair was read from one bank");
+    end
+    finish_test("tail_bank", errors_at_start);
   endtask
 
   // Far more cells than the store holds on every channel but one, with the port stalled:
@@ -820,6 +973,7 @@ module linked_list_tb;
     test_short_packets();
     test_drops();
     test_fill();
+    test_tail_bank();
     test_stalled_overflow();
     test_throughput("throughput_two_cells", 16, 2000, 1'b1);
     test_throughput("throughput_mode_a", 64, 1010, 1'b0);
