@@ -29,7 +29,7 @@ unit-llist-verilator:
 	  $(UNIT_LLIST_BUILD)/verilator/linked_list_tb +seed=$$seed \
 	    > $(UNIT_LLIST_BUILD)/verilator_$$seed.log 2>&1; \
 	  grep -E '^(PASS|FAIL|ERROR)|FIGURE|passed' $(UNIT_LLIST_BUILD)/verilator_$$seed.log; \
-	  grep -q '^12 passed, 0 failed' $(UNIT_LLIST_BUILD)/verilator_$$seed.log || exit 1; \
+	  grep -q '^13 passed, 0 failed' $(UNIT_LLIST_BUILD)/verilator_$$seed.log || exit 1; \
 	done
 
 # Four-state run from unknown register and memory contents
@@ -40,7 +40,7 @@ unit-llist-poppy:
 	  poppy sim -f $(UNIT_LLIST_FILES) --top linked_list_tb --seed $$seed --threads 4 \
 	    +seed=$$seed > $(UNIT_LLIST_BUILD)/poppy_$$seed.log 2>&1; \
 	  grep -E '^(PASS|FAIL|ERROR)|FIGURE|passed' $(UNIT_LLIST_BUILD)/poppy_$$seed.log; \
-	  grep -q '^12 passed, 0 failed' $(UNIT_LLIST_BUILD)/poppy_$$seed.log || exit 1; \
+	  grep -q '^13 passed, 0 failed' $(UNIT_LLIST_BUILD)/poppy_$$seed.log || exit 1; \
 	done
 
 # Show that the bench fails on broken stores: each sed script edits a copy of one unit
