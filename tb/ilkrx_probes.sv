@@ -165,6 +165,47 @@ module table_meet_probe #(
 
 endmodule
 
+// First cells written to their predecessor's bank, those among them that waited in the
+// second slot, and pairs read from one bank in two cycles
+module tail_bank_probe (
+  input logic            clk,
+  input logic            reset,
+  input logic            second_held,
+  input logic [1:0]      link_valid,
+  input logic [1:0][9:0] link_addr,
+  input logic [1:0][9:0] data_addr
+);
+
+  logic [1:0] held_before;
+
+  initial begin
+    ilkrx_probe_pkg::tail_bank_bound = 1'b1;
+  end
+
+  // A store is written a cycle after its decision, which comes a cycle after the wait
+  always @(posedge clk) begin
+    if (reset === 1'b0 && link_valid[0] === 1'b1 && link_addr[0][9:8] == data_addr[0][9:8]) begin
+      ilkrx_probe_pkg::tail_bank_stores++;
+      if (held_before[1])
+        ilkrx_probe_pkg::tail_bank_after_wait++;
+    end
+    held_before <= {held_before[0], reset === 1'b0 && second_held === 1'b1};
+  end
+
+endmodule
+
+module split_read_probe (
+  input logic clk,
+  input logic reset,
+  input logic split_phase
+);
+
+  always @(posedge clk)
+    if (reset === 1'b0 && split_phase === 1'b1)
+      ilkrx_probe_pkg::split_reads++;
+
+endmodule
+
 // Bind the probes. Only the project's own RTL runs compile this file, because
 // sign-off also runs the bench on netlists, where these names are gone.
 bind flow_control xoff_latency_probe #(
@@ -200,4 +241,19 @@ bind vfifo_manager table_meet_probe #(
   .store_select  (store_select),
   .commit_count  (commit_count),
   .commit_pair   (commit_pair)
+);
+
+bind enqueue tail_bank_probe u_tail_bank_probe (
+  .clk         (clk),
+  .reset       (reset),
+  .second_held (queue_valid[1] && second_wait && !first_wait),
+  .link_valid  (link_valid),
+  .link_addr   (link_addr),
+  .data_addr   (data_addr)
+);
+
+bind dequeue split_read_probe u_split_read_probe (
+  .clk         (clk),
+  .reset       (reset),
+  .split_phase (split_phase)
 );

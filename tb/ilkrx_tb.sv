@@ -21,6 +21,10 @@ package ilkrx_probe_pkg;
   longint link_waits;
   longint table_meets;
   longint table_meets_emptied;
+  bit tail_bank_bound;
+  longint tail_bank_stores;
+  longint tail_bank_after_wait;
+  longint split_reads;
 endpackage
 
 module ilkrx_tb;

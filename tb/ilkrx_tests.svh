@@ -1278,6 +1278,7 @@
       sweep_backlog(c);
     reg_expect(CELLS_DROPPED, dropped, "CELLS_DROPPED after the sweeps with no pool");
     halt_and_drain("sweeps with no pool");
+    admission_tail_bank();
 
     check_counters("admission");
     apply_config(DEFAULT_SHARE, 120, 64, 96);
@@ -1882,4 +1883,139 @@
     expect_irq(1'b0, "IRQ_STATUS cleared");
     reg_write(IRQ_ENABLE, 0);
     reg_expect(ID, {24'h494B52, 8'(NUM_CHAN)}, "ID at the end");
+  endtask
+
+  // Admission with the last free cells in a tail's bank
+
+  localparam int POOL_CHAN = 12;
+  localparam int SHORT_CHANS[4] = '{1, 3, 6, 8};
+
+  int tail_bank_ids[$];
+
+  // Start from an empty store at share 32 with a borrow of the whole pool
+  task automatic tail_bank_setup();
+    wait_store_empty();
+    for (int c = 0; c < NUM_CHAN; c++)
+      model.set_count(c, 0);
+
+    // Dequeue reads cells out of the stalled store, so the counts are upper bounds again
+    // until one is read back
+    model.count_known = 0;
+    apply_config(32, 512, 64, 96);
+    clear_rtt();
+    tail_bank_ids.delete();
+  endtask
+
+  function automatic void queue_tracked(int chan, int length);
+    tx_packet packet;
+    packet = make_packet(chan, length, 256);
+    channel_packets[chan].push_back(packet);
+    tail_bank_ids.push_back(packet.id);
+  endfunction
+
+  // Channel 12 takes its share and the whole pool in 8-cell packets with the port
+  // stalled. Dequeue reads four pairs out of the store, so 69 packets fill it.
+  task automatic fill_pool_channel();
+    ready_percent = 0;
+    for (int p = 0; p < 69; p++)
+      queue_tracked(POOL_CHAN, 256);
+    send_enable = 1'b1;
+    wait_all_sent();
+    wait_core(300);
+    reg_range(POOL_USED, 512, 512, $sformatf("POOL_USED with channel %0d holding the pool", POOL_CHAN));
+    model.set_count(POOL_CHAN, 32 + 512);
+  endtask
+
+  // Fill every other channel with one-cell packets up to its share less short_by
+  task automatic fill_shares(int short_chans[$], int short_by);
+    for (int p = 0; p < 32; p++)
+      for (int c = 0; c < NUM_CHAN; c++)
+        if (c != POOL_CHAN && !(c inside {short_chans} && p >= 32 - short_by))
+          queue_tracked(c, 32);
+    wait_all_sent();
+    wait_core(300);
+    reg_range(POOL_USED, 512, 512, "POOL_USED with the shares filled");
+  endtask
+
+  // Send one packet to a channel under its share, which must be stored
+  task automatic send_under_share(int chan, int length, int held);
+    tx_packet packet;
+    logic [31:0] drops_before;
+    logic [31:0] drops_after;
+    reg_read(CELLS_DROPPED, drops_before);
+    packet = make_packet(chan, length, 256);
+    tail_bank_ids.push_back(packet.id);
+    while (!packet.done())
+      directed.push_back(take_burst(packet));
+    wait_link_still();
+    wait_core(100);
+    reg_read(CELLS_DROPPED, drops_after);
+    if (drops_after != drops_before)
+      fail($sformatf("channel %0d holds %0d cells, under its share of 32, and CELLS_DROPPED grows by %0d for its %0d-byte packet",
+                     chan, held, drops_after - drops_before, length));
+    else
+      note($sformatf("channel %0d at %0d cells: %0d-byte packet stored", chan, held, length));
+  endtask
+
+  // Check that a case reached the corner it aims at, when the store probes are bound
+  function automatic void expect_tail_bank(string what, bit second_slot, longint stores, longint waits,
+                                           longint splits);
+    if (!ilkrx_probe_pkg::tail_bank_bound) begin
+      note($sformatf("%s: store probes not bound, tail-bank stores not counted", what));
+      return;
+    end
+    note($sformatf("%s: %0d cells stored in their tail's bank, %0d of them after a wait in the second slot, %0d pairs read from one bank",
+                   what, stores, waits, splits));
+    if (stores == 0)
+      fail($sformatf("%s: no cell met free cells in its tail's bank alone", what));
+    if (second_slot && waits == 0)
+      fail($sformatf("%s: no second cell met free cells in its predecessor's bank alone", what));
+    if (second_slot && splits == 0)
+      fail($sformatf("%s: no pair was read from one bank", what));
+  endfunction
+
+  task automatic admission_tail_bank();
+    int shorts[$];
+    longint stores;
+    longint waits;
+    longint splits;
+
+    // The pool is used up, so the last free cells are the shares of the channels below
+    // them, wherever those cells lie
+    note("admission: one-cell packets into the last four free cells");
+    tail_bank_setup();
+    stores = ilkrx_probe_pkg::tail_bank_stores;
+    fill_pool_channel();
+    foreach (SHORT_CHANS[i])
+      shorts.push_back(SHORT_CHANS[i]);
+    fill_shares(shorts, 1);
+    foreach (SHORT_CHANS[i])
+      send_under_share(SHORT_CHANS[i], 32, 31);
+    reg_range(POOL_USED, 512, 512, "POOL_USED with the store full");
+    expect_tail_bank("last four free cells", 1'b0, ilkrx_probe_pkg::tail_bank_stores - stores, 0, 0);
+    halt_and_drain("last four free cells");
+    expect_all_good(tail_bank_ids, "packets into the last four free cells");
+
+    // Six-cell packets come two cells a cycle, so a second cell may find free cells only
+    // in the bank of the first
+    note("admission: six-cell packets into the last 90 free cells");
+    tail_bank_setup();
+    stores = ilkrx_probe_pkg::tail_bank_stores;
+    waits = ilkrx_probe_pkg::tail_bank_after_wait;
+    splits = ilkrx_probe_pkg::split_reads;
+    fill_pool_channel();
+    shorts.delete();
+    for (int c = 0; c < NUM_CHAN; c++)
+      if (c != POOL_CHAN)
+        shorts.push_back(c);
+    fill_shares(shorts, 6);
+    foreach (shorts[i])
+      send_under_share(shorts[i], 192, 26);
+    reg_range(POOL_USED, 512, 512, "POOL_USED with the store full");
+
+    // Release the port: pairs whose cells share a bank leave whole and in order
+    halt_and_drain("last 90 free cells");
+    expect_all_good(tail_bank_ids, "packets into the last 90 free cells");
+    expect_tail_bank("last 90 free cells", 1'b1, ilkrx_probe_pkg::tail_bank_stores - stores,
+                     ilkrx_probe_pkg::tail_bank_after_wait - waits, ilkrx_probe_pkg::split_reads - splits);
   endtask
