@@ -319,11 +319,12 @@ linked lists in a shared store of 1,024 cells. Each channel may hold ``CHAN_SHAR
 cells of its own and borrow up to ``BORROW_MAX`` more from the pool, which holds
 ``1024 - NUM_CHAN * CHAN_SHARE`` cells. A cell of channel c is admitted when the
 channel holds fewer than ``CHAN_SHARE`` cells, or when it holds fewer than
-``CHAN_SHARE + BORROW_MAX`` cells and the pool has a free cell. A cell that is not
-admitted is dropped and counted in ``CELLS_DROPPED``, every later cell of its packet
-is dropped (and counted) until the channel's next SOP, and the packet's stored last
-cell, if any, ends with eop and err. A packet whose first cell is dropped leaves
-nothing at the queue-manager port.
+``CHAN_SHARE + BORROW_MAX`` cells and the pool has a free cell. An admitted cell is
+always stored, also while the port is stalled. A cell that is not admitted is dropped
+and counted in ``CELLS_DROPPED``, every later cell of its packet is dropped (and
+counted) until the channel's next SOP, and the packet's stored last cell, if any, ends
+with eop and err. A packet whose first cell is dropped leaves nothing at the
+queue-manager port.
 
 Queue-manager port
 ------------------
@@ -588,6 +589,12 @@ Requests that meet
        link memory
      - The second cell is stored one cycle later; nothing is lost and no counter
        shows it
+   * - Two cells of one cycle while every free cell of the store lies in one bank
+     - The second cell is stored one cycle later; nothing is lost and no counter
+       shows it
+   * - A two-cell transfer whose cells were stored in one bank, which only the last
+       free cells of the store can give
+     - Sent as one two-cell transfer, two cycles later than otherwise
    * - Enqueue and dequeue on one channel in one cycle
      - Both take effect; the count becomes the old count less the cells sent plus
        the cells stored

@@ -157,8 +157,10 @@ which ``store_empty`` is set, because that is when the configuration may change.
 Bank choice
 ~~~~~~~~~~~
 
-A new cell goes to a bank that has a prefetched free cell, that dequeue does not read in
-the same memory cycle, and that does not hold its channel's tail. The two cells of one
+A new cell goes to a bank that has a prefetched free cell and that dequeue does not
+read in the same memory cycle. It keeps out of the bank of its channel's tail while any
+other bank has a free cell, prefetched or still in the bitmap (``bank_stocked`` of the
+free list), so that a two-cell transfer normally reads two banks. The two cells of one
 cycle never share a bank. When the two cells belong to different channels, the first
 cell prefers the bank of the second channel's tail, so that the second cell keeps a bank
 it may use. Otherwise a rotating priority spreads the cells over the banks.
@@ -168,14 +170,19 @@ of the predecessor's bank. When the two slots belong to different channels whose
 in one link memory, the second cell waits one cycle. Two link writes of one cycle are thus
 always in different link memories.
 
-The first cell is dropped like a cell that is not admitted when no bank other than its
-tail's bank has a free cell, prefetched or still in the bitmap (``bank_stocked`` of the
-free list). While the port is stalled no other cell is freed, and a cell that waited
-would stop the input for good. A first cell whose allowed banks have free cells that are
-not yet prefetched, or that dequeue reads in this cycle, waits, and the cells behind it
-wait as well. Such a wait lasts at most three cycles, which is the time a released cell
-takes to reach its prefetch register. The second cell is never dropped for want of a
-bank. It waits and is the first cell of the next cycle.
+When every free cell of the store lies in the bank of the first cell's tail, the first
+cell takes a cell in that bank. While the port is stalled no other cell is freed, so a
+cell that kept out of the bank would stop the input for good, and a channel below its
+share would lose a cell that admission grants. Dequeue reads such a pair in two cycles.
+The second cell never takes its predecessor's bank. It waits and is the first cell of
+the next cycle, which also keeps the two link writes of a cycle apart. A cell is dropped
+for want of a bank only when no bank has a free cell at all, which admission never
+allows for an admitted cell.
+
+A first cell whose allowed banks have free cells that are not yet prefetched, or that
+dequeue reads in this cycle, waits, and the cells behind it wait as well. A wait for a
+prefetch lasts at most three cycles, which is the time a released cell takes to reach
+its prefetch register.
 
 A cell waits for a bank before its admission is known, so that the input queue shifts on
 registers and the bank choice alone. A cell that admission refuses while no bank is
@@ -234,7 +241,7 @@ cell in every cycle while it holds two.
 in its bitmap or its prefetch registers. It is formed from the next prefetch count, the
 search result and the released cells, with no reduction of the whole bitmap. In the cycle
 after a take it still counts the cell taken, so a first cell may wait one cycle before it
-is dropped for want of a bank.
+takes its tail's bank.
 
 Dequeue
 -------
@@ -313,15 +320,26 @@ issue also loads ``release_one`` and ``release_two``, one bit per channel, which
 table in the release cycle whose held cells to lower and by how many. Each row decodes them
 with its stored cells straight into the one-hot change that selects its stepped gaps.
 
+A pair whose two cells lie in one bank is issued twice, in consecutive cycles: first for
+the head's read and then for the second cell's read. The bank is announced in both
+cycles. The transfer leaves the queue, takes its credit and loads ``release_two`` at the
+second issue, so both cells are released in the cycle the bank samples the second read.
+Only the last free cells of the store can give such a pair, and it costs dequeue one
+issue cycle.
+
 The read data is captured, with only the bank select in front of it, into the output
 queue. The queue has two port slots, which take turns on the port, and a ring of two
 transfers behind them. A register (``turn``) selects the slot that drives ``qm_*``, and
 the other slot is loaded from the ring or straight from the capture while its valid bit is
-clear. Because a slot is loaded only on its own registered valid bit, ``qm_ready`` drives
-the two valid bits, ``turn``, the credits and the event registers, and none of the 530
-data and field registers. Its 270 ps input budget then leaves ample margin. Four credits,
-one per entry, cover the four cycles from an issue to the return of its credit, so one
-transfer a cycle is sustained while ``qm_ready`` is high. The control fields are reset
+clear. The head of a pair read from one bank is written into the ring entry at the write
+pointer while the bank reads the second cell, and the second cell completes the entry a
+cycle later. That transfer always passes through the ring, so it reaches the port two
+cycles later than a pair in two banks, as the same single two-cell transfer. Because a
+slot is loaded only on its own registered valid bit, ``qm_ready`` drives the two valid
+bits, ``turn``, the credits and the event registers, and none of the 530 data and field
+registers. Its 270 ps input budget then leaves ample margin. Four credits, one per
+entry, cover the four cycles from an issue to the return of its credit, so one transfer
+a cycle is sustained while ``qm_ready`` is high. The control fields are reset
 and the data is not.
 
 Enqueue and dequeue on one channel
@@ -410,8 +428,8 @@ Status outputs
        queue and the update registers of enqueue are empty, and dequeue holds no commit,
        queued transfer, bank read, capture, ring entry or port slot
    * - ``evt_cells_in``, ``evt_cells_drop``
-     - cells stored and cells dropped (not admitted, or no bank besides the tail's bank
-       with a free cell), as a number from 0 to 2, in the cycle of ``enq_evt_valid``
+     - cells stored and cells dropped (not admitted, or behind a dropped cell of their
+       packet), as a number from 0 to 2, in the cycle of ``enq_evt_valid``
    * - ``evt_cells_out``, ``evt_packets_out``
      - cells and EOP transfers that left the port in the previous cycle
 
@@ -432,7 +450,8 @@ four-state run does not fire it.
    * - ``enqueue``
      - The two bank writes of a cycle go to different banks, none of them read by dequeue.
    * - ``enqueue``
-     - A new cell is never in its predecessor's bank.
+     - A first cell is in its predecessor's bank only when no other bank had a free cell
+       in its cycle, and a second cell never is.
    * - ``enqueue``
      - A second cell whose tail shares a link memory with the first cell's tail waits.
    * - ``free_list``
@@ -449,8 +468,9 @@ four-state run does not fire it.
      - The pool count never exceeds the pool size, and the free pool is the pool size less
        the pool count while the store is not empty.
    * - ``dequeue``
-     - A two-cell transfer reads two banks, no queue overflows, and at most two link
-       entries return a cycle.
+     - A two-cell transfer reads two banks unless it is marked as a pair in one bank.
+       Such a pair's second read follows its first at once, and its head finds a ring
+       entry free. No queue overflows, and at most two link entries return a cycle.
    * - ``dequeue``
      - A stalled transfer holds every field.
    * - ``linked_list``
@@ -498,6 +518,14 @@ three seeds in Verilator and in the four-state simulator.
    * - ``fill_and_empty``
      - share 15, borrow 120, all 1,024 cells in use with the port stalled, then drained
      - pass, no free cell before the drain, all 1,024 free after it
+   * - ``tail_bank``
+     - share 8, borrow 1,000, port stalled. The store is filled until 16 cells are free,
+       and the other banks are emptied through channels whose tails lie in the bank with
+       the most free cells. A cell then goes to a channel whose tail lies in that bank,
+       and two cells of one cycle to a channel whose tail lies elsewhere.
+     - pass, 8 free cells left in bank 3 alone, 2 cells stored in their predecessor's
+       bank (one after a wait in the second slot), 1 pair read from one bank, 1,027
+       cells and no loss
    * - ``stalled_overflow``
      - share 2, borrow 100, every channel but one, about 2,500 cells offered with the
        port stalled. Every cell must be stored or dropped before the port is released,
@@ -515,5 +543,6 @@ The bench fails on a broken store. ``make -f tools/unit_llist.mk unit-llist-faul
 applies each sed script in ``tests/unit/llist/faults/`` to a copy of one unit and requires
 the run to fail. The scripts remove the merge of enqueue and dequeue, the wait for two
 tails in one link memory, the rule that keeps a new cell out of its predecessor's bank,
-the count of cells that dequeue holds before their release, and the drop of a cell with
-no bank besides its tail's bank. Each is caught by the scoreboard or the assertions.
+the count of cells that dequeue holds before their release, and the store of a cell
+whose free cells lie only in its tail's bank. Each is caught by the scoreboard, the
+assertions or a case's own check.

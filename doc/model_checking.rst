@@ -158,11 +158,13 @@ These rules are part of the specification.
 #. Within one cycle the table applies dequeue's removal first and then the enqueued cells. Cells freed by dequeue can be allocated from the next cycle on.
 #. A link entry that enqueue writes for a cell that dequeue frees in the same cycle is discarded with the cell.
 
-The RTL differs from the model in how dequeue refills its table, and rules 3, 4 and 6
-describe the model, not the RTL. The cell store keeps a third pointer and the second
-cell's flags in its table, so a transfer is formed from the table alone and link reads
-only refill it, and its admission can drop the second cell in its own cycle. The
-chapter *Cell store* gives the RTL's rules and its per-channel rate. The properties
+The RTL differs from the model in how dequeue refills its table and where a cell goes
+when its tail's bank alone has room, and rules 3 to 6 describe the model, not the RTL.
+The cell store keeps a third pointer and the second cell's flags in its table, so a
+transfer is formed from the table alone and link reads only refill it, and its
+admission can drop the second cell in its own cycle. A first cell whose free cells all
+lie in its tail's bank is stored in that bank, and dequeue reads such a pair in two
+cycles. The chapter *Cell store* gives the RTL's rules and its per-channel rate. The properties
 that the model checks (ownership, data, order, no deadlock) are the ones that the
 RTL's assertions and the testbench check on the RTL.
 

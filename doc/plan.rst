@@ -183,12 +183,13 @@ with minimum bursts.
 Every cell costs one bank write, one link write, one bank read and one link read.
 At 1.25 cells a cycle in and out, each of the four single-port banks is busy
 ``2 x 1.25 / 4 = 63%`` of the cycles, and so is each link memory. Dequeue takes a
-bank first. Enqueue places its cells in banks that dequeue leaves free, and never in
-the bank of the channel's previous cell, so every two-cell transfer reads two
-different banks. An enqueue link write goes to the link memory of the channel's
-previous tail, which may collide with a dequeue link read. The write then wins and
-the transfer waits one cycle, because the rx side cannot be stalled beyond the
-elastic buffer.
+bank first. Enqueue places its cells in banks that dequeue leaves free, and not in
+the bank of the channel's previous cell while another bank has a free cell, so a
+two-cell transfer reads two different banks. Only the last free cells of the store
+can put a pair in one bank, and dequeue then reads it in two cycles. An enqueue link
+write goes to the link memory of the channel's previous tail, which may collide with
+a dequeue link read. The write then wins and the transfer waits one cycle, because
+the rx side cannot be stalled beyond the elastic buffer.
 
 The cell cutter emits at most two cells a cycle. A beat can give four cells, for
 example ``[A9, C(B), B1..B5, idle]`` when cell A5 to A8 is held back, and then takes

@@ -175,7 +175,9 @@ Runs
        ``NUM_CHAN`` times the borrow. With share ``1024 / NUM_CHAN``, borrow 0 and
        round trips of 0 there is no pool, and a CRC24 error ends a packet on every
        channel but one, which then gets whole packets straight behind the sweep.
-       This runs once for each channel, and no cell may be dropped. ``POOL_USED``,
+       This runs once for each channel, and no cell may be dropped. With share 32
+       and borrow 512 the last free cells of a full store go to channels below their
+       share (*Last free cells in a tail's bank*). ``POOL_USED``,
        ``IRQ_STATUS[1]``, no beat lost at the rx side, every packet delivered after
        the port is released.
      - R6, R9, S4
@@ -264,6 +266,25 @@ channel at limits of 19 and 20 cells, so that the filling cell is the first of a
 for one of the two parities. It then sends one more packet to every channel, after
 dequeue has taken all that it can hold with the port stalled, so that every channel
 holds exactly its limit and ``POOL_USED`` reads ``NUM_CHAN`` times ``BORROW_MAX``.
+
+Last free cells in a tail's bank
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Once the pool is used up, the free cells of the store are the unused shares of the
+channels below their share, and they may lie in any bank. At the end of ``admission``,
+with share 32 and borrow 512, channel 12 takes its share and the whole pool in 8-cell
+packets with the port stalled, and ``POOL_USED`` must read 512. Every other channel then
+fills its share with one-cell packets, except channels 1, 3, 6 and 8, which stay one
+cell short. Each of the four then gets one more one-cell packet, and ``CELLS_DROPPED``
+must not change, also for the last cell, whose only free cell lies in its tail's bank.
+
+The second part repeats this with every channel but 12 six cells short, and each then
+gets a 192-byte packet, in channel order. The cells of a packet reach the store two a
+cycle, so the second cell of a cycle can find free cells only in the bank of the first
+(channel 15 in this run). No cell may be dropped. The port is then released, and every
+packet of both parts must arrive whole and in order, also the pairs whose two cells lie
+in one bank. The ports cannot steer the bank choice, so the tail-bank probe (*Store
+probes*) requires each part to reach its case.
 
 SOP after an idle close
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -393,9 +414,10 @@ quiet. Every packet that the model expects must then have been delivered.
 Store probes
 ------------
 
-Three probes watch the design from inside, in the project's own runs only. Each
-counts in every run, and the bench prints the counts after the final drain, ahead
-of its verdict:
+Four probes watch the design from inside, in the project's own runs only. Each counts
+in every run. The bench prints the counts of the first three after the final drain,
+ahead of its verdict, and ``admission`` prints those of the tail-bank probe after each
+part of *Last free cells in a tail's bank*:
 
 .. code-block:: text
 
@@ -430,6 +452,13 @@ of its verdict:
        and those among them in which the commit takes the channel's last cells
      - none in ``workload`` or ``backpressure``, or none emptying the channel in
        ``backpressure``
+   * - Tail bank
+     - ``enqueue``, ``dequeue``
+     - first cells written to their predecessor's bank, those among them that waited
+       in the second slot, and pairs read from one bank in two cycles
+     - in ``admission``, no cell of the first part of *Last free cells in a tail's
+       bank* in its tail's bank, or in the second part none after a wait in the second
+       slot or no pair read from one bank
 
 A crossing is the cycle in which a channel's count (``chan_count``) reaches its
 watermark from below. The probe computes the watermark from the thresholds rule of
