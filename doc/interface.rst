@@ -572,7 +572,8 @@ Configuration
 
 ``CHAN_SHARE``, ``BORROW_MAX``, ``RTT_DEFAULT`` and ``RTT_WINDOW`` are staging
 registers. A write of 1 to ``CONFIG_APPLY`` checks them and, if they pass, makes them
-the active configuration and clears ``STATUS[4]``. Otherwise the active
+the active configuration, sets every channel's round trip to the new ``RTT_DEFAULT``
+and clears ``STATUS[4]``. Otherwise the active
 configuration stays as it was, and ``STATUS[4]`` and ``IRQ_STATUS[0]`` are set. The
 check takes the longest round trip that a channel can learn,
 ``R = max(RTT_WINDOW, RTT_DEFAULT)`` with an ``RTT_WINDOW`` of 0 counted as 1023, and
