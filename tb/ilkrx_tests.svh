@@ -2248,7 +2248,9 @@
   // Admission with the last free cells in a tail's bank
 
   localparam int POOL_CHAN = 12;
-  localparam int SHORT_CHANS[4] = '{1, 3, 6, 8};
+  localparam int SHORT_SETS = 2;
+  localparam int SHORT_CHANS[SHORT_SETS][4] = '{'{1, 3, 6, 8}, '{0, 4, 7, 11}};
+  localparam int SHORT_BY = 10;
 
   int tail_bank_ids[$];
 
@@ -2341,24 +2343,29 @@
     longint splits;
 
     // The pool is used up, so the last free cells are the shares of the channels below
-    // them, wherever those cells lie
-    note("admission: one-cell packets into the last four free cells");
-    tail_bank_setup();
+    // them, wherever those cells lie. The first set is the reported case. Where those
+    // cells lie follows from the whole history of the store, and the second set reaches
+    // the corner on this RTL.
     stores = ilkrx_probe_pkg::tail_bank_stores;
-    fill_pool_channel();
-    foreach (SHORT_CHANS[i])
-      shorts.push_back(SHORT_CHANS[i]);
-    fill_shares(shorts, 1);
-    foreach (SHORT_CHANS[i])
-      send_under_share(SHORT_CHANS[i], 32, 31);
-    reg_range(POOL_USED, 512, 512, "POOL_USED with the store full");
+    for (int set = 0; set < SHORT_SETS; set++) begin
+      note($sformatf("admission: one-cell packets into the last four free cells, set %0d", set));
+      tail_bank_setup();
+      fill_pool_channel();
+      shorts.delete();
+      foreach (SHORT_CHANS[set][i])
+        shorts.push_back(SHORT_CHANS[set][i]);
+      fill_shares(shorts, 1);
+      foreach (SHORT_CHANS[set][i])
+        send_under_share(SHORT_CHANS[set][i], 32, 31);
+      reg_range(POOL_USED, 512, 512, "POOL_USED with the store full");
+      halt_and_drain("last four free cells");
+      expect_all_good(tail_bank_ids, "packets into the last four free cells");
+    end
     expect_tail_bank("last four free cells", 1'b0, ilkrx_probe_pkg::tail_bank_stores - stores, 0, 0);
-    halt_and_drain("last four free cells");
-    expect_all_good(tail_bank_ids, "packets into the last four free cells");
 
-    // Six-cell packets come two cells a cycle, so a second cell may find free cells only
+    // Ten-cell packets come two cells a cycle, so a second cell may find free cells only
     // in the bank of the first
-    note("admission: six-cell packets into the last 90 free cells");
+    note("admission: ten-cell packets into the last 150 free cells");
     tail_bank_setup();
     stores = ilkrx_probe_pkg::tail_bank_stores;
     waits = ilkrx_probe_pkg::tail_bank_after_wait;
@@ -2368,14 +2375,14 @@
     for (int c = 0; c < NUM_CHAN; c++)
       if (c != POOL_CHAN)
         shorts.push_back(c);
-    fill_shares(shorts, 6);
+    fill_shares(shorts, SHORT_BY);
     foreach (shorts[i])
-      send_under_share(shorts[i], 192, 26);
+      send_under_share(shorts[i], 32 * SHORT_BY, 32 - SHORT_BY);
     reg_range(POOL_USED, 512, 512, "POOL_USED with the store full");
 
     // Release the port: pairs whose cells share a bank leave whole and in order
-    halt_and_drain("last 90 free cells");
-    expect_all_good(tail_bank_ids, "packets into the last 90 free cells");
-    expect_tail_bank("last 90 free cells", 1'b1, ilkrx_probe_pkg::tail_bank_stores - stores,
+    halt_and_drain("last 150 free cells");
+    expect_all_good(tail_bank_ids, "packets into the last 150 free cells");
+    expect_tail_bank("last 150 free cells", 1'b1, ilkrx_probe_pkg::tail_bank_stores - stores,
                      ilkrx_probe_pkg::tail_bank_after_wait - waits, ilkrx_probe_pkg::split_reads - splits);
   endtask
