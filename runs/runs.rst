@@ -246,6 +246,17 @@ after the stage; the macros add 14,683 um2.
      - 0
      - 18,838 routed
      - 100,318
+   * - route-18a
+     - 219aac6
+     - 16
+     - GDS, views, pin order and clock insertion, trial layout checks (no whole sign-off)
+     - +25.8 routed
+     - 0
+     - +20.3 (every mode, fast)
+     - none
+     - 0
+     - 18,783 routed
+     - 98,883
 
 Records
 -------
@@ -264,6 +275,9 @@ Records
   that release 1.1 needed for the drop share, the port buffer kept through the
   repair after the tree, the don't-use list loaded in every session, and the link
   memory column that ended global routing with no overflow.
+* *Route-18 runs* (``route_18.rst``) records the layout of the RTL that stores every
+  admitted cell, checks configurations for both modes, holds the input around an apply,
+  orders link reads by age and clears the rx clock interlock in a full reset.
 * *Area growth from synthesis to routing* (``area_growth.rst``) splits route-17c's
   cell area by class.
 * *Whole sign-off* (``signoff.rst``) gives the excerpts of the whole sign-off runs:
