@@ -19,6 +19,51 @@ the link memories in its channel, their column spread over the core's full heigh
 to M7 and the M7 supply straps of the same run. Both pictures are drawn by
 `make picture` (`scripts/layout_picture.py`).
 
+## Current state of the main branch
+
+The RTL on the main branch is newer than release 1.1. It mends five faults found in
+release 1.1: a cell of a channel under its share could be dropped when the only free
+cells lay in its tail's bank; three accepted configurations could hold every channel
+XOFF with the store empty (an `RTT_WINDOW` of 0, a pool equal to the skid, a switch to
+mode A); a `CONFIG_APPLY` that met a packet's first cell left the free pool at the old
+size; under load a channel holding whole packets waited many rounds of the round robin;
+and powered up with `rx_clk_b` stopped, the block could stay in reset for good. Each
+has a bench case that fails on the release 1.1 RTL and passes now (*Verification*).
+The specification states what the RTL now does, and it also settles eleven rules of the
+interface that a reader of the ports had to guess.
+
+The layout of this RTL is run route-18a (commit 219aac6; *Route-18 runs*,
+`runs/route_18.rst`). The flow closes it with setup +25.8 ps and hold +20.3 ps in every
+mode (shift setup +187.3 ps), no global-route edge over the reserve and no router
+violation, 69.6% utilization and 98,883 cells after synthesis. Its hand-off views,
+pin order and clock insertion table are committed, and the top-level grid trial passes.
+
+Status: **not signed off.** No whole sign-off or release run was made on route-18a.
+The sign-off command's size and placement checks passed on it, and a trial layout of
+the interlock mend alone passed crossings, structure, equiv and slack. The signed-off
+design remains release 1.1 below, which has the faults above. To sign off route-18a,
+renew the record (`signoff run signoff/ilkrx.toml --record`, since cells after
+synthesis and the slacks moved) and run `make release THREADS=8 JOBS=8`.
+
+Open on the main branch:
+
+* The admission bench's one-cell tail-bank case (the reported channels 1, 3, 6 and 8,
+  and a second set) stores its cells but no longer reaches the corner it aims at on the
+  merged RTL, so its probe fails in `make bench-probes`; the ten-cell part reaches it
+  (two stores in a tail's bank, one after a second-slot wait, one pair read from one
+  bank). The port check passes, and the ports cannot steer the bank choice.
+* The round-robin bound of *Ports and registers* (37 transfers of other channels at 16
+  channels) assumes that a transfer's link reads end within one round; long runs of
+  enqueue link writes to one memory can exceed it. The longest wait seen was 30 in 24
+  long runs.
+* A probe run at `NUM_CHAN` = 96 (a parameter override outside the bench's runs) lost
+  the first 24 words of delivered packets in the workload run, on both the release 1.1
+  and the current RTL. The cause was not traced. The 96-channel figures of the reported
+  faults were not run at the top level.
+* The admission sweep with no pool at all (share 64, round trips of 0) is gone, since
+  the mended check refuses it; the sweep now runs with a pool of 16.
+* An apply stops the store's input for 4 core cycles (refused) or 12 (accepted).
+
 ## Release 1.1
 
 Release 1.1 is the routed layout of run route-17g with its hand-off views. It makes the
@@ -32,7 +77,7 @@ that sizes cells keeps to the flow's don't-use list. The RTL and the outline are
 1.0's. *Releases* (`doc/release.rst`) names each release by its commit and says
 how to rebuild it; nothing depends on a tag.
 
-Status: **signed off.** `make release THREADS=8 JOBS=8`, run from a fresh clone at commit 8d02077 with an empty build folder, rebuilt route-17g's layout exactly (DEF sha256 a27fab7a..., GDS sha256 c67fa247..., both equal to the flow's own build), built and read back the hand-off views, passed the top-level grid trial, and ended with `SIGNOFF PASS` at the release bars: 30 checks passed, among them lock, rebuilt, goals (the 1.5% drop share included) and record, and 4 did not apply (frozen, antenna, levels, faults). The run took 69 minutes. Later commits change only documents. An earlier release run of 1.1 on route-17c (release-1.1a, commit dff0bc2) also passed; its layout was replaced, as *Releases* says.
+Status: **signed off.** `make release THREADS=8 JOBS=8`, run from a fresh clone at commit 8d02077 with an empty build folder, rebuilt route-17g's layout exactly (DEF sha256 a27fab7a..., GDS sha256 c67fa247..., both equal to the flow's own build), built and read back the hand-off views, passed the top-level grid trial, and ended with `SIGNOFF PASS` at the release bars: 30 checks passed, among them lock, rebuilt, goals (the 1.5% drop share included) and record, and 4 did not apply (frozen, antenna, levels, faults). The run took 69 minutes. Commits from there to 5d15eeb change only documents, and later ones change the RTL (above). An earlier release run of 1.1 on route-17c (release-1.1a, commit dff0bc2) also passed; its layout was replaced, as *Releases* says.
 
 The figures below come from these runs:
 
@@ -90,7 +135,7 @@ Open items and known weaknesses:
   1.5% share ("already set, to another value, by an included file"), though its help
   says that a configuration may tighten a bar. The share stands in as a `[[goal]]` on the
   same figure, which the goals check judges at every whole run.
-* Global routing of route-17g ends with one gcell edge one track over the router's 20%
+* Global routing of route-17g (release 1.1) ends with one gcell edge one track over the router's 20%
   reserve, beside link memory 1's pin edge, with free tracks left (8 edges in route-17c;
   the spread link column brought route-17e's first route to none). The detailed router
   finishes with no violation. The review asked for none, so this stays listed (*Route-17
@@ -128,7 +173,8 @@ shows the trial failing on release 1.0's abstract). `make signoff`, `make releas
 `make ci` run it. The abstract and
 the timing models are committed under `views/`, each beginning with a line that names
 its generator and the commit of the layout, and sign-off's `rebuilt` check holds them
-to the ones just built. *Integration notes* (`doc/integration.rst`) tells the chip
+to the ones just built. The committed views are those of route-18a (layout commit
+219aac6), not yet signed off; release 1.1's are at commit 5d15eeb. *Integration notes* (`doc/integration.rst`) tells the chip
 integrator how to use them.
 
 | View | File under `build/handoff/` | Command |
