@@ -63,6 +63,9 @@ Open on the main branch:
 * The admission sweep with no pool at all (share 64, round trips of 0) is gone, since
   the mended check refuses it; the sweep now runs with a pool of 16.
 * An apply stops the store's input for 4 core cycles (refused) or 12 (accepted).
+* The rx clock start bench (`tb/rx_clock_start_tb.sv`) repeats about 40 lines of the
+  rate switch bench's clock and APB drivers, and a few more of the X check bench; they
+  were not gathered into a shared include.
 
 ## Release 1.1
 
