@@ -40,15 +40,18 @@ covers the change of release 1.1, which moves the supply pins to M7.
      - critical
      - Two link writes in one cycle land in one single-port link memory, and a list
        breaks.
-     - A new cell never goes to its channel's tail bank, two cells of a cycle never
-       share a bank, and when two channels' tails share a link memory the second
-       cell waits one cycle.
+     - A new cell keeps out of its channel's tail bank while any other bank has a
+       free cell, two cells of a cycle never share a bank, and a second cell never
+       takes its predecessor's bank. When two channels' tails share a link memory,
+       the second cell waits one cycle. A first cell whose free cells all lie in its
+       tail's bank takes that bank, and the second cell then waits a cycle.
      - Pipeline model (case P1); bench runs ``backpressure`` (case P1, two
        channels' cells in one beat) and ``workload``, whose R3 probe counts the
        second cells held for a shared link memory and fails either run at none (89
        and 29 in ``make bench-probes`` at cd9d358, *Verification*, Store probes);
        cell store unit bench cases ``link_meet`` and ``fill_and_empty`` (few free
-       banks); link-write assertion in ``enqueue``. The top-level bench does not
+       banks); bench run ``admission`` (*Last free cells in a tail's bank*);
+       link-write assertion in ``enqueue``. The top-level bench does not
        force a reduced set of free banks, and sign-off's bench runs without the
        probes.
    * - R4
