@@ -326,17 +326,19 @@ Once the pool is used up, the free cells of the store are the unused shares of t
 channels below their share, and they may lie in any bank. At the end of ``admission``,
 with share 32 and borrow 512, channel 12 takes its share and the whole pool in 8-cell
 packets with the port stalled, and ``POOL_USED`` must read 512. Every other channel then
-fills its share with one-cell packets, except channels 1, 3, 6 and 8, which stay one
-cell short. Each of the four then gets one more one-cell packet, and ``CELLS_DROPPED``
-must not change, also for the last cell, whose only free cell lies in its tail's bank.
+fills its share with one-cell packets, except four short channels, which stay one cell
+short. Each of the four then gets one more one-cell packet, and ``CELLS_DROPPED`` must
+not change. This runs twice, with channels 1, 3, 6 and 8 short and then with channels
+0, 4, 7 and 11. On the current RTL neither set leaves a short channel's last free cell
+in its tail's bank, so the probe check of this part fails, and the failure stays listed.
 
-The second part repeats this with every channel but 12 six cells short, and each then
-gets a 192-byte packet, in channel order. The cells of a packet reach the store two a
-cycle, so the second cell of a cycle can find free cells only in the bank of the first
-(channel 15 in this run). No cell may be dropped. The port is then released, and every
-packet of both parts must arrive whole and in order, also the pairs whose two cells lie
-in one bank. The ports cannot steer the bank choice, so the tail-bank probe (*Store
-probes*) requires each part to reach its case.
+The second part repeats this with every channel but 12 ten cells short, and each then
+gets a 320-byte packet, in channel order. The cells of a packet reach the store two a
+cycle, so the second cell of a cycle can find free cells only in the bank of the first.
+No cell may be dropped. The port is then released, and every packet of both parts must
+arrive whole and in order, also the pairs whose two cells lie in one bank. The ports
+cannot steer the bank choice, so the tail-bank probe (*Store probes*) requires each part
+to reach its case.
 
 Apply against a packet's first cell
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -2344,8 +2344,8 @@
 
     // The pool is used up, so the last free cells are the shares of the channels below
     // them, wherever those cells lie. The first set is the reported case. Where those
-    // cells lie follows from the whole history of the store, and the second set reaches
-    // the corner on this RTL.
+    // cells lie follows from the whole history of the store, and on this RTL neither set
+    // leaves a short channel's last free cell in its tail's bank.
     stores = ilkrx_probe_pkg::tail_bank_stores;
     for (int set = 0; set < SHORT_SETS; set++) begin
       note($sformatf("admission: one-cell packets into the last four free cells, set %0d", set));
