@@ -335,10 +335,21 @@ in its tail's bank, so the probe check of this part fails, and the failure stays
 The second part repeats this with every channel but 12 ten cells short, and each then
 gets a 320-byte packet, in channel order. The cells of a packet reach the store two a
 cycle, so the second cell of a cycle can find free cells only in the bank of the first.
-No cell may be dropped. The port is then released, and every packet of both parts must
-arrive whole and in order, also the pairs whose two cells lie in one bank. The ports
-cannot steer the bank choice, so the tail-bank probe (*Store probes*) requires each part
-to reach its case.
+No cell may be dropped.
+
+The third part fills one channel's share last and alone. Every other channel but 12
+fills its share with one-cell packets, and the one channel then gets 31 one-cell packets
+back to back and a last one on its own. A cell keeps out of its tail's bank while another
+bank has a free cell, so the banks run dry unevenly, and once the last free cells lie in
+one bank a later cell of the channel is stored in its tail's bank. This runs for channel
+0 and then for channel 9.
+
+After each part the port is released, and every packet must arrive whole and in order,
+also the pairs whose two cells lie in one bank. The ports cannot steer the bank choice,
+so the tail-bank probe (*Store probes*) requires each part to reach its case. In run
+``admission`` (seed 8) the second part stored 2 cells in their tail's bank, one of them
+after a wait in the second slot, with one pair read from one bank, and the third part
+stored 4.
 
 Apply against a packet's first cell
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -532,9 +543,9 @@ part of *Last free cells in a tail's bank*:
      - ``enqueue``, ``dequeue``
      - first cells written to their predecessor's bank, those among them that waited
        in the second slot, and pairs read from one bank in two cycles
-     - in ``admission``, no cell of the first part of *Last free cells in a tail's
-       bank* in its tail's bank, or in the second part none after a wait in the second
-       slot or no pair read from one bank
+     - in ``admission``, no cell of the first or the third part of *Last free cells
+       in a tail's bank* in its tail's bank, or in the second part none after a wait
+       in the second slot or no pair read from one bank
 
 A crossing is the cycle in which a channel's count (``chan_count``) reaches its
 watermark from below. The probe computes the watermark from the thresholds rule of

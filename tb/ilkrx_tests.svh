@@ -2251,6 +2251,7 @@
   localparam int SHORT_SETS = 2;
   localparam int SHORT_CHANS[SHORT_SETS][4] = '{'{1, 3, 6, 8}, '{0, 4, 7, 11}};
   localparam int SHORT_BY = 10;
+  localparam int SOLE_CHANS[2] = '{0, 9};
 
   int tail_bank_ids[$];
 
@@ -2385,4 +2386,28 @@
     expect_all_good(tail_bank_ids, "packets into the last 150 free cells");
     expect_tail_bank("last 150 free cells", 1'b1, ilkrx_probe_pkg::tail_bank_stores - stores,
                      ilkrx_probe_pkg::tail_bank_after_wait - waits, ilkrx_probe_pkg::split_reads - splits);
+
+    // One channel takes its whole share last, alone. Its cells keep out of its tail's bank
+    // while another bank has a free cell, so the banks run dry unevenly, and once one bank
+    // holds two or more of the last free cells a later cell meets its tail there.
+    stores = ilkrx_probe_pkg::tail_bank_stores;
+    foreach (SOLE_CHANS[set]) begin
+      note($sformatf("admission: channel %0d fills its whole share last with one-cell packets", SOLE_CHANS[set]));
+      tail_bank_setup();
+      fill_pool_channel();
+      shorts.delete();
+      shorts.push_back(SOLE_CHANS[set]);
+      fill_shares(shorts, 32);
+
+      // Queue all but the last cell back to back
+      for (int p = 0; p < 31; p++)
+        queue_tracked(SOLE_CHANS[set], 32);
+      wait_all_sent();
+      wait_core(300);
+      send_under_share(SOLE_CHANS[set], 32, 31);
+      reg_range(POOL_USED, 512, 512, "POOL_USED with the store full");
+      halt_and_drain("whole share last");
+      expect_all_good(tail_bank_ids, "packets into a whole share filled last");
+    end
+    expect_tail_bank("whole share last", 1'b0, ilkrx_probe_pkg::tail_bank_stores - stores, 0, 0);
   endtask
