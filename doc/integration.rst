@@ -13,16 +13,14 @@ clocks, all asynchronous to each other (``core_clk``, ``rx_clk_a``, ``rx_clk_b``
 rx side on ``rx_clk_b`` (12.5 Gb/s lanes), and ``shift`` for scan shift on
 ``scan_clk``. The delivered design has ``NUM_CHAN`` = 16 channels.
 
-This guide goes with release 1.1 (*Release 1.1* in the release notes). Each figure
-names the run it comes from. Run route-17g is the routed layout of release 1.1, and
-release-1.1 is the release run, ``make release`` from a clean clone, which rebuilt that
-layout, built the hand-off views and ran the whole sign-off at the release bars.
-Release 1.1 changes the supply pins, the power grid above M6, the rx pin order and the
-link memory column, which now runs the core's full height, and keeps the RTL, the
-outline, the other macros' places and the clock structure of release 1.0. Figures of
-the RTL, the bench and the own simulation checks that name route-16i or
-signoff-16i-clean are release 1.0's; the same checks ran again on route-17g in
-release-1.1.
+This guide goes with release 1.2 (see *Releases*). Each figure names the run it comes
+from. Run route-18a is the routed layout of release 1.2, and release-1.2 is the release
+run, ``make release`` from a clean clone, which rebuilds that layout, builds the
+hand-off views and runs the whole sign-off at the release bars. Release 1.2 mends five
+faults of the RTL of release 1.1: the bank choice for a channel under its share, the
+configuration check, the apply against a packet's first cell, the order of the link
+reads and the start of the rx clock interlock. It keeps the outline, the pins, the
+power grid and the clock structure of release 1.1.
 
 Outline
 -------
@@ -35,19 +33,19 @@ Outline
      - Source
    * - Die (DEF ``DIEAREA``, 1,000 units per um)
      - 245.916 x 204.930 um, 50,396 um2
-     - routed DEF, route-17g
+     - routed DEF, route-18a
    * - Core
      - 241.596 x 200.610 um (48,466.6 um2), from (2.160, 2.160) to (243.756, 202.770) um
-     - routed DEF, route-17g
+     - routed DEF, route-18a
    * - Core margin (``ILKRX_CORE_MARGIN``)
      - 2.16 um on each side, eight rows of 0.27 um
      - flow settings
    * - Utilization (cells, taps and macros over the core)
-     - 69.7%
-     - route-17g, ``make views``
+     - 69.6%
+     - route-18a, ``make views``
    * - Power on the bench workload, typical corner
-     - 202.5 mW, of which the macros 135.4 mW (an estimate, see below)
-     - release-1.1
+     - 201.7 mW, of which the macros 135.5 mW (an estimate, see below)
+     - release-1.2
 
 The block contains 17 SRAMs, each with a halo of 2.16 um. The kit's views of these
 macros have typical timing only, so the timing, power and drop figures that rest on
@@ -75,7 +73,9 @@ for them.
      - links 0 and 1 R0, links 2 and 3 MY
 
 Signals are routed on M2 to M7 and clocks on M4 to M7. Nothing in the block is routed
-above M7. The wire length below is from the sign-off of route-17g.
+above M7. The global route of route-18a leaves no gcell edge over the router's reserve,
+and the detailed router finishes with no violation. The wire length below is from
+release-1.2.
 
 .. list-table::
    :header-rows: 1
@@ -102,7 +102,7 @@ above M7. The wire length below is from the sign-off of route-17g.
      - signals, clocks, supply straps
      - no
    * - M7
-     - signals and clocks (76,619 um of wire, all vertical), supply straps whose
+     - signals and clocks (82,266 um of wire, all vertical), supply straps whose
        shapes at the landing sites are the supply pins
      - only the supply pins, from above
    * - M8, M9
@@ -134,7 +134,7 @@ Pins
 The pins stand at the die edge on routing tracks of their layer. The east, north and
 south pins are spread evenly over their span, and the west pins stand in one group for
 each rx word. Each shape is 0.024 um wide and 0.192 um deep. The figures below are read
-from the routed DEF of route-17g. The coordinates of each pin are in the document *Pin
+from the routed DEF of route-18a. The coordinates of each pin are in the document *Pin
 order*.
 
 .. list-table::
@@ -299,11 +299,11 @@ goal of the sign-off configuration.
      - Value
      - Source
    * - Static IR drop of the block on VDD, fed at the landing sites
-     - 1.34% (9.4 mV)
-     - sign-off of route-17g
+     - 1.33% (9.3 mV)
+     - release-1.2
    * - Static IR drop of the block on VSS
-     - 1.18% (8.2 mV)
-     - sign-off of route-17g
+     - 1.17% (8.2 mV)
+     - release-1.2
    * - Block's share, per rail
      - 1.5% of the supply
      - sign-off configuration
@@ -356,10 +356,10 @@ The rx source that is not selected still clocks its two interlock flops in the
 glitch-free mux and nothing else. Both rx sources must toggle while a rate switch is in
 progress. Outside a switch, ``rx_clk_b`` may be stopped while ``rx_clk_a`` is
 selected, power-up included, but it must then be held low. The core tree reaches
-18,255 flops and the clock pins of 17 SRAMs, the rx tree 600 flops and the nine
+18,374 flops and the clock pins of 17 SRAMs, the rx tree 600 flops and the nine
 elastic-buffer write clocks, and the APB tree 76 flops.
 
-The table gives the insertion of each tree from route-17g, read by ``make views`` from
+The table gives the insertion of each tree from route-18a, read by ``make views`` from
 the extracted routed database. A figure is the late arrival at a clock pin, counted
 from the clock port, with the late derate of the constraints. The flop columns give
 the earliest, mean and latest arrival at the flops. Insertion is the latest arrival
@@ -382,72 +382,72 @@ of ``func_a``.
    * - ``func_a``
      - ``core_clk``
      - core
-     - 325.8 / 336.5 / 358.6
-     - 360.2 / 34.5
-     - 193.4 / 202.1 / 213.9
-     - 213.9 / 20.5
+     - 330.8 / 340.7 / 366.2
+     - 366.2 / 35.4
+     - 197.0 / 205.9 / 215.2
+     - 215.2 / 18.2
      - 380 / 60
    * - ``func_a``
      - ``rx_clk_a``
      - rx
-     - 319.7 / 328.2 / 345.8
-     - 345.8 / 42.9
-     - 186.8 / 194.7 / 204.8
-     - 204.8 / 26.7
+     - 267.2 / 273.2 / 288.3
+     - 288.3 / 36.0
+     - 146.6 / 152.3 / 164.0
+     - 164.0 / 24.3
      - 450 / 60
    * - ``func_a``
      - ``apb_clk``
      - APB
-     - 111.8 / 112.6 / 113.0
-     - 113.0 / 1.2
-     - 65.0 / 65.7 / 66.4
-     - 66.4 / 1.4
+     - 98.1 / 98.9 / 99.5
+     - 99.5 / 1.4
+     - 57.5 / 58.1 / 58.6
+     - 58.6 / 1.1
      - none / 60
    * - ``func_b``
      - ``rx_clk_b``
      - rx
-     - 317.5 / 326.0 / 343.6
-     - 343.6 / 42.9
-     - 179.5 / 187.3 / 197.5
-     - 197.5 / 26.7
+     - 291.3 / 297.3 / 312.4
+     - 312.4 / 36.0
+     - 160.3 / 165.9 / 177.6
+     - 177.6 / 24.3
      - 450 / 60
    * - ``shift``
      - ``scan_clk``
      - core
-     - 330.9 / 341.6 / 363.7
-     - 365.3 / 34.4
-     - 195.0 / 203.7 / 215.6
-     - 215.6 / 20.5
+     - 330.8 / 340.7 / 366.1
+     - 366.1 / 35.3
+     - 196.5 / 205.4 / 214.7
+     - 214.7 / 18.2
      - none / 60
    * - ``shift``
      - ``scan_clk``
      - rx
-     - 356.6 / 365.1 / 382.8
-     - 382.8 / 42.9
-     - 210.1 / 217.9 / 228.1
-     - 228.1 / 26.7
+     - 351.2 / 357.2 / 372.3
+     - 372.3 / 36.1
+     - 205.7 / 211.3 / 223.1
+     - 223.1 / 24.3
      - none / 60
    * - ``shift``
      - ``scan_clk``
      - APB
-     - 354.9 / 355.6 / 356.1
-     - 356.1 / 1.2
-     - 211.9 / 212.6 / 213.3
-     - 213.3 / 1.4
+     - 361.4 / 362.3 / 362.8
+     - 362.8 / 1.4
+     - 218.2 / 218.7 / 219.3
+     - 219.3 / 1.2
      - none / 60
    * - ``shift``
      - ``scan_clk``
      - all three
-     - 330.9 / 342.4 / 382.8
-     - 382.8 / 51.9
-     - 195.0 / 204.2 / 228.1
-     - 228.1 / 33.1
+     - 330.8 / 341.3 / 372.3
+     - 372.3 / 41.5
+     - 196.5 / 205.6 / 223.1
+     - 223.1 / 26.6
      - none
 
 The full table, with the SRAM clock pins and one row for each clock port, is in the
 document *Clock insertion*, which ``make insertion-doc`` generates from the routed
 database. At the port registers the skew at the slow corner is
-20.3 ps on ``core_clk`` and 17.6 ps on ``rx_clk_a`` (release-1.1).
+13.6 ps on ``core_clk`` and 18.0 ps on ``rx_clk_a`` (release-1.2).
 
 Port budgets
 ------------
@@ -520,11 +520,26 @@ again at the block's clock pins. The short top SDC of each mode
 (``build/handoff/sdc/ilkrx_<mode>_top.sdc``) gives the clocks, the block's latencies
 and these budgets for timing the neighbours against the block.
 
-At release-1.1 the outputs have +70.0 ps of setup slack at the slow corner
-(``qm_data[344]``) and +61.8 ps of hold slack at the fast corner (``cal_slot[0]``).
-The worst slack inside the block is +21.6 ps for setup at the slow corner and +17.0 ps
-for hold at the fast corner in every mode, +35.4 ps for hold at the slow corner, and
-+182.8 ps for setup in ``shift``. No flat timing run of the chip with both instances has been made.
+At release-1.2 the outputs have +58.9 ps of setup slack at the slow corner
+(``qm_data[242]``) and +65.8 ps of hold slack at the fast corner (``qm_data[250]``).
+The worst slack over all paths of the block is given below. No flat timing run of the
+chip with both instances has been made.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - ``func_a``, ``func_b`` (ps)
+     - ``shift`` (ps)
+   * - Setup, slow corner
+     - +28.6
+     - +171.4
+   * - Hold, slow corner
+     - +45.4
+     - +45.4
+   * - Hold, fast corner
+     - +19.5
+     - +18.8
 
 Resets
 ------
@@ -594,7 +609,7 @@ The path from each raw reset pin to its synchronizer is bounded by a maximum del
 600 ps, counted without clock latency, and its hold is not checked. The reset nets of
 your chip therefore need no timing relation to the block's clocks. After each reset
 alone and all three together, no control output of the RTL or the routed netlist was
-unknown (release-1.1 on route-17g, ``make xcheck``).
+unknown (release-1.2 on route-18a, ``make xcheck``).
 
 Rate switch
 -----------
@@ -638,7 +653,7 @@ damage beats.
 
 The rate-switch check watches the output of the rx test clock mux while it sends
 packets in mode A, switches to B, sends packets, switches back, runs 16 more switches
-with the link idle and sends a last set of packets (release-1.1 on route-17g,
+with the link idle and sends a last set of packets (release-1.2 on route-18a,
 ``make rate-switch-pulse``).
 
 .. list-table::
@@ -670,7 +685,7 @@ Scan
 The block has 16 scan chains, ``scan_in[k]`` to ``scan_out[k]``, none of which mixes
 clock domains. All flops are scan flops except the four interlock flops of the rx
 clock mux. The lengths below were measured by ``make scan-shift`` on the netlist
-written from the routed database of route-17g, and they equal the chain list traced
+written from the routed database of route-18a, and they equal the chain list traced
 from that netlist. The scan flops have only an inverting output, so a chain of odd
 length inverts.
 
@@ -689,21 +704,21 @@ length inverts.
      - APB
      - 76
      - no
-   * - 2 to 14
+   * - 2 to 7
      - core
-     - 1,304
-     - no
-   * - 15
-     - core
-     - 1,303
+     - 1,313
      - yes
+   * - 8 to 15
+     - core
+     - 1,312
+     - no
 
-The 16 chains hold 18,931 flops, and the longest takes 1,304 shift cycles. With
+The 16 chains hold 19,050 flops, and the longest takes 1,313 shift cycles. With
 ``scan_mode`` high, the test clock mux of each tree selects ``scan_clk`` and the reset
 pins are ignored. ``scan_en`` high shifts the chains and also holds the clock gates
 open. Shift runs at 200 MHz on ``scan_clk``, with 2000 ps for your paths on each side
 of the block (see `Port budgets`_). The scan shift check passed through all 16 chains
-on the routed netlist (route-17g).
+on the routed netlist (release-1.2 on route-18a).
 
 Connect ``scan_in[k]`` and ``scan_out[k]`` of each instance to your test controller,
 and drive ``scan_mode``, ``scan_en`` and ``scan_clk`` from it. Hold ``scan_mode`` and
@@ -765,9 +780,9 @@ holds only the block, with the short top file of its mode and propagated clocks,
 path is timed through six of its ports. Through the model these paths agree with the
 block's own slack, shifted by the block's latency, to within 100 ps. The block times a
 port against its reference register and the model from the register at the port, so the
-two differ by up to the skew and its derates (51.4 ps at ``scan_out[0]`` in shift at the
-slow corner). The check catches a lost arc or a latency counted twice (183 ps or more)
-but is no accurate comparison. ``make handoff-bad`` shows each read-back failing on a
+two differ by up to the skew and its derates (44.9 ps at ``scan_out[0]`` in shift at the
+slow corner, release-1.2). The check catches a lost arc or a latency counted twice
+(183 ps or more) but is no accurate comparison. ``make handoff-bad`` shows each read-back failing on a
 damaged copy, a model whose arcs to ``scan_out[0]`` count the latency twice among them. The committed abstract and models
 under ``views/`` must equal the rebuilt ones in sign-off's rebuilt check, the models
 within 1%.
@@ -784,32 +799,48 @@ Known weaknesses
 
 One item stays open in the project's list of open items, which is not a sign-off
 item. With one channel alone in backlog the block drains only 185 cells per 1,000 core
-cycles (bench run ``backpressure``, the figure of that list), because each two-cell
-transfer waits for up to two dependent link reads, while the mode A line rate needs
-about 1,044. With many channels in backlog the port moved 1,325 cells per 1,000
-cycles against 1,250 offered (signoff-16i-clean).
+cycles (bench run ``backpressure``, the figure of that list, release-1.2), because each
+two-cell transfer waits for up to two dependent link reads, while the mode A line rate
+needs about 1,044. With many channels in backlog the port moved 1,317 cells per 1,000
+cycles against 1,253 offered (release-1.2).
+
+The design has these further limits:
+
+* The round-robin bound of *Ports and registers* (37 transfers of other channels at 16
+  channels) assumes that the link reads of a transfer end within one round. Long runs
+  of enqueue link writes to one link memory can exceed it. The longest wait seen in 24
+  long runs was 30 transfers.
+* A write to ``CONFIG_APPLY`` stops the store's input for 4 core cycles when the
+  configuration is refused and for 12 when it is accepted.
+* A configuration with no pool at all is refused by the configuration check, so the
+  admission sweep runs with a pool of 16 cells.
 
 The checks have these known limits, described in *Verification* and *Whole
 sign-off*:
 
-* DRC is judged on the windows that the sign-off command draws. The release run's draw
-  of 105 of the 525 windows passed on this GDS (release-1.1); five draws passed on
-  release 1.0's. Windows that no draw took were not checked.
+* DRC is judged on the windows that the sign-off command draws. The draw of 105 of the
+  525 windows passed on this GDS (release-1.2). Windows that no draw took were not
+  checked.
 * LVS traces metal and vias to the cell pins and extracts no device. The SRAMs are
   read as black boxes in LVS, DRC and power.
 * The kit has no antenna rules, so the antenna check did not apply.
-* Three mutants survive (29 of 30 caught over all modules and 18 of 20 in control
-  logic, signoff-16i-clean). Two cannot be seen at the ports, and one needs a parser
-  backlog case that no run makes.
+* Two mutants survive in control logic (30 of 30 caught over all modules and 18 of 20
+  in control logic, release-1.2). One cannot be seen at the ports, and the other needs
+  a parser backlog case that no run makes.
 * After a core reset in mid-traffic, the testbench checks which control word the
   parser fails but not that the burst it opens is discarded. After an rx reset in
   mid-traffic the model fails no word, and cases with the link quiet check the rule.
+* The one-cell part of the admission bench's tail-bank case stores its cells, but it
+  does not leave a short channel's last free cell in its tail's bank, so its probe
+  fails in ``make bench-probes``. The ten-cell part reaches that case, and the ports
+  cannot steer the bank choice.
 * Scan shift is not exercised by the testbench. It is covered by the scan shift
   check.
-* Only ``NUM_CHAN`` = 16 is simulated.
-* Global routing of route-17g ends with one gcell edge one track over the router's
-  reserve, beside link memory 1's pin edge, with free tracks left. The detailed router
-  finishes with no violation.
+* Only ``NUM_CHAN`` = 16 is simulated by the bench. A probe run at 96 channels lost the
+  first 24 words of delivered packets in the workload run, on the RTL of release 1.1 as
+  on that of release 1.2. The cause was not traced.
+* The rx clock start bench repeats about 40 lines of the clock and APB drivers of the
+  rate switch bench and a few lines of the X check bench, instead of sharing them.
 * No placed and routed top level was built. The top-level trial checks only that the
   chip grid lands on every supply pin of the abstract.
 * The protocol models run outside CI.

@@ -304,22 +304,20 @@ fifth of M2 to M4 for the detailed router, and hands all of M5 to M7 to global r
 horizontal layer there, and the extra M5 straps over each macro take part of the vertical tracks. The buses of the
 datapath channel cross the link column on these layers. With the platform's reserve of a quarter on every layer,
 global routing of route-16 ended with 312 gcell edges over capacity, 262 of them on M6, all near x = 175 um. With the
-settings above, and up to 100 congestion iterations, route-16i ended with none. The M7 grid of release 1.1 takes
+settings above, and up to 100 congestion iterations, route-16i ended with none. The M7 grid, new in release 1.1, takes
 about 585 of the 3,775 M7 tracks. With the link memories 4.32 um apart, global routing of route-17c ended with 8
 edges over the reserve on M2 and M4, all at the mouths of the gaps between the link memories, and two other
 offsets of the M7 pairs and both rx pin orders crowded the same gaps. With the gaps at 5.76 um, route-17e's first
-global route had no edge over the reserve, and route-17g, the layout of release 1.1, has one edge one track over
-it at the south end of link memory 1's pin edge, with free tracks left; no M7 edge is crowded. The detailed
-router finishes clean. Read
+global route had no edge over the reserve. Route-18a, the layout of release 1.2, ends global routing with no edge
+over the reserve on any layer, and the detailed router finishes clean. Read
 ``reports/5_congestion_summary.rpt`` for the usage of each layer and ``reports/5_congestion*.rpt`` for the crowded
 edges.
 
 Every session that sizes or buffers cells loads the flow's don't-use list (``DONT_USE`` in ``flow/flow.mk``)
 first, the floorplan step's own sizing, the repair after detailed placement and both routed ECO stages included,
 since the stock steps load it only in some sessions (route-17c held 23,312 cells of the barred xp sizes). The clock
-tree stage buffers every data input that meets a logic gate straight from its pin (rx_rst_n and scan_mode in
-route-17g), since the port buffering after global placement does not reach every input, and keeps every input
-buffer dont_touch.
+tree stage buffers every data input that meets a logic gate straight from its pin (scan_mode in route-18a), since
+the port buffering after global placement does not reach every input, and keeps every input buffer dont_touch.
 
 Before global routing, ``flow/pre_global_route.tcl`` puts a buffer on every output port that logic drives
 directly, and marks it dont_touch. Stitching ties the last flop of a chain straight to its scan_out port, and setup repair can turn a
@@ -340,23 +338,22 @@ functional setup on the extracted wires at a margin of 5 ps (``ILKRX_SETUP_ECO_M
 corners again, and routes only the nets whose cells moved or changed. Each pass must leave the router clean.
 
 The flow runs on the func_a constraints, so each stage also writes a summary for every mode. The slack at each
-stage of route-17g is as follows (setup WNS at the slow corner, hold WNS at both corners, no failing endpoint):
+stage of route-18a is as follows (setup WNS at the slow corner, hold WNS at both corners, no failing endpoint):
 
 ===================== ====== ========== ========== =============== ====================
 Stage                 Mode   Setup slow Hold slow  Hold fast       Routing
                              (ps)       (ps)       (ps)
 ===================== ====== ========== ========== =============== ====================
-Extracted, final      func_a +14.9      +42.7      +20.2           1 gcell edge one
-                                                                   track over the
-                                                                   reserve at global
-                                                                   route, no router
-                                                                   violation
-Extracted, final      func_b +14.9      +42.7      +20.2
-Extracted, final      shift  +180.8     +42.7      +20.2
+Extracted, final      func_a +25.8      +45.9      +20.3           No gcell edge over
+                                                                   the reserve at
+                                                                   global route, no
+                                                                   router violation
+Extracted, final      func_b +25.8      +45.9      +20.3
+Extracted, final      shift  +187.3     +45.9      +20.3
 ===================== ====== ========== ========== =============== ====================
 
-Sign-off read the same layout at +21.6 ps of setup at SS, and +17.0 ps (FF) and +35.4 ps (SS) of hold, in the
-worst mode (run release-1.1, *Whole sign-off*). Slack on paths into and out of the SRAMs rests on their typical-only views and is an
+Sign-off read the same layout at +28.6 ps of setup at SS, and +18.8 ps (FF) and +45.4 ps (SS) of hold, in the
+worst mode (run release-1.2, *Whole sign-off*). Slack on paths into and out of the SRAMs rests on their typical-only views and is an
 estimate. Hold is closed at SS as well as FF because an SRAM read into a register keeps its typical
 clock-to-output while the capture clock grows at SS.
 
