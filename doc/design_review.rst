@@ -219,8 +219,7 @@ Release 1.1 cases
      - Global route of the new grid, no M7 edge crowded in any run. With the link
        memories 4.3 um apart, 8 or 9 gcell edges on M2 and M4 at the mouths of their
        gaps went over the router's reserve. With the gaps at 5.8 um, route-17e's first
-       global route had none, and route-17g, the layout of release 1.1, has one edge
-       one track over the reserve, with free tracks left. The detailed router ends
-       with no violation. The review asked for none, so this stays listed (*Route-17
-       runs*)
+       global route had none, route-17g, the layout of release 1.1, had one edge one
+       track over the reserve (*Route-17 runs*), and route-18a, the layout of release
+       1.2, has none (*Route-18 runs*). The detailed router ends with no violation.
 

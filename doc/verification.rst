@@ -1131,11 +1131,11 @@ which ran every check on the RTL and on that netlist.
 Each chain ends on a gate with ``scan_mode``, so every control output, ``scan_out``
 included, is known after every reset on the routed netlist as on the RTL.
 
-``rx-clock-start`` came after release 1.1 and has run on the RTL and on a routed
-netlist of a trial layout, not in a release run. It passes at power-up, in all 16
-states and in the eight short resets, with 75 packets whole and no phase under
-650 ps. On the RTL of release 1.1 it fails at power-up (the rx clock stays unknown)
-and in every case that holds source B enabled.
+``rx-clock-start`` came after release 1.1. In release-1.2 it passed on the RTL and on
+the routed netlist of route-18a at power-up, in all 16 states and in the eight short
+resets, with 75 packets whole and no phase under 650 ps. On the RTL of release 1.1 it
+fails at power-up (the rx clock stays unknown) and in every case that holds source B
+enabled.
 
 Results beyond sign-off
 -----------------------
