@@ -371,7 +371,7 @@ pin is a tick outside its edge, coloured by its group. The legend stands east of
 The routed picture (``ilkrx_routed.png``) shows ``final/ilkrx.def`` with only the wires of M5, M6 and M7 and the M7
 supply straps, since the lower layers cover the whole core. The SRAMs are framed and named as before.
 
-The committed pictures are of run route-17g (commit a6e41ed), the layout of release 1.1. The script fails when the DEF holds no signal pin or no
+The committed pictures are of run route-18a (commit 219aac6), the layout of release 1.2. The script fails when the DEF holds no signal pin or no
 wire on one of the three layers, when no cell of the DEF has a unit, and when the DEF and the netlist hold different
 numbers of SRAMs.
 
