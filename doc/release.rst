@@ -14,6 +14,87 @@ The layout repeats exactly at 8 threads. The GDS is written with fixed time stam
 from release 1.1 on, so a rebuild of 1.1 gives the same GDS bytes. Release 1.0 wrote
 its write time into the GDS, so only its DEF and views repeat.
 
+Release 1.2
+-----------
+
+Release 1.2 is the routed layout of run route-18a at ``NUM_CHAN`` = 16, with the hand-off
+views built from it. Its RTL stores every admitted cell wherever the free cells lie,
+checks a configuration for both modes with an ``RTT_WINDOW`` of 0 taken as the longest
+round trip, holds the store's input around an apply, starts link reads oldest first,
+and clears the rx clock interlock in a reset of all three domains. The outline,
+floorplan, grid and flow settings are release 1.1's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - Commit of the layout's inputs
+     - 219aac6 (RTL, constraints, flow scripts and settings)
+   * - Commit of the release run
+     - a71ddb3 (later commits change only documents)
+   * - Release run
+     - release-1.2: ``make release THREADS=8 JOBS=8`` from a fresh clone at a71ddb3,
+       ``build/`` empty (record in *Whole sign-off*)
+   * - Verdict of ``signoff run signoff/ilkrx.toml --release``
+     - SIGNOFF PASS, 30 checks passed (lock, rebuilt, goals and record included), 4 not
+       applicable (frozen, antenna, levels and faults)
+   * - Routed DEF
+     - sha256 e8e6939db4ce4519..., equal to the flow's own build of route-18a
+   * - GDS
+     - ``build/ilkrx/final/ilkrx.gds``, sha256 04ead5aabfa11320..., equal to the flow's own build of route-18a
+
+The abstract and the timing models are committed under ``views/``. The release run
+rebuilt each one from the routed database and compared it with the committed file
+(check ``rebuilt``). The other views are rebuilt by ``make handoff`` into
+``build/handoff/``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - File
+     - sha256 (first 16 digits)
+   * - Abstract
+     - ``views/ilkrx.lef``
+     - d057e8c74f025088
+   * - Timing model, func_a, slow
+     - ``views/ilkrx_func_a_slow.lib``
+     - e75d974096c8eea5
+   * - Timing model, func_a, fast
+     - ``views/ilkrx_func_a_fast.lib``
+     - 9d4952f2ba2fbce2
+   * - Timing model, func_b, slow
+     - ``views/ilkrx_func_b_slow.lib``
+     - 197ac968546436f5
+   * - Timing model, func_b, fast
+     - ``views/ilkrx_func_b_fast.lib``
+     - 51ea199470dd338d
+   * - Timing model, shift, slow
+     - ``views/ilkrx_shift_slow.lib``
+     - 5d1254e114187f14
+   * - Timing model, shift, fast
+     - ``views/ilkrx_shift_fast.lib``
+     - e69609c82c7f1697
+   * - Pin order
+     - *Pin order* (``doc/pins.rst``)
+     - checked against the routed DEF by ``make pins-doc-check``
+   * - Clock insertion
+     - *Clock insertion* (``doc/insertion.rst``)
+     - checked against the routed database by ``make insertion-doc-check``
+
+The pin order is release 1.1's. Clock insertion moved with the new layout (core tree
+366.2 ps at the slow corner, rx_clk_a 288.3 ps), so a top balanced to release 1.1's
+views must be balanced again.
+
+Open at release 1.2
+~~~~~~~~~~~~~~~~~~~
+
+``signoff/pending`` keeps two rows of the project's own, ``single_channel_rate`` and
+``ir_drop_share``, as at release 1.1. Neither row names a check of the sign-off command.
+Global routing of route-18a has no edge over the router's reserve. The other known
+weaknesses are listed in *Integration notes*, section *Known weaknesses*.
+
 Release 1.1
 -----------
 

@@ -62,11 +62,26 @@ to A, at commit c01ce5e) failed sign-off's crossings check on the unlisted clear
 mend at 219aac6 delays the clear and lists it, and a trial of that branch passed
 crossings, structure, equiv and slack (setup +23 ps, hold +16 ps).
 
-What was not run
-----------------
+Sign-off
+--------
 
-No whole sign-off and no release run was made on route-18a in this session. The
-sign-off record (``runs/signoff.csv``) still holds route-16i's and route-17g's figures,
-and ``make release`` on this layout will need it renewed with ``--record`` for the
-figures that moved (cells after synthesis, 1.4% down, and the slacks). The size and
-placement checks passed on route-18a before a record run was stopped for time.
+On a new machine the flow rebuilt route-18a from an empty build folder with the same
+figures, and the whole sign-off run signoff-18a (*Whole sign-off*) passed on it and
+renewed the sign-off record for the figures that moved: cells after synthesis, slack,
+cell area, wire length, power, timed and excepted endpoints and the bench backlog.
+``make release`` from a fresh clone at a71ddb3 (run release-1.2) then rebuilt the same DEF
+(sha256 e8e6939db4ce4519...) and GDS (04ead5aabfa11320...) and passed at the release
+bars. A first start of the release at f35d9db was stopped so that the run
+would include the admission bench's third tail-bank part.
+
+=================================== ============ ============
+Sign-off figure                     release-1.1  release-1.2
+=================================== ============ ============
+Setup slack, slow, func_a / shift   +21.6 /      +28.6 /
+                                    +182.8 ps    +171.4 ps
+Hold slack, fast / slow             +17.0 /      +18.8 /
+                                    +35.4 ps     +45.4 ps
+Drop, VDD / VSS                     1.34 /       1.33 /
+                                    1.18%        1.17%
+Power, bench workload               202.5 mW     201.7 mW
+=================================== ============ ============

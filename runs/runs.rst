@@ -249,7 +249,7 @@ after the stage; the macros add 14,683 um2.
    * - route-18a
      - 219aac6
      - 16
-     - GDS, views, pin order and clock insertion, trial layout checks (no whole sign-off)
+     - GDS, views, pin order and clock insertion, whole sign-off (signoff-18a, PASS), then ``make release`` at a71ddb3 (run release-1.2, PASS)
      - +25.8 routed
      - 0
      - +20.3 (every mode, fast)
@@ -281,13 +281,12 @@ Records
 * *Area growth from synthesis to routing* (``area_growth.rst``) splits route-17c's
   cell area by class.
 * *Whole sign-off* (``signoff.rst``) gives the excerpts of the whole sign-off runs:
-  SIGNOFF PASS at the release bars on route-16i from a clean build by ``make release``
+  SIGNOFF PASS at the release bars on route-18a (release-1.2) and on route-17g
+  (release-1.1, and release-1.1a on route-17c), SIGNOFF PASS on route-18a with the
+  record renewed (signoff-18a), SIGNOFF PASS at the release bars on route-16i from a clean build by ``make release``
   (release-1.0), SIGNOFF PASS by ``make signoff`` (signoff-16i-clean),
   on route-16i (signoff-16i) and on route-16e, the run on route-16h stopped after its
   electrical miss, and the first run on route-16d, which had no verdict.
 * ``signoff.csv`` holds the figures that the sign-off command compares in its record
-  check. It is written by ``signoff run signoff/ilkrx.toml --record``; its rows come
-  from the whole run on the layout of route-16i, with the bench figures renewed at
-  commit ef53012 and the wire length renewed from route-17g at commit 2db4706 (980,989 um,
-  2.7% below route-17c's, since the wider gaps of the link column shorten the nets that
-  cross it).
+  check. It is written by ``signoff run signoff/ilkrx.toml --record``, and its rows come
+  from the whole run signoff-18a on route-18a at commit ea31e64.

@@ -601,3 +601,140 @@ minutes. Excerpt of its log:
    top trial: VDD, 810 of 810 M7 landing sites joined to M8 by 810 V7 vias
    top trial: VSS, 810 of 810 M7 landing sites joined to M8 by 810 V7 vias
    top trial: PASS
+
+Run signoff-18a
+---------------
+
+The first whole sign-off of route-18a, the layout of the mended RTL, ran in the project's
+checkout at commit ea31e64 after the flow had rebuilt route-18a in an empty build folder on a
+new machine (setup +25.8 ps and hold +20.3 ps in every mode, the same figures as the run
+record *Route-18 runs*). ``make final check-slack views insertion-doc-check scan-shift
+netlist-checks handoff pins-doc-check unit-cells THREADS=8 JOBS=8`` ran the own checks and
+the hand-off views, and then ``signoff run signoff/ilkrx.toml --record -j 8`` renewed
+``runs/signoff.csv`` in 111 minutes:
+
+::
+
+   PASS  lock         2 of 2 items passed, 0 s
+   N/A   frozen       the configuration freezes nothing
+   PASS  rebuilt      7 of 7 items passed, 10 s
+   N/A   antenna      the kit has no antenna rules
+   PASS  placement    4 of 4 items passed, 74 s
+   PASS  size         2 of 2 items passed, 75 s
+   PASS  grid         7 of 7 items passed, 105 s
+   PASS  structure    7 of 7 items passed, 111 s
+   PASS  design       14 of 14 items passed, 124 s
+   PASS  crossings    13 of 13 items passed, 329 s
+   PASS  equiv        6 of 6 items passed, 575 s
+   PASS  lvs          7 of 7 items passed, 633 s
+   PASS  coverage     11 of 11 items passed, 3857 s
+   PASS  parasitics   3 of 3 items passed, 4062 s
+   PASS  electrical   19 of 19 items passed, 4062 s
+   PASS  slack        63 of 63 items passed, 4068 s
+   PASS  corners      14 of 14 items passed, 4068 s
+   PASS  bench        18 of 18 items passed, 4475 s
+   PASS  rtl          7 of 7 items passed, 4516 s
+   PASS  routing      5 of 5 items passed, 5264 s
+   PASS  macros       15 of 15 items passed, 5343 s
+   PASS  gatesim      22 of 22 items passed, 5395 s
+   PASS  power        7 of 7 items passed, 5624 s
+   PASS  drc          3 of 3 items passed, 5794 s
+   PASS  ir           2 of 2 items passed, 5840 s
+   PASS  mutants      2 of 2 items passed, 5964 s
+   PASS  exceptions   3 of 3 items passed, 6641 s
+   PASS  constrained  26 of 26 items passed, 6642 s
+   PASS  clocks       27 of 27 items passed, 6642 s
+   PASS  sdc          36 of 36 items passed, 6644 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        3 of 3 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   N/A   record       15 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS ilkrx: 29 passed; not applicable: frozen, antenna, levels, faults, record
+
+The record check does not compare in a run that writes the record. The figures that moved
+from release-1.1:
+
+=================================== ============ ============
+Figure                              release-1.1  signoff-18a
+=================================== ============ ============
+Cells after synthesis               100,301      98,866
+Setup slack, slow (func_a, func_b)  +21.6 ps     +28.6 ps
+Setup slack, slow (shift)           +182.8 ps    +171.4 ps
+Hold slack, fast / slow             +17.0 /      +18.8 /
+                                    +35.4 ps     +45.4 ps
+Backlog after a stall               1,325        1,317
+Standard-cell area                  18,838 um2   18,783 um2
+Wire length                         980,989 um   986,210 um
+Drop, VDD / VSS                     1.34 /       1.33 /
+                                    1.18%        1.17%
+Power, bench workload               202.5 mW     201.7 mW
+Mutants caught, all / control       29 of 30 /   30 of 30 /
+                                    18 of 20     18 of 20
+=================================== ============ ============
+
+The two mutants that survive are in control logic (``enqueue`` ``look_tail`` and
+``burst_parser`` ``walk_open``), the same two as in the CI runs of this RTL.
+
+Release 1.2 (release-1.2)
+-------------------------
+
+``make release THREADS=8 JOBS=8`` from a fresh clone at commit a71ddb3 with an empty build folder, made beside the
+project's checkout so that the locked files lie beside it. It rebuilt route-18a (DEF sha256 e8e6939d..., GDS
+04ead5aa..., the same bytes as the flow's own build), ran the own checks and the hand-off views with the top-level
+grid trial, then the whole sign-off at the release bars, in 121 minutes. Excerpt of its log:
+
+::
+
+   top trial: VDD, 810 of 810 M7 landing sites joined to M8 by 810 V7 vias
+   top trial: VSS, 810 of 810 M7 landing sites joined to M8 by 810 V7 vias
+   top trial: PASS
+   N/A   frozen       the configuration freezes nothing
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  rebuilt      7 of 7 items passed, 8 s
+   N/A   antenna      the kit has no antenna rules
+   PASS  size         2 of 2 items passed, 56 s
+   PASS  placement    4 of 4 items passed, 56 s
+   PASS  grid         7 of 7 items passed, 81 s
+   PASS  structure    7 of 7 items passed, 94 s
+   PASS  design       14 of 14 items passed, 107 s
+   PASS  crossings    13 of 13 items passed, 206 s
+   PASS  equiv        6 of 6 items passed, 1352 s
+   PASS  lvs          7 of 7 items passed, 1437 s
+   PASS  bench        18 of 18 items passed, 3106 s
+   PASS  coverage     11 of 11 items passed, 4447 s
+   PASS  macros       15 of 15 items passed, 4604 s
+   PASS  parasitics   3 of 3 items passed, 4893 s
+   PASS  electrical   19 of 19 items passed, 4894 s
+   PASS  slack        63 of 63 items passed, 4900 s
+   PASS  corners      14 of 14 items passed, 4900 s
+   PASS  gatesim      22 of 22 items passed, 4993 s
+   PASS  routing      5 of 5 items passed, 5066 s
+   PASS  power        7 of 7 items passed, 5112 s
+   PASS  rtl          7 of 7 items passed, 5154 s
+   PASS  drc          3 of 3 items passed, 5264 s
+   PASS  ir           2 of 2 items passed, 5358 s
+   PASS  mutants      2 of 2 items passed, 5465 s
+   PASS  exceptions   3 of 3 items passed, 6638 s
+   PASS  constrained  26 of 26 items passed, 6640 s
+   PASS  clocks       27 of 27 items passed, 6640 s
+   PASS  sdc          36 of 36 items passed, 6642 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        3 of 3 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS ilkrx: 30 passed; not applicable: frozen, antenna, levels, faults
+
+The report marks the run as a release run with nothing left out. Every figure equals
+signoff-18a's, the simulation time alone apart, so the record check compared 17
+figures exactly:
+
+::
+
+   record  setup_slack_ns  0.028556, recorded as 0.028556 (within 0.0136)
+   record  hold_slack_ns   0.018806, recorded as 0.018806 (within 0.0136)
+   record  synth_cells     98866, recorded as 98866 (within 1.98e+03)
+   record  bench_backlog_cells_per_kcycle  1317, recorded as 1317 (within 26.3)
+
+The run's bench, coverage and mutant checks include the admission bench's third
+tail-bank part, which signoff-18a did not have; coverage and the mutant counts came out
+the same.

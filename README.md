@@ -11,150 +11,132 @@ the queue manager on a 512-bit valid/ready port. It is hardened flat on ASAP7 wi
 
 ![Placed layout, cells coloured by unit](doc/images/ilkrx_placed.png)
 
-The picture is the placed design of release 1.1, run route-17g (commit a6e41ed). Each
+The picture is the placed design of release 1.2, run route-18a (commit 219aac6). Each
 standard cell has the colour of its unit in the synthesized netlist, and the ticks
 outside the edges are the signal pins by group. From west to east you see the elastic
 buffer's two columns of macros, the core logic column, and the 2 x 2 bank array with
-the link memories in its channel, their column spread over the core's full height. `doc/images/ilkrx_routed.png` shows the wires on M5
-to M7 and the M7 supply straps of the same run. Both pictures are drawn by
-`make picture` (`scripts/layout_picture.py`).
+the link memories in its channel, their column spread over the core's full height.
+`doc/images/ilkrx_routed.png` shows the wires on M5 to M7 and the M7 supply straps of
+the same run. Both pictures are drawn by `make picture` (`scripts/layout_picture.py`).
 
-## Current state of the main branch
+## Release 1.2
 
-The RTL on the main branch is newer than release 1.1. It mends five faults found in
-release 1.1: a cell of a channel under its share could be dropped when the only free
-cells lay in its tail's bank; three accepted configurations could hold every channel
-XOFF with the store empty (an `RTT_WINDOW` of 0, a pool equal to the skid, a switch to
-mode A); a `CONFIG_APPLY` that met a packet's first cell left the free pool at the old
-size; under load a channel holding whole packets waited many rounds of the round robin;
-and powered up with `rx_clk_b` stopped, the block could stay in reset for good. Each
-has a bench case that fails on the release 1.1 RTL and passes now (*Verification*).
-The specification states what the RTL now does, and it also settles eleven rules of the
-interface that a reader of the ports had to guess.
+Release 1.2 is the routed layout of run route-18a with its hand-off views. Its RTL
+mends five faults of release 1.1: a cell of a channel under its share could be dropped
+when the only free cells lay in its tail's bank; three accepted configurations could
+hold every channel XOFF with the store empty (an `RTT_WINDOW` of 0, a pool equal to the
+skid, a switch to mode A); a `CONFIG_APPLY` that met a packet's first cell left the free
+pool at the old size; under load a channel holding whole packets waited many rounds of
+the round robin; and powered up with `rx_clk_b` stopped, the block could stay in reset
+for good. Each has a bench case that fails on the release 1.1 RTL and passes now
+(*Verification*). The specification states what the RTL now does, and it also settles
+eleven rules of the interface that a reader of the ports had to guess. The outline,
+floorplan, grid and flow settings are release 1.1's. *Releases* (`doc/release.rst`)
+names each release by its commit and says how to rebuild it; nothing depends on a tag.
 
-The layout of this RTL is run route-18a (commit 219aac6; *Route-18 runs*,
-`runs/route_18.rst`). The flow closes it with setup +25.8 ps and hold +20.3 ps in every
-mode (shift setup +187.3 ps), no global-route edge over the reserve and no router
-violation, 69.6% utilization and 98,883 cells after synthesis. Its hand-off views,
-pin order and clock insertion table are committed, and the top-level grid trial passes.
-
-Status: **not signed off.** No whole sign-off or release run was made on route-18a.
-The sign-off command's size and placement checks passed on it, and a trial layout of
-the interlock mend alone passed crossings, structure, equiv and slack. The signed-off
-design remains release 1.1 below, which has the faults above. To sign off route-18a,
-renew the record (`signoff run signoff/ilkrx.toml --record`, since cells after
-synthesis and the slacks moved) and run `make release THREADS=8 JOBS=8`.
-
-Open on the main branch:
-
-* The admission bench's one-cell tail-bank case (the reported channels 1, 3, 6 and 8,
-  and a second set) stores its cells but no longer reaches the corner it aims at on the
-  merged RTL, so its probe fails in `make bench-probes`; the ten-cell part reaches it
-  (two stores in a tail's bank, one after a second-slot wait, one pair read from one
-  bank). The port check passes, and the ports cannot steer the bank choice.
-* The round-robin bound of *Ports and registers* (37 transfers of other channels at 16
-  channels) assumes that a transfer's link reads end within one round; long runs of
-  enqueue link writes to one memory can exceed it. The longest wait seen was 30 in 24
-  long runs.
-* A probe run at `NUM_CHAN` = 96 (a parameter override outside the bench's runs) lost
-  the first 24 words of delivered packets in the workload run, on both the release 1.1
-  and the current RTL. The cause was not traced. The 96-channel figures of the reported
-  faults were not run at the top level.
-* The admission sweep with no pool at all (share 64, round trips of 0) is gone, since
-  the mended check refuses it; the sweep now runs with a pool of 16.
-* An apply stops the store's input for 4 core cycles (refused) or 12 (accepted).
-* The rx clock start bench (`tb/rx_clock_start_tb.sv`) repeats about 40 lines of the
-  rate switch bench's clock and APB drivers, and a few more of the X check bench; they
-  were not gathered into a shared include.
-
-## Release 1.1
-
-Release 1.1 is the routed layout of run route-17g with its hand-off views. It makes the
-block reachable by a chip grid: vertical M7 straps in VDD and VSS pairs every 5.4 um
-carry the supply pins, as shapes at the landing sites of the chip's M8 straps alone
-(every 10.8 um for each rail, VDD from y = 5.4 um, VSS 5.4 um above), and the abstract
-shows them free of its M7 obstruction with M8 and M9 open. Each rx word now enters level
-with its elastic-buffer macro. The link memory column runs the core's full height, so
-that global routing no longer crowds the gaps between the link memories, and every stage
-that sizes cells keeps to the flow's don't-use list. The RTL and the outline are release
-1.0's. *Releases* (`doc/release.rst`) names each release by its commit and says
-how to rebuild it; nothing depends on a tag.
-
-Status: **signed off.** `make release THREADS=8 JOBS=8`, run from a fresh clone at commit 8d02077 with an empty build folder, rebuilt route-17g's layout exactly (DEF sha256 a27fab7a..., GDS sha256 c67fa247..., both equal to the flow's own build), built and read back the hand-off views, passed the top-level grid trial, and ended with `SIGNOFF PASS` at the release bars: 30 checks passed, among them lock, rebuilt, goals (the 1.5% drop share included) and record, and 4 did not apply (frozen, antenna, levels, faults). The run took 69 minutes. Commits from there to 5d15eeb change only documents, and later ones change the RTL (above). An earlier release run of 1.1 on route-17c (release-1.1a, commit dff0bc2) also passed; its layout was replaced, as *Releases* says.
+Status: **signed off.** `make release THREADS=8 JOBS=8`, run from a fresh clone at
+commit a71ddb3 with an empty build folder, rebuilt route-18a's layout exactly (DEF sha256
+e8e6939db4ce4519..., GDS sha256 04ead5aabfa11320..., both equal to the flow's own build), built and read back
+the hand-off views, passed the top-level grid trial, and ended with `SIGNOFF PASS` at
+the release bars: 30 checks passed, among them lock, rebuilt, goals (the 1.5% drop
+share included) and record, and 4 did not apply (frozen, antenna, levels, faults). The
+run took 121 minutes. Later commits change only documents.
 
 The figures below come from these runs:
 
-* release-1.1: `make release THREADS=8 JOBS=8` from a fresh clone at commit
-  8d02077, `build/` empty: the flow to GDS, the own checks, the hand-off views with
-  their read-back and the top-level grid trial, then
+* release-1.2: `make release THREADS=8 JOBS=8` from a fresh clone at commit a71ddb3,
+  `build/` empty: the flow to GDS, the own checks, the hand-off views with their
+  read-back and the top-level grid trial, then
   `signoff run signoff/ilkrx.toml --release -j 8`.
-* route-17g (commit a6e41ed, the same layout at 2db4706): the flow's timing and
-  congestion, and the layout checks of the sign-off command run before the release
-  (*Route-17 runs*, `runs/route_17.rst`).
-* release-1.0 (commit 1b9a54a): figures of the RTL and bench that release 1.1 did not
-  change, where the table says so.
+* route-18a (commit 219aac6, the same layout at a71ddb3): the flow's timing and
+  congestion (*Route-18 runs*, `runs/route_18.rst`).
+* probes-18a: `make bench-probes` on the bench and RTL of commit a71ddb3, the bench runs
+  with the store probes bound (figures from the runs of `tools/sim.mk`).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Bench runs on the RTL (sign-off `bench`) | all pass | 11 of 11 | release-1.1 |
-| Mode A throughput (goal) | >= 1,000 cells per 1,000 core cycles | 1,011 | release-1.1, bench run workload |
-| 72-byte packets after a stall, 16 channels | drain the backlog | 1,325 cells per 1,000 cycles against 1,250 offered | release-1.1, bench run backpressure |
-| Coverage, lines / branches | 90% / 90% | 99.9% / 99.9%, exclusions with reasons | release-1.1 |
-| Mutants caught, all modules / control logic | 85% / 70% | 96.7% (29 of 30) / 90% (18 of 20); the three survivors are explained in *Verification* | release-1.1 |
-| XOFF latency from the crossing cell's enqueue to XOFF at `cal_xon` | <= 8 core cycles | 2 cycles at worst over 95 crossings (flow_control 20, admission 33, backpressure 22, errors 20); fails on a copy with the counts seven stages late | `make bench-probes` |
-| Hazards R3 and R4 reached | in workload and backpressure | R3 29 and 89 waits, R4 1,530 and 655 meets | `make bench-probes` |
-| Core clock, placed WNS (slow corner) | >= -34 ps | 0.0 ps (setup repaired at placement) | route-17g |
-| Setup WNS, extracted, func_a and func_b / shift (slow) | >= 0 | +14.9 ps / +180.8 ps | route-17g |
-| Hold WNS, extracted, every mode, slow / fast | >= 0 | +42.7 ps / +20.2 ps | route-17g |
-| Core clock insertion / skew, func_a and func_b (slow / fast) | <= 380 ps / <= 60 ps | 360.2 / 34.5 ps, 213.9 / 20.5 ps | route-17g, *Clock insertion* |
-| rx clock insertion through the mux / skew (slow / fast) | <= 450 ps / <= 60 ps | rx_clk_a 345.8 / 42.9 ps, 204.8 / 26.7 ps; rx_clk_b 343.6 / 42.9 ps, 197.5 / 26.7 ps | route-17g, *Clock insertion* |
-| apb_clk skew / scan_clk skew in shift (slow) | <= 60 ps | 1.2 ps / 51.9 ps | route-17g, *Clock insertion* |
-| Gray pointer bus skew | <= 600 ps | 81.9 ps at most | release-1.1, `make views` |
-| Cells after synthesis | about 100,000 (planned size corrected from about 80,000) | 100,318 at `NUM_CHAN` = 16 (100,301 cells and 17 SRAMs) | release-1.1 |
-| SLVT share of logic cells | <= 28% | 11.9% | release-1.1, `make views` |
-| Utilization (cells, taps, macros over the core) | 62% at the floorplan | 69.7% routed | release-1.1, `make views` |
-| Die (outline goal) | 1.2:1, at most 50,400 um2 | 245.92 x 204.93 um, 50,396 um2 | release-1.1 |
-| Scan chains | 16, by domain, balanced within one flop | 16 (rx 600, APB 76, core 14 of 1,303 to 1,304); shift simulation passes on the routed netlist | release-1.1 |
-| Global route overflow / router violations | 0 / 0 | 1 gcell edge one track over the router's 20% reserve, with free tracks left (8 in route-17c, none in route-17e's first route) / 0 | route-17g, *Route-17 runs* |
-| Rate switch with traffic halted, rx clock at the mux output | no pulse shorter than the faster source's half period (650 ps at 1 ps), no beat lost | 650 ps high and low, 96 of 96 packets whole, `RX_DROPS` 0, on the RTL and the routed netlist | release-1.1, `make rate-switch-pulse` |
-| Control outputs after each reset | never unknown | none unknown, RTL and routed netlist | release-1.1, `make xcheck` |
-| Routed netlist equal to the RTL | proved | equivalent | release-1.1 (sign-off `equiv`), CI trial at aa1cb4b |
-| Sign-off slack, every mode: setup slow / hold fast / hold slow | >= 0 | +21.6 ps / +17.0 ps / +35.4 ps | release-1.1 |
-| Sign-off slack, shift: setup slow | >= 0 | +182.8 ps | release-1.1 |
-| Static IR drop, fed at the landing sites, VDD / VSS | <= 1.5% (block's share of 3%) | 1.34% / 1.18% | release-1.1 (VDD), route-17g (both) |
-| Top-level grid trial on the abstract | a via on every landing site, grids connected | 810 of 810 sites for each rail; fails on release 1.0's abstract | release-1.1, `make handoff`, `make top-trial-bad` |
-| LVS (metal and vias traced to cell pins), routing, grid, electrical | pass | pass | release-1.1 |
-| DRC on the windows that the check draws | pass | pass on 105 of 525 windows | release-1.1 |
-| Gate-level bench runs, synthesized and routed netlists | all pass | 22 of 22 | release-1.1 |
-| Hand-off views equal to the committed ones (`rebuilt`) | LEF equal, Liberty within 1% | 7 of 7 | release-1.1 |
-| Power, bench workload, typical corner | reported | 202.5 mW (macros 135.4 mW) | release-1.1 |
-| Whole sign-off at the release bars, three modes | SIGNOFF PASS | SIGNOFF PASS, 30 checks passed (lock, rebuilt, goals and record included), 4 not applicable | release-1.1 |
+| Bench runs on the RTL (sign-off `bench`) | all pass | 11 of 11 | release-1.2 |
+| Mode A throughput (goal) | >= 1,000 cells per 1,000 core cycles | 1,011 | release-1.2, bench run workload |
+| 72-byte packets after a stall, 16 channels | drain the backlog | 1,317 cells per 1,000 cycles against 1,253 offered | release-1.2, bench run backpressure |
+| Round robin, a channel holding a whole packet | served within 37 transfers of other channels (*Ports and registers*) | 19 at most, checked at the port in every run | release-1.2, bench run backpressure |
+| Coverage, lines / branches | 90% / 90% | 99.8% / 99.6%, exclusions with reasons | release-1.2 |
+| Mutants caught, all modules / control logic | 85% / 70% | 100% (30 of 30, 3 more proved equivalent) / 90% (18 of 20); the two survivors are explained in *Verification* | release-1.2 |
+| XOFF latency from the crossing cell's enqueue to XOFF at `cal_xon` | <= 8 core cycles | 2 cycles at worst over 101 crossings (flow_control 21, admission 38, backpressure 22, errors 20); fails on a copy with the counts seven stages late | probes-18a |
+| Hazards R3 and R4 reached | in workload and backpressure | R3 40 and 148 waits, R4 1,515 and 1,039 meets (10 of them emptying the channel in backpressure) | probes-18a |
+| Core clock, placed WNS (slow corner) | >= -34 ps | 0.0 ps (setup repaired at placement) | route-18a |
+| Setup WNS, extracted, func_a and func_b / shift (slow) | >= 0 | +25.8 ps / +187.3 ps | route-18a |
+| Hold WNS, extracted, every mode, slow / fast | >= 0 | +45.9 ps / +20.3 ps | route-18a |
+| Core clock insertion / skew, func_a and func_b (slow / fast) | <= 380 ps / <= 60 ps | 366.2 / 35.4 ps, 215.2 / 18.2 ps | route-18a, *Clock insertion* |
+| rx clock insertion through the mux / skew (slow / fast) | <= 450 ps / <= 60 ps | rx_clk_a 288.3 / 36.0 ps, 164.0 / 24.3 ps; rx_clk_b 312.4 / 36.0 ps, 177.6 / 24.3 ps | route-18a, *Clock insertion* |
+| apb_clk skew / scan_clk skew in shift (slow) | <= 60 ps | 1.4 ps / 41.5 ps | route-18a, *Clock insertion* |
+| Gray pointer bus skew | <= 600 ps | 125.6 ps at most | release-1.2, `make views` |
+| Cells after synthesis | about 100,000 (planned size corrected from about 80,000) | 98,883 at `NUM_CHAN` = 16 (98,866 cells and 17 SRAMs) | release-1.2 |
+| SLVT share of logic cells | <= 28% | 12.0% | release-1.2, `make views` |
+| Utilization (cells, taps, macros over the core) | 62% at the floorplan | 69.6% routed | release-1.2, `make views` |
+| Die (outline goal) | 1.2:1, at most 50,400 um2 | 245.92 x 204.93 um, 50,396 um2 | release-1.2 |
+| Scan chains | 16, by domain, balanced within one flop | 16 (rx 600, APB 76, core 14 of 1,312 to 1,313); shift simulation passes on the routed netlist | release-1.2 |
+| Global route overflow / router violations | 0 / 0 | no gcell edge over the router's 20% reserve on any layer / 0 | route-18a, *Route-18 runs* |
+| Rate switch with traffic halted, rx clock at the mux output | no pulse shorter than the faster source's half period (650 ps at 1 ps), no beat lost | 650 ps high and low, 96 of 96 packets whole, `RX_DROPS` 0, on the RTL and the routed netlist | release-1.2, `make rate-switch-pulse` |
+| Start after a reset of all three domains with `rx_clk_b` stopped | runs on `rx_clk_a` from any interlock state | all 16 start states and the power-up state, 3 of 3 packets each, on the RTL and the routed netlist | release-1.2, `make rx-clock-start` |
+| Control outputs after each reset | never unknown | none unknown, RTL and routed netlist | release-1.2, `make xcheck` |
+| Routed netlist equal to the RTL | proved | equivalent | release-1.2 (sign-off `equiv`) |
+| Sign-off slack, every mode: setup slow / hold fast / hold slow | >= 0 | +28.6 ps / +18.8 ps / +45.4 ps | release-1.2 |
+| Sign-off slack, shift: setup slow | >= 0 | +171.4 ps | release-1.2 |
+| Static IR drop, fed at the landing sites, VDD / VSS | <= 1.5% (block's share of 3%) | 1.33% / 1.17% | release-1.2 |
+| Top-level grid trial on the abstract | a via on every landing site, grids connected | 810 of 810 sites for each rail; fails on release 1.0's abstract | release-1.2, `make handoff`, `make top-trial-bad` |
+| LVS (metal and vias traced to cell pins), routing, grid, electrical | pass | pass | release-1.2 |
+| DRC on the windows that the check draws | pass | pass on 105 of 525 windows | release-1.2 |
+| Gate-level bench runs, synthesized and routed netlists | all pass | 22 of 22 | release-1.2 |
+| Hand-off views equal to the committed ones (`rebuilt`) | LEF equal, Liberty within 1% | 7 of 7 | release-1.2 |
+| Power, bench workload, typical corner | reported | 201.7 mW (macros 135.5 mW) | release-1.2 |
+| Whole sign-off at the release bars, three modes | SIGNOFF PASS | SIGNOFF PASS, 30 checks passed (lock, rebuilt, goals and record included), 4 not applicable | release-1.2 |
 
 Open items and known weaknesses:
 
 * `signoff/pending` keeps two rows of the project's own: one channel alone with a
   backlog drains at only 185 cells per 1,000 core cycles; and a `tool:` row, since the
-  sign-off command refuses a `[limits]` entry that tightens the drop limit to the block's
-  1.5% share ("already set, to another value, by an included file"), though its help
-  says that a configuration may tighten a bar. The share stands in as a `[[goal]]` on the
-  same figure, which the goals check judges at every whole run.
-* Global routing of route-17g (release 1.1) ends with one gcell edge one track over the router's 20%
-  reserve, beside link memory 1's pin edge, with free tracks left (8 edges in route-17c;
-  the spread link column brought route-17e's first route to none). The detailed router
-  finishes with no violation. The review asked for none, so this stays listed (*Route-17
-  runs*).
+  sign-off command (version 1.6d, tried again on route-18a) refuses a `[limits]` entry
+  that tightens the drop limit to the block's 1.5% share ("already set, to another
+  value, by an included file"), though its help says that a configuration may tighten a
+  bar. The share stands in as a `[[goal]]` on the same figure, which the goals check
+  judges at every whole run.
+* In the admission bench's tail-bank case, the two sets of one-cell packets into the
+  last four free cells (the reported channels 1, 3, 6 and 8, and channels 0, 4, 7 and
+  11) store every cell but do not reach the corner they aim at: no cell meets free
+  cells in its tail's bank alone, so their probe check fails in `make bench-probes`
+  and stays listed. The part with ten-cell packets and the part that fills one
+  channel's share last do reach it. The port check passes, and the ports cannot steer
+  the bank choice.
+* The round-robin bound of *Ports and registers* (37 transfers of other channels at 16
+  channels) assumes that a transfer's link reads end within one round. Long runs of
+  enqueue link writes to one memory can exceed it. The longest wait seen was 30 in 24
+  long runs, and 19 in the bench.
+* A probe run at `NUM_CHAN` = 96 (a parameter override outside the bench's runs) lost
+  the first 24 words of delivered packets in the workload run, on both the release 1.1
+  and the release 1.2 RTL. The cause was not traced. The 96-channel figures of the
+  faults that release 1.2 mends were not run at the top level.
+* The admission sweep with no pool at all (share 64, round trips of 0) is gone, since
+  the configuration check now refuses it. The sweep runs with a pool of 16.
+* An apply stops the store's input for 4 core cycles (refused) or 12 (accepted).
+* The rx clock start bench (`tb/rx_clock_start_tb.sv`) repeats about 40 lines of the
+  rate switch bench's clock and APB drivers, and a few more of the X check bench. They
+  were not gathered into a shared include.
+* The protocol model of the cell store differs from the RTL in how dequeue refills its
+  table and in where a cell goes when its tail's bank alone has room (the model drops
+  it), so its rules 3 to 6 describe the model, not the RTL (*Model checking*).
 * The M7 grid is twice as dense as planned (a pair every 5.4 um, not 10.8 um), because
   the planned grid dropped 2.33% against the block's 1.5% share.
-* Standard-cell area grows from 15,366 um2 at the floorplan to 18,838 um2 routed (62% to
-  69.7%, against the flow's ceiling of 70%), most of it hold buffers from the shift-mode
-  hold pass at a 50 ps margin. *Area growth from synthesis to routing*
+* Standard-cell area grows from about 15,300 um2 at the floorplan to 18,783 um2 routed (62% to
+  69.6%, against the flow's ceiling of 70%), most of it hold buffers from the
+  shift-mode hold pass at a 50 ps margin. *Area growth from synthesis to routing*
   (`runs/area_growth.rst`) says what could be recovered; nothing was tried.
-* The XOFF latency and hazard R3 and R4 probes are bound into the design's internals,
+* The XOFF latency, hazard and tail-bank probes are bound into the design's internals,
   which the sign-off bench may not reference, so they run in `make bench-probes`
-  rather than in sign-off or CI (several simulator builds of about 12 minutes). One more register stage still meets 8 cycles (XOFF shows
-  after 2), so the bad copy delays the counts by seven stages.
-* Three mutants survive (two that no port can show, and one that needs a parser
-  backlog case).
+  rather than in sign-off or CI (several simulator builds). One more register stage
+  still meets 8 cycles (XOFF shows after 2), so the bad copy delays the counts by
+  seven stages.
+* Two mutants in control logic survive (`enqueue` `look_tail` and `burst_parser`
+  `walk_open`), as *Verification* explains.
 * After a core reset in mid-traffic, the bench pins which control word the parser
   fails, but not that the burst it opens is discarded. After an rx reset in mid-traffic
   the model fails no word, and cases with the link quiet check the rule.
@@ -162,10 +144,18 @@ Open items and known weaknesses:
   took were not checked.
 * The hand-off read-back holds each timing model to the block's own port slack only
   within 100 ps (the model times a port from the register at the port, the block from
-  the reference register; route-17g's shift model read 51.4 ps apart at scan_out[0]),
-  which catches a latency counted twice or lost but not a few ps; and the SPEF of the
-  slow and the fast corner are the same extraction.
+  the reference register), which catches a latency counted twice or lost but not a few
+  ps; and the SPEF of the slow and the fast corner are the same extraction.
 * `make model` (both protocol models pass) runs outside CI.
+
+## Release 1.1
+
+Release 1.1 (run route-17g, release run at commit 8d02077, SIGNOFF PASS with 30 checks)
+moved the supply pins to M7 shapes at the chip grid's landing sites, added the M7 grid,
+placed each rx word level with its elastic-buffer macro, spread the link memory column
+over the core's full height and kept every sizing step to the don't-use list. It holds
+the five RTL faults that release 1.2 mends, so nothing new should use it. *Releases*
+gives its commits and hashes, and *Whole sign-off* (`runs/signoff.rst`) its figures.
 
 ## Hand-off views
 
@@ -176,8 +166,8 @@ shows the trial failing on release 1.0's abstract). `make signoff`, `make releas
 `make ci` run it. The abstract and
 the timing models are committed under `views/`, each beginning with a line that names
 its generator and the commit of the layout, and sign-off's `rebuilt` check holds them
-to the ones just built. The committed views are those of route-18a (layout commit
-219aac6), not yet signed off; release 1.1's are at commit 5d15eeb. *Integration notes* (`doc/integration.rst`) tells the chip
+to the ones just built. The committed views are those of release 1.2 (route-18a,
+layout commit 219aac6); release 1.1's are at commit 5d15eeb. *Integration notes* (`doc/integration.rst`) tells the chip
 integrator how to use them.
 
 | View | File under `build/handoff/` | Command |
@@ -234,9 +224,11 @@ Verilator, Python 3, and the sign-off command `signoff`. Only `SIGNOFF PASS` fro
 | `make release` | the same, with the release bars (`signoff run --release`) |
 | `make picture` | the placed picture by unit and the routed picture of M5 to M7 in `doc/images/`, from the DEFs of the build folder |
 
-CI (`.ci/run`) on a fresh clone of commit aa1cb4b, with an empty home, took 22 minutes:
-the flow branch 13 minutes and the bench branch 22. Later commits change only the sign-off
-record and documents.
+CI (`.ci/run`) passed at commit ea31e64 in 41 minutes. A trial on a fresh clone of
+commit 008308c, with an empty home, passed in 45 minutes: the flow branch in 16 and the
+bench branch in 44, slowed by other runs sharing the machine. Later commits add the
+third tail-bank part to the admission run, whose bench, coverage and mutant checks
+release-1.2 ran, renew the sign-off record and change documents.
 
 `build/` is not committed. Stages are redone only when the content of their inputs
 changes.
