@@ -1116,9 +1116,9 @@ Results
 ~~~~~~~
 
 The netlist is written from the routed database ``build/ilkrx/final/ilkrx.odb`` with
-the cells that have no logic pins left out. The figures below come from the whole
-sign-off run release-1.0 (``make release`` from a clean clone, *Whole sign-off*),
-which ran every check on the RTL and on that netlist.
+the cells that have no logic pins left out. The figures below come from the release run
+release-1.2 (``make release`` from a clean clone, *Whole sign-off*), which ran every
+check on the RTL and on the routed netlist of route-18a.
 
 .. list-table::
    :header-rows: 1
@@ -1128,7 +1128,7 @@ which ran every check on the RTL and on that netlist.
      - Routed netlist
    * - ``scan-shift``
      -
-     - pass, 18,931 flops on 16 chains
+     - pass, 19,050 flops on 16 chains
    * - ``xcheck``
      - pass
      - pass
@@ -1156,7 +1156,7 @@ handshake with traffic halted, and the insertion and skew of each clock in each 
 against its caps.
 
 The rate switch was run by ``make rate-switch-pulse`` on the RTL and on the routed
-netlist in run release-1.0. The faster source is ``rx_clk_a``, with a half period of
+netlist in run release-1.2. The faster source is ``rx_clk_a``, with a half period of
 649.685 ps, which the bench's 1 ps resolution makes 650 ps.
 
 .. list-table::
@@ -1191,7 +1191,7 @@ The netlist runs with the kit's cell models without delays, so it shows the orde
 which the gates switch, not pulse widths with the layout's cell delays.
 
 The insertion and skew come from the routed database with extracted parasitics, by
-``make insertion-doc``, which also holds each figure to its cap (run release-1.0). The
+``make insertion-doc``, which also holds each figure to its cap (route-18a, checked again in release-1.2). The
 document *Clock insertion* gives every tree. Each figure is the late arrival at a
 register or SRAM clock pin, counted from the clock port, in ps.
 
@@ -1205,38 +1205,38 @@ register or SRAM clock pin, counted from the clock port, in ps.
      - Caps, insertion / skew
    * - ``func_a``
      - ``core_clk``
-     - 365.3 / 44.6
-     - 223.9 / 33.1
+     - 366.2 / 35.4
+     - 215.2 / 18.2
      - 380 / 60
    * - ``func_a``
      - ``rx_clk_a`` through the mux
-     - 348.4 / 44.0
-     - 198.7 / 27.0
+     - 288.3 / 36.0
+     - 164.0 / 24.3
      - 450 / 60
    * - ``func_a``
      - ``apb_clk``
-     - 113.6 / 1.2
-     - 65.9 / 1.2
+     - 99.5 / 1.4
+     - 58.6 / 1.1
      - none / 60
    * - ``func_b``
      - ``core_clk``
-     - 365.3 / 44.6
-     - 223.9 / 33.1
+     - 366.2 / 35.4
+     - 215.2 / 18.2
      - 380 / 60
    * - ``func_b``
      - ``rx_clk_b`` through the mux
-     - 349.6 / 44.0
-     - 198.2 / 27.0
+     - 312.4 / 36.0
+     - 177.6 / 24.3
      - 450 / 60
    * - ``func_b``
      - ``apb_clk``
-     - 113.6 / 1.2
-     - 65.9 / 1.2
+     - 99.5 / 1.4
+     - 58.6 / 1.1
      - none / 60
    * - ``shift``
      - ``scan_clk``, all trees
-     - 367.6 / 53.2
-     - 224.5 / 37.3
+     - 372.3 / 41.5
+     - 223.1 / 26.6
      - none / 60
 
 Every clock meets its caps in every mode at both corners.
