@@ -40,7 +40,8 @@ e8e6939db4ce4519..., GDS sha256 04ead5aabfa11320..., both equal to the flow's ow
 the hand-off views, passed the top-level grid trial, and ended with `SIGNOFF PASS` at
 the release bars: 30 checks passed, among them lock, rebuilt, goals (the 1.5% drop
 share included) and record, and 4 did not apply (frozen, antenna, levels, faults). The
-run took 121 minutes. Later commits change only documents.
+run took 121 minutes. Later commits change only documents, run records and the wording
+of the pending list.
 
 The figures below come from these runs:
 
