@@ -225,11 +225,9 @@ Verilator, Python 3, and the sign-off command `signoff`. Only `SIGNOFF PASS` fro
 | `make release` | the same, with the release bars (`signoff run --release`) |
 | `make picture` | the placed picture by unit and the routed picture of M5 to M7 in `doc/images/`, from the DEFs of the build folder |
 
-CI (`.ci/run`) passed at commit ea31e64 in 41 minutes. A trial on a fresh clone of
-commit 008308c, with an empty home, passed in 45 minutes: the flow branch in 16 and the
-bench branch in 44, slowed by other runs sharing the machine. Later commits add the
-third tail-bank part to the admission run, whose bench, coverage and mutant checks
-release-1.2 ran, renew the sign-off record and change documents.
+CI (`.ci/run`) on a fresh clone of commit 0c91ed2 (release 1.2's documents), with an
+empty home, passed in 47 minutes: the flow branch in 16 and the bench branch, with the
+admission run's third tail-bank part, in 47. Later commits change only documents.
 
 `build/` is not committed. Stages are redone only when the content of their inputs
 changes.
